@@ -183,7 +183,8 @@ For ``x < q`` this gives ``c`` in ``(-q/2, q/2]`` and four digits in
 ``[-2^15, 2^15)`` with ``c = d0 + d1 2^16 + d2 2^32 + d3 2^48``. A residue
 with ``x >= q`` follows the same three steps, and also sets ``ERROR.RANGE``.
 For example, with ``q = 0x0FFF_FFFF_FFFF_FFC5`` and ``x = q - 1``,
-``c = -1`` and every digit is ``-1`` (``0xFFFF``).
+``c = -1``, ``u = 0x8000_8000_8000_7FFF``, and the digits ``d0`` to ``d3``
+are ``-1, 0, 0, 0`` (``0xFFFF, 0x0000, 0x0000, 0x0000``).
 
 Credit
 ------
@@ -203,9 +204,10 @@ Throughput and latency
 With credit available, no tile filling and tiles at least one line long, every
 slice sends a full beat of 8 residues every cycle, 64 residues a cycle in all.
 While the next tile fills at the highest rate that ``fill_ready`` allows, a
-tile of 128 lines and at least three passes streams at 48 residues a cycle or
+tile of 128 lines and at least four passes streams at 48 residues a cycle or
 more, measured over the cycles from the first to the last accepted beat of the
-next tile. With credit available and the slices idle, the first beat of a
+next tile. Four passes are needed so that the stream outlasts the fill, which
+takes 546 cycles for 512 beats with the gap of one cycle in sixteen. With credit available and the slices idle, the first beat of a
 tile appears at every slice at most 18 cycles after its last fill beat is
 accepted.
 
@@ -215,7 +217,8 @@ Registers
 Registers are 32 bits wide, at word addresses. Bits not listed read as 0 and
 are ignored on write. A write must have ``s_axi_wstrb`` = ``4'b1111``;
 any other strobe gets ``SLVERR`` and changes nothing. An address that is not
-listed gets ``SLVERR`` on write, and on read returns 0 with ``SLVERR``.
+listed gets ``SLVERR`` on write, and on read returns 0 with ``SLVERR``. A write
+to a read-only register gets ``OKAY`` and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +240,9 @@ listed gets ``SLVERR`` on write, and on read returns 0 with ``SLVERR``.
      - 0x0000_0100
      - ``[2:0]`` QUEUED: descriptors waiting to fill (0 to 4).
        ``[5:4]`` ACTIVE: tiles filling or streaming (0 to 2).
-       ``[8]`` IDLE: nothing queued or active.
+       ``[8]`` IDLE: nothing queued or active. A tile stops being active
+       once every slice has issued its last read, so beats can still be
+       waiting for credit while IDLE is 1.
    * - 0x008
      - ``ERROR``
      - RW1C
