@@ -1,0 +1,34 @@
+# Power grid of ksd_slice: 2_floorplan.odb -> 3_pdn.odb
+# Rails on M1 and M2, straps on M5 and M6, supply pins on M6 where the top's M7 straps land.
+# The macros' supply pins are M4 rails, reached from the M5 straps above them.
+source $::env(KSD_FLOW)/common/setup.tcl
+read_db [stage_db 2_floorplan]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Standard cells
+define_pdn_grid -name core -voltage_domains Core -pins $power_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Banks and digit buffers
+define_pdn_grid -name macros -voltage_domains Core -macro -cells {fakeram_256x64 fakeregfile_64x64} -halo {1 1 1 1}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# Every supply pin on its net, and both nets joined from pin to rail
+check_supply_pins
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} { stop "power grid of $net: $message" }
+}
+
+write_db [stage_db 3_pdn]

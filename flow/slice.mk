@@ -1,0 +1,80 @@
+# ksd_slice flow through placement. Each stage runs when the hash of what it reads changes:
+# its .key file holds that hash and is rewritten only when the hash differs.
+
+SLICE_BUILD ?= build/ksd_slice
+SHELL = /bin/bash
+SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/ksd_slice.json"))["files"] if not f.startswith("rtl/macros/")))')
+SLICE_ENV = KSD_CONFIG=flow/ksd_slice/config.tcl KSD_BUILD=$(SLICE_BUILD) KSD_FLOW=flow KSD_RTL="$(SLICE_RTL)" TMPDIR=/tmp
+SLICE_OPENROAD = $(SLICE_ENV) openroad -no_init -no_splash -threads 8 -exit
+SLICE_SHARED = flow/ksd_slice/config.tcl flow/common/setup.tcl
+
+# An OpenROAD step with its log; the log's end is printed when it fails
+slice_run = $(SLICE_OPENROAD) -log $(SLICE_BUILD)/$(1).log $(2) > /dev/null || { tail -n 20 $(SLICE_BUILD)/$(1).log; exit 1; }
+
+SLICE_KEY_1_synth = $(SLICE_SHARED) flow/common/synth.tcl flow/common/scan.tcl designs/ksd_slice.json $(SLICE_RTL)
+SLICE_KEY_2_floorplan = $(SLICE_SHARED) flow/ksd_slice/floorplan.tcl flow/ksd_slice/pins.tcl $(SLICE_BUILD)/1_synth.key
+SLICE_KEY_3_pdn = $(SLICE_SHARED) flow/ksd_slice/pdn.tcl $(SLICE_BUILD)/2_floorplan.key
+SLICE_KEY_4_1_global_place = $(SLICE_SHARED) flow/common/global_place.tcl flow/common/scan_stitch.tcl \
+	flow/ksd_slice/pins.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/3_pdn.key
+SLICE_KEY_4_place = $(SLICE_SHARED) flow/common/place.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/4_1_global_place.key
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-detail-place slice-check slice-check-fails slice-early slice-image slice-timing slice-force
+
+slice-synth: $(SLICE_BUILD)/1_synth.odb
+slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
+slice-pdn: $(SLICE_BUILD)/3_pdn.odb
+slice-place: $(SLICE_BUILD)/4_1_global_place.odb
+slice-detail-place: $(SLICE_BUILD)/4_place.odb
+
+$(SLICE_BUILD)/%.key: slice-force
+	@mkdir -p $(@D)
+	@sha256sum $(SLICE_KEY_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SLICE_BUILD)/2_floorplan.key: $(SLICE_BUILD)/1_synth.key
+$(SLICE_BUILD)/3_pdn.key: $(SLICE_BUILD)/2_floorplan.key
+$(SLICE_BUILD)/4_1_global_place.key: $(SLICE_BUILD)/3_pdn.key
+$(SLICE_BUILD)/4_place.key: $(SLICE_BUILD)/4_1_global_place.key
+
+$(SLICE_BUILD)/1_synth.odb: $(SLICE_BUILD)/1_synth.key
+	$(SLICE_ENV) yosys -q -l $(SLICE_BUILD)/1_synth.log -c flow/common/synth.tcl
+	$(call slice_run,1_scan,flow/common/scan.tcl)
+
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_floorplan.key | $(SLICE_BUILD)/1_synth.odb
+	$(call slice_run,2_floorplan,flow/ksd_slice/floorplan.tcl)
+
+$(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/3_pdn.key | $(SLICE_BUILD)/2_floorplan.odb
+	$(call slice_run,3_pdn,flow/ksd_slice/pdn.tcl)
+
+$(SLICE_BUILD)/4_1_global_place.odb: $(SLICE_BUILD)/4_1_global_place.key | $(SLICE_BUILD)/3_pdn.odb
+	$(call slice_run,4_1_global_place,flow/common/global_place.tcl)
+
+$(SLICE_BUILD)/4_place.odb: $(SLICE_BUILD)/4_place.key | $(SLICE_BUILD)/4_1_global_place.odb
+	$(call slice_run,4_place,flow/common/place.tcl)
+
+# Floorplan and scan targets on the placed slice
+SLICE_CHECK_DB ?= $(SLICE_BUILD)/4_place.odb
+slice-check: $(SLICE_CHECK_DB)
+	KSD_CHECK_DB=$(SLICE_CHECK_DB) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/check_targets.log flow/ksd_slice/check_targets.tcl \
+		| grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components'; exit $${PIPESTATUS[0]}
+
+# The check must fail on a slice with one bank turned by 90 degrees
+slice-check-fails: $(SLICE_CHECK_DB)
+	KSD_CHECK_DB=$(SLICE_CHECK_DB) $(call slice_run,turned_bank,flow/ksd_slice/turn_bank.tcl)
+	! KSD_CHECK_DB=$(SLICE_BUILD)/turned_bank.odb $(SLICE_OPENROAD) -log $(SLICE_BUILD)/check_turned_bank.log flow/ksd_slice/check_targets.tcl > /dev/null
+	grep -q "is turned" $(SLICE_BUILD)/check_turned_bank.log
+
+slice-early: $(SLICE_CHECK_DB)
+	signoff run signoff/ksd_slice.toml --early $(SLICE_CHECK_DB)
+
+# Layout picture of the placed slice
+SLICE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_64x64.lef)
+slice-image: $(SLICE_BUILD)/4_place.png
+$(SLICE_BUILD)/4_place.png: $(SLICE_BUILD)/4_place.odb flow/common/image.py flow/common/write_def.tcl
+	KSD_DEF_DB=$< openroad -no_init -no_splash -exit -log $(SLICE_BUILD)/4_place_def.log flow/common/write_def.tcl > /dev/null
+	klayout -zz -r flow/common/image.py -rd def=$(SLICE_BUILD)/4_place.def -rd png=$@ -rd lefs="$(SLICE_LEFS)"
+
+# Worst paths of the placed slice at SS
+slice-timing: $(SLICE_BUILD)/4_place.odb
+	KSD_REPORT_DB=$< $(call slice_run,4_place_timing,flow/common/report_timing.tcl)

@@ -1,0 +1,65 @@
+include = "signoff/ksd_slice.limits.toml"
+design = "designs/ksd_slice.json"
+
+[files]
+synth = "build/ksd_slice/1_synth.v"
+odb = "build/ksd_slice/6_final.odb"
+gds = "build/ksd_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ksd_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ksd_slice_shift.sdc"]
+
+# Port budgets of the slice inside the top, as the SDC derives them
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fill_*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "credit_*"
+input_pct = [0, 45]
+
+[[timing.port]]
+name = "digit_*"
+output_pct = [0, 55]
+
+[[timing.port]]
+name = "status_*"
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis, the chains are stitched after global placement, and the clock gates' test enables move to scan_en"
