@@ -1,0 +1,94 @@
+# Settings of the ksd_top level, read by every stage of flow/ksd_top and by the flow/common steps it uses
+
+set design ksd_top
+set build_dir $::env(KSD_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# RTL from the design's own description; the slice and the macro models are left out,
+# since the top is synthesized with ksd_slice as a black box
+if {[info exists ::env(KSD_RTL)]} {
+    set rtl_files $::env(KSD_RTL)
+} else {
+    package require json
+    set design_json [::json::json2dict [read [open design.json]]]
+    set slice_json [::json::json2dict [read [open designs/ksd_slice.json]]]
+    set rtl_files {}
+    foreach file [dict get $design_json files] {
+        if {[string match rtl/macros/* $file] || $file in [dict get $slice_json files]} continue
+        lappend rtl_files $file
+    }
+}
+
+set sdc_file constraints/ksd_top.sdc
+set clock_period_ps 943
+
+# Libraries at SS: flops and clock buffers from the first flavour
+set vt_flavours {LVT RVT}
+set libs_ss {}
+foreach vt $vt_flavours {
+    lappend libs_ss $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    lappend libs_ss $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend libs_ss $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    lappend libs_ss $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    lappend libs_ss $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+set flop_lib $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# The hardened slice: the slice flow's abstract and timing model once written, else the planned abstract
+set slice_views $::env(KSD_SLICE_VIEWS)
+set slice_lef $slice_views/ksd_slice.lef
+if {![file exists $slice_lef]} { set slice_lef $build_dir/ksd_slice_plan.lef }
+set macro_lefs [list $slice_lef]
+set macro_libs {}
+if {[file exists $slice_views/ksd_slice_SS.lib]} { lappend macro_libs $slice_views/ksd_slice_SS.lib }
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+set clock_gate_cell ICGx2_ASAP7_75t_R
+set clock_gate_min_flops 4
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set buffer_cell BUFx2_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_L
+set site asap7sc7p5t
+
+# Scan: the top's own four chains; synchronizer flops stay off them
+set scan_enable scan_en
+set scan_inputs {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}
+set scan_outputs {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}
+set scan_chains 4
+set scan_exclude {*sync*}
+
+# Floorplan, in um. The outer strips follow from a track count (README of this folder).
+set outer_long 40.0
+set outer_short 20.0
+set inner_strip 6.0
+set channel 12.0
+set end_margin 6.0
+set row_halo 1.0
+set fill_pin_center 500.0
+set fill_pin_pitch 0.144
+set axi_pin_pitch 0.288
+set misc_pin_pitch 0.384
+
+# Layers: top signals up to M7, M8 and M9 for the supply mesh only
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power for the early drop analysis: 8 banks at 4 mW and 8 buffers at 2 mW per slice, plus the slice
+# logic at the plan's 3 W/mm2 over the slice outline
+set slice_macro_mw 48.0
+set slice_logic_mw 16.0
+set bump_pitch 50.0
+set bump_size 16.0
+set supply_volts 0.70
+
+# Placement
+set place_density 0.55
+set threads 4
