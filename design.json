@@ -21,17 +21,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "axi_clk", "period_ns": 1.886, "target_ns": 1.886}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ksd_tb",
+    "files": [
+      "tb/ksd_tb_pkg.sv",
+      "tb/ksd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/digit_vectors.hex"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 2,
+    "plusargs": [
+      "+test=workload",
+      "+test=credit",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=axi_errors",
+      "+test=range",
+      "+test=framing",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/ksd_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64", "ksd_slice"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "ksd_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ksd_top/config.tcl", "sdc": ["constraints/ksd_top.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ksd_top/config.tcl",
+    "sdc": [
+      "constraints/ksd_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

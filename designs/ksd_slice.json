@@ -12,8 +12,18 @@
     "rtl/ksd_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ksd_tb",
     "files": [
@@ -29,17 +39,45 @@
       "tb/ksd_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases/digit_vectors.hex"
+    ],
+    "seconds": 2,
     "instance": "dut.gen_slice[0].u_slice",
-    "plusargs": ["+test=workload", "+test=credit", "+test=reset_core", "+test=reset_axi", "+test=reset_both",
-                 "+test=axi_errors", "+test=range", "+test=framing", "+test=latency", "+test=random +seed=1"]
+    "plusargs": [
+      "+test=workload",
+      "+test=credit",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=axi_errors",
+      "+test=range",
+      "+test=framing",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/ksd_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ksd_slice/config.tcl", "sdc": ["constraints/ksd_slice.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ksd_slice/config.tcl",
+    "sdc": [
+      "constraints/ksd_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

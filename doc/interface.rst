@@ -138,8 +138,8 @@ coefficient ``g = 16 floor(k/2) + 2s + (k mod 2)``.
 
 ``fill_ready`` is a registered output. It is high only while the tile at the
 head of the fill order has beats still to come. A tile's fill starts when its
-descriptor is at the head of the descriptor queue and one of the two tile
-buffers is free in every slice (both are free after reset, and a buffer is
+descriptor is at the head of the descriptor queue, no other tile is filling,
+and one of the two tile buffers is free in every slice (both are free after reset, and a buffer is
 free again once every slice has streamed its last pass). While any tile is
 streaming, ``fill_ready`` is also held low in one cycle out of every sixteen,
 so that all eight residue banks of a slice can read in that cycle. That keeps
@@ -194,7 +194,7 @@ sends a beat only while that count is below ``CREDIT_LIMIT``. Every pulse on
 ``credit_return[s]`` lowers the count of slice ``s`` by one; a pulse with a
 count of zero is ignored. A beat sent and a credit returned on the same edge
 both count. A new ``CREDIT_LIMIT`` applies to every beat that a slice sends
-from the edge on which the write response is issued; a limit at or below the
+from the first ``clk`` edge after ``s_axi_bvalid`` rises for that write; a limit at or below the
 count stops the slice until the count falls below it. ``rst_n`` clears every
 count.
 
@@ -292,7 +292,9 @@ to entry ``m`` and gets ``OKAY`` only when all of these hold:
 * ``q`` is odd and at least 3.
 
 Otherwise it gets ``SLVERR`` and entry ``m`` is unchanged. Every high-word
-write, accepted or not, empties the staging register. So a low word of one
+write with a full strobe, accepted or not, empties the staging register; a
+write with any other strobe is refused before it reaches the register and
+leaves the staging register as it was. So a low word of one
 index followed by a high word of another is refused, and a modulus is never
 seen half written. A tile takes its modulus from the table when its fill
 starts (when its descriptor leaves the queue), so a later write never reaches
