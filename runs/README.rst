@@ -1,0 +1,98 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. WNS and TNS are setup at SS (0.63 V, 100 C) with 5% OCV, 10% on
+the macros and 28 ps of uncertainty; hold is the worst of SS and FF. A dash
+means the stage did not produce the figure. Area is standard-cell area
+without macros, in um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 12 10 10 8 8 7 8
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - slice-trial-place
+     - 900befd
+     - detailed placement
+     - -1.3
+     - -34.4
+     - -
+     - -
+     - -
+     - 2,012 (synthesis)
+   * - top-trial-place
+     - 27747db
+     - detailed placement
+     - -201 (slice unmodelled)
+     - -121,900
+     - -
+     - -
+     - -
+     - 2,290 (synthesis)
+   * - top-trial-place with a placement-stage slice model
+     - 27747db
+     - detailed placement
+     - -751
+     - -132,800
+     - +19.3
+     - -
+     - -
+     - 2,290 (synthesis)
+
+Function runs of the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Run
+     - Commit
+     - Result
+   * - bench-first
+     - e8c433e
+     - 11 of 11 bench runs pass. ``bench_stream_residues_per_cycle`` 64.00,
+       ``bench_fill_residues_per_cycle`` 48.03, first-beat latency 12 cycles.
+   * - mutants-first
+     - e8c433e
+     - Control draw 18 of 20 caught (bar 14), whole draw 25 of 30 (bar 26).
+       See `Mutants, first draw`_.
+
+Records
+-------
+
+.. toctree::
+
+   slice_trial_place
+   top_trial_place
+
+Mutants, first draw
+^^^^^^^^^^^^^^^^^^^
+
+The first mutant run on the passing bench (``signoff run signoff/ksd_top.toml
+--only lock,design,bench,mutants``, 15 minutes on three cores) left five
+survivors in the whole draw and two in the control draw:
+
+.. code-block:: text
+
+   survivor 1 (all): rtl/ksd_lane.sv:92: ...lanes[1].u_lane.carry[1] stuck at 1 in 'carry[d] && centered_ones[d]'
+   survivor 2 (all): rtl/ksd_axi_channel.sv:113: u_axi_channel.read_request stuck at 0 in '!read_request'
+   survivor 10 (all): rtl/ksd_register_file.sv:174: read_address[5] stuck at 0 in '12'h008: ...'
+   survivor 17 (all): rtl/ksd_bank_scheduler.sv:119: ...pairs[3].offset[1] stuck at 0
+   survivor 28 (all): rtl/ksd_lane.sv:42: ...blocks[0].removed[2] inverted in 'operand >= removed'
+   survivor 90 (control): rtl/macros/fakeram_256x64.v:19: 'ce_in && !we_in' stuck at 1
+   survivor 106 (control): rtl/macros/fakeregfile_64x64.v:23: ren_in stuck at 1
+
+Survivors 1 and 28 show that the digit vectors did not reach every carry and
+borrow boundary of every 16-bit field in every lane. Survivor 2 needs an AXI
+master that raises the next request right after a handshake, and survivor 10
+an address sweep that flips single address bits of the mapped registers. The
+bench gains those tests; the design is left as it is.
