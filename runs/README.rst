@@ -69,10 +69,9 @@ Function runs of the sign-off command:
 Records
 -------
 
-.. toctree::
-
-   slice_trial_place
-   top_trial_place
+* ``slice_trial_place.rst``: slice synthesis count, the ``LANES`` decision
+  and the placed timing.
+* ``top_trial_place.rst``: top floorplan, placed timing and the first IR run.
 
 Mutants, first draw
 ^^^^^^^^^^^^^^^^^^^
