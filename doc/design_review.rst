@@ -5,7 +5,11 @@ Before any design work, the plan (*Key-switch digit decomposer: design
 plan*) was reviewed by engineers who had no part in it. Each finding below
 came with a case that fails on the plan as it then stood. The plan was fixed
 for every one, and each fix is covered by a bench run (``+test=NAME``) or a
-flow or sign-off run.
+flow or sign-off run. Every bench run named here passes. Of the flow and
+sign-off runs, those after placement (top global route, the whole sign-off
+run, flat timing, the scan shift and four-state reset simulations, the
+utilization and skew scripts) are not built yet; the README lists what has
+run.
 
 Findings
 --------
@@ -76,7 +80,9 @@ Findings
        or two passes, and a global swap round trip drops three-pass tiles
        to 47.6.
      - Each slice swaps halves on its own. The figure is measured over the
-       next tile's fill for tiles of three or more passes.
+       next tile's fill. With the fill gap of the second review (case 1) a
+       fill takes 546 cycles, so the streaming tile needs four or more
+       passes to outlast it.
      - ``+test=workload`` (``FIGURE fill_residues_per_cycle``)
    * - DR-7
      - high
