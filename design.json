@@ -52,7 +52,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/digit_vectors.hex"
+      "tests/cases/digit_vectors.hex",
+      "tests/cases/boundary_vectors.hex"
     ],
     "timescale": "1ns/1ps",
     "seconds": 2,

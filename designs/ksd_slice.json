@@ -40,7 +40,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/digit_vectors.hex"
+      "tests/cases/digit_vectors.hex",
+      "tests/cases/boundary_vectors.hex"
     ],
     "seconds": 2,
     "instance": "dut.gen_slice[0].u_slice",

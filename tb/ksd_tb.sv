@@ -236,6 +236,7 @@ module ksd_tb;
   int tile_passes [MAX_TILES];
   int tile_index [MAX_TILES];
   int tile_group [MAX_TILES];
+  int tile_boundary [MAX_TILES];
   logic [63:0] tile_q [MAX_TILES];
   logic [63:0] tile_q_alternative [MAX_TILES];
   bit tile_either [MAX_TILES];
@@ -275,8 +276,12 @@ module ksd_tb;
   int residues_at [STAT_CYCLES];
   bit fill_at [STAT_CYCLES];
 
-  // digit vectors of the reference model
+  // digit vectors and boundary tiles of the reference model
+  localparam int BOUNDARY_LINES = 128;
+  localparam int BOUNDARY_ROWS = 32 * BOUNDARY_LINES;
   logic [191:0] vectors [512];
+  logic [191:0] boundary [BOUNDARY_ROWS];
+  logic [63:0] boundary_hits [BOUNDARY_ROWS];
 
   // ---------------------------------------------------------------------
   // Fill source (the scratchpad)
@@ -285,6 +290,7 @@ module ksd_tb;
   localparam int KIND_VECTORS = 1;
   localparam int KIND_ANY = 2;
   localparam int KIND_AT_OR_ABOVE_Q = 3;
+  localparam int KIND_BOUNDARY = 4;
   localparam int MAX_SOURCE = 2048;
 
   int source_lines [MAX_SOURCE];
@@ -306,6 +312,7 @@ module ksd_tb;
     value = mix64(source_seed[id] ^ 64'(coefficient));
     case (source_kind[id])
       KIND_VECTORS: value = vectors[64 * source_group[id] + (coefficient % 64)][127:64];
+      KIND_BOUNDARY: value = boundary[BOUNDARY_LINES * source_group[id] + coefficient / 64][127:64];
       KIND_ANY: value = value;
       KIND_AT_OR_ABOVE_Q: value = source_q[id] + (value % (64'hFFFF_FFFF_FFFF_FFFF - source_q[id]));
       default: value = value % source_q[id];
@@ -392,6 +399,7 @@ module ksd_tb;
     tile_passes[t] = passes;
     tile_index[t] = index;
     tile_group[t] = group;
+    tile_boundary[t] = desc_boundary_next;
     tile_q[t] = 64'(mod_value[index]);
     tile_q_alternative[t] = 64'(mod_value[index]);
     tile_either[t] = 1'b0;
@@ -438,6 +446,7 @@ module ksd_tb;
   // Register write and read predictions (applied when the request is accepted)
 
   int desc_group_next;
+  int desc_boundary_next;
   bit write_either_applies;
   logic [11:0] write_either_address;
   logic [31:0] write_either_data;
@@ -589,9 +598,22 @@ module ksd_tb;
 
   // inputs change on falling edges, away from every sampling edge
   always @(negedge axi_clk) begin
-    bready_level <= bready_want;
-    rready_level <= rready_want;
+    if (ready_random) begin
+      bready_level <= bready_want && random_range(0, 2) == 0;
+      rready_level <= rready_want && random_range(0, 2) == 0;
+    end else begin
+      bready_level <= bready_want;
+      rready_level <= rready_want;
+    end
   end
+
+  // Chained requests put the next address and data on the pins right after a handshake
+  bit write_chain;
+  logic [11:0] write_chain_address;
+  logic [31:0] write_chain_data;
+  bit read_chain;
+  logic [11:0] read_chain_address;
+  bit ready_random;
 
   longint last_write_accept_axi;
   longint last_read_accept_axi;
@@ -634,8 +656,15 @@ module ksd_tb;
       waited++;
     end
     @(negedge axi_clk);
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid = 1'b0;
+    if (accepted && write_chain && axi_rst_n) begin
+      // AXI lets the next request follow the handshake at once
+      s_axi_awaddr = write_chain_address;
+      s_axi_wdata = write_chain_data;
+      s_axi_wstrb = 4'hF;
+    end else begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+    end
     if (!accepted) begin
       if (result == RESULT_TIMEOUT) begin
         fail(G_AXI, $sformatf("write to 0x%03h not accepted in 400 axi_clk cycles", address));
@@ -693,7 +722,11 @@ module ksd_tb;
       waited++;
     end
     @(negedge axi_clk);
-    s_axi_arvalid = 1'b0;
+    if (accepted && read_chain && axi_rst_n) begin
+      s_axi_araddr = read_chain_address;
+    end else begin
+      s_axi_arvalid = 1'b0;
+    end
     if (!accepted) begin
       if (result == RESULT_TIMEOUT) begin
         fail(G_AXI, $sformatf("read of 0x%03h not accepted in 400 axi_clk cycles", address));
@@ -850,6 +883,8 @@ module ksd_tb;
   // ---------------------------------------------------------------------
   // AXI protocol monitor
 
+  logic prev_awready;
+  logic prev_arready;
   logic prev_bvalid;
   logic prev_bready;
   logic [1:0] prev_bresp;
@@ -886,6 +921,12 @@ module ksd_tb;
         end
         if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid)) begin
           fail(G_AXI, "AWREADY raised without both AWVALID and WVALID");
+        end
+        if (s_axi_awready && prev_awready && !prev_axi_reset) begin
+          fail(G_AXI, "AWREADY high for two cycles in a row");
+        end
+        if (s_axi_arready && prev_arready && !prev_axi_reset) begin
+          fail(G_AXI, "ARREADY high for two cycles in a row");
         end
         if (prev_bvalid && !prev_bready && !prev_axi_reset) begin
           check(G_AXI, s_axi_bvalid && s_axi_bresp == prev_bresp, "BVALID or BRESP changed before it was taken");
@@ -929,6 +970,8 @@ module ksd_tb;
         end
       end
     end
+    prev_awready = s_axi_awready;
+    prev_arready = s_axi_arready;
     prev_bvalid = s_axi_bvalid;
     prev_bready = s_axi_bready;
     prev_bresp = s_axi_bresp;
@@ -1005,6 +1048,7 @@ module ksd_tb;
     logic [63:0] want;
     bit match_first;
     bit match_second;
+    int row;
     t = slice_tile[s];
     slice_beats[s]++;
     if (t >= tiles_pushed) begin
@@ -1057,6 +1101,13 @@ module ksd_tb;
             want = vectors[64 * tile_group[t] + 16 * j + c][63:0];
             check(G_DIGITS, lane === want,
                   $sformatf("slice %0d residue %0d: 0x%016h, reference model gives 0x%016h", s, k, lane, want));
+          end
+          if (tile_boundary[t] >= 0) begin
+            row = BOUNDARY_LINES * tile_boundary[t] + k / 8;
+            check(G_DIGITS, lane === boundary[row][63:0],
+                  $sformatf("slice %0d lane %0d boundary row %0d (x 0x%016h q 0x%016h): 0x%016h, reference model gives 0x%016h",
+                            s, i, row, x, q, lane, boundary[row][63:0]));
+            boundary_hits[row][8 * s + i] = 1'b1;
           end
           if (x >= q) begin
             expect_range = 1'b1;
@@ -1263,9 +1314,11 @@ module ksd_tb;
     int result;
     add_source(lines, 64'(mod_value[index]), kind, group);
     desc_group_next = (kind == KIND_VECTORS) ? group : -1;
+    desc_boundary_next = (kind == KIND_BOUNDARY) ? group : -1;
     tile = tiles_pushed;
     write_register(ADDR_DESC, desc_word(index, lines, passes), result, 4'hF, "descriptor");
     desc_group_next = -1;
+    desc_boundary_next = -1;
     if (result != int'(RESP_OKAY)) begin
       source_count = source_count - 1;
       tile = -1;
@@ -1792,6 +1845,32 @@ module ksd_tb;
     end
     wait_axi(8);
     check_reset_values("after rst_n during a read");
+
+    // rst_n in scan test mode, where the pin reaches the core without the synchronizer. test_mode only
+    // changes while rst_n holds the block in reset.
+    write_ok(ADDR_CREDIT_LIMIT, 32'd9, "limit before the test-mode reset");
+    @(posedge clk);
+    #(0.4 * period_ns);
+    rst_n = 1'b0;
+    #(2 * period_ns);
+    test_mode = 1'b1;
+    #(30 * period_ns);
+    rst_n = 1'b1;
+    core_release_axi_cycle = axi_cycle;
+    wait_axi(12);
+    read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, G_RESET, "ID after rst_n in test mode");
+    read_expect(ADDR_CREDIT_LIMIT, 32'd16, 32'hFFFF_FFFF, G_RESET, "CREDIT_LIMIT after rst_n in test mode");
+    @(posedge clk);
+    #(0.6 * period_ns);
+    rst_n = 1'b0;
+    #(2 * period_ns);
+    test_mode = 1'b0;
+    #(30 * period_ns);
+    rst_n = 1'b1;
+    core_release_axi_cycle = axi_cycle;
+    wait_axi(12);
+    check_reset_values("after leaving test mode");
+    small_tile_after_reset("after leaving test mode");
   endtask
 
   // ---------------------------------------------------------------------
@@ -2118,7 +2197,114 @@ module ksd_tb;
 
     same_cycle_read_write();
     same_cycle_sweeps();
+    chained_requests();
+    address_sweep();
     check_error_flags("axi_errors end");
+  endtask
+
+  // Each handshake is followed at once by the next ARVALID, or AWVALID and WVALID, and responses are taken
+  // at random. The protocol monitor fails any request accepted before the one ahead of it is answered.
+  task automatic chained_requests();
+    logic [11:0] reads [8];
+    logic [11:0] writes [6];
+    logic [31:0] values [6];
+    logic [59:0] q;
+    logic [31:0] data;
+    int result;
+    q = random_modulus();
+    reads = '{ADDR_ID, ADDR_CREDIT_LIMIT, 12'h014, 12'h100, 12'h104, ADDR_STATUS, ADDR_DESC, 12'h108};
+    writes = '{ADDR_CREDIT_LIMIT, 12'h110, 12'h114, 12'h014, ADDR_ERROR, ADDR_CREDIT_LIMIT};
+    values = '{32'd22, q[31:0], {4'd0, q[59:32]}, 32'hFFFF_FFFF, 32'd0, 32'd16};
+    ready_random = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        read_chain = i < 7;
+        read_chain_address = reads[(i + 1) % 8];
+        read_register(reads[i], data, result, "chained read");
+        check(G_AXI, result >= 0, "chained read did not complete");
+      end
+      read_chain = 1'b0;
+      for (int i = 0; i < 6; i++) begin
+        write_chain = i < 5;
+        write_chain_address = writes[(i + 1) % 6];
+        write_chain_data = values[(i + 1) % 6];
+        write_register(writes[i], values[i], result, 4'hF, "chained write");
+        check(G_AXI, result >= 0, "chained write did not complete");
+      end
+      write_chain = 1'b0;
+    end
+    ready_random = 1'b0;
+    expect_modulus(2, q, "MOD[2] written by chained writes");
+    read_expect(ADDR_CREDIT_LIMIT, 32'd16, 32'hFFFF_FFFF, G_REGS, "CREDIT_LIMIT after chained writes");
+  endtask
+
+  // Each listed address is tried with one address bit flipped. An unlisted result gets SLVERR, reads as 0
+  // while every register holds a value other than 0, and changes nothing when written.
+  task automatic address_sweep();
+    logic [11:0] listed [37];
+    logic [11:0] address;
+    bit tried [4096];
+    logic [31:0] data;
+    logic [59:0] q;
+    int result;
+    int count;
+    start_traffic_defaults();
+    set_credit(CREDIT_PROMPT, 100);
+    listed[0] = ADDR_ID;
+    listed[1] = ADDR_STATUS;
+    listed[2] = ADDR_ERROR;
+    listed[3] = ADDR_CREDIT_LIMIT;
+    listed[4] = ADDR_DESC;
+    for (int i = 0; i < 32; i++) begin
+      listed[5 + i] = ADDR_MOD_BASE + 12'(4 * i);
+    end
+    for (int a = 0; a < 4096; a++) begin
+      tried[a] = 1'b0;
+    end
+    for (int m = 0; m < 16; m++) begin
+      load_modulus(m, random_modulus());
+    end
+    write_ok(ADDR_CREDIT_LIMIT, 32'd23);
+
+    // both error flags, from an early fill_last and residues at or above q
+    add_source(1, 64'(mod_value[0]), KIND_AT_OR_ABOVE_Q, -1);
+    source_last_at[(source_count - 1) % MAX_SOURCE] = 0;
+    write_ok(ADDR_DESC, desc_word(0, 1, 1), "tile that raises both error flags");
+    wait_drained(2000, "tile that raises both error flags");
+    check(G_ERROR, expect_range && expect_framing, "bench: the tile did not raise both error flags");
+    check_error_flags("before the address sweep");
+
+    // a staged low word that the sweep must leave in place
+    q = random_modulus();
+    write_ok(mod_lo_address(5), q[31:0], "low word staged across the sweep");
+    fill_enable = 1'b0;
+    count = 0;
+    for (int i = 0; i < 37; i++) begin
+      for (int b = 0; b < 12; b++) begin
+        address = listed[i] ^ (12'd1 << b);
+        if (!mapped(address) && !tried[address]) begin
+          tried[address] = 1'b1;
+          count++;
+          read_register(address, data, result, "with one address bit flipped");
+          axi_write_raw(address, 32'hFFFF_FFFF, result);
+          check(G_REGS, result == int'(RESP_SLVERR), $sformatf("write of 1s to unlisted 0x%03h: response %0d", address, result));
+          axi_write_raw(address, desc_word(1, 1, 1), result);
+          check(G_REGS, result == int'(RESP_SLVERR), $sformatf("descriptor word to unlisted 0x%03h: response %0d", address, result));
+        end
+      end
+    end
+    fill_enable = 1'b1;
+    check_error_flags("after the address sweep");
+    read_expect(ADDR_CREDIT_LIMIT, 32'd23, 32'hFFFF_FFFF, G_REGS, "CREDIT_LIMIT after the address sweep");
+    read_expect(ADDR_STATUS, STATUS_RESET, 32'hFFFF_FFFF, G_REGS, "nothing queued by the address sweep");
+    for (int m = 0; m < 16; m++) begin
+      expect_modulus(m, mod_value[m], $sformatf("MOD[%0d] after the address sweep", m));
+    end
+    expect_response(mod_hi_address(5), {4'd0, q[59:32]}, 4'hF, int'(RESP_OKAY), "MOD_HI[5] with the word staged before the sweep");
+    expect_modulus(5, q, "MOD[5] committed after the address sweep");
+    clear_error_flags();
+    write_ok(ADDR_CREDIT_LIMIT, 32'd16);
+    $display("CHECK axi_errors: %0d unlisted addresses one bit from a listed one read and written twice each", count);
   endtask
 
   // A read and a write of one register accepted on one edge: the read sees the old value
@@ -2367,6 +2553,54 @@ module ksd_tb;
     check_error_flags("after random residues at or above q");
     clear_error_flags();
     $display("CHECK range: 512 reference vectors over 8 moduli (3, 2^60 - 1 and others) streamed and matched");
+    stream_boundary_tiles();
+  endtask
+
+  // Boundary tiles of the reference model. Each row fills one line, and each tile streams alone, so that
+  // with no fill pending every window starts at a multiple of 8 and the row reaches every lane of every
+  // slice. Each tile lies wholly below q or wholly at or above it, which ERROR.RANGE shows.
+  task automatic stream_boundary_tiles();
+    logic [63:0] q;
+    int tiles;
+    int rows;
+    int mismatches;
+    int missed;
+    int tile;
+    $readmemh("tests/cases/boundary_vectors.hex", boundary);
+    rows = 0;
+    mismatches = 0;
+    while (rows < BOUNDARY_ROWS && boundary[rows][191:128] != 64'd0) begin
+      if (lane_word(boundary[rows][127:64], boundary[rows][191:128]) != boundary[rows][63:0]) begin
+        mismatches++;
+      end
+      rows++;
+    end
+    tiles = rows / BOUNDARY_LINES;
+    check(G_DIGITS, tiles > 0 && rows % BOUNDARY_LINES == 0, $sformatf("boundary file holds %0d rows", rows));
+    check(G_DIGITS, mismatches == 0, $sformatf("%0d of %0d boundary rows disagree with the bench's digit function", mismatches, rows));
+
+    for (int b = 0; b < tiles; b++) begin
+      q = boundary[BOUNDARY_LINES * b][191:128];
+      load_modulus(b % 16, q[59:0]);
+      add_tile(b % 16, BOUNDARY_LINES, 1, KIND_BOUNDARY, tile, b);
+      wait_drained(2000, $sformatf("boundary tile %0d", b));
+      check(G_ERROR, expect_range == (boundary[BOUNDARY_LINES * b][127:64] >= q),
+            $sformatf("bench: boundary tile %0d mixes residues below and at or above q", b));
+      check_error_flags($sformatf("after boundary tile %0d (q 0x%015h)", b, q));
+      clear_error_flags();
+    end
+
+    missed = 0;
+    for (int r = 0; r < rows; r++) begin
+      if (boundary_hits[r] != '1) begin
+        missed++;
+        if (missed <= 4) begin
+          fail(G_DIGITS, $sformatf("boundary row %0d reached the slices and lanes 0x%016h only", r, boundary_hits[r]));
+        end
+      end
+    end
+    check(G_DIGITS, missed == 0, $sformatf("%0d boundary rows missed some lane of some slice", missed));
+    $display("CHECK range: %0d boundary tiles of %0d rows each streamed, every row on all 64 lanes", tiles, BOUNDARY_LINES);
   endtask
 
   // ---------------------------------------------------------------------
@@ -2564,6 +2798,7 @@ module ksd_tb;
     source_count = 0;
     source_beat = 0;
     desc_group_next = -1;
+    desc_boundary_next = -1;
     total_fill_beats = 0;
     last_fill_accept = -1;
     core_release_axi_cycle = -1;
@@ -2574,6 +2809,8 @@ module ksd_tb;
     write_open_in_core_reset = 1'b0;
     read_open_in_core_reset = 1'b0;
     core_reset_axi_edges = 0;
+    prev_awready = 1'b0;
+    prev_arready = 1'b0;
     prev_bvalid = 1'b0;
     prev_rvalid = 1'b0;
     prev_bready = 1'b1;
@@ -2581,6 +2818,9 @@ module ksd_tb;
     prev_axi_reset = 1'b1;
     desc_tentative = 1'b0;
     write_either_applies = 1'b0;
+    write_chain = 1'b0;
+    read_chain = 1'b0;
+    ready_random = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
       credit_mode[s] = CREDIT_PROMPT;
       credit_percent[s] = 100;
@@ -2595,6 +2835,10 @@ module ksd_tb;
     clear_statistics();
     for (int v = 0; v < 512; v++) begin
       vectors[v] = '0;
+    end
+    for (int r = 0; r < BOUNDARY_ROWS; r++) begin
+      boundary[r] = '0;
+      boundary_hits[r] = '0;
     end
 
     // power-up reset of both domains
