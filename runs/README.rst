@@ -65,6 +65,11 @@ Function runs of the sign-off command:
      - e8c433e
      - Control draw 18 of 20 caught (bar 14), whole draw 25 of 30 (bar 26).
        See `Mutants, first draw`_.
+   * - mutants-second
+     - 180b113
+     - Whole draw 28 of 30 caught, control 18 of 20; coverage 100% of lines
+       and 209 of 210 branches. All of lock, design, bench, coverage and
+       mutants pass on ``ksd_top``.
 
 Records
 -------
@@ -94,4 +99,19 @@ Survivors 1 and 28 show that the digit vectors did not reach every carry and
 borrow boundary of every 16-bit field in every lane. Survivor 2 needs an AXI
 master that raises the next request right after a handshake, and survivor 10
 an address sweep that flips single address bits of the mapped registers. The
-bench gains those tests; the design is left as it is.
+bench gained those tests, and the design was left as it is. In the second
+draw (commit 180b113) the range run caught survivors 1 and 28 and the address
+sweep caught survivor 10.
+
+Four survivors remain, and we could not make any of them visible at the
+ports. Survivor 2 drops a term of the read channel's idle condition, but with
+``axi_clk`` at half of ``clk`` the register file finishes a read on the
+``clk`` edge halfway through the ``axi_clk`` cycle after acceptance, so no
+``axi_clk`` edge sees a read in flight and not done; the chained master
+found no such edge in any run. Survivor 17 adds reads of a bank pair outside
+the window that no lane takes, and a fill write to that pair still wins.
+Survivors 90 and 106 are reads of our macro models with the enable low,
+whose data the design never takes. The sign-off command allows for such
+reads, but notes that the design is too large for it to prove them
+unused. The one uncovered branch is the model's unknown value for an entry
+read in the cycle it is written, which the design never does.
