@@ -48,6 +48,9 @@ set_output_delay {*}$core -min 0 [get_ports fill_ready]
 set digit_outputs [get_ports {digit_valid[*] digit_last[*] digit_count[*] digit_data[*]}]
 set_output_delay {*}$core -max [expr {0.40 * $core_period}] $digit_outputs
 set_output_delay {*}$core -min 0 $digit_outputs
+# A beat always carries an even count, so each slice ties bit 0 of its count low (its Liberty has no arc
+# to that pin). Stating the constant keeps the digit_count[4s] ports from reading as unconstrained.
+set_case_analysis 0 [get_pins {gen_slice*/digit_*_count[0]}]
 set_input_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports {credit_return[*]}]
 set_input_delay {*}$core -min 0 [get_ports {credit_return[*]}]
 
@@ -74,18 +77,18 @@ set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$axi 0 [get_ports axi_rst_n]
 
 # rst_n is asserted asynchronously: it clears the synchronizer and feeds every synchronous reset directly in
-# test mode, bounded to one core period instead of being timed against clk.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 943
+# test mode, bounded to one core period of the mode instead of being timed against clk.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 # It also forces fill_ready and digit_valid low after their port registers, from the corner to the far end
 # of the long arm. That drop must reach the pins within one core period, and the bound counts the output delay.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {fill_ready digit_valid[*]}] [expr {943 + 0.40 * 943}]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {fill_ready digit_valid[*]}] [expr {1.40 * $core_period}]
 # An asynchronous assertion has no clock edge for a hold check to refer to
 set_false_path -hold -from [get_ports rst_n]
 
 # axi_rst_n enters its synchronizer as data, bounded to half an AXI period.
-set_max_delay -ignore_clock_latency -from [get_ports axi_rst_n] 943
+set_max_delay -ignore_clock_latency -from [get_ports axi_rst_n] [expr {0.50 * $axi_period}]
 # It also forces the AXI readies and valids low after their port registers, which must reach the pins
 # within one AXI period, output delay included.
-set_max_delay -ignore_clock_latency -from [get_ports axi_rst_n] -to [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}] [expr {1886 + 0.50 * 1886}]
+set_max_delay -ignore_clock_latency -from [get_ports axi_rst_n] -to [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}] [expr {1.50 * $axi_period}]
 # Asynchronous too, so no hold check
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -8,15 +8,19 @@ TOP_SLICE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(ope
 TOP_RTL ?= $(filter-out $(TOP_SLICE_FILES) rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 TOP_SLICE_LEF = $(if $(wildcard $(TOP_SLICE_VIEWS)/ksd_slice.lef),$(TOP_SLICE_VIEWS)/ksd_slice.lef,$(TOP_BUILD)/ksd_slice_plan.lef)
 TOP_SLICE_LIB = $(wildcard $(TOP_SLICE_VIEWS)/ksd_slice_SS.lib)
+# Placement times the slices by the slice flow's Liberty once written, else by a model of the placed slice
+TOP_MODEL_DIR = $(TOP_BUILD)/slice_model
+TOP_PLACE_MODEL = $(if $(TOP_SLICE_LIB),,$(TOP_MODEL_DIR)/ksd_slice_SS.lib)
 TOP_ENV = KSD_CONFIG=flow/ksd_top/config.tcl KSD_BUILD=$(TOP_BUILD) KSD_FLOW=flow KSD_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	KSD_RTL="$(TOP_RTL)" KSD_SLICE_RTL="$(if $(findstring ksd_top_dev,$(TOP_RTL)),,$(TOP_SLICE_FILES))" TMPDIR=/tmp
 TOP_OPENROAD = $(TOP_ENV) taskset -c 0-3 openroad -no_init -no_splash -threads 4 -exit
 TOP_SHARED = flow/top.mk flow/ksd_top/config.tcl flow/common/setup.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 
-TOP_KEY_1_synth = $(TOP_SHARED) flow/ksd_top/synth.tcl flow/common/scan.tcl design.json $(TOP_RTL)
+TOP_KEY_1_synth = $(TOP_SHARED) flow/ksd_top/synth.tcl flow/ksd_top/scan.tcl design.json $(TOP_RTL)
 TOP_KEY_2_floorplan = $(TOP_SHARED) flow/ksd_top/floorplan.tcl $(TOP_BUILD)/1_synth.key
 TOP_KEY_3_pdn = $(TOP_SHARED) flow/ksd_top/pdn.tcl $(TOP_BUILD)/2_floorplan.key
-TOP_KEY_4_place = $(TOP_SHARED) flow/ksd_top/place.tcl flow/common/scan_stitch.tcl constraints/ksd_top.sdc $(TOP_BUILD)/3_pdn.key
+TOP_KEY_4_place = $(TOP_SHARED) flow/ksd_top/place.tcl flow/ksd_top/scan_stitch.tcl constraints/ksd_top.sdc $(TOP_PLACE_MODEL) \
+	$(TOP_BUILD)/3_pdn.key
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-ir top-bumps top-check top-check-fails top-early top-image top-force top-slice-model top-timing
 
@@ -32,7 +36,7 @@ $(TOP_BUILD)/%.key: top-force $(TOP_SLICE_LEF)
 
 $(TOP_BUILD)/2_floorplan.key: $(TOP_BUILD)/1_synth.key
 $(TOP_BUILD)/3_pdn.key: $(TOP_BUILD)/2_floorplan.key
-$(TOP_BUILD)/4_place.key: $(TOP_BUILD)/3_pdn.key
+$(TOP_BUILD)/4_place.key: $(TOP_BUILD)/3_pdn.key $(TOP_PLACE_MODEL)
 
 # Planned abstract of the slice, until the slice flow writes its own
 $(TOP_BUILD)/ksd_slice_plan.lef: flow/ksd_top/slice_plan_lef.tcl
@@ -41,7 +45,7 @@ $(TOP_BUILD)/ksd_slice_plan.lef: flow/ksd_top/slice_plan_lef.tcl
 
 $(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/1_synth.key
 	$(TOP_ENV) yosys -q -l $(TOP_BUILD)/1_synth.log -c flow/ksd_top/synth.tcl
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/1_scan.log flow/common/scan.tcl > /dev/null
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/1_scan.log flow/ksd_top/scan.tcl > /dev/null
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.key | $(TOP_BUILD)/1_synth.odb
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/2_floorplan.log flow/ksd_top/floorplan.tcl > /dev/null
@@ -50,7 +54,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.key | $(TOP_BUILD)/2_floorplan.odb
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/3_pdn.log flow/ksd_top/pdn.tcl > /dev/null
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.key | $(TOP_BUILD)/3_pdn.odb
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/4_place.log flow/ksd_top/place.tcl > /dev/null
+	KSD_MODEL_LIB=$(TOP_PLACE_MODEL) $(TOP_OPENROAD) -log $(TOP_BUILD)/4_place.log flow/ksd_top/place.tcl > /dev/null
 
 # Static drop on the placed top, and the bump feed points for signoff/ksd_top.toml
 top-ir: $(TOP_BUILD)/4_place.odb flow/ksd_top/ir.tcl
@@ -85,18 +89,18 @@ $(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.odb flow/common/image.py flow/com
 
 # Slice timing model from the slice flow's placed database, for placed timing of the top before the
 # slice flow writes its views. The driving cell comes out of the SDC: the model would count it into every arc.
-TOP_MODEL_DIR = $(TOP_BUILD)/slice_model
 top-slice-model: $(TOP_MODEL_DIR)/ksd_slice_SS.lib
 $(TOP_MODEL_DIR)/ksd_slice_SS.lib: build/ksd_slice/4_place.odb constraints/ksd_slice.sdc flow/ksd_top/slice_model.tcl
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' constraints/ksd_slice.sdc > $(TOP_MODEL_DIR)/ksd_slice_model.sdc
-	echo 'set_case_analysis 0 [get_ports scan_en]' >> $(TOP_MODEL_DIR)/ksd_slice_model.sdc
 	KSD_CONFIG=flow/ksd_slice/config.tcl KSD_BUILD=build/ksd_slice KSD_FLOW=flow KSD_SLICE_DB=$< \
 	KSD_MODEL_SDC=$(TOP_MODEL_DIR)/ksd_slice_model.sdc KSD_MODEL_LIB=$@ \
 	taskset -c 0-3 openroad -no_init -no_splash -threads 4 -exit -log $(TOP_MODEL_DIR)/model.log flow/ksd_top/slice_model.tcl > /dev/null
 
-# Placed timing of the top at SS with the slice's timing model
-top-timing: $(TOP_BUILD)/4_place.odb flow/ksd_top/timing.tcl
-	$(TOP_ENV) KSD_MODEL_LIB=$(firstword $(TOP_SLICE_LIB) $(wildcard $(TOP_MODEL_DIR)/ksd_slice_SS.lib)) \
-	taskset -c 0-3 openroad -no_init -no_splash -threads 4 -exit -log $(TOP_BUILD)/timing.log flow/ksd_top/timing.tcl > /dev/null
-	cat $(TOP_BUILD)/reports/timing_summary.txt
+# Placed timing of the top at SS with the slice's timing model: the flow's modeless SDC and each sign-off mode
+TOP_MODES = flow func shift
+top-timing: $(TOP_BUILD)/4_place.odb flow/ksd_top/timing.tcl $(TOP_PLACE_MODEL)
+	for mode in $(TOP_MODES); do \
+		KSD_MODE=$$mode KSD_MODEL_LIB=$(TOP_PLACE_MODEL) $(TOP_OPENROAD) -log $(TOP_BUILD)/timing_$$mode.log flow/ksd_top/timing.tcl > /dev/null || exit 1; \
+	done
+	cat $(addprefix $(TOP_BUILD)/reports/timing_,$(addsuffix _summary.txt,$(TOP_MODES)))

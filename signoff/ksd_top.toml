@@ -89,7 +89,7 @@ reason = "AXI reset, synchronized for assertion and release by two plain flops o
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after synthesis, the chains are stitched after global placement, and the clock gates' test enables move to scan_en"
+reason = "scan flops replace the plain flops after synthesis, except in the synchronizers, each slice chain gets two pipeline flops at the top, the chains are stitched after global placement, and the clock gates' test enables move to scan_en"
 
 [power]
 macro_mw.fakeram_256x64 = 4.0

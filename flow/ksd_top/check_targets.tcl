@@ -190,6 +190,8 @@ proc chain_loads {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend loads [list flop $inst]
+            } elseif {[[$inst getMaster] isBlock]} {
+                lappend loads [list block $iterm]
             } elseif {[regexp {^(BUF|INV|HB)} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
@@ -221,6 +223,45 @@ foreach input $scan_inputs output $scan_outputs {
     if {!$reached} { fail "chain from $input does not reach $output" }
     if {$length == 0} { fail "chain from $input is empty" }
 }
+# The slices' chains: one pipeline stage between each test pin and its slice, on both sides
+proc stage_after {net} {
+    set stages {}
+    foreach load [chain_loads $net] {
+        lassign $load kind what
+        if {$kind eq "flop"} { lappend stages $what }
+    }
+    return $stages
+}
+proc reaches_pin {net inst pin} {
+    foreach load [chain_loads $net] {
+        lassign $load kind what
+        if {$kind eq "block" && [$what getInst] eq $inst && [[$what getMTerm] getName] eq $pin} { return 1 }
+    }
+    return 0
+}
+proc reaches_port {net port} {
+    foreach load [chain_loads $net] {
+        if {$load eq [list port $port]} { return 1 }
+    }
+    return 0
+}
+for {set chain 0} {$chain < $slice_chains} {incr chain} {
+    set slice [dict get $slices [expr {$chain / 4}]]
+    set bit [expr {$chain % 4}]
+    set stages [stage_after [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    if {[llength $stages] != 1 || ![reaches_pin [[[lindex $stages 0] findITerm QN] getNet] $slice "scan_in\[$bit\]"]} {
+        fail "scan_in\[$chain\] does not reach slice [expr {$chain / 4}] through one pipeline stage"
+    } else {
+        dict set chained [[lindex $stages 0] getName] 1
+    }
+    set stages [stage_after [[$slice findITerm "scan_out\[$bit\]"] getNet]]
+    if {[llength $stages] != 1 || ![reaches_port [[[lindex $stages 0] findITerm QN] getNet] "scan_out\[$chain\]"]} {
+        fail "slice [expr {$chain / 4}] does not reach scan_out\[$chain\] through one pipeline stage"
+    } else {
+        dict set chained [[lindex $stages 0] getName] 1
+    }
+}
+
 set loose 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

@@ -56,12 +56,25 @@ set buffer_cell BUFx2_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t
 
-# Scan: the top's own four chains; synchronizer flops stay off them
+# Scan: the top's own four chains. The flops inside the synchronizer wrappers stay plain flops and off
+# the chains; synthesis lists the wrappers' instance paths, and scan_exclude matches exactly the flops below them.
 set scan_enable scan_en
 set scan_inputs {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}
 set scan_outputs {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}
 set scan_chains 4
-set scan_exclude {*sync*}
+set synchronizer_modules {ksd_reset_sync ksd_sync_2ff}
+set synchronizer_file $build_dir/synchronizers.txt
+set scan_exclude {}
+if {[file exists $synchronizer_file]} {
+    foreach path [split [string trim [read [open $synchronizer_file]]] \n] {
+        lappend scan_exclude "[string map {\\ \\\\ * \\* ? \\? [ \\[ ] \\]} $path].*"
+    }
+}
+
+# The slices' chains cross the die between the corner block's test pins and the slices. Each gets one
+# pipeline stage on its way in and one on its way out, placed halfway (place.tcl).
+set slice_chains 32
+set scan_stage_cell SDFHx1_ASAP7_75t_L
 
 # Floorplan, in um. The outer strips follow from a track count (README of this folder).
 set outer_long 40.0
@@ -91,4 +104,8 @@ set supply_volts 0.70
 
 # Placement
 set place_density 0.55
+
+# Buffer trunk of the asynchronous rst_n drop to the digit_valid gates
+set reset_trunk_cell BUFx12f_ASAP7_75t_L
+set reset_trunk_pitch 100
 set threads 4

@@ -111,8 +111,10 @@ foreach span $channel_spans {
     cut_rows_across $x0 $x1 [expr {$long_y0 - $row_halo}] [expr {$long_y0 + $slice_h + $row_halo}]
 }
 
-# Taps, after cutting the rows under the slices
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $row_halo -halo_width_y $row_halo
+# Taps, after cutting the rows under the slices. Rows stop one row short of a slice's halo: the grid's
+# straps end at the halo, so the rail at its edge would be fed only from the ends of its row.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $row_halo \
+    -halo_width_y [expr {$row_halo + $row_h}]
 
 # Pins
 proc port_layer_track {layer_name coordinate} {
@@ -181,8 +183,13 @@ foreach name $axi_pins {
 }
 puts "FLOORPLAN AXI pins on the west edge from [format %.1f $axi_low] to [format %.1f $y] um"
 
-# Clock, reset and test on the corner block's west edge
-set misc_pins [concat clk rst_n test_mode scan_en [bits scan_in 36] [bits scan_out 36]]
+# rst_n on the corner block's south edge near its east end, where its drop to the digit ports sets
+# off along the inner strips and toward the fill ports
+set reset_x [expr {[port_layer_track $pin_layer_vertical [dbu [expr {$corner_w - 2 * $inner_strip}]]] / double($dbu)}]
+pin_on_edge rst_n south $pin_layer_vertical $reset_x
+
+# Clock and test on the corner block's west edge
+set misc_pins [concat clk test_mode scan_en [bits scan_in 36] [bits scan_out 36]]
 set y [expr {$long_h / 2 - [llength $misc_pins] * $misc_pin_pitch / 2}]
 foreach name $misc_pins {
     pin_on_edge $name west $pin_layer_horizontal [expr {[port_layer_track $pin_layer_horizontal [dbu $y]] / double($dbu)}]

@@ -3,13 +3,31 @@ yosys -import
 source $::env(KSD_CONFIG)
 file mkdir $build_dir/reports
 
-# Views; the slice is a black box, from its timing model when the slice flow has written one
-foreach lib [concat $libs_ss $macro_libs] {
-    read_liberty -lib -ignore_miss_func $lib
-}
+# Sources; the slice is a black box, from its timing model when the slice flow has written one
 set sources $rtl_files
 if {![llength $macro_libs] && [info exists ::env(KSD_SLICE_RTL)]} {
     lappend sources {*}$::env(KSD_SLICE_RTL)
+}
+
+# Synchronizer instances, from an elaboration that keeps the hierarchy. Each module instance then gets a
+# module of its own named after its path, and the scan step keeps the flops below these paths plain.
+read_slang -D SYNTHESIS --best-effort-hierarchy --top $design --blackboxed-module ksd_slice {*}$sources
+tee -q -o $build_dir/hierarchy.txt ls
+set synchronizers {}
+foreach line [split [read [open $build_dir/hierarchy.txt]] \n] {
+    if {[regexp {^\s*(\w+)\$ksd_top\.(\S+)$} $line -> module path] && $module in $synchronizer_modules} {
+        lappend synchronizers $path
+    }
+}
+if {![llength $synchronizers]} { error "no instance of $synchronizer_modules found" }
+set list [open $synchronizer_file w]
+puts $list [join [lsort $synchronizers] \n]
+close $list
+design -reset
+
+# Views
+foreach lib [concat $libs_ss $macro_libs] {
+    read_liberty -lib -ignore_miss_func $lib
 }
 read_slang -D SYNTHESIS --top $design --blackboxed-module ksd_slice {*}$sources
 hierarchy -check -top $design
