@@ -164,6 +164,13 @@ significant) in bits ``[16d +: 16]`` of the lane. Lanes at and above ``n``
 are zero. A beat never holds residues of two passes, and the last beat of each
 pass has ``digit_last`` high. ``n`` is always even.
 
+Outside reset, ``digit_last`` and ``digit_count`` of a slice are 0 in every
+cycle in which its ``digit_valid`` is low, and its ``digit_data`` keeps the
+digits of its last beat. A slice reads ahead of its credit into an elastic
+buffer of 63 beats, so a tile whose passes fit in 63 beats of that slice is
+read out whole, and its tile buffer freed for the next fill, even while no
+credit returns.
+
 ``digit_valid``, ``digit_last``, ``digit_count`` and the slice's bits of
 ``digit_data`` belong to that slice alone and have no ready: the array has
 taken a beat when ``digit_valid`` is high on an edge. Slices are independent,
