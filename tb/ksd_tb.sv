@@ -1016,6 +1016,8 @@ module ksd_tb;
   longint fill_ready_rise;
   logic [1023:0] fill_data_next;
   logic [7:0] credit_next;
+  logic [511:0] held_data [SLICES];
+  bit held_known [SLICES];
   longint last_fill_accept;
   longint total_fill_beats;
 
@@ -1217,6 +1219,24 @@ module ksd_tb;
         end
       end else if (fill_ready && rst_n && !fill_wanted()) begin
         fail(G_FILL, "fill_ready is high with no tile left to fill");
+      end
+
+      // between beats: no last flag or count, and the digits of the last beat stay
+      for (int s = 0; s < SLICES; s++) begin
+        if (!rst_n) begin
+          held_known[s] = 1'b0;
+        end else if (digit_valid[s]) begin
+          held_data[s] = digit_data[512 * s +: 512];
+          held_known[s] = 1'b1;
+        end else begin
+          if (digit_last[s] || digit_count[4 * s +: 4] != 4'd0) begin
+            fail(G_DIGITS, $sformatf("slice %0d: digit_last %0d and digit_count %0d with digit_valid low",
+                                     s, digit_last[s], digit_count[4 * s +: 4]));
+          end
+          if (held_known[s] && digit_data[512 * s +: 512] != held_data[s]) begin
+            fail(G_DIGITS, $sformatf("slice %0d: digit_data changed with digit_valid low", s));
+          end
+        end
       end
 
       // digit beats and credit
@@ -1662,7 +1682,72 @@ module ksd_tb;
     stalled_slices_reach(6, "all stalled, limit raised to 6");
     set_credit(CREDIT_RANDOM, 40);
     wait_drained(4000, "credit, all stalled");
+
+    // pulses with nothing outstanding are ignored, so the limit still holds afterwards
+    settle_credit("before credit pulses at zero");
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        credit_force[s] = 1'b1;
+      end
+      wait_clk(1);
+      for (int s = 0; s < SLICES; s++) begin
+        credit_force[s] = 1'b0;
+      end
+      wait_clk(2);
+    end
+    wait_clk(10);
+    write_ok(ADDR_CREDIT_LIMIT, 32'd3, "limit 3 after credit pulses at zero");
+    set_credit(CREDIT_STALL, 0);
+    add_tile_quiet(0, 4, 2, KIND_BELOW_Q);
+    wait_clk(150);
+    stalled_slices_reach(3, "stalled after credit pulses at zero, limit 3");
+    set_credit(CREDIT_PROMPT, 100);
+    wait_drained(3000, "credit pulses at zero");
+
+    // read-ahead: with no credit at all, the 48 beats of a tile of 8 lines and 6 passes go into the
+    // elastic buffer, so its tile buffer frees and the next-but-one tile fills before any credit returns
+    settle_credit("before the read-ahead");
+    write_ok(ADDR_CREDIT_LIMIT, 32'd2, "limit 2 for the read-ahead");
+    set_credit(CREDIT_STALL, 0);
+    add_tile(0, 8, 6, KIND_BELOW_Q, tile_a);
+    add_tile(1, 1, 1, KIND_BELOW_Q, tile_b);
+    add_tile(2, 2, 1, KIND_BELOW_Q, tile);
+    waited = 0;
+    while (tile_filled[tile] < 8 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(G_CREDIT, tile_filled[tile] == 8,
+          $sformatf("read-ahead: %0d of 8 beats of the next-but-one tile accepted in %0d cycles with no credit returned",
+                    tile_filled[tile], waited));
+    wait_clk(40);
+    stalled_slices_reach(2, "read-ahead, limit 2");
+    for (int s = 0; s < SLICES; s++) begin
+      check(G_CREDIT, slice_tile[s] == tile_a && credit_owed[s] == 2,
+            $sformatf("read-ahead: slice %0d sent %0d beats with no credit returned, expected 2", s, credit_owed[s]));
+    end
+    $display("CHECK credit: with no credit returned, the next-but-one tile filled %0d cycles after its descriptor", waited);
+    set_credit(CREDIT_PROMPT, 100);
+    wait_drained(4000, "read-ahead");
     check_error_flags("credit end");
+  endtask
+
+  // Prompt credit until every slice has nothing outstanding
+  task automatic settle_credit(input string what);
+    bit settled;
+    set_credit(CREDIT_PROMPT, 100);
+    settled = 1'b0;
+    for (int waited = 0; waited < 200 && !settled; waited++) begin
+      @(posedge clk);
+      settled = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        if (outstanding[s] != 0 || credit_owed[s] != 0) begin
+          settled = 1'b0;
+        end
+      end
+    end
+    wait_clk(10);
+    check(G_CREDIT, settled, $sformatf("%s: beats still outstanding", what));
   endtask
 
   // ---------------------------------------------------------------------
@@ -2552,6 +2637,16 @@ module ksd_tb;
     wait_drained(3000, "random residues at or above q");
     check_error_flags("after random residues at or above q");
     clear_error_flags();
+
+    // the lanes still hold residues at or above q: a cleared flag stays clear while idle and over a tile
+    // wholly below q
+    wait_clk(60);
+    check_error_flags("ERROR.RANGE cleared, idle after residues at or above q");
+    add_tile_quiet(12, 4, 1, KIND_BELOW_Q);
+    wait_drained(2000, "in-range tile after residues at or above q");
+    check(G_ERROR, !expect_range, "bench: the in-range tile had residues at or above q");
+    wait_clk(60);
+    check_error_flags("after an in-range tile following residues at or above q");
     $display("CHECK range: 512 reference vectors over 8 moduli (3, 2^60 - 1 and others) streamed and matched");
     stream_boundary_tiles();
   endtask
@@ -2826,6 +2921,7 @@ module ksd_tb;
       credit_percent[s] = 100;
       credit_force[s] = 1'b0;
       credit_owed[s] = 0;
+      held_known[s] = 1'b0;
       slice_residues[s] = 0;
       slice_beats[s] = 0;
     end
