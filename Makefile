@@ -21,9 +21,11 @@ test: test-model test-function test-flow test-early
 test-model:
 	python3 -m pytest -q tests
 
+SIGNOFF_JOBS ?= 12
+
 test-function:
-	signoff run signoff/ksd_top.toml --only lock,design,bench --out $(CI_OUT)/ksd_top-function
-	signoff run signoff/ksd_slice.toml --only lock,design,bench --out $(CI_OUT)/ksd_slice-function
+	signoff run signoff/ksd_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ksd_top-function
+	signoff run signoff/ksd_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ksd_slice-function
 
 test-flow: slice-place slice-check slice-check-fails
 

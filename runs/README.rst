@@ -70,6 +70,13 @@ Function runs of the sign-off command:
      - Whole draw 28 of 30 caught, control 18 of 20; coverage 100% of lines
        and 209 of 210 branches. All of lock, design, bench, coverage and
        mutants pass on ``ksd_top``.
+   * - slice-mutants
+     - af83386
+     - ``ksd_slice`` draw: whole 30 of 30 caught, control 14 of 20 (bar 14),
+       after the bench gained checks of the digit outputs between beats,
+       credit pulses at a count of zero and the read-ahead buffer (13 of 20
+       before). The six control survivors are loads between beats and reads
+       of the macro models with the enable low, which no port shows.
 
 Records
 -------
