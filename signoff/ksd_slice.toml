@@ -63,3 +63,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis, the chains are stitched after global placement, and the clock gates' test enables move to scan_en"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["digit_n_count[0]", "digit_e_count[0]"]
+reason = "a beat always holds an even number of residues, so bit 0 of the count is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_lines[7]"]
+reason = "the slice keeps the last line of a tile, L - 1, in 7 bits; for L from 1 to 128 that never needs bit 7 of L"

@@ -1,4 +1,4 @@
-# Picture of a placed DEF as PNG, with macros, standard cells and pins drawn as boxes:
+# Picture of a placed or routed DEF as PNG, with macros, standard cells and pins drawn as boxes (row fill left out):
 # klayout -zz -r flow/common/image.py -rd def=X.def -rd png=X.png -rd lefs="A.lef B.lef"
 import pya
 
@@ -25,7 +25,7 @@ kinds = {
 canvas.shapes(kinds["die"][0]).insert(top.bbox())
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith("VIA"):
+    if name.startswith("VIA") or name.startswith("FILLER"):
         continue
     if name.startswith("fake"):
         kind = "macros"

@@ -2,6 +2,7 @@
 source $::env(KSD_FLOW)/common/setup.tcl
 read_db [stage_db 4_1_global_place]
 read_constraints $sdc_file
+relax_scan_enable
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use

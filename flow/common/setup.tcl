@@ -6,8 +6,21 @@ foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 source $platform/liberty_suppressions.tcl
-foreach lib [concat $libs_ss $macro_libs] {
-    read_liberty $lib
+
+# Liberty at SS alone, or at each corner that the stage names in corners before sourcing this
+# file. The macros have a typical view only, which serves every corner.
+if {![info exists corners]} { set corners {} }
+if {[llength $corners]} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat [cell_libs $corner] $macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $libs_ss $macro_libs] {
+        read_liberty $lib
+    }
 }
 
 proc stage_db {name} {
@@ -75,6 +88,15 @@ proc set_wire_parasitics {} {
     set_wire_rc -clock -layer M5
 }
 
+# Scan enable switches only in shift, at a tenth of the functional rate, and sign-off holds it by
+# case analysis in each mode. The flow leaves it free so that gated registers stay timed, and gives
+# its paths the shift period, so that repair builds no functional-speed tree for it.
+proc relax_scan_enable {} {
+    set ports [get_ports $::scan_enable]
+    set_multicycle_path -setup 10 -from $ports
+    set_multicycle_path -hold 9 -from $ports
+}
+
 # Unconstrained endpoints, unclocked registers, missing port delays and loops stop the stage.
 # Before the chains are stitched the open scan inputs count as unconstrained, so leave that out then.
 proc check_constraints {{checks {}}} {
@@ -86,6 +108,19 @@ proc report_slack {tag} {
     set wns [sta::worst_slack_cmd max]
     set tns [sta::total_negative_slack_cmd max]
     puts [format "%s: WNS %.1f ps, TNS %.1f ps" $tag [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
+}
+
+# Setup and hold slack at each loaded corner
+proc report_corners {tag} {
+    foreach corner [sta::scenes] {
+        set scene [sta::find_scene $corner]
+        set figures {}
+        foreach side {max min} {
+            lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        puts [format "%s at %s: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps" $tag $corner {*}$figures]
+    }
 }
 
 # Every supply pin of every instance on a supply net; run after anything adds cells

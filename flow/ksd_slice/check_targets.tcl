@@ -30,12 +30,13 @@ set core [$block getCoreArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 
-# Utilization: cells, taps and macros over the core, at or below the routed target of 53%
+# Utilization: cells, taps and macros over the core (row fill aside), at or below the routed target of 53%
 set utilization_limit 53.0
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getName] in $fill_cells} continue
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / $core_area}]

@@ -19,16 +19,20 @@ if {[info exists ::env(KSD_RTL)]} {
 set sdc_file constraints/ksd_slice.sdc
 set clock_period_ps 943
 
-# Libraries at SS: flops and clock buffers from the first flavour
+# Cell libraries of one corner (SS, TT or FF): flops and clock buffers from the first flavour
 set vt_flavours {LVT RVT SLVT}
-set libs_ss {}
-foreach vt $vt_flavours {
-    lappend libs_ss $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    lappend libs_ss $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    lappend libs_ss $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    lappend libs_ss $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    lappend libs_ss $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+proc cell_libs {corner} {
+    set libs {}
+    foreach vt $::vt_flavours {
+        lappend libs $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        lappend libs $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        lappend libs $::platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        lappend libs $::platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        lappend libs $::platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    return $libs
 }
+set libs_ss [cell_libs SS]
 set flop_lib $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 set macros {fakeram_256x64 fakeregfile_64x64}
@@ -76,6 +80,30 @@ set scan_chains 4
 set scan_exclude {}
 
 set threads 8
+
+# Clock tree in LVT. The macros' clock pins hang on the register tree, each macro through a
+# buffer of its own, whose delay with its wire is taken as 65 ps plus 0.3 ps per um at SS.
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_macro_buffer BUFx12f_ASAP7_75t_L
+set cts_macro_delay 65
+set cts_wire_delay 0.3
+set clock_tree_macros $macros
+
+# Repair margins in ps. Hold keeps 10 ps for routed parasitics and the flat timing of the top.
+# Hold repair may use the delay cells: about 1,200 macro inputs need 50 ps of hold each.
+set setup_margin 5
+set hold_margin 10
+set hold_delay_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+set hold_buffer_percent 40
+
+# Routing: global-route capacity kept back on every signal layer, then row fill in every
+# flavour, since the filler takes each gap's implant from its neighbours
+set routing_adjustment 0.25
+set fill_cells {}
+foreach flavour {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 
 # Register groups whose worst paths the timing report lists
 set report_groups {

@@ -87,6 +87,15 @@ foreach inst [concat $banks $buffers] {
 # Taps along every row, with end caps beside the macros
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 1 -halo_width_y 1
 
+# Global placement keeps out of the rows under the banks. It filled them with crossbar logic
+# that drew the bank read data down into the strip, whose horizontal tracks the south pins need
+# to reach the pin channels. The blockage is soft, so the taps stay and legalization may use it.
+foreach bank $banks {
+    set box [[$block findInst $bank] getBBox]
+    set blockage [odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
+    $blockage setSoft
+}
+
 # Pins by edge
 source $::env(KSD_FLOW)/ksd_slice/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
