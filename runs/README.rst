@@ -48,6 +48,25 @@ without macros, in um2.
      - -
      - 2,290 (synthesis)
 
+   * - top-place-fix
+     - 985a837
+     - detailed placement
+     - -20.3 (estimate)
+     - -20.3
+     - +18.2
+     - -
+     - -
+     - -
+   * - slice-first-route
+     - 3e24a73
+     - routed, GDS, whole sign-off
+     - -19.0
+     - -225
+     - +0.9
+     - 0
+     - 0
+     - 2,918
+
 Function runs of the sign-off command:
 
 .. list-table::
@@ -84,6 +103,9 @@ Records
 * ``slice_trial_place.rst``: slice synthesis count, the ``LANES`` decision
   and the placed timing.
 * ``top_trial_place.rst``: top floorplan, placed timing and the first IR run.
+* ``top_place_fix.rst``: scan pipeline stages, reset trunk and the IR run
+  with spread slice currents.
+* ``slice_first_route.rst``: the first routed slice and its whole sign-off run.
 
 Mutants, first draw
 ^^^^^^^^^^^^^^^^^^^

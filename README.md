@@ -8,31 +8,38 @@ and eight digit buffers each), and streams it to the inner-product array once
 per group of target moduli, 64 residues a cycle. The block is built for ASAP7
 at 1.06 GHz in an L-shaped outline around the array.
 
-![Placed ksd_slice, run slice-trial-place](runs/ksd_slice_place.png)
+![Routed ksd_slice, run slice-first-route](runs/ksd_slice_route.png)
 
-**Status: not signed off.** The trial netlist is placed at both levels; the
-slice meets its placed timing target and the top does not yet. Clock trees,
-routing, GDS and the whole sign-off are open work. RTL is not frozen.
+**Status: not signed off.** Both levels are placed from committed files. The
+slice is also routed to GDS with its hand-off views; its whole sign-off run
+fails on setup (-19 ps), slew, IR drop, two structure items and the record,
+as `runs/slice_first_route.rst` describes. The top has no clock tree or
+routing yet. RTL is not frozen.
 
 ## Targets and results
 
-Figures are from the runs named in the last column, recorded in
-`runs/README.rst`; all are at commit `e8c433e` or earlier, as that table says.
+Each figure names its run; the runs and their commits are in
+`runs/README.rst`. Figures that rest on the macros' typical-only Liberty or on
+a placement-stage slice model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Stream throughput, no fill pending | 64 residues/cycle | 64.00 | bench `+test=workload` |
-| Stream throughput while the next tile fills | 48 residues/cycle | 48.03 | bench `+test=workload` |
+| Stream throughput, no fill pending | 64 residues/cycle | 64.00 | bench `+test=workload` (commit af83386) |
+| Stream throughput while the next tile fills | 48 residues/cycle | 48.03 | bench `+test=workload` (commit af83386) |
 | First beat after the last fill beat | 18 cycles | 12 | bench `+test=latency` |
-| Bench runs passing | 11 of 11 | 11 of 11 | `signoff --only bench` |
-| Slice placed setup WNS at SS (milestone) | -47 ps | -1.3 ps | slice-trial-place |
-| Top placed setup WNS at SS (milestone) | -47 ps | -201 ps (no slice model), -751 ps (placement model) | top-trial-place |
-| Setup at SS with OCV, hold at SS and FF | met | not yet measured (no clock tree) | |
-| SLVT share of cells | at most 28% | 2.9% (slice, placed) | slice-trial-place |
-| Slice utilization (routed) | 53% | 49.4% placed | slice-trial-place |
+| Bench runs, coverage | 11 runs; 90% lines and branches | 11 pass; 100% lines, 209 of 210 branches | mutants-second |
+| Mutants caught (top; slice) | 26 of 30 and 14 of 20 | 28 and 18; 30 and 14 | mutants-second; slice-mutants |
+| Slice setup at SS, routed | 0 ps | -19.0 ps | slice-first-route |
+| Slice hold at SS and FF, routed | 0 ps | +3.2 ps, +0.9 ps | slice-first-route |
+| Top placed setup at SS (milestone -47 ps) | -47 ps | -20.3 ps (estimate: slice model from its placed database) | top-place-fix |
+| SLVT share of cells | at most 28% | 3.3% (slice, routed) | slice-first-route |
+| Slice utilization, routed | 53% | 50.8% | slice-first-route |
 | Channels between slices | at most 12 um | 11.88 to 11.99 um | top-trial-place |
-| Static IR drop | 0.6% slice, 2.4% top | 6.0% VDD, 6.5% VSS top (slice current on one node) | top-trial-ir |
-| Routing layers | slice M1-M6, top M7, M8-M9 power | held by the flow settings | `make slice-check top-check` |
+| Static IR drop, slice | 0.6% | 1.48% VDD, 1.45% VSS | slice-first-route |
+| Static IR drop, top | 2.4% | 1.53% VDD, 1.55% VSS (OpenROAD, slice current spread over its M6 pins) | top-place-fix |
+| Slice DRC and LVS | clean | clean | slice-first-route |
+| Routing layers | slice M1-M6, top M7, M8-M9 power | held by the flow settings and checks | `make slice-check top-check` |
+| Revision B | every target again | not started | |
 
 ## Layout of the repository
 
@@ -62,8 +69,8 @@ The test command is
 
     make test
 
-It runs the model tests, `signoff run --only lock,design,bench,mutants` on the
-top and `--only lock,design,bench` on the slice, the slice flow through global
+It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
+on the top and `--only lock,design,bench,mutants` on the slice, the slice flow through global
 placement with the floorplan and scan target check (and its failure on a
 turned bank), and `signoff run --early` on both levels. `.ci/run` installs
 pytest if it is missing and calls it.
@@ -73,6 +80,8 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make slice-place`, `make slice-detail-place` | slice through global / detailed placement |
+| `make slice-cts`, `make slice-route`, `make slice-final`, `make slice-views` | slice clock tree, routing, GDS and hand-off views |
+| `make slice-signoff` | the whole sign-off run of the slice |
 | `make top-place` | top through placement |
 | `make slice-check`, `make top-check` | floorplan and scan targets on the placed database |
 | `make model` | Murphi models (outside CI) |
