@@ -122,7 +122,8 @@ The block has 36 scan chains. Each shifts from ``scan_in[c]`` to
    * - Chains
      - Run through
    * - ``4s`` to ``4s + 3``
-     - Slice ``s``, for ``s`` = 0 to 7
+     - Slice ``s``, for ``s`` = 0 to 7, with one pipeline flop in the top
+       before the slice and one after it
    * - 32 to 35
      - The top logic
 
@@ -183,7 +184,9 @@ Pins
 The fill pins lie on the outer (south) edge of the long arm, centered about
 500 um from the west end over about 150 um. The AXI4-Lite pins, with
 ``axi_clk`` and ``axi_rst_n``, lie on the outer (west) edge of the short arm.
-The clock, reset and test pins lie on the west edge of the corner block. The
+``clk`` and the test pins lie on the west edge of the corner block, and
+``rst_n`` on its south edge, near the start of its buffer trunk to
+the ``digit_valid`` gates. The
 digit and credit pins of each slice lie on the inner edge directly in front of
 it, on the north edge of the long arm for slices 0 to 3 and on the east edge
 of the short arm for slices 4 to 7. The array's input stage can therefore take
