@@ -23,7 +23,7 @@ module ksd_bank_scheduler #(
   output logic                     read_valid,
   output logic [1:0]               read_code,
   output logic                     read_last,
-  output logic [59:0]              beat_modulus,
+  output logic [2*PAIRS-1:0][59:0] beat_modulus,
   output logic                     status_release
 );
 
@@ -200,8 +200,17 @@ module ksd_bank_scheduler #(
     end
 
   // Modulus travels with the beat
-  always_ff @(posedge clk)
-    if (read_valid)
-      beat_modulus <= modulus[read_half];
+  // Each lane gets its own copy, because one register driving the compare and subtract logic of all
+  // lanes missed setup through its buffer tree. Keep stops synthesis from merging the equal copies.
+  for (genvar i = 0; i < 2 * PAIRS; i++) begin : copies
+    logic [59:0] lane_modulus;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      if (read_valid)
+        lane_modulus <= modulus[read_half];
+
+    assign beat_modulus[i] = lane_modulus;
+  end
 
 endmodule

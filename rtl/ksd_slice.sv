@@ -76,7 +76,7 @@ module ksd_slice #(
   logic                       read_valid;
   logic [1:0]                 read_code;
   logic                       read_last;
-  logic [59:0]                beat_modulus;
+  logic [LANES_FED-1:0][59:0] beat_modulus;
   logic                       beat_leaves;
 
   ksd_bank_scheduler #(
@@ -174,7 +174,7 @@ module ksd_slice #(
       .load_centered (crossbar_valid),
       .load_digits   (centered_valid),
       .residue       (residue[i]),
-      .modulus       (beat_modulus),
+      .modulus       (beat_modulus[i]),
       .range_error   (range_error[i]),
       .digits        (digits[i])
     );
