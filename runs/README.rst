@@ -89,6 +89,12 @@ Function runs of the sign-off command:
      - Whole draw 28 of 30 caught, control 18 of 20; coverage 100% of lines
        and 209 of 210 branches. All of lock, design, bench, coverage and
        mutants pass on ``ksd_top``.
+   * - function-per-lane-modulus
+     - 289f147
+     - After the per-lane modulus registers: ``ksd_top`` lock, design,
+       bench, coverage and mutants pass (whole draw 28 of 30, control 18 of
+       20); ``ksd_slice`` lock, design, bench and mutants pass (30 of 30,
+       14 of 20).
    * - slice-mutants
      - af83386
      - ``ksd_slice`` draw: whole 30 of 30 caught, control 14 of 20 (bar 14),

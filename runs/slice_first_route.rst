@@ -63,7 +63,8 @@ subtract logic of all eight lanes through a buffer tree:
    arrival 1176.9, required 1157.9
 
 The fix is in the RTL: each lane now gets its own copy of the modulus register
-(commit after af83386). The drop sits at the digit buffers, whose supply
+(commit 289f147). After the clock tree the worst path of the new netlist runs
+from the crossbar register into a lane, at +6.1 ps. The drop sits at the digit buffers, whose supply
 rails are reached only by the thin M5 straps at 5.4 um pitch; the slice's
 power is 134.5 mW on the workload, twice the plan's 64 mW estimate, most of it
 in the macros. A denser grid over the buffers is the next flow change, with a
