@@ -67,6 +67,16 @@ without macros, in um2.
      - 0
      - 2,918
 
+   * - slice-second-route
+     - 289f147
+     - routed, GDS, whole sign-off
+     - -6.2
+     - -11.7
+     - -1.2
+     - 0
+     - 0
+     - 3,037
+
 Function runs of the sign-off command:
 
 .. list-table::
@@ -112,6 +122,10 @@ Records
 * ``top_place_fix.rst``: scan pipeline stages, reset trunk and the IR run
   with spread slice currents.
 * ``slice_first_route.rst``: the first routed slice and its whole sign-off run.
+* ``slice_second_route.rst``: the slice with one modulus register per lane;
+  its whole sign-off run passes 23 checks and fails slack, electrical, clocks
+  and ir, which stand in ``signoff/pending``. Its figures are recorded in
+  ``runs/signoff.csv``.
 
 Mutants, first draw
 ^^^^^^^^^^^^^^^^^^^

@@ -8,13 +8,15 @@ and eight digit buffers each), and streams it to the inner-product array once
 per group of target moduli, 64 residues a cycle. The block is built for ASAP7
 at 1.06 GHz in an L-shaped outline around the array.
 
-![Routed ksd_slice, run slice-first-route](runs/ksd_slice_route.png)
+![Routed ksd_slice, run slice-second-route](runs/ksd_slice_route.png)
 
 **Status: not signed off.** Both levels are placed from committed files. The
 slice is also routed to GDS with its hand-off views; its whole sign-off run
-fails on setup (-19 ps), slew, IR drop, two structure items and the record,
-as `runs/slice_first_route.rst` describes. The top has no clock tree or
-routing yet. RTL is not frozen.
+(`runs/slice_second_route.rst`, commit 289f147) passes 23 checks, DRC and LVS
+among them, and fails setup by 6.2 ps on three endpoints, hold by 1.2 ps on
+one, slew on 63 pins, port skew on two registers and the slice's IR share.
+Those misses stand in `signoff/pending`. The top has no clock tree or routing
+yet, and RTL is not frozen.
 
 ## Targets and results
 
@@ -29,15 +31,16 @@ a placement-stage slice model are estimates.
 | First beat after the last fill beat | 18 cycles | 12 | bench `+test=latency` |
 | Bench runs, coverage | 11 runs; 90% lines and branches | 11 pass; 100% lines, 209 of 210 branches | mutants-second |
 | Mutants caught (top; slice) | 26 of 30 and 14 of 20 | 28 and 18; 30 and 14 | mutants-second; slice-mutants |
-| Slice setup at SS, routed | 0 ps | -19.0 ps | slice-first-route |
-| Slice hold at SS and FF, routed | 0 ps | +3.2 ps, +0.9 ps | slice-first-route |
+| Slice setup at SS, routed | 0 ps | -6.2 ps (3 endpoints) | slice-second-route |
+| Slice hold at SS and FF, routed | 0 ps | -1.2 ps (1 scan input), +2.3 ps | slice-second-route |
 | Top placed setup at SS (milestone -47 ps) | -47 ps | -20.3 ps (estimate: slice model from its placed database) | top-place-fix |
-| SLVT share of cells | at most 28% | 3.3% (slice, routed) | slice-first-route |
-| Slice utilization, routed | 53% | 50.8% | slice-first-route |
+| SLVT share of cells | at most 28% | 2.8% (slice, routed) | slice-second-route |
+| Slice utilization, routed | 53% | 51.4% | slice-second-route |
 | Channels between slices | at most 12 um | 11.88 to 11.99 um | top-trial-place |
-| Static IR drop, slice | 0.6% | 1.48% VDD, 1.45% VSS | slice-first-route |
+| Static IR drop, slice | 0.6% | 1.48% VDD, 1.45% VSS | slice-second-route |
 | Static IR drop, top | 2.4% | 1.53% VDD, 1.55% VSS (OpenROAD, slice current spread over its M6 pins) | top-place-fix |
-| Slice DRC and LVS | clean | clean | slice-first-route |
+| Slice DRC and LVS | clean | clean | slice-second-route |
+| Slice slew and port skew | Liberty limits; 5% or 30 ps | 63 pins over 0.32 ns; 48.7 ps on 2 registers | slice-second-route |
 | Routing layers | slice M1-M6, top M7, M8-M9 power | held by the flow settings and checks | `make slice-check top-check` |
 | Revision B | every target again | not started | |
 
