@@ -1,4 +1,4 @@
-# Shared start of every OpenROAD stage: settings, views and helpers
+# Shared start of every OpenROAD stage: settings, views and procedures
 source $::env(KSD_CONFIG)
 set_thread_count $threads
 
