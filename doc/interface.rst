@@ -166,7 +166,8 @@ pass has ``digit_last`` high. ``n`` is always even.
 
 Outside reset, ``digit_last`` and ``digit_count`` of a slice are 0 in every
 cycle in which its ``digit_valid`` is low, and its ``digit_data`` keeps the
-digits of its last beat. A slice reads ahead of its credit into an elastic
+digits of its last beat. Before a slice's first beat after power-up its
+``digit_data`` is undefined, since the datapath registers have no reset. A slice reads ahead of its credit into an elastic
 buffer of 63 beats, so a tile whose passes fit in 63 beats of that slice is
 read out whole, and its tile buffer freed for the next fill, even while no
 credit returns.
@@ -314,7 +315,8 @@ The block holds one write and one read at a time. It raises ``s_axi_awready``
 and ``s_axi_wready`` together, for one cycle, once both ``s_axi_awvalid`` and
 ``s_axi_wvalid`` are high, and answers on ``s_axi_bvalid`` a few cycles later.
 ``s_axi_arready`` works alike for reads. ``BVALID`` and ``RVALID`` stay high
-until taken.
+until taken. ``BRESP`` and ``RRESP`` read OKAY from reset until the first
+response, and ``RDATA`` is undefined until the first read returns.
 
 Same-cycle outcomes
 ^^^^^^^^^^^^^^^^^^^

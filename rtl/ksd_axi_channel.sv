@@ -99,8 +99,11 @@ module ksd_axi_channel (
     end
   end
 
+  // The response bits are cleared with the channel, so BRESP and RRESP are known from reset on
   always_ff @(posedge axi_clk) begin
-    if (write_request && write_done)
+    if (!axi_running)
+      bresp_error <= 1'b0;
+    else if (write_request && write_done)
       bresp_error <= write_error;
   end
 
@@ -136,10 +139,15 @@ module ksd_axi_channel (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (read_request && read_done) begin
+    if (!axi_running)
+      rresp_error <= 1'b0;
+    else if (read_request && read_done)
       rresp_error <= read_error;
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (read_request && read_done)
       s_axi_rdata <= read_data;
-    end
   end
 
   // Port gates. While the core is in reset the readies stay low at the pins and nothing is accepted.
