@@ -96,8 +96,14 @@ $(SLICE_VIEWS)/ksd_slice.lef: $(SLICE_BUILD)/views.key | $(SLICE_BUILD)/6_final.
 		KSD_CORNER=$$corner KSD_VIEW_SDC=$(SLICE_VIEWS)/ksd_slice_model.sdc $(call slice_run,views_$$corner,flow/common/views.tcl); \
 	done
 	cp $(SLICE_BUILD)/6_final.v $(SLICE_VIEWS)/ksd_slice.v
+	cp $(SLICE_BUILD)/6_final.spef $(SLICE_VIEWS)/ksd_slice.spef
+	cp constraints/ksd_slice.sdc $(SLICE_VIEWS)/
 	cp $(SLICE_BUILD)/6_final.gds $(SLICE_VIEWS)/ksd_slice.gds
 	$(call slice_run,abstract,flow/common/abstract.tcl)
+
+# Insertion delay of the slice's registers at each corner, for the top's clock tree
+$(SLICE_VIEWS)/ksd_slice_clock.txt: $(SLICE_VIEWS)/ksd_slice.lef
+	grep '^clock at' $(SLICE_BUILD)/reports/final_summary.txt > $@
 
 # Whole sign-off of the routed slice
 slice-signoff: slice-final

@@ -27,6 +27,65 @@ foreach net $clock_nets {
 }
 puts "Macro clock pins held off the tree: [llength $macro_clock_pins]"
 
+# Clock gates that drive hundreds of registers are split into copies, one per group of nearby registers.
+# The tree builder hangs a whole tree below each gate and balances it only coarsely against the free
+# branches, so a gate of 1,000 registers arrived 50 ps after the mean. Groups come from halving the
+# register set along its longer side until each fits the limit.
+proc split_sinks {sinks limit} {
+    if {[llength $sinks] <= $limit} { return [list $sinks] }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+}
+set gate_copies 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+    set groups [split_sinks $sinks $clock_gate_max_sinks]
+    set name [$inst getName]
+    set copy 0
+    foreach group $groups {
+        set xs [lmap sink $group {lindex $sink 1}]
+        set ys [lmap sink $group {lindex $sink 2}]
+        set x [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
+        set y [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
+        if {$copy == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block $master ${name}_copy$copy]
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block ${name}_copy${copy}_gclk]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach sink $group {
+                [lindex $sink 0] connect $net
+            }
+            incr gate_copies
+        }
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr copy
+    }
+}
+puts "Clock gate copies added: $gate_copies"
+detailed_placement
+check_supply_pins
+
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -repair_clock_nets
 
 # Each macro joins the register tree through a buffer of its own, fed from the ungated tree net
@@ -112,8 +171,9 @@ estimate_parasitics -placement
 report_corners "clock tree built"
 report_clock_skew -digits 1
 
-# Setup, then hold at both corners with a margin for the routed parasitics and the top
-repair_design
+# Setup, then hold at both corners with a margin for the routed parasitics and the top. Slew and
+# capacitance keep a margin too, since routed wires came out longer than the estimates.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 report_corners "global route"
 
 # Repair on the global routes; moved cells are routed again
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_repair_design.rpt]

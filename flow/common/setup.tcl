@@ -13,7 +13,8 @@ if {![info exists corners]} { set corners {} }
 if {[llength $corners]} {
     define_corners {*}$corners
     foreach corner $corners {
-        foreach lib [concat [cell_libs $corner] $macro_libs] {
+        set corner_macro_libs [expr {[llength [info procs macro_libs_at]] ? [macro_libs_at $corner] : $macro_libs}]
+        foreach lib [concat [cell_libs $corner] $corner_macro_libs] {
             read_liberty -corner $corner $lib
         }
     }
@@ -95,6 +96,7 @@ proc relax_scan_enable {} {
     set ports [get_ports $::scan_enable]
     set_multicycle_path -setup 10 -from $ports
     set_multicycle_path -hold 9 -from $ports
+    if {[info exists ::flow_constraints]} { source $::flow_constraints }
 }
 
 # Unconstrained endpoints, unclocked registers, missing port delays and loops stop the stage.

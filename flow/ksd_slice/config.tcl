@@ -89,11 +89,15 @@ set cts_macro_buffer BUFx12f_ASAP7_75t_L
 set cts_macro_delay 65
 set cts_wire_delay 0.3
 set clock_tree_macros $macros
+set clock_gate_max_sinks 128
 
-# Repair margins in ps. Hold keeps 10 ps for routed parasitics and the flat timing of the top.
+# Repair margins in ps, and in percent for slew and capacitance. The second routed slice missed setup
+# by 6 ps with 5 ps kept, hold by 1 ps with 10 ps kept, and the 320 ps slew limit on long select nets
+# with no margin. Flat timing at the top reads hold inside a slice 4 to 6 ps worse than the slice alone.
 # Hold repair may use the delay cells: about 1,200 macro inputs need 50 ps of hold each.
-set setup_margin 5
-set hold_margin 10
+set setup_margin 20
+set hold_margin 15
+set slew_margin 20
 set hold_delay_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 set hold_buffer_percent 40
 

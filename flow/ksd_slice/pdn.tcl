@@ -19,9 +19,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Banks and digit buffers
+# Banks and digit buffers. Each draws about 11 mA through its M4 rails. With only the core's M5 straps
+# (5.4 um pitch), a digit buffer, 8.4 um wide, met one or two straps and dropped 1.5%. Wide M5 straps
+# every 0.96 um over each macro, clear of the pins along its west edge, take the current up to M6.
+# M6 at half its pitch overflowed global routing, so it stays at 5.4 um.
 define_pdn_grid -name macros -voltage_domains Core -macro -cells {fakeram_256x64 fakeregfile_64x64} -halo {1 1 1 1}
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.264 -pitch 0.96 -offset 0.96
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
