@@ -72,9 +72,10 @@ set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
-# Resets
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$axi 0 [get_ports axi_rst_n]
+# Resets. Both are asserted asynchronously, and their bounds below run from pin to pin, so their input
+# delays count from the clock edge at the pin rather than from the registers' mean arrival.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 
 # rst_n is asserted asynchronously: it clears the synchronizer and feeds every synchronous reset directly in
 # test mode, bounded to one core period of the mode instead of being timed against clk.

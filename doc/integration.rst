@@ -141,11 +141,13 @@ The block has 36 scan chains. Each shifts from ``scan_in[c]`` to
      - 1
      - 0
    * - ``clk``, ``axi_clk``
-     - at most 100 MHz
+     - at most 100 MHz, with a rising ``axi_clk`` edge on every rising
+       ``clk`` edge
      - 943 ps, 1,886 ps
 
 Every flop is on a chain except those of the reset synchronizers, and in shift
-every clock gate is open. The ASAP7 scan flop ``SDFH`` has only an inverted
+every clock gate is open. Chains 34 and 35 hold flops of both clocks, so in
+shift ``axi_clk`` must pulse with every ``clk`` pulse. The ASAP7 scan flop ``SDFH`` has only an inverted
 output, so each flop on a chain inverts the data that passes through it, and
 whether a whole chain inverts depends on its length and on any inverters that
 the stitching adds. The integrator must read each chain's polarity and length
@@ -184,9 +186,9 @@ Pins
 The fill pins lie on the outer (south) edge of the long arm, centered about
 500 um from the west end over about 150 um. The AXI4-Lite pins, with
 ``axi_clk`` and ``axi_rst_n``, lie on the outer (west) edge of the short arm.
-``clk`` and the test pins lie on the west edge of the corner block, and
-``rst_n`` on its south edge, near the start of its buffer trunk to
-the ``digit_valid`` gates. The
+The test pins lie on the west edge of the corner block. ``clk`` and
+``rst_n`` lie on its south edge near the inner corner, where the clock feeds
+to both arms and the reset trunk to the ``digit_valid`` gates start. The
 digit and credit pins of each slice lie on the inner edge directly in front of
 it, on the north edge of the long arm for slices 0 to 3 and on the east edge
 of the short arm for slices 4 to 7. The array's input stage can therefore take

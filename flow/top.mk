@@ -13,7 +13,13 @@ TOP_MODEL_DIR = $(TOP_BUILD)/slice_model
 TOP_PLACE_MODEL = $(if $(TOP_SLICE_LIB),,$(TOP_MODEL_DIR)/ksd_slice_SS.lib)
 TOP_ENV = KSD_CONFIG=flow/ksd_top/config.tcl KSD_BUILD=$(TOP_BUILD) KSD_FLOW=flow KSD_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	KSD_RTL="$(TOP_RTL)" KSD_SLICE_RTL="$(if $(findstring ksd_top_dev,$(TOP_RTL)),,$(TOP_SLICE_FILES))" TMPDIR=/tmp
-TOP_OPENROAD = $(TOP_ENV) taskset -c 0-3 openroad -no_init -no_splash -threads 4 -exit
+# Threads and the cores they run on, pinned so that runs repeat
+TOP_THREADS ?= 4
+TOP_CPUS ?= 0-3
+TOP_OPENROAD = $(TOP_ENV) KSD_THREADS=$(TOP_THREADS) taskset -c $(TOP_CPUS) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+
+# An OpenROAD step with its log; the log's end is printed when it fails
+top_run = $(TOP_OPENROAD) -log $(TOP_BUILD)/$(1).log $(2) > /dev/null || { tail -n 20 $(TOP_BUILD)/$(1).log; exit 1; }
 TOP_SHARED = flow/top.mk flow/ksd_top/config.tcl flow/common/setup.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 
 TOP_KEY_1_synth = $(TOP_SHARED) flow/ksd_top/synth.tcl flow/ksd_top/scan.tcl design.json $(TOP_RTL)
@@ -21,8 +27,14 @@ TOP_KEY_2_floorplan = $(TOP_SHARED) flow/ksd_top/floorplan.tcl $(TOP_BUILD)/1_sy
 TOP_KEY_3_pdn = $(TOP_SHARED) flow/ksd_top/pdn.tcl $(TOP_BUILD)/2_floorplan.key
 TOP_KEY_4_place = $(TOP_SHARED) flow/ksd_top/place.tcl flow/ksd_top/scan_stitch.tcl constraints/ksd_top.sdc $(TOP_PLACE_MODEL) \
 	$(TOP_BUILD)/3_pdn.key
+TOP_SLICE_CORNER_LIBS = $(wildcard $(TOP_SLICE_VIEWS)/ksd_slice_FF.lib $(TOP_SLICE_VIEWS)/ksd_slice_TT.lib)
+TOP_BACK_END = $(TOP_SLICE_CORNER_LIBS) flow/ksd_top/flow_constraints.tcl constraints/ksd_top.sdc
+TOP_KEY_5_cts = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/cts.tcl $(TOP_SLICE_VIEWS)/ksd_slice_clock.txt $(TOP_BUILD)/4_place.key
+TOP_KEY_6_route = $(TOP_SHARED) $(TOP_BACK_END) flow/common/route.tcl $(TOP_BUILD)/5_cts.key
+TOP_KEY_6_final = $(TOP_SHARED) $(TOP_BACK_END) flow/common/final.tcl $(TOP_BUILD)/6_route.key
+TOP_KEY_views = $(TOP_SHARED) $(TOP_BACK_END) flow/common/views.tcl flow/common/abstract.tcl $(TOP_BUILD)/6_final.key
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-ir top-bumps top-check top-check-fails top-early top-image top-force top-slice-model top-timing
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-views top-ir top-bumps top-check top-check-fails top-early top-image top-force top-slice-model top-timing
 
 top-synth: $(TOP_BUILD)/1_synth.odb
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -37,6 +49,10 @@ $(TOP_BUILD)/%.key: top-force $(TOP_SLICE_LEF)
 $(TOP_BUILD)/2_floorplan.key: $(TOP_BUILD)/1_synth.key
 $(TOP_BUILD)/3_pdn.key: $(TOP_BUILD)/2_floorplan.key
 $(TOP_BUILD)/4_place.key: $(TOP_BUILD)/3_pdn.key $(TOP_PLACE_MODEL)
+$(TOP_BUILD)/5_cts.key: $(TOP_BUILD)/4_place.key $(TOP_SLICE_VIEWS)/ksd_slice_clock.txt
+$(TOP_BUILD)/6_route.key: $(TOP_BUILD)/5_cts.key
+$(TOP_BUILD)/6_final.key: $(TOP_BUILD)/6_route.key
+$(TOP_BUILD)/views.key: $(TOP_BUILD)/6_final.key
 
 # Planned abstract of the slice, until the slice flow writes its own
 $(TOP_BUILD)/ksd_slice_plan.lef: flow/ksd_top/slice_plan_lef.tcl
@@ -55,6 +71,44 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.key | $(TOP_BUILD)/2_floorplan.odb
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.key | $(TOP_BUILD)/3_pdn.odb
 	KSD_MODEL_LIB=$(TOP_PLACE_MODEL) $(TOP_OPENROAD) -log $(TOP_BUILD)/4_place.log flow/ksd_top/place.tcl > /dev/null
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.key | $(TOP_BUILD)/4_place.odb
+	$(call top_run,5_cts,flow/ksd_top/cts.tcl)
+
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.key | $(TOP_BUILD)/5_cts.odb
+	$(call top_run,6_route,flow/common/route.tcl)
+
+# Final database, DEF, netlist and SPEF, then the GDS: the top's DEF merged with the cells' GDS and
+# the slice's own GDS, which holds the macros as empty cells
+TOP_GDS = $(SLICE_GDS) $(TOP_SLICE_VIEWS)/ksd_slice.gds
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.key | $(TOP_BUILD)/6_route.odb
+	$(call top_run,6_final,flow/common/final.tcl)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ksd_top -rd in_def=$(TOP_BUILD)/6_final.def \
+		-rd in_files="$(TOP_GDS)" -rd seal_file= -rd out_file=$(@:.gds=_new.gds) -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/6_final_gds.log 2>&1 \
+		|| { tail -n 20 $(TOP_BUILD)/6_final_gds.log; exit 1; }
+	mv $(@:.gds=_new.gds) $@
+
+# Hand-off views of the top: abstract, Liberty at each corner in a session of its own, netlist, GDS, SPEF, SDC
+TOP_VIEWS = $(TOP_BUILD)/views
+$(TOP_VIEWS)/ksd_top.lef: $(TOP_BUILD)/views.key | $(TOP_BUILD)/6_final.gds
+	mkdir -p $(TOP_VIEWS)
+	sed '/set_driving_cell/d' constraints/ksd_top.sdc > $(TOP_VIEWS)/ksd_top_model.sdc
+	for corner in $(SLICE_CORNERS); do \
+		KSD_CORNER=$$corner KSD_VIEW_SDC=$(TOP_VIEWS)/ksd_top_model.sdc $(call top_run,views_$$corner,flow/common/views.tcl); \
+	done
+	cp $(TOP_BUILD)/6_final.v $(TOP_VIEWS)/ksd_top.v
+	cp $(TOP_BUILD)/6_final.gds $(TOP_VIEWS)/ksd_top.gds
+	cp $(TOP_BUILD)/6_final.spef $(TOP_VIEWS)/ksd_top.spef
+	cp constraints/ksd_top.sdc constraints/ksd_top_func.sdc constraints/ksd_top_shift.sdc $(TOP_VIEWS)/
+	$(call top_run,abstract,flow/common/abstract.tcl)
+
+top-cts: $(TOP_BUILD)/5_cts.odb
+top-route: $(TOP_BUILD)/6_route.odb
+top-final: $(TOP_BUILD)/6_final.gds
+top-views: $(TOP_VIEWS)/ksd_top.lef
 
 # Static drop on the placed top, and the bump feed points for signoff/ksd_top.toml
 top-ir: $(TOP_BUILD)/4_place.odb flow/ksd_top/ir.tcl

@@ -22,16 +22,20 @@ if {[info exists ::env(KSD_RTL)]} {
 set sdc_file constraints/ksd_top.sdc
 set clock_period_ps 943
 
-# Libraries at SS: flops and clock buffers from the first flavour
+# Cell libraries of one corner (SS, TT or FF): flops and clock buffers from the first flavour
 set vt_flavours {LVT RVT}
-set libs_ss {}
-foreach vt $vt_flavours {
-    lappend libs_ss $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    lappend libs_ss $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    lappend libs_ss $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    lappend libs_ss $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    lappend libs_ss $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+proc cell_libs {corner} {
+    set libs {}
+    foreach vt $::vt_flavours {
+        lappend libs $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        lappend libs $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        lappend libs $::platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        lappend libs $::platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        lappend libs $::platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    return $libs
 }
+set libs_ss [cell_libs SS]
 set flop_lib $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # The hardened slice: the slice flow's abstract and timing model once written, else the planned abstract
@@ -41,6 +45,11 @@ if {![file exists $slice_lef]} { set slice_lef $build_dir/ksd_slice_plan.lef }
 set macro_lefs [list $slice_lef]
 set macro_libs {}
 if {[file exists $slice_views/ksd_slice_SS.lib]} { lappend macro_libs $slice_views/ksd_slice_SS.lib }
+
+# Each corner times the slices by their own view of that corner
+proc macro_libs_at {corner} {
+    return [list $::slice_views/ksd_slice_$corner.lib]
+}
 
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
@@ -108,4 +117,32 @@ set place_density 0.55
 # Buffer trunk of the asynchronous rst_n drop to the digit_valid gates
 set reset_trunk_cell BUFx12f_ASAP7_75t_L
 set reset_trunk_pitch 100
-set threads 4
+set threads [expr {[info exists ::env(KSD_THREADS)] ? $::env(KSD_THREADS) : 4}]
+
+# Flow-only exceptions on top of the SDC (relax_scan_enable sources them)
+set flow_constraints $::env(KSD_FLOW)/ksd_top/flow_constraints.tcl
+
+# Clock trees in LVT. Each slice's clock pin gets a feed of BUFx12f every 80 um along the outer strips,
+# and BUFx4 delay buffers at the heads of the feeds and of the register trees balance them.
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_feed_cell BUFx12f_ASAP7_75t_L
+set clock_feed_pitch 80.0
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_delay_estimate 25.0
+set clock_delay_limit 40
+set clock_gate_max_sinks 128
+
+# Repair margins in ps, and in percent for slew and capacitance
+set setup_margin 15
+set hold_margin 15
+set slew_margin 20
+set hold_delay_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+set hold_buffer_percent 40
+
+# Routing: global-route capacity kept back on every signal layer, then row fill
+set routing_adjustment 0.25
+set fill_cells {}
+foreach flavour {L R} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

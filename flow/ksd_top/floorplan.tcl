@@ -188,8 +188,13 @@ puts "FLOORPLAN AXI pins on the west edge from [format %.1f $axi_low] to [format
 set reset_x [expr {[port_layer_track $pin_layer_vertical [dbu [expr {$corner_w - 2 * $inner_strip}]]] / double($dbu)}]
 pin_on_edge rst_n south $pin_layer_vertical $reset_x
 
-# Clock and test on the corner block's west edge
-set misc_pins [concat clk test_mode scan_en [bits scan_in 36] [bits scan_out 36]]
+# clk beside it. The clock feeds run from there to both arms, and the far end of the long arm is
+# 230 um nearer than from the west edge.
+set clock_x [expr {[port_layer_track $pin_layer_vertical [dbu [expr {$corner_w - 2 * $inner_strip - 4.0}]]] / double($dbu)}]
+pin_on_edge clk south $pin_layer_vertical $clock_x
+
+# Test on the corner block's west edge
+set misc_pins [concat test_mode scan_en [bits scan_in 36] [bits scan_out 36]]
 set y [expr {$long_h / 2 - [llength $misc_pins] * $misc_pin_pitch / 2}]
 foreach name $misc_pins {
     pin_on_edge $name west $pin_layer_horizontal [expr {[port_layer_track $pin_layer_horizontal [dbu $y]] / double($dbu)}]

@@ -116,7 +116,7 @@ set trunk_pitch [um $reset_trunk_pitch]
 set trunk_count 0
 proc trunk_buffer {name net x y} {
     set buffer [odb::dbInst_create $::block $::trunk_master $name]
-    set out [odb::dbNet_create $::block $name]
+    set out [odb::dbNet_create $::block ${name}_net]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]

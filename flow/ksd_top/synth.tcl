@@ -11,6 +11,9 @@ if {![llength $macro_libs] && [info exists ::env(KSD_SLICE_RTL)]} {
 
 # Synchronizer instances, from an elaboration that keeps the hierarchy. Each module instance then gets a
 # module of its own named after its path, and the scan step keeps the flops below these paths plain.
+foreach lib $macro_libs {
+    read_liberty -lib -ignore_miss_func $lib
+}
 read_slang -D SYNTHESIS --best-effort-hierarchy --top $design --blackboxed-module ksd_slice {*}$sources
 tee -q -o $build_dir/hierarchy.txt ls
 set synchronizers {}
@@ -69,12 +72,13 @@ tee -o $build_dir/reports/synth_stat.txt stat {*}$lib_args
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
 
-# The black box keeps the slice's parameter defaults, which its abstract and timing model don't have
+# A black box from the RTL keeps the slice's parameter defaults, which its abstract and timing model don't have
 set netlist [open $build_dir/1_synth.v]
 set text [read $netlist]
 close $netlist
-set instances [regsub -all {ksd_slice #\((?:[^()]|\([^()]*\))*\)} $text {ksd_slice} text]
-if {$instances != 8} { error "expected 8 ksd_slice instances with parameters, found $instances" }
+regsub -all {ksd_slice #\((?:[^()]|\([^()]*\))*\)} $text {ksd_slice} text
+set instances [regexp -all {\mksd_slice \S+ +\(} $text]
+if {$instances != 8} { error "expected 8 ksd_slice instances, found $instances" }
 set netlist [open $build_dir/1_synth.v w]
 puts -nonewline $netlist $text
 close $netlist
