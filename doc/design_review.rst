@@ -41,7 +41,7 @@ Findings
      - No divider in the block. Each reset has its own synchronizer on its
        own clock.
      - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_both``;
-       four-state reset simulation
+       four-state reset simulation (``make check-reset``)
    * - DR-3
      - high
      - A core reset alone in mid-fill made the block take the resumed beats
@@ -119,7 +119,7 @@ Findings
        to 59% after hold buffers, port buffers and repair.
      - The 53% applies to the routed slice, and the outline allows for
        those cells.
-     - own utilization script on the routed slice
+     - own utilization script on the routed slice (``make check-physical``)
    * - DR-12
      - medium
      - Revision B's 396 ps digit budget counts from the top's register
@@ -128,8 +128,9 @@ Findings
      - The top tree puts its port registers and the slices' internal
        registers within 30 ps. Revision A is held to the revision B budgets
        in flat timing.
-     - own flat-timing script with the revision B delays, after clock tree
-       and after routing; own skew script
+     - own flat-timing script with the revision B delays and the skew
+       between the top's port registers and the slices' registers, after
+       the clock tree and after routing (``make check-flat``)
    * - DR-13
      - low
      - The kit's buffer model has single-port pins unlike its LEF, the
@@ -153,8 +154,8 @@ Findings
        repair.
      - The flow connects every test enable to ``scan_en`` after synthesis.
        The flow's SDC leaves ``scan_en`` and ``test_mode`` free.
-     - scan shift simulation with every functional enable low; signoff
-       timing in shift
+     - scan shift simulation with every functional enable low
+       (``make check-scan``); signoff timing in shift
    * - DR-16
      - medium
      - A starting credit count loaded at reset either never let a beat out
