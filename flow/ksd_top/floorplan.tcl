@@ -28,21 +28,34 @@ set slice_master [[dict get $slices 0] getMaster]
 set slice_w [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_h [expr {[$slice_master getHeight] / double($dbu)}]
 
-# Outline: long arm along the bottom, short arm up the left side. Channels are whole sites and rows, never over the limit.
-set arm_x0 [snap $outer_short $site_w]
-set corner_w [snap [expr {$arm_x0 + $slice_w + $inner_strip}] $site_w]
-set long_y0 [snap $outer_long $row_h]
-set long_h [snap [expr {$long_y0 + $slice_h + $inner_strip}] $row_h]
-set channel_x [expr {floor($channel / $site_w) * $site_w}]
-set channel_y [expr {floor($channel / $row_h) * $row_h}]
-set origin {}
-for {set i 0} {$i < 4} {incr i} {
-    set x [snap [expr {$corner_w + $channel_x + $i * ($slice_w + $channel_x)}] $site_w]
-    dict set origin $i [list $x $long_y0]
+# Outline: long arm along the bottom, short arm up the left side. Each slice stands on a grid that
+# holds the top's rows and the top's tracks of the slices' pin layers, so that every slice pin lies
+# on a track: the router found no access to off-track pins of the first routed top (DRT-0073).
+# Channels are at most the limit.
+proc gcd {a b} { return [expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}] }
+proc lcm {a b} { return [expr {$a / [gcd $a $b] * $b}] }
+set grid_x [expr {[lcm [dbu $site_w] [[$tech findLayer $pin_layer_vertical] getPitchX]] / double($dbu)}]
+set grid_y [expr {[lcm [dbu $row_h] [[$tech findLayer $pin_layer_horizontal] getPitchY]] / double($dbu)}]
+proc on_grid {um grid direction} {
+    set steps [expr {$um / $grid}]
+    set steps [expr {$direction eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
+    return [expr {round($steps * $grid * 1000) / 1000.0}]
 }
+puts "FLOORPLAN slice grid $grid_x x $grid_y um"
+set arm_x0 [on_grid $outer_short $grid_x up]
+set corner_w [snap [expr {$arm_x0 + $slice_w + $inner_strip}] $site_w]
+set long_y0 [on_grid $outer_long $grid_y up]
+set long_h [snap [expr {$long_y0 + $slice_h + $inner_strip}] $row_h]
+set origin {}
+set x [on_grid [expr {$corner_w + $channel}] $grid_x down]
 for {set i 0} {$i < 4} {incr i} {
-    set y [snap [expr {$long_h + $channel_y + $i * ($slice_h + $channel_y)}] $row_h]
+    dict set origin $i [list $x $long_y0]
+    set x [on_grid [expr {$x + $slice_w + $channel}] $grid_x down]
+}
+set y [on_grid [expr {$long_h + $channel}] $grid_y down]
+for {set i 0} {$i < 4} {incr i} {
     dict set origin [expr {$i + 4}] [list $arm_x0 $y]
+    set y [on_grid [expr {$y + $slice_h + $channel}] $grid_y down]
 }
 set die_w [snap [expr {[lindex [dict get $origin 3] 0] + $slice_w + $end_margin}] $site_w]
 set die_h [snap [expr {[lindex [dict get $origin 7] 1] + $slice_h + $end_margin}] $row_h]
