@@ -36,14 +36,19 @@ test-early: slice-place top-synth
 	signoff run signoff/ksd_slice.toml --early $(SLICE_BUILD)/4_1_global_place.odb --out $(CI_OUT)/ksd_slice-early
 	signoff run signoff/ksd_top.toml --early $(TOP_BUILD)/1_synth.v --out $(CI_OUT)/ksd_top-early
 
-# Sign-off of every level from its routed database, then the project's own checks. Every step runs to its
-# verdict; the target fails when any of them failed.
-OWN_CHECKS = check-scan check-reset check-flat check-physical
+# Sign-off of every level from its routed database, then the project's own checks. The two sign-off
+# runs and the simulations and flat timing go side by side; the physical check reads both sign-off
+# runs, so it comes last. Every step runs to its verdict, and the target fails when any of them failed.
+.PHONY: signoff-slice signoff-top
+signoff-slice:
+	signoff run signoff/ksd_slice.toml -j $(SIGNOFF_JOBS)
+signoff-top:
+	signoff run signoff/ksd_top.toml -j $(SIGNOFF_JOBS)
+
 signoff: slice-views top-views
 	status=0; \
-	signoff run signoff/ksd_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/ksd_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) -k -j 5 -O --no-print-directory signoff-slice signoff-top check-scan check-reset check-flat || status=1; \
+	$(MAKE) --no-print-directory check-physical || status=1; \
 	exit $$status
 
 clean:

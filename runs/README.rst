@@ -77,6 +77,46 @@ without macros, in um2.
      - 0
      - 3,037
 
+   * - slice-third-route
+     - 3bf7df4
+     - routed, GDS, whole sign-off
+     - +7.8
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 3,191
+
+   * - top-route-1
+     - 960969c
+     - clock trees; routing stopped in pin access
+     - -113.0 (after the trees)
+     - -3,128.7
+     - +10.8
+     - -
+     - -
+     - -
+
+   * - top-route-2
+     - e33d388
+     - clock trees; global route stopped with overflow
+     - -87.8 (after the trees)
+     - -328.5
+     - +8.8
+     - 86,820
+     - -
+     - -
+
+   * - top-route-trial-strip
+     - e33d388 with a 40 um short-arm strip
+     - clock trees; global route stopped with overflow
+     - -157.4 (after the trees)
+     - -10,017.8
+     - -4.9 (FF)
+     - 118,679
+     - -
+     - -
+
 Function runs of the sign-off command:
 
 .. list-table::
@@ -105,6 +145,12 @@ Function runs of the sign-off command:
        bench, coverage and mutants pass (whole draw 28 of 30, control 18 of
        20); ``ksd_slice`` lock, design, bench and mutants pass (30 of 30,
        14 of 20).
+   * - function-rtl-freeze
+     - d9a34aa
+     - ``ksd_top`` lock, design, bench, coverage and mutants pass after the
+       AXI channel's response bits gained their reset (whole draw 28 of 30,
+       control 18 of 20; 100% of 390 lines, 213 of 214 branches), in a CI
+       rehearsal on a clean clone of db43f5c.
    * - slice-mutants
      - af83386
      - ``ksd_slice`` draw: whole 30 of 30 caught, control 14 of 20 (bar 14),
@@ -122,6 +168,10 @@ Records
 * ``top_place_fix.rst``: scan pipeline stages, reset trunk and the IR run
   with spread slice currents.
 * ``slice_first_route.rst``: the first routed slice and its whole sign-off run.
+* ``slice_third_route.rst``: macro supply straps, split clock gates and repair
+  margins; setup, hold and port skew pass, slew, clock-pin slew and IR remain.
+* ``top_first_route.rst``: the top's clock trees by region, and the first
+  route, which stopped in pin access until the slices stood on the track grid.
 * ``slice_second_route.rst``: the slice with one modulus register per lane;
   its whole sign-off run passes 23 checks and fails slack, electrical, clocks
   and ir, which stand in ``signoff/pending``. Its figures are recorded in

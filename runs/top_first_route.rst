@@ -1,0 +1,141 @@
+Top clock trees and first routes
+================================
+
+Runs ``top-cts-trials`` (on the placed top of commit 960969c with the second
+slice's views, flow scripts run by hand), ``top-route-1`` (commit 960969c,
+``make top-views`` with the third slice's views) and ``top-route-2`` (commit
+e33d388, the same after the floorplan fix).
+
+Clock trees
+-----------
+
+The tree builder, given both clocks of the placed top, spread the top's
+registers widely. Its own options did not help much:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree builder options
+     - ``clk`` registers at SS: mean, least, most (ps)
+   * - sink clustering, clock nets repaired
+     - 896, 743, 1,078
+   * - and 60 um between buffers
+     - 845, 723, 1,051
+   * - and balanced levels, 40 um clusters
+     - 893, 729, 1,069
+
+A clock path to a far register showed why: four wire buffers from the pin at
+the corner block's west edge to the root at the centre of the L (287 ps),
+six balancing buffers, and twelve levels of H-tree over the notch. Even the
+``axi_clk`` registers, all in the corner block, arrived at 271 to 356 ps.
+So ``flow/ksd_top/cts.tcl`` builds the trees by region, as the plan's timing
+section describes, with feeds along the outer strips and delay buffers at
+their heads. Four trials led to the version in use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Cause found
+     - Groups at SS after balancing
+   * - Feeds from the pin, one per region
+     - Delay counts overshot and the latest group crept up by 25 ps a round;
+       a multicycle on ``scan_en`` counted its hold edge in ``clk`` periods
+       into ``axi_clk`` registers (-8.3 ns)
+     - 1,045 to 1,104 ps, 803 delay buffers
+   * - Whole buffers only, feeds before groups
+     - ``rst_n`` inputs referred to the mean register arrival, so their
+       pin-to-pin bounds lost the insertion delay
+     - 728 to 752 ps, 338 delay buffers
+   * - ``clk`` pin moved to the corner block's south edge
+     - Separate feeds from the pin share no clock path, so OCV between
+       neighbours is counted in full
+     - 689 to 714 ps
+   * - Trunks along both arms, feeds branching off
+     -
+     - 689 to 713 ps, 237 delay buffers
+
+With the trunks, the placed top after the tree and its repair read WNS
+-113 ps at SS (hold +14.4 ps at SS and +10.8 ps at FF). The worst paths run
+in one cycle from the corner block to registers beside the far slices: the
+register file's address to clock-gate enables, the fill distributor's
+ingress configuration to each slice's strip register, and the credit limit
+to each slice's control.
+
+First route
+-----------
+
+``top-route-1`` stopped in pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for gen_slice\[1\].u_slice/cfg_credit_limit[0] (ksd_slice).
+   ...
+   [ERROR DRT-0073] No access point for gen_slice\[0\].u_slice/credit_e (ksd_slice).
+
+Each failing pin lay off the top's tracks: slice 0 stood at y = 39.96 um,
+half an M4 pitch off the top's M4 tracks, and slices 1 to 7 at x positions
+that were not whole M5 pitches. Most off-track pins found an access point
+and these eight did not. The floorplan now places every slice on a grid of
+0.432 x 2.16 um, the least common multiple of the site width and the M5
+pitch, and of the row height and the M4 pitch. The die becomes 1,128.816 x
+604.8 um, and the channels 11.6 um on the long arm and 10.3 um on the short
+one.
+
+Second route
+------------
+
+``top-route-2`` passed pin access, and its trees came out as in the trials:
+groups of registers from 687 to 712 ps at SS and 407 to 476 ps at FF, 294
+delay buffers, and after the trees' repair WNS -87.8 ps and TNS -328.5 ps at
+SS, hold +14.7 ps at SS and +8.8 ps at FF. Global routing then iterated for
+more than 15 minutes, and the run was stopped. A separate global route of
+the same database with ten extra iterations ended with:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2      2902505    637486   21.96%      2 / 1 / 17
+   M3      3636613    486480   13.38%      0 / 1 / 81434
+   M5      2668680    102057    3.82%      0 / 1 / 5369
+   M7      1725869     14571    0.84%      0 / 0 / 0
+   Total  15446693   1628791   10.54%      2 / 3 / 86820
+
+Nearly all of the 10,007 congested cells lie over and beside the short
+arm's slices (x = 0 to 250 um, y = 150 to 500 um), and most are vertical
+cells with no capacity left: over a slice only M7 is free, and under each
+M7 supply strap not even that. The layer assignment then spills the
+vertical traffic onto M3 and M5, which the slices block. The plan's track
+count put the short arm's fill on M7 over the slices, but the router does
+not follow it by itself.
+
+A trial with a 40 um outer strip on the short arm (``outer_short`` 40 in
+the top's settings, not committed; die 1,148.688 x 604.8 um) placed at WNS
+-23.8 ps and came out of the trees at -157.4 ps, and its global route
+overflowed more, not less:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Short arm's outer strip
+     - M3 overflow
+     - M5 overflow
+     - Total overflow
+   * - 20 um (top-route-2)
+     - 81,434
+     - 5,369
+     - 86,820
+   * - 40 um (trial)
+     - 112,452
+     - 6,002
+     - 118,679
+
+The congested cells of the trial again lie over the short arm's slices and
+over slices 0 and 1, and the nets named most often are the fill data of
+slice 7 (``slice_fill_data[923]`` to ``[948]``). So the strip's width is not
+the cause. What is left to find is why the router takes these nets across
+the slices on layers that the slices block, rather than on M7 or through
+the strip: how it reaches the slices' M5 pins on their south edges, which
+lie in the row of cells that the slice's obstruction shares, is the first
+suspect. The strip stays at 20 um, and the top has no routed database, GDS,
+views or sign-off run yet.
