@@ -137,5 +137,17 @@ the cause. What is left to find is why the router takes these nets across
 the slices on layers that the slices block, rather than on M7 or through
 the strip: how it reaches the slices' M5 pins on their south edges, which
 lie in the row of cells that the slice's obstruction shares, is the first
-suspect. The strip stays at 20 um, and the top has no routed database, GDS,
-views or sign-off run yet.
+suspect. Two more observations narrow it down. The router's table of resources
+already leaves out the slices (M3 keeps 5.48 million of the die's some 36
+million track cells, which matches the routable 15%), and obstructions over
+the slices written into the database change nothing, so the slices are
+seen as blocked. And the congested nets are the expected ones: a buffer in
+the corner block at (222.7, 143.0) um drives a fill stage register in the
+channel above slice 4 at (221.5, 263.4) um, straight across the slice,
+which only M7 can carry. The congested cells over a slice sit in the
+columns under its M7 supply straps, where no track is left, and the layer
+assignment then falls back to M3. So the next step is to look at how the
+router picks columns for these wires over the slices, or to thin the M7
+straps over the slices, where they also feed the slices' M6 pins, so the
+slices' IR share would have to be judged again. The strip stays at 20 um, and the top has no routed
+database, GDS, views or sign-off run yet.
