@@ -107,6 +107,16 @@ without macros, in um2.
      - -
      - -
 
+   * - top-m7-trial
+     - e33d388 with 0.288 um M7 straps
+     - clock trees; global route with overflow
+     - -
+     - -
+     - -
+     - 87,173
+     - -
+     - -
+
    * - top-route-trial-strip
      - e33d388 with a 40 um short-arm strip
      - clock trees; global route stopped with overflow

@@ -146,8 +146,20 @@ the corner block at (222.7, 143.0) um drives a fill stage register in the
 channel above slice 4 at (221.5, 263.4) um, straight across the slice,
 which only M7 can carry. The congested cells over a slice sit in the
 columns under its M7 supply straps, where no track is left, and the layer
-assignment then falls back to M3. So the next step is to look at how the
-router picks columns for these wires over the slices, or to thin the M7
-straps over the slices, where they also feed the slices' M6 pins, so the
-slices' IR share would have to be judged again. The strip stays at 20 um, and the top has no routed
-database, GDS, views or sign-off run yet.
+assignment then falls back to M3. A third trial tested that: the same
+flow with the M7 supply straps narrowed from 0.544 to 0.288 um (top-m7-trial,
+not committed), so that no GCell column is covered. M7's resources grew by
+6%, and the overflow did not move (M3 83,406, M5 3,758, total 87,173), with
+M7 still at 0.87% of its tracks. So the router is not short of M7 over the
+slices; it does not put these wires on M7 at all, and why is the open
+question for the next run (the layer assignment's limits per net, and how
+it reaches the channel registers from M7, are the first things to read).
+The strip stays at 20 um and the straps at 0.544 um, and the top has no
+routed database, GDS, views or sign-off run yet.
+
+.. image:: ksd_top_cts.png
+
+The top after its clock trees (top-m7-trial, whose placement and trees
+follow the committed flow): the slices in blue blocks, the corner block at
+the lower left, the top's cells in the outer strips, the channels of the
+short arm and the inner strips.
