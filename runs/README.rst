@@ -87,6 +87,16 @@ without macros, in um2.
      - 0
      - 3,191
 
+   * - slice-halo-trial
+     - 3bf7df4 with no halo on the macro grid
+     - routed; sign-off power and ir only
+     - -4.6
+     - -9.4
+     - -1.6
+     - 0
+     - 0
+     - -
+
    * - top-route-1
      - 960969c
      - clock trees; routing stopped in pin access

@@ -68,11 +68,38 @@ The drop maps show the cause of the IR miss. The worst VSS nodes lie in one
 row at y = 48.06 um, from x = 84 to 126 um, just above banks 3 and 4, whose
 tops are at y = 47.04 um. The macro grid's 1 um halo cuts the core's M5
 straps back to y = 48.58 um, and its own straps end inside the bank, so the
-M2 rail of that row meets no strap for the width of two banks. The worst
-VDD nodes are the same case along the top of the digit buffers. Away from
-those rows, the drop stays within about 5 mV. The next run should give the
-macro grid no halo, so that the core straps reach the macro edge; it has not
-been run.
+M2 rail of that row meets no strap for the width of two banks. Away from
+those rows, the drop stays within about 5 mV. A macro grid without a halo
+lets the core straps reach the macro edge; that change has not been
+committed.
+
+A trial (slice-halo-trial: this flow with the macro grid's halo set to 0,
+run from the power grid on, ``signoff run --only power,ir`` on its final
+database) confirmed the cause for VSS and left VDD nearly where it was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This run
+     - Trial without the halo
+   * - IR drop, VDD / VSS
+     - 1.11 / 3.42%
+     - 1.03 / 0.87%
+   * - Worst node
+     - delaybuf_11_clk (104.5, 48.1), VSS
+     - clkbuf_macro_6 (97.8, 89.9), VDD and VSS
+   * - Setup WNS at SS, hold WNS at FF
+     - +7.8, +3.2 ps
+     - -4.6, -1.6 ps
+
+Without the halo the worst node is a macro clock buffer (``BUFx12f``) in
+the row just above the digit buffers, which switches every cycle and draws
+its current through the core's thin rails between two M5 straps 5.4 um
+apart. Both rails
+are still over 0.6%, and the trial's own route missed setup and hold by a
+few picoseconds, so the flow keeps the halo until the grid near the macro
+clock buffers is made denser too.
 
 The slew misses moved from a long select net to single routed nets: a
 crossbar register input and the ``scan_en`` branch to the fill input
