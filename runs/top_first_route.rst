@@ -157,6 +157,28 @@ it reaches the channel registers from M7, are the first things to read).
 The strip stays at 20 um and the straps at 0.544 um, and the top has no
 routed database, GDS, views or sign-off run yet.
 
+The worst paths after the trees and their repair (estimated parasitics,
+SS) are clock-gate enables. top-m7-trial came out of its trees with the same
+figures as top-route-2 (294 delay buffers, WNS -87.8 ps, TNS -328.5 ps),
+and its report shows them:
+
+.. code-block:: text
+
+   -87.8  u_fill_distributor.ingress_valid  ->  _18019__copy1/ENA   (clock gating check)
+   -69.8  u_fill_distributor.ingress_valid  ->  _18019_/ENA
+   -56.9  u_axi_channel.read_request        ->  _18021_/ENA
+
+   733.3 ^ u_fill_distributor.ingress_valid$_SDFF_PN0_/CLK
+   808.8 ^ .../QN                 (SDFHx1)
+   ...     five BUFx12f/BUFx16f repeaters, 100 to 130 ps each
+  1465.2 v _18019__copy1/ENA      (ICGx2), clock at its CLK 1430.1
+
+Splitting a clock gate by location moves its copies to its registers, up to
+600 um from the register that drives the enable, and the enable then has
+less than a period, since the gate's clock arrives before its registers'.
+The split needs a register stage on the enable for far copies, or a limit
+on how far a copy may go.
+
 .. image:: ksd_top_cts.png
 
 The top after its clock trees (top-m7-trial, whose placement and trees
