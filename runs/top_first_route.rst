@@ -151,9 +151,16 @@ flow with the M7 supply straps narrowed from 0.544 to 0.288 um (top-m7-trial,
 not committed), so that no GCell column is covered. M7's resources grew by
 6%, and the overflow did not move (M3 83,406, M5 3,758, total 87,173), with
 M7 still at 0.87% of its tracks. So the router is not short of M7 over the
-slices; it does not put these wires on M7 at all, and why is the open
-question for the next run (the layer assignment's limits per net, and how
-it reaches the channel registers from M7, are the first things to read).
+slices. The route guides of that trial say where the demand really is: of
+the 4,611 guide boxes that touch a short-arm slice, only 8 lie inside one;
+the M3 and M5 boxes (2,229) nearly all start just outside the slice's south
+edge and end on a pin, and the rest sit on the north edge. So the overflow
+is pin access in the row of GCells that straddles each slice's edge, half
+of it blocked by the slice, where every fill, setting and scan pin needs a
+vertical segment. The congestion report's coordinates had suggested cells
+well inside the slices, which the guides do not bear out. Aligning the
+slices' edges with the GCell grid, or giving the router the pins' GCells
+whole, is the next thing to try.
 The strip stays at 20 um and the straps at 0.544 um, and the top has no
 routed database, GDS, views or sign-off run yet.
 
