@@ -20,9 +20,9 @@ The top is taken through its clock trees: built by region, they bring the
 top's register groups and the slices' internal registers to within 25 ps of
 each other at SS, and the flat timing check finds the slices' registers
 20.4 ps (SS) and 8.4 ps (FF) from the top's port registers (DR-12). Its
-global route has not converged: it overflows over the short arm's slices
-(86,820), and a trial with a wider strip on the short arm overflowed more
-(`runs/top_first_route.rst`). The top therefore has
+global route has not converged: it overflows (86,820) in the routing cells
+that straddle the slices' pin edges, and trials with a wider strip on the
+short arm and narrower M7 straps did not help (`runs/top_first_route.rst`). The top therefore has
 no routed database, GDS, hand-off views or sign-off run yet, and `make
 signoff` has not run to its verdict at the top. The scan shift and four-state reset
 simulations and the flat timing were run on the top after its clock trees.
