@@ -161,6 +161,12 @@ vertical segment. The congestion report's coordinates had suggested cells
 well inside the slices, which the guides do not bear out. Aligning the
 slices' edges with the GCell grid, or giving the router the pins' GCells
 whole, is the next thing to try.
+
+The other global router that OpenROAD carries (``global_route -use_cugr``)
+took the same database in 44 s to a total wire overflow of 806, with 4,035
+nets still over and its bottleneck again at slice 0's south edge; it warned
+that more than a thousand slice pins are hard to access (GRT-0274). It has
+not been taken on to detailed routing.
 The strip stays at 20 um and the straps at 0.544 um, and the top has no
 routed database, GDS, views or sign-off run yet.
 
