@@ -165,8 +165,12 @@ whole, is the next thing to try.
 The other global router that OpenROAD carries (``global_route -use_cugr``)
 took the same database in 44 s to a total wire overflow of 806, with 4,035
 nets still over and its bottleneck again at slice 0's south edge; it warned
-that more than a thousand slice pins are hard to access (GRT-0274). It has
-not been taken on to detailed routing.
+that more than a thousand slice pins are hard to access (GRT-0274). A time-boxed trial took it on to detailed routing
+(top-dr-trial, 12 threads, not committed): the first pass ended with 7,094
+violations after 25 minutes, and the second had come down to 3,512 at half
+its way when the run was stopped for the end of the session. So the top
+does route with that global router, and the next run should put it into
+the flow and let detailed routing finish.
 The strip stays at 20 um and the straps at 0.544 um, and the top has no
 routed database, GDS, views or sign-off run yet.
 
