@@ -16,6 +16,8 @@ TOP_ENV = KSD_CONFIG=flow/ksd_top/config.tcl KSD_BUILD=$(TOP_BUILD) KSD_FLOW=flo
 # Threads and the cores they run on, pinned so that runs repeat
 TOP_THREADS ?= 4
 TOP_CPUS ?= 0-3
+TOP_ROUTE_THREADS ?= 12
+TOP_ROUTE_CPUS ?= 0-11
 TOP_OPENROAD = $(TOP_ENV) KSD_THREADS=$(TOP_THREADS) taskset -c $(TOP_CPUS) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 # An OpenROAD step with its log; the log's end is printed when it fails
@@ -30,7 +32,7 @@ TOP_KEY_4_place = $(TOP_SHARED) flow/ksd_top/place.tcl flow/ksd_top/scan_stitch.
 TOP_SLICE_CORNER_LIBS = $(wildcard $(TOP_SLICE_VIEWS)/ksd_slice_FF.lib $(TOP_SLICE_VIEWS)/ksd_slice_TT.lib)
 TOP_BACK_END = $(TOP_SLICE_CORNER_LIBS) flow/ksd_top/flow_constraints.tcl constraints/ksd_top.sdc
 TOP_KEY_5_cts = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/cts.tcl $(TOP_SLICE_VIEWS)/ksd_slice_clock.txt $(TOP_BUILD)/4_place.key
-TOP_KEY_6_route = $(TOP_SHARED) $(TOP_BACK_END) flow/common/route.tcl $(TOP_BUILD)/5_cts.key
+TOP_KEY_6_route = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/route.tcl flow/common/detail_route.tcl $(TOP_BUILD)/5_cts.key
 TOP_KEY_6_final = $(TOP_SHARED) $(TOP_BACK_END) flow/common/final.tcl $(TOP_BUILD)/6_route.key
 TOP_KEY_views = $(TOP_SHARED) $(TOP_BACK_END) flow/common/views.tcl flow/common/abstract.tcl $(TOP_BUILD)/6_final.key
 
@@ -75,8 +77,15 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.key | $(TOP_BUILD)/3_pdn.odb
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.key | $(TOP_BUILD)/4_place.odb
 	$(call top_run,5_cts,flow/ksd_top/cts.tcl)
 
+# Routing in three sessions (see flow/ksd_top/route.tcl), on more threads: detailed routing is most of
+# the top's run time
+TOP_ROUTE_OPENROAD = $(TOP_ENV) KSD_THREADS=$(TOP_ROUTE_THREADS) taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -no_splash \
+	-threads $(TOP_ROUTE_THREADS) -exit
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.key | $(TOP_BUILD)/5_cts.odb
-	$(call top_run,6_route,flow/common/route.tcl)
+	for step in repair_design repair_timing detail; do \
+		KSD_ROUTE_STEP=$$step $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/6_route_$$step.log flow/ksd_top/route.tcl > /dev/null \
+			|| { tail -n 20 $(TOP_BUILD)/6_route_$$step.log; exit 1; }; \
+	done
 
 # Final database, DEF, netlist and SPEF, then the GDS: the top's DEF merged with the cells' GDS and
 # the slice's own GDS, which holds the macros as empty cells

@@ -1,0 +1,20 @@
+# Detailed route after the global routes, then fill: the end of the top's route stage.
+# The slice's route stage holds the same steps inline.
+set drc_report [report_file route_drc.rpt]
+detailed_route -output_drc $drc_report -output_maze $::build_dir/maze.log -verbose 1
+set markers 0
+if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    foreach line [split [read $stream] \n] {
+        if {[string match "violation type:*" [string trim $line]]} { incr markers }
+    }
+    close $stream
+}
+puts "Router DRC markers: $markers"
+write_db $::build_dir/6_route_unfilled.odb
+
+# Fill every gap in the rows, then the supplies of every new cell
+filler_placement $fill_cells
+check_placement
+check_supply_pins
+write_db [stage_db 6_route]
