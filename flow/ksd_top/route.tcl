@@ -4,7 +4,8 @@
 # M5), where the slice blocks half of each cell. The CUGR router leaves a few hundred there, which the
 # detailed router resolves, but it leaves some pins out of its routes, which the repair commands cannot
 # build trees from (RSZ-0074), and it has no incremental mode. So the repairs time FastRoute's routes,
-# overflow allowed, and a second session routes every net afresh with CUGR for the detailed router.
+# overflow allowed and without the rounds that it spends on the overflow (over a minute each), and a
+# second session routes every net afresh with CUGR for the detailed router.
 set corners {SS FF}
 source $::env(KSD_FLOW)/common/setup.tcl
 set step $::env(KSD_ROUTE_STEP)
@@ -23,7 +24,7 @@ proc report_ends {tag} {
 }
 
 if {$step eq "repair"} {
-    global_route -allow_congestion -congestion_iterations 10 -verbose \
+    global_route -allow_congestion -congestion_iterations 0 -verbose \
         -congestion_report_file [report_file congestion_fastroute.rpt]
     estimate_parasitics -global_routing
     report_corners "global route (FastRoute)"
