@@ -1,6 +1,6 @@
 # Detailed route after the global routes, then fill: the end of the top's route stage.
-# The slice's route stage holds the same steps inline. A stage may bound the router's passes
-# (detail_route_passes); what is left then stands in the marker count.
+# The slice's route stage holds the same steps inline. A stage may name the router's last pass
+# (detail_route_passes, counted from 0); what is left then stands in the marker count.
 set drc_report [report_file route_drc.rpt]
 set passes [expr {[info exists detail_route_passes] ? [list -droute_end_iter $detail_route_passes] : {}}]
 detailed_route -output_drc $drc_report -output_maze $::build_dir/maze.log -verbose 1 {*}$passes
