@@ -137,6 +137,16 @@ without macros, in um2.
      - -
      - -
 
+   * - top-route-3
+     - f391450 (repair), f87594b (detail)
+     - GDS and views; detailed route stopped after pass 2
+     - -190.2 (routed)
+     - -2,745.6
+     - -191.5 (FF)
+     - 1,036 (CUGR)
+     - 353 router markers
+     - 25.9% utilization with the slices
+
 Function runs of the sign-off command:
 
 .. list-table::
@@ -192,6 +202,9 @@ Records
   margins; setup, hold and port skew pass, slew, clock-pin slew and IR remain.
 * ``top_first_route.rst``: the top's clock trees by region, and the first
   route, which stopped in pin access until the slices stood on the track grid.
+* ``top_route_3.rst``: the top routed with CUGR's guides after repairs on
+  FastRoute's routes, to GDS and views; its timing after routing, flat
+  timing, and the top's sign-off run.
 * ``slice_second_route.rst``: the slice with one modulus register per lane;
   its whole sign-off run passes 23 checks and fails slack, electrical, clocks
   and ir, which stand in ``signoff/pending``. Its figures are recorded in

@@ -92,8 +92,8 @@ stage = "layout"
 reason = "scan flops replace the plain flops after synthesis, except in the synchronizers, each slice chain gets two pipeline flops at the top, the chains are stitched after global placement, and the clock gates' test enables move to scan_en"
 
 [power]
-macro_mw.fakeram_256x64 = 4.0
-macro_mw.fakeregfile_64x64 = 2.0
+# Each slice as one macro: the slice's own sign-off run reads 136.8 mW (power_mw, slice-third-route)
+macro_mw.ksd_slice = 136.8
 
 # Bump feed points, as written by flow/ksd_top/bumps.tcl (make -f flow/top.mk top-bumps)
 sources.VDD = [["M9", 9.400, 8.500], ["M9", 9.400, 16.500], ["M9", 60.600, 8.500], ["M9", 60.600, 16.500], ["M9", 111.800, 8.500], ["M9", 111.800, 16.500], ["M9", 163.000, 8.500], ["M9", 163.000, 16.500], ["M9", 214.200, 8.500], ["M9", 214.200, 16.500], ["M9", 265.400, 8.500], ["M9", 265.400, 16.500], ["M9", 316.600, 8.500], ["M9", 316.600, 16.500], ["M9", 367.800, 8.500], ["M9", 367.800, 16.500], ["M9", 355.000, 8.500], ["M9", 355.000, 16.500], ["M9", 419.000, 8.500], ["M9", 419.000, 16.500], ["M9", 406.200, 8.500], ["M9", 406.200, 16.500], ["M9", 470.200, 8.500], ["M9", 470.200, 16.500], ["M9", 457.400, 8.500], ["M9", 457.400, 16.500], ["M9", 508.600, 8.500], ["M9", 508.600, 16.500], ["M9", 559.800, 8.500], ["M9", 559.800, 16.500], ["M9", 611.000, 8.500], ["M9", 611.000, 16.500], ["M9", 662.200, 8.500], ["M9", 662.200, 16.500], ["M9", 713.400, 8.500], ["M9", 713.400, 16.500], ["M9", 764.600, 8.500], ["M9", 764.600, 16.500], ["M9", 815.800, 8.500], ["M9", 815.800, 16.500], ["M9", 867.000, 8.500], ["M9", 867.000, 16.500], ["M9", 918.200, 8.500], ["M9", 918.200, 16.500], ["M9", 905.400, 8.500], ["M9", 905.400, 16.500], ["M9", 969.400, 8.500], ["M9", 969.400, 16.500], ["M9", 956.600, 8.500], ["M9", 956.600, 16.500], ["M9", 1007.800, 8.500], ["M9", 1007.800, 16.500], ["M9", 1059.000, 8.500], ["M9", 1059.000, 16.500], ["M9", 1110.200, 8.500], ["M9", 1110.200, 16.500], ["M9", 9.400, 58.500], ["M9", 9.400, 66.500], ["M9", 60.600, 58.500], ["M9", 60.600, 66.500], ["M9", 111.800, 58.500], ["M9", 111.800, 66.500], ["M9", 163.000, 58.500], ["M9", 163.000, 66.500], ["M9", 214.200, 58.500], ["M9", 214.200, 66.500], ["M9", 265.400, 58.500], ["M9", 265.400, 66.500], ["M9", 316.600, 58.500], ["M9", 316.600, 66.500], ["M9", 367.800, 58.500], ["M9", 367.800, 66.500], ["M9", 355.000, 58.500], ["M9", 355.000, 66.500], ["M9", 419.000, 58.500], ["M9", 419.000, 66.500], ["M9", 406.200, 58.500], ["M9", 406.200, 66.500], ["M9", 470.200, 58.500], ["M9", 470.200, 66.500], ["M9", 457.400, 58.500], ["M9", 457.400, 66.500], ["M9", 508.600, 58.500], ["M9", 508.600, 66.500], ["M9", 559.800, 58.500], ["M9", 559.800, 66.500], ["M9", 611.000, 58.500], ["M9", 611.000, 66.500], ["M9", 662.200, 58.500], ["M9", 662.200, 66.500], ["M9", 713.400, 58.500], ["M9", 713.400, 66.500], ["M9", 764.600, 58.500], ["M9", 764.600, 66.500], ["M9", 815.800, 58.500], ["M9", 815.800, 66.500], ["M9", 867.000, 58.500], ["M9", 867.000, 66.500], ["M9", 918.200, 58.500], ["M9", 918.200, 66.500], ["M9", 905.400, 58.500], ["M9", 905.400, 66.500], ["M9", 969.400, 58.500], ["M9", 969.400, 66.500], ["M9", 956.600, 58.500], ["M9", 956.600, 66.500], ["M9", 1007.800, 58.500], ["M9", 1007.800, 66.500], ["M9", 1059.000, 58.500], ["M9", 1059.000, 66.500], ["M9", 1110.200, 58.500], ["M9", 1110.200, 66.500], ["M9", 9.400, 108.500], ["M9", 9.400, 116.500], ["M9", 60.600, 108.500], ["M9", 60.600, 116.500], ["M9", 111.800, 108.500], ["M9", 111.800, 116.500], ["M9", 163.000, 108.500], ["M9", 163.000, 116.500], ["M9", 214.200, 108.500], ["M9", 214.200, 116.500], ["M9", 265.400, 108.500], ["M9", 265.400, 116.500], ["M9", 316.600, 108.500], ["M9", 316.600, 116.500], ["M9", 367.800, 108.500], ["M9", 367.800, 116.500], ["M9", 355.000, 108.500], ["M9", 355.000, 116.500], ["M9", 419.000, 108.500], ["M9", 419.000, 116.500], ["M9", 406.200, 108.500], ["M9", 406.200, 116.500], ["M9", 470.200, 108.500], ["M9", 470.200, 116.500], ["M9", 457.400, 108.500], ["M9", 457.400, 116.500], ["M9", 508.600, 108.500], ["M9", 508.600, 116.500], ["M9", 559.800, 108.500], ["M9", 559.800, 116.500], ["M9", 611.000, 108.500], ["M9", 611.000, 116.500], ["M9", 662.200, 108.500], ["M9", 662.200, 116.500], ["M9", 713.400, 108.500], ["M9", 713.400, 116.500], ["M9", 764.600, 108.500], ["M9", 764.600, 116.500], ["M9", 815.800, 108.500], ["M9", 815.800, 116.500], ["M9", 867.000, 108.500], ["M9", 867.000, 116.500], ["M9", 918.200, 108.500], ["M9", 918.200, 116.500], ["M9", 905.400, 108.500], ["M9", 905.400, 116.500], ["M9", 969.400, 108.500], ["M9", 969.400, 116.500], ["M9", 956.600, 108.500], ["M9", 956.600, 116.500], ["M9", 1007.800, 108.500], ["M9", 1007.800, 116.500], ["M9", 1059.000, 108.500], ["M9", 1059.000, 116.500], ["M9", 1110.200, 108.500], ["M9", 1110.200, 116.500], ["M9", 9.400, 158.500], ["M9", 9.400, 166.500], ["M9", 60.600, 158.500], ["M9", 60.600, 166.500], ["M9", 111.800, 158.500], ["M9", 111.800, 166.500], ["M9", 163.000, 158.500], ["M9", 163.000, 166.500], ["M9", 214.200, 158.500], ["M9", 214.200, 166.500], ["M9", 9.400, 208.500], ["M9", 9.400, 216.500], ["M9", 60.600, 208.500], ["M9", 60.600, 216.500], ["M9", 111.800, 208.500], ["M9", 111.800, 216.500], ["M9", 163.000, 208.500], ["M9", 163.000, 216.500], ["M9", 214.200, 208.500], ["M9", 214.200, 216.500], ["M9", 9.400, 258.500], ["M9", 9.400, 266.500], ["M9", 60.600, 258.500], ["M9", 60.600, 266.500], ["M9", 111.800, 258.500], ["M9", 111.800, 266.500], ["M9", 163.000, 258.500], ["M9", 163.000, 266.500], ["M9", 214.200, 258.500], ["M9", 214.200, 266.500], ["M9", 9.400, 308.500], ["M9", 9.400, 316.500], ["M9", 60.600, 308.500], ["M9", 60.600, 316.500], ["M9", 111.800, 308.500], ["M9", 111.800, 316.500], ["M9", 163.000, 308.500], ["M9", 163.000, 316.500], ["M9", 214.200, 308.500], ["M9", 214.200, 316.500], ["M9", 9.400, 358.500], ["M9", 9.400, 366.500], ["M9", 60.600, 358.500], ["M9", 60.600, 366.500], ["M9", 111.800, 358.500], ["M9", 111.800, 366.500], ["M9", 163.000, 358.500], ["M9", 163.000, 366.500], ["M9", 214.200, 358.500], ["M9", 214.200, 366.500], ["M9", 9.400, 408.500], ["M9", 9.400, 416.500], ["M9", 60.600, 408.500], ["M9", 60.600, 416.500], ["M9", 111.800, 408.500], ["M9", 111.800, 416.500], ["M9", 163.000, 408.500], ["M9", 163.000, 416.500], ["M9", 214.200, 408.500], ["M9", 214.200, 416.500], ["M9", 9.400, 458.500], ["M9", 9.400, 466.500], ["M9", 60.600, 458.500], ["M9", 60.600, 466.500], ["M9", 111.800, 458.500], ["M9", 111.800, 466.500], ["M9", 163.000, 458.500], ["M9", 163.000, 466.500], ["M9", 214.200, 458.500], ["M9", 214.200, 466.500], ["M9", 9.400, 508.500], ["M9", 9.400, 516.500], ["M9", 60.600, 508.500], ["M9", 60.600, 516.500], ["M9", 111.800, 508.500], ["M9", 111.800, 516.500], ["M9", 163.000, 508.500], ["M9", 163.000, 516.500], ["M9", 214.200, 508.500], ["M9", 214.200, 516.500], ["M9", 9.400, 558.500], ["M9", 9.400, 566.500], ["M9", 60.600, 558.500], ["M9", 60.600, 566.500], ["M9", 111.800, 558.500], ["M9", 111.800, 566.500], ["M9", 163.000, 558.500], ["M9", 163.000, 566.500], ["M9", 214.200, 558.500], ["M9", 214.200, 566.500]]

@@ -10,22 +10,22 @@ at 1.06 GHz in an L-shaped outline around the array.
 
 ![Routed ksd_slice, run slice-third-route](runs/ksd_slice_route.png)
 
+![Routed ksd_top, run top-route-3](runs/ksd_top_route.png)
+
 **Status: not signed off.** RTL is frozen at commit d9a34aa, with the outline
-(`doc/spec.rst`, RTL freeze). The slice is routed to GDS with its hand-off
-views (run `slice-third-route`, commit 3bf7df4); its whole sign-off run
-passes setup, hold, port skew, DRC, LVS, equivalence and gate-level
-simulation, and three misses stand in `signoff/pending`: slew on 22 pins,
-clock-pin slew on 3 pins and the slice's IR share.
-The top is taken through its clock trees: built by region, they bring the
-top's register groups and the slices' internal registers to within 25 ps of
-each other at SS, and the flat timing check finds the slices' registers
-20.4 ps (SS) and 8.4 ps (FF) from the top's port registers (DR-12). Its
-global route has not converged: it overflows (86,820) in the routing cells
-that straddle the slices' pin edges, and trials with a wider strip on the
-short arm and narrower M7 straps did not help (`runs/top_first_route.rst`). The top therefore has
-no routed database, GDS, hand-off views or sign-off run yet, and `make
-signoff` has not run to its verdict at the top. The scan shift and four-state reset
-simulations and the flat timing were run on the top after its clock trees.
+(`doc/spec.rst`, RTL freeze). Both levels are routed to GDS with their
+hand-off views. The slice (run `slice-third-route`, commit 3bf7df4) was
+signed off again with the command's version 1.6d on 2026-12-26: SIGNOFF OPEN,
+25 checks pass, and slew on 22 pins, clock-pin slew on 3 pins and the
+slice's IR share stand in `signoff/pending`. The top (run `top-route-3`,
+route stage of commits f391450 and f87594b; see `runs/top_route_3.rst`) is
+routed with the CUGR global router's guides after repairs on FastRoute's
+routes, with the detailed router stopped after its pass 2: 353 router
+markers are left, and its timing misses by about 190 ps of setup and of hold
+(worst at slice 7's fill inputs and at leaf clock nets with a far sink).
+The top's whole sign-off run (version 1.6d) passes 16 checks and fails structure, equiv, rtl, lvs, electrical, slack and clocks, all listed in `signoff/pending` or fixed in its configuration since (structure, and power and ir, whose rerun alone now fails only the IR share); its routing and DRC checks had not ended when this was written (DRC on 348 of 477 windows), so it has no verdict line yet. The scan shift and four-state reset
+simulations pass on the routed netlists; flat timing fails. The figures
+below come from the runs named in each row; the top's from run `top-route-3`.
 
 ## Targets and results
 
@@ -48,14 +48,18 @@ estimates.
 | Slice utilization, routed | 53% | 52.2% | slice-third-route |
 | Static IR drop, slice | 0.6% | 1.11% VDD, 3.42% VSS | slice-third-route |
 | Slice DRC and LVS | clean | clean | slice-third-route |
-| Top setup at SS after the clock trees, flat, estimated top parasitics | 0 ps | -87.8 ps (TNS -914 ps); FF and shift pass | top-route-2, `make check-flat-cts` |
-| Revision B budgets in flat timing at SS (fill 50%, digits 55%) | 0 ps | fill inputs -71.3 ps, digit outputs +56.4 ps | top-route-2, `make check-flat-cts` |
-| Slices' registers against the top's port registers (DR-12) | 30 ps | -20.4 ps (SS), +8.4 ps (FF) | top-route-2, `make check-flat-cts` |
-| Channels between slices | at most 12 um | 11.6 um (long arm), 10.3 um (short arm) | top-route-2, `make check-physical` |
-| SLVT share, whole block (8 slices and the top) | at most 28% | 3.3% of 215,522 cells | top-route-2, `make check-physical` |
-| Top clock-pin slew | 60 ps at TT | slowest pin 288 ps at SS at the local trees (flat check; not judged at TT) | top-route-2, `make check-flat-cts` |
-| Static IR drop, top | 2.4% | not measured on a routed top | |
-| Top routing, DRC, LVS | clean | global route overflows (86,820, first floorplan) | top-route-2 |
+| Top setup at SS, routed, top's own report with the slice's Liberty | 0 ps | -190.2 ps (TNS -2,746 ps) | top-route-3 |
+| Top hold at SS and FF, routed, same report | 0 ps | -191.0 ps, -191.5 ps (TNS -21,098 ps at FF) | top-route-3 |
+| Top port registers about the mean clock arrival | 47.15 ps | up to 98.2 ps at SS (27 of 1,100 over), 54.8 ps at FF | top-route-3, sign-off clocks |
+| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | -608.1 ps, -121.4 ps; hold -191.0 ps, -191.5 ps; shift hold -191.5 ps | top-route-3, `make check-flat` |
+| Revision B budgets in flat timing at SS (fill 50%, digits 55%) | 0 ps | fill inputs -37.1 ps, digit outputs +79.6 ps | top-route-3, `make check-flat` |
+| Slices' registers against the top's port registers (DR-12) | 30 ps | -52.4 ps (SS), -15.6 ps (FF) | top-route-3, `make check-flat` |
+| Channels between slices | at most 12 um | 11.6 um widest | top-route-3, `make check-physical` |
+| SLVT share, whole block (8 slices and the top) | at most 28% | 3.32% of 215,983 cells | top-route-3, `make check-physical` |
+| Top clock-pin slew | 60 ps at TT | 546.8 ps at TT, 402 of 5,984 pins over (sign-off clocks); 552.5 ps at SS (flat check) | top-route-3 |
+| Static IR drop, top (each slice one 136.8 mW macro) | 2.4% | 13.39% VDD, 13.16% VSS (run of power and ir alone, after the configuration fix) | top-route-3 |
+| Top routing | no violations | 353 router markers after a detailed route bounded to passes 0 to 2 | top-route-3 |
+| Top DRC, LVS | clean | LVS: 4 shorts among the router markers; DRC not ended in the run | top-route-3 |
 | Revision B | every target again | not started | |
 
 ## Own checks
@@ -65,10 +69,10 @@ The sign-off command judges each level. The project's own scripts, run by
 
 | Check | What it measures | Last result |
 |---|---|---|
-| `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass: slice chains of 802 to 804 flops, top chains of 804 to 1,479 (top after its clock trees) |
-| `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the top after its clock trees; failed on the placed top before the AXI response bits gained a reset |
-| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | not run on a routed top; `check-flat-cts` on the top after its clock trees: see the table above |
-| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level | pass except the IR shares: the slice's is over, the top's is not measured |
+| `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists: slice chains of 802 to 804 flops, top chains of 804 to 1,479 (top-route-3) |
+| `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (top-route-3); failed on the placed top before the AXI response bits gained a reset |
+| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-3): setup, hold, revision B fill budget and DR-12 skew at SS; see the table above |
+| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level | fail on the IR shares (slice 1.11% / 3.42%, top 13.39% / 13.16%); utilization, channels, pin sides and Vt mix pass (top-route-3) |
 
 Each has a `-fails` target that feeds it a spoiled input and passes only
 when the check fails on it; all four were seen to fail so.
@@ -114,7 +118,7 @@ Other targets:
 | `make slice-place`, `make slice-detail-place` | slice through global / detailed placement |
 | `make slice-cts`, `make slice-route`, `make slice-final`, `make slice-views` | slice clock tree, routing, GDS and hand-off views |
 | `make slice-signoff` | the whole sign-off run of the slice |
-| `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing, GDS and hand-off views |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing, GDS and hand-off views; the stages run on 4 threads (`TOP_THREADS`, cores `TOP_CPUS`), routing on 12 (`TOP_ROUTE_THREADS`, `TOP_ROUTE_CPUS`) |
 | `make signoff` | both levels to their views, the sign-off command on both, and the own checks below |
 | `make check-scan`, `make check-reset`, `make check-flat`, `make check-physical` | the own checks, each with a `-fails` twin that feeds it a spoiled input |
 | `make slice-check`, `make top-check` | floorplan and scan targets on the placed database |
