@@ -247,7 +247,8 @@ started at 09:46. Its results, with what each says:
    * - structure
      - fail: ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant. The
        interface answers OKAY or SLVERR only, so bit 0 is always 0; the
-       configuration now lists them under ``[[allow]]`` (commit 725ba9d)
+       configuration now lists them under ``[[allow]]`` (commit 725ba9d), and
+       ``--only lock,design,structure`` then passes 7 of 7
    * - equiv, rtl
      - fail: 32 of 1,800 slice inputs differ, the slices' ``scan_in`` pins,
        which the flow drives from the two pipeline flops per chain that it
@@ -275,6 +276,10 @@ started at 09:46. Its results, with what each says:
        (limit 47.15 ps; 27 of 1,100), 66.0 ps at TT and 54.8 ps at FF
    * - grid, constrained, exceptions, sdc
      - pass
-   * - routing, drc
-     - not ended when this record was written (DRC on 348 of 477 windows
-       after 80 minutes)
+   * - routing
+     - fail: 21 of 25 rule items (cut spacing on V3 to V6, end-of-line
+       keep-out on M2 to M5, a V4 short of VDD to ``digit_data[1668]``),
+       most at the slices' pin edges and in the corner block
+   * - drc
+     - not ended when this record was written: 684 windows read after 115
+       minutes, and the command was still adding windows

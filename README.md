@@ -23,7 +23,7 @@ routed with the CUGR global router's guides after repairs on FastRoute's
 routes, with the detailed router stopped after its pass 2: 353 router
 markers are left, and its timing misses by about 190 ps of setup and of hold
 (worst at slice 7's fill inputs and at leaf clock nets with a far sink).
-The top's whole sign-off run (version 1.6d) passes 16 checks and fails structure, equiv, rtl, lvs, electrical, slack and clocks, all listed in `signoff/pending` or fixed in its configuration since (structure, and power and ir, whose rerun alone now fails only the IR share); its routing and DRC checks had not ended when this was written (DRC on 348 of 477 windows), so it has no verdict line yet. The scan shift and four-state reset
+The top's whole sign-off run (version 1.6d) passes 16 checks and fails structure, equiv, rtl, lvs, electrical, slack, clocks and routing, all listed in `signoff/pending` or fixed in its configuration since (structure, and power and ir, whose rerun alone now fails only the IR share); its DRC check had read 684 windows after 115 minutes and had not ended when this was written, so the run has no verdict line yet. The scan shift and four-state reset
 simulations pass on the routed netlists; flat timing fails. The figures
 below come from the runs named in each row; the top's from run `top-route-3`.
 
@@ -58,7 +58,7 @@ estimates.
 | SLVT share, whole block (8 slices and the top) | at most 28% | 3.32% of 215,983 cells | top-route-3, `make check-physical` |
 | Top clock-pin slew | 60 ps at TT | 546.8 ps at TT, 402 of 5,984 pins over (sign-off clocks); 552.5 ps at SS (flat check) | top-route-3 |
 | Static IR drop, top (each slice one 136.8 mW macro) | 2.4% | 13.39% VDD, 13.16% VSS (run of power and ir alone, after the configuration fix) | top-route-3 |
-| Top routing | no violations | 353 router markers after a detailed route bounded to passes 0 to 2 | top-route-3 |
+| Top routing | no violations | 353 router markers after a detailed route bounded to passes 0 to 2; sign-off routing fails 21 of 25 rule items | top-route-3 |
 | Top DRC, LVS | clean | LVS: 4 shorts among the router markers; DRC not ended in the run | top-route-3 |
 | Revision B | every target again | not started | |
 
