@@ -32,22 +32,35 @@ test-function:
 
 test-flow: slice-place slice-check slice-check-fails
 
-test-early: slice-place top-synth
+# The top's synthesis against the planned slice abstract, in a folder of its own
+TOP_PLAN_BUILD = $(CI_OUT)/ksd_top_plan
+test-early: slice-place
+	$(MAKE) --no-print-directory top-synth TOP_SLICE_PLAN=1 TOP_BUILD=$(TOP_PLAN_BUILD)
 	signoff run signoff/ksd_slice.toml --early $(SLICE_BUILD)/4_1_global_place.odb --out $(CI_OUT)/ksd_slice-early
-	signoff run signoff/ksd_top.toml --early $(TOP_BUILD)/1_synth.v --out $(CI_OUT)/ksd_top-early
+	signoff run signoff/ksd_top.toml --early $(TOP_PLAN_BUILD)/1_synth.v --out $(CI_OUT)/ksd_top-early
 
-# Sign-off of every level from its routed database, then the project's own checks. The two sign-off
-# runs and the simulations and flat timing go side by side; the physical check reads both sign-off
-# runs, so it comes last. Every step runs to its verdict, and the target fails when any of them failed.
-.PHONY: signoff-slice signoff-top
+# Sign-off of every level from its routed database, then the project's own checks. The top's sign-off
+# runs beside one chain of the rest: the slice's sign-off, the simulations and flat timing; the physical
+# check reads both sign-off runs, so it comes last. Two lines at once keep the memory in bounds (the
+# top's run takes about 14 GB and 3 GB for each logic proof it runs at once). Every step runs to its
+# verdict, and the target fails when any of them failed.
+SIGNOFF_TOP_JOBS ?= 7
+SIGNOFF_SLICE_JOBS ?= 4
+.PHONY: signoff-slice signoff-top signoff-rest
 signoff-slice:
-	signoff run signoff/ksd_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/ksd_slice.toml -j $(SIGNOFF_SLICE_JOBS)
 signoff-top:
-	signoff run signoff/ksd_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/ksd_top.toml -j $(SIGNOFF_TOP_JOBS)
+signoff-rest:
+	status=0; \
+	for step in signoff-slice check-scan check-reset check-flat; do \
+		$(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
 
 signoff: slice-views top-views
 	status=0; \
-	$(MAKE) -k -j 5 -O --no-print-directory signoff-slice signoff-top check-scan check-reset check-flat || status=1; \
+	$(MAKE) -k -j 2 -O --no-print-directory signoff-top signoff-rest || status=1; \
 	$(MAKE) --no-print-directory check-physical || status=1; \
 	exit $$status
 

@@ -6,12 +6,18 @@ TOP_BUILD ?= build/ksd_top
 TOP_SLICE_VIEWS ?= build/ksd_slice/views
 TOP_SLICE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ksd_slice.json"))["files"]))')
 TOP_RTL ?= $(filter-out $(TOP_SLICE_FILES) rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-TOP_SLICE_LEF = $(if $(wildcard $(TOP_SLICE_VIEWS)/ksd_slice.lef),$(TOP_SLICE_VIEWS)/ksd_slice.lef,$(TOP_BUILD)/ksd_slice_plan.lef)
-TOP_SLICE_LIB = $(wildcard $(TOP_SLICE_VIEWS)/ksd_slice_SS.lib)
+# The slice's abstract and Liberty come from the slice flow, which make runs first. TOP_SLICE_PLAN=1 takes
+# the planned abstract alone, for the top's synthesis and placement without the slice's back end (CI).
+# The planned abstract lives in a folder of its own: the GDS merge reads every LEF beside the top's DEF.
+TOP_SLICE_PLAN ?=
+TOP_PLAN_LEF = $(TOP_BUILD)/plan/ksd_slice_plan.lef
+TOP_SLICE_LEF = $(if $(TOP_SLICE_PLAN),$(TOP_PLAN_LEF),$(TOP_SLICE_VIEWS)/ksd_slice.lef)
+TOP_SLICE_LIB = $(if $(TOP_SLICE_PLAN),,$(TOP_SLICE_VIEWS)/ksd_slice_SS.lib)
 # Placement times the slices by the slice flow's Liberty once written, else by a model of the placed slice
 TOP_MODEL_DIR = $(TOP_BUILD)/slice_model
 TOP_PLACE_MODEL = $(if $(TOP_SLICE_LIB),,$(TOP_MODEL_DIR)/ksd_slice_SS.lib)
 TOP_ENV = KSD_CONFIG=flow/ksd_top/config.tcl KSD_BUILD=$(TOP_BUILD) KSD_FLOW=flow KSD_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+	KSD_SLICE_LEF=$(TOP_SLICE_LEF) KSD_SLICE_LIB=$(TOP_SLICE_LIB) \
 	KSD_RTL="$(TOP_RTL)" KSD_SLICE_RTL="$(if $(findstring ksd_top_dev,$(TOP_RTL)),,$(TOP_SLICE_FILES))" TMPDIR=/tmp
 # Threads and the cores they run on, pinned so that runs repeat
 TOP_THREADS ?= 4
@@ -29,7 +35,7 @@ TOP_KEY_2_floorplan = $(TOP_SHARED) flow/ksd_top/floorplan.tcl $(TOP_BUILD)/1_sy
 TOP_KEY_3_pdn = $(TOP_SHARED) flow/ksd_top/pdn.tcl $(TOP_BUILD)/2_floorplan.key
 TOP_KEY_4_place = $(TOP_SHARED) flow/ksd_top/place.tcl flow/ksd_top/scan_stitch.tcl constraints/ksd_top.sdc $(TOP_PLACE_MODEL) \
 	$(TOP_BUILD)/3_pdn.key
-TOP_SLICE_CORNER_LIBS = $(wildcard $(TOP_SLICE_VIEWS)/ksd_slice_FF.lib $(TOP_SLICE_VIEWS)/ksd_slice_TT.lib)
+TOP_SLICE_CORNER_LIBS = $(if $(TOP_SLICE_PLAN),,$(TOP_SLICE_VIEWS)/ksd_slice_FF.lib $(TOP_SLICE_VIEWS)/ksd_slice_TT.lib)
 TOP_BACK_END = $(TOP_SLICE_CORNER_LIBS) flow/ksd_top/flow_constraints.tcl constraints/ksd_top.sdc
 TOP_KEY_5_cts = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/cts.tcl $(TOP_SLICE_VIEWS)/ksd_slice_clock.txt $(TOP_BUILD)/4_place.key
 TOP_KEY_6_route = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/route.tcl flow/common/detail_route.tcl $(TOP_BUILD)/5_cts.key
@@ -56,8 +62,8 @@ $(TOP_BUILD)/6_route.key: $(TOP_BUILD)/5_cts.key
 $(TOP_BUILD)/6_final.key: $(TOP_BUILD)/6_route.key
 $(TOP_BUILD)/views.key: $(TOP_BUILD)/6_final.key
 
-# Planned abstract of the slice, until the slice flow writes its own
-$(TOP_BUILD)/ksd_slice_plan.lef: flow/ksd_top/slice_plan_lef.tcl
+# Planned abstract of the slice
+$(TOP_PLAN_LEF): flow/ksd_top/slice_plan_lef.tcl
 	@mkdir -p $(@D)
 	tclsh $< $@
 

@@ -39,7 +39,7 @@ module ksd_top (
 
   input  logic          scan_en,
   input  logic          test_mode,
-  // The flow connects the top's own chains when it stitches them
+  // The flow connects the top's own chains, scan_in[35:32], when it stitches them
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [35:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -211,6 +211,17 @@ module ksd_top (
     .slice_cfg_passes  (slice_cfg_passes)
   );
 
+  // Scan pipeline flops, one before and one after each slice chain. They pass the chain's data in
+  // both modes, and the flow gives each its own data as scan input.
+  logic [31:0] scan_in_stage;
+  logic [31:0] slice_scan_out;
+  logic [31:0] scan_out_stage;
+
+  always_ff @(posedge clk) begin
+    scan_in_stage <= scan_in[31:0];
+    scan_out_stage <= slice_scan_out;
+  end
+
   // Slices: 0 to 3 on the long arm use the north egress, 4 to 7 on the short arm the east one
   for (genvar s = 0; s < 8; s++) begin : gen_slice
     localparam bit LONG_ARM = s < 4;
@@ -247,8 +258,8 @@ module ksd_top (
       .clk                (clk),
       .rst_n              (slice_reset_n),
       .scan_en            (scan_en),
-      .scan_in            (scan_in[4*s +: 4]),
-      .scan_out           (scan_out[4*s +: 4]),
+      .scan_in            (scan_in_stage[4*s +: 4]),
+      .scan_out           (slice_scan_out[4*s +: 4]),
       .fill_valid         (slice_fill_valid[s]),
       .fill_data          (slice_fill_data[s]),
       .cfg_valid          (slice_cfg_valid[s]),
@@ -286,5 +297,7 @@ module ksd_top (
 
   // The flow stitches the top's own chains and drives these
   assign scan_out[35:32] = 4'b0000;
+
+  assign scan_out[31:0] = scan_out_stage;
 
 endmodule

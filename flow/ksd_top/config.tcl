@@ -38,13 +38,13 @@ proc cell_libs {corner} {
 set libs_ss [cell_libs SS]
 set flop_lib $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
-# The hardened slice: the slice flow's abstract and timing model once written, else the planned abstract
+# The hardened slice: the slice flow's abstract and timing model, or the planned abstract alone, as
+# make chooses (flow/top.mk)
 set slice_views $::env(KSD_SLICE_VIEWS)
-set slice_lef $slice_views/ksd_slice.lef
-if {![file exists $slice_lef]} { set slice_lef $build_dir/ksd_slice_plan.lef }
+set slice_lef $::env(KSD_SLICE_LEF)
 set macro_lefs [list $slice_lef]
 set macro_libs {}
-if {[file exists $slice_views/ksd_slice_SS.lib]} { lappend macro_libs $slice_views/ksd_slice_SS.lib }
+if {$::env(KSD_SLICE_LIB) ne ""} { lappend macro_libs $::env(KSD_SLICE_LIB) }
 
 # Each corner times the slices by their own view of that corner
 proc macro_libs_at {corner} {
@@ -80,10 +80,9 @@ if {[file exists $synchronizer_file]} {
     }
 }
 
-# The slices' chains cross the die between the corner block's test pins and the slices. Each gets one
-# pipeline stage on its way in and one on its way out, placed halfway (place.tcl).
+# The slices' chains cross the die between the corner block's test pins and the slices. Each has one
+# pipeline flop on its way in and one on its way out (RTL), placed halfway (place.tcl).
 set slice_chains 32
-set scan_stage_cell SDFHx1_ASAP7_75t_L
 
 # Floorplan, in um. The outer strips follow from a track count (README of this folder).
 set outer_long 40.0

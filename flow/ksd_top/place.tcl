@@ -45,7 +45,11 @@ set held {}
 # and the slice pin, in the arm's outer strip. A slice is up to 1 mm from the corner block, too far for
 # either the 538 ps that the pin's budget leaves or the period less the slice's setup; each half fits.
 set slices {}
+set stages {}
 foreach inst [$block getInsts] {
+    if {[regexp {^scan_(in|out)_stage\\?\[(\d+)\\?\]} [$inst getName] -> side chain]} {
+        dict set stages $side $chain $inst
+    }
     if {[[$inst getMaster] getName] ne "ksd_slice"} continue
     regexp {gen_slice\\?\[(\d+)\\?\]} [$inst getName] -> index
     dict set slices $index $inst
@@ -54,8 +58,8 @@ for {set chain 0} {$chain < $slice_chains} {incr chain} {
     set index [expr {$chain / 4}]
     set slice [dict get $slices $index]
     foreach side {in out} {
-        set stage [$block findInst scan_${side}_stage_$chain]
-        if {$stage eq "NULL"} { stop "no scan_${side}_stage_$chain" }
+        if {![dict exists $stages $side $chain]} { stop "no scan_${side}_stage\[$chain\]" }
+        set stage [dict get $stages $side $chain]
         lassign [pin_center "scan_$side\[$chain\]"] x y
         set box [[$slice findITerm "scan_$side\[[expr {$chain % 4}]\]"] getBBox]
         if {$index < 4} {
@@ -69,6 +73,75 @@ for {set chain 0} {$chain < $slice_chains} {incr chain} {
         $stage setPlacementStatus FIRM
         lappend held $stage
     }
+}
+
+# Fill and tile-setting stages of the short-arm slices. A slice's last stage stands in the arm's outer
+# strip beside the channel below the slice, where the channel's wires to the slice's south-edge pins
+# begin, and the stage before it halfway along the route from the fill pins. Global placement holds both
+# on a grid there, and legalization spreads them. Left free, global placement drew them toward the corner
+# block, up to 450 um short of slice 7 (run top-route-3).
+proc driving_flop {net} {
+    # The flop that drives the net, directly or through one inverter or buffer
+    for {set hop 0} {$hop < 2} {incr hop} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match SDF* $master] || [string match DFF* $master]} { return $driver }
+        if {![regexp {^(INV|BUF)} $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+proc hold_grid {insts x0 y0 columns} {
+    set slot 0
+    foreach inst $insts {
+        $inst setLocation [expr {$x0 + ($slot % $columns) * [um 2.2]}] [expr {$y0 + ($slot / $columns) * [um 0.54]}]
+        $inst setPlacementStatus FIRM
+        lappend ::held $inst
+        incr slot
+    }
+}
+set strip_x [um [expr {$outer_short / 2}]]
+set strip_y [um [expr {$outer_long / 2}]]
+for {set index 4} {$index < 8} {incr index} {
+    set slice [dict get $slices $index]
+    set last {}
+    set before {}
+    foreach iterm [$slice getITerms] {
+        if {![regexp {^(fill_valid|fill_data|cfg_valid|cfg_modulus|cfg_lines|cfg_passes)} [[$iterm getMTerm] getName]]} continue
+        if {[$iterm getNet] eq "NULL"} continue
+        set flop [driving_flop [$iterm getNet]]
+        if {$flop eq "" || [lsearch -exact $last $flop] >= 0} continue
+        lappend last $flop
+        set source [driving_flop [[$flop findITerm D] getNet]]
+        if {$source ne "" && [lsearch -exact $before $source] < 0} { lappend before $source }
+    }
+    if {[llength $last] < 129} { stop "[$slice getName]: only [llength $last] last fill stage flops found" }
+
+    # Last stage: eight columns in the strip, from the channel up along the slice
+    set columns 8
+    set channel_y [expr {[[$slice getBBox] yMin] - [um 9.0]}]
+    hold_grid $last [um 1.0] $channel_y $columns
+    set last_y [expr {$channel_y + ([llength $last] / $columns) * [um 0.27]}]
+
+    # Stage before it: halfway from the slice's fill pins, west along the long arm's strip, then north
+    set pin_x 0
+    for {set bit 0} {$bit < 128} {incr bit} {
+        set pin_x [expr {$pin_x + [lindex [pin_center "fill_data\[[expr {128 * $index + $bit}]\]"] 0]}]
+    }
+    set pin_x [expr {$pin_x / 128}]
+    set west [expr {$pin_x - $strip_x}]
+    set north [expr {$last_y - $strip_y}]
+    set half [expr {($west + $north) / 2}]
+    if {$half <= $west} {
+        hold_grid $before [expr {$pin_x - $half - [um 4.4]}] [um 2.0] 4
+    } else {
+        hold_grid $before [um 1.0] [expr {$strip_y + $half - $west - [um 14.0]}] 8
+    }
+    puts "[$slice getName]: [llength $last] last-stage and [llength $before] earlier fill flops held"
 }
 
 # The sequencer in the corner block's south-east corner, nearest the fill ports: fill_ready_q and the

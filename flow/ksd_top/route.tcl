@@ -55,9 +55,9 @@ if {$step eq "repair"} {
     report_checks -path_delay max -group_path_count 20 -corner SS -fields {slew cap fanout} -digits 1 > [report_file route_setup_paths.txt]
     report_checks -path_delay min -group_path_count 20 -corner FF -fields {slew cap fanout} -digits 1 > [report_file route_hold_paths.txt]
     write_guides $::build_dir/route.guide
-    # The detailed router stops after its pass 2 (passes 0 to 2, about 25, 23 and 5 minutes on 12 threads),
-    # which bounds the stage in time until the top's routing converges; the markers left stand in the
-    # route's report
-    set detail_route_passes 2
+    # Passes 0 to 2 took about 25, 23 and 5 minutes on 12 threads and left 7,953, 645 and 353 markers
+    # (run top-route-3). The router stops after its pass 19 at the latest; what it leaves then stands in
+    # the route's report.
+    set detail_route_passes 19
     source $::env(KSD_FLOW)/common/detail_route.tcl
 }

@@ -45,23 +45,25 @@ foreach inst [$block getInsts] {
 puts "Scan flops: $swapped, synchronizer flops kept plain: $kept"
 if {$kept == 0} { stop "no synchronizer flop found below $scan_exclude" }
 
-# Pipeline stages of the slices' chains. A stage takes the same bit on D and SI, so it shifts in
-# both modes and needs no scan_en. Two stages per chain keep its polarity.
-set stage_master [$db findMaster $scan_stage_cell]
-set tie_master [$db findMaster [lindex $tie_low 0]]
-set tie [odb::dbInst_create $block $tie_master scan_stage_tie]
-set tie_net [odb::dbNet_create $block scan_stage_enable]
-[$tie findITerm [lindex $tie_low 1]] connect $tie_net
-
-proc add_stage {name input output} {
-    set stage [odb::dbInst_create $::block $::stage_master $name]
-    [$stage findITerm D] connect $input
-    [$stage findITerm SI] connect $input
-    [$stage findITerm SE] connect $::tie_net
-    [$stage findITerm CLK] connect $::clock_net
-    [$stage findITerm QN] connect $output
+# Pipeline flops of the slices' chains, from the RTL: one before and one after each slice chain.
+# Each takes its own data as scan input too, so it passes the chain's data in both modes.
+set stages {}
+foreach inst [$block getInsts] {
+    if {[regexp {^scan_(in|out)_stage\\?\[(\d+)\\?\]} [$inst getName] -> side chain]} {
+        dict set stages $side $chain $inst
+    }
 }
-
+proc through_inverter {net} {
+    # The net itself, or the input net of the one inverter or buffer that drives it
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^(INV|BUF)} [$master getName]]} {
+            return [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    return $net
+}
 set slices {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "ksd_slice"} continue
@@ -71,24 +73,26 @@ foreach inst [$block getInsts] {
 for {set chain 0} {$chain < $slice_chains} {incr chain} {
     set slice [dict get $slices [expr {$chain / 4}]]
     set bit [expr {$chain % 4}]
-
-    set slice_in [$slice findITerm "scan_in\[$bit\]"]
-    set port_net [$slice_in getNet]
-    if {$port_net ne [[$block findBTerm "scan_in\[$chain\]"] getNet]} { stop "scan_in\[$chain\] does not reach [$slice getName]" }
-    set staged [odb::dbNet_create $block scan_in_staged_$chain]
-    $slice_in disconnect
-    $slice_in connect $staged
-    add_stage scan_in_stage_$chain $port_net $staged
-
-    set slice_out [$slice findITerm "scan_out\[$bit\]"]
-    set port_net [$slice_out getNet]
-    if {$port_net ne [[$block findBTerm "scan_out\[$chain\]"] getNet]} { stop "[$slice getName] does not drive scan_out\[$chain\]" }
-    set staged [odb::dbNet_create $block scan_out_staged_$chain]
-    $slice_out disconnect
-    $slice_out connect $staged
-    add_stage scan_out_stage_$chain $staged $port_net
+    foreach side {in out} {
+        if {![dict exists $stages $side $chain]} { stop "no scan_${side}_stage\[$chain\] flop in the netlist" }
+        set stage [dict get $stages $side $chain]
+        if {![string match SDF* [[$stage getMaster] getName]]} { stop "[$stage getName] is not a scan flop" }
+        set data [[$stage findITerm D] getNet]
+        set output [[$stage findITerm QN] getNet]
+        if {$side eq "in"} {
+            set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+            set pin_net [[$slice findITerm "scan_in\[$bit\]"] getNet]
+            if {[through_inverter $data] ne $port_net || [through_inverter $pin_net] ne $output} {
+                stop "[$stage getName] does not stand between scan_in\[$chain\] and [$slice getName]"
+            }
+        } else {
+            set pin_net [[$slice findITerm "scan_out\[$bit\]"] getNet]
+            if {[through_inverter $data] ne $pin_net} { stop "[$stage getName] does not take [$slice getName]'s scan_out\[$bit\]" }
+        }
+        [$stage findITerm SI] connect $data
+    }
 }
-puts "Scan pipeline stages: [expr {2 * $slice_chains}]"
+puts "Scan pipeline flops: [expr {2 * $slice_chains}]"
 
 # Test enables of the clock gates from scan_en, so that shift opens every gate
 set gates 0

@@ -44,6 +44,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set members [concat $outward [lreverse $inward]]
 
+    # The loop closes on itself, so it may start anywhere: at the flop nearest the test pins, and then
+    # it ends next to that flop too. A part whose ends both lie mid-die otherwise leaves its last flop
+    # 490 um from scan_out (run top-route-4's first placement)
+    set nearest 0
+    for {set index 1} {$index < [llength $members]} {incr index} {
+        if {[distance_to_pin [lindex $members $index] $input] < [distance_to_pin [lindex $members $nearest] $input]} {
+            set nearest $index
+        }
+    }
+    set members [concat [lrange $members $nearest end] [lrange $members 0 [expr {$nearest - 1}]]]
+
     set previous [[$block findBTerm $input] getNet]
     foreach member $members {
         set inst [lindex $member 2]
