@@ -75,11 +75,12 @@ for {set chain 0} {$chain < $slice_chains} {incr chain} {
     }
 }
 
-# Fill and tile-setting stages of the short-arm slices. A slice's last stage stands in the arm's outer
-# strip beside the channel below the slice, where the channel's wires to the slice's south-edge pins
-# begin, and the stage before it halfway along the route from the fill pins. Global placement holds both
-# on a grid there, and legalization spreads them. Left free, global placement drew them toward the corner
-# block, up to 450 um short of slice 7 (run top-route-3).
+# Fill and tile-setting stages of the short-arm slices. Each flop of a slice's last stage stands in the
+# channel below the slice, in front of the pin that it drives, and the flop before it at the same x,
+# halfway along the route from the fill pins: west along the long arm's outer strip, then north over
+# the slices on M7. Global placement holds both there, and legalization spreads them. Left free, global
+# placement drew them toward the corner block, up to 450 um short of slice 7 (run top-route-3); held
+# in the outer strip, their wires crowded its 20 um and overflowed there (run top-route-4, first route).
 proc driving_flop {net} {
     # The flop that drives the net, directly or through one inverter or buffer
     for {set hop 0} {$hop < 2} {incr hop} {
@@ -95,53 +96,46 @@ proc driving_flop {net} {
     }
     return ""
 }
-proc hold_grid {insts x0 y0 columns} {
-    set slot 0
-    foreach inst $insts {
-        $inst setLocation [expr {$x0 + ($slot % $columns) * [um 2.2]}] [expr {$y0 + ($slot / $columns) * [um 0.54]}]
-        $inst setPlacementStatus FIRM
-        lappend ::held $inst
-        incr slot
-    }
+proc hold_at {inst x y} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus FIRM
+    lappend ::held $inst
 }
-set strip_x [um [expr {$outer_short / 2}]]
 set strip_y [um [expr {$outer_long / 2}]]
 for {set index 4} {$index < 8} {incr index} {
     set slice [dict get $slices $index]
-    set last {}
-    set before {}
-    foreach iterm [$slice getITerms] {
-        if {![regexp {^(fill_valid|fill_data|cfg_valid|cfg_modulus|cfg_lines|cfg_passes)} [[$iterm getMTerm] getName]]} continue
-        if {[$iterm getNet] eq "NULL"} continue
-        set flop [driving_flop [$iterm getNet]]
-        if {$flop eq "" || [lsearch -exact $last $flop] >= 0} continue
-        lappend last $flop
-        set source [driving_flop [[$flop findITerm D] getNet]]
-        if {$source ne "" && [lsearch -exact $before $source] < 0} { lappend before $source }
-    }
-    if {[llength $last] < 129} { stop "[$slice getName]: only [llength $last] last fill stage flops found" }
-
-    # Last stage: eight columns in the strip, from the channel up along the slice
-    set columns 8
-    set channel_y [expr {[[$slice getBBox] yMin] - [um 9.0]}]
-    hold_grid $last [um 1.0] $channel_y $columns
-    set last_y [expr {$channel_y + ([llength $last] / $columns) * [um 0.27]}]
-
-    # Stage before it: halfway from the slice's fill pins, west along the long arm's strip, then north
+    set channel_y [expr {[[$slice getBBox] yMin] - [um 5.0]}]
     set pin_x 0
     for {set bit 0} {$bit < 128} {incr bit} {
         set pin_x [expr {$pin_x + [lindex [pin_center "fill_data\[[expr {128 * $index + $bit}]\]"] 0]}]
     }
     set pin_x [expr {$pin_x / 128}]
-    set west [expr {$pin_x - $strip_x}]
-    set north [expr {$last_y - $strip_y}]
-    set half [expr {($west + $north) / 2}]
-    if {$half <= $west} {
-        hold_grid $before [expr {$pin_x - $half - [um 4.4]}] [um 2.0] 4
-    } else {
-        hold_grid $before [um 1.0] [expr {$strip_y + $half - $west - [um 14.0]}] 8
+    set last 0
+    set before 0
+    foreach iterm [$slice getITerms] {
+        if {![regexp {^(fill_valid|fill_data|cfg_valid|cfg_modulus|cfg_lines|cfg_passes)} [[$iterm getMTerm] getName]]} continue
+        if {[$iterm getNet] eq "NULL"} continue
+        set flop [driving_flop [$iterm getNet]]
+        if {$flop eq "" || [lsearch -exact $::held $flop] >= 0} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        hold_at $flop $x [expr {$channel_y + ($last % 4) * [um 0.54]}]
+        incr last
+
+        set source [driving_flop [[$flop findITerm D] getNet]]
+        if {$source eq "" || [lsearch -exact $::held $source] >= 0} continue
+        set west [expr {$pin_x - $x}]
+        set half [expr {($west + $channel_y - $strip_y) / 2}]
+        if {$half <= $west} {
+            hold_at $source [expr {$pin_x - $half + ($before % 16) * [um 2.2]}] \
+                [expr {$strip_y - [um 8.0] + (($before / 16) % 14) * [um 1.08]}]
+        } else {
+            hold_at $source $x [expr {$strip_y + $half - $west + ($before % 8) * [um 0.54]}]
+        }
+        incr before
     }
-    puts "[$slice getName]: [llength $last] last-stage and [llength $before] earlier fill flops held"
+    if {$last < 129} { stop "[$slice getName]: only $last last fill stage flops found" }
+    puts "[$slice getName]: $last last-stage and $before earlier fill flops held"
 }
 
 # The sequencer in the corner block's south-east corner, nearest the fill ports: fill_ready_q and the
@@ -238,6 +232,7 @@ trunk_run rst_n_trunk_short $net $corner_x $corner_y 0 1 0 $short_gates
 puts "rst_n trunk: $trunk_count buffers of $reset_trunk_cell every $reset_trunk_pitch um"
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
