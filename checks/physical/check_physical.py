@@ -6,6 +6,7 @@ import csv
 import hashlib
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -19,6 +20,9 @@ SLICES = 8
 SUPPLY_MV = 700.0
 IR_SHARE_PCT = {"slice": 0.6, "top": 2.4}
 IR_TOTAL_PCT = 3.0
+TOP_IR_NOTE = ("note: the top's IR share is our own run of its grid with each slice's power spread over the vias "
+               "onto its M6 pins; the sign-off ir figure of the top stands open, because the command loads each "
+               "slice at one node")
 RAILS = ("VDD", "VSS")
 SLICE_SUPPLY_LAYER = "M6"
 
@@ -341,12 +345,77 @@ def ir_level(verdicts, level, folder, database):
     return drops, problems
 
 
+SUMMARY_DATABASE = re.compile(r"database (\S+) sha256 ([0-9a-f]{64})$")
+SUMMARY_POWER = re.compile(r"slice power ([0-9.]+) mW each \(([^)]*)\), .*; supply ([0-9.]+) V$")
+SUMMARY_RAIL = re.compile(r"(VDD|VSS): (\d+) vias onto (\d+) slices \((\d+) to (\d+) each\), worst drop ([0-9.]+) mV, "
+                          r"([0-9.]+)% of ([0-9.]+) V, at (.*)$")
+
+
+def slice_power(folder):
+    path = os.path.join(folder, "report.json")
+    try:
+        with open(path) as handle:
+            return float(json.load(handle)["figures"]["power_mw"])
+    except (OSError, ValueError, KeyError, TypeError):
+        raise Unreadable(f"no power_mw in {path}")
+
+
+def ir_top(verdicts, folder, database, slice_folder):
+    """Drop of each rail in percent of the supply, from our own run of the top's grid (flow/ksd_top/ir.tcl)."""
+    path = os.path.join(folder, "reports", "ir_summary.txt")
+    if not os.path.isfile(path):
+        raise Unreadable(f"no summary {path} (did check-top-ir run?)")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    found = {"rails": {}}
+    for line in lines:
+        for key, pattern in (("database", SUMMARY_DATABASE), ("power", SUMMARY_POWER)):
+            match = pattern.match(line)
+            if match:
+                found[key] = match.groups()
+        match = SUMMARY_RAIL.match(line)
+        if match:
+            found["rails"][match.group(1)] = match.groups()[1:]
+    missing = [key for key in ("database", "power") if key not in found]
+    missing += [rail for rail in RAILS if rail not in found["rails"]]
+    if missing:
+        raise Unreadable(f"{path} has no line for {', '.join(missing)}")
+
+    problems = []
+    named, digest = found["database"]
+    if not os.path.isfile(database) or sha256(database) != digest:
+        problems.append(f"the run in {folder} is of {named}, not {database}")
+    power, power_from, supply = found["power"]
+    if abs(1000.0 * float(supply) - SUPPLY_MV) > 0.5:
+        raise Unreadable(f"{path} counts its drop against {supply} V, not {SUPPLY_MV / 1000.0:g} V")
+    wanted = slice_power(slice_folder)
+    if power_from != "KSD_SLICE_MW" or abs(float(power) - wanted) > 0.001:
+        problems.append(f"the run loads each slice with {float(power):.3f} mW ({power_from}), "
+                        f"not the slice sign-off run's {wanted:.3f} mW")
+
+    drops = {}
+    for rail in RAILS:
+        vias, slices, fewest, most, drop_mv, percent, volts, where = found["rails"][rail]
+        worst = rail_drop(os.path.join(folder, "reports", f"ir_{rail}.csv"), rail)
+        if abs(worst[0] - float(drop_mv)) > 0.01:
+            raise Unreadable(f"ir_{rail}.csv gives {worst[0]:.3f} mV and {path} {drop_mv} mV")
+        if int(slices) != SLICES:
+            problems.append(f"{rail} loads {slices} slices, not {SLICES}")
+        drops[rail] = 100.0 * worst[0] / SUPPLY_MV
+        verdicts.note(f"ir/top/{rail}: {worst[0]:.3f} mV at {where}, {vias} vias onto the slices "
+                      f"({fewest} to {most} each)")
+    verdicts.note(f"ir/top: each slice draws {float(power):.3f} mW ({power_from}), run {path}")
+    return drops, problems
+
+
 def ir_share(verdicts, folders, databases):
     shares = {}
+    readers = {"slice": lambda: ir_level(verdicts, "slice", folders["slice"], databases["slice"]),
+               "top": lambda: ir_top(verdicts, folders["top"], databases["top"], folders["slice"])}
     for level in ("slice", "top"):
         limit = f"at most {IR_SHARE_PCT[level]:g}%"
         try:
-            shares[level], problems = ir_level(verdicts, level, folders[level], databases[level])
+            shares[level], problems = readers[level]()
         except Unreadable as problem:
             for rail in RAILS:
                 verdicts.add(f"ir/{level}/{rail}", False, str(problem), limit)
@@ -364,6 +433,8 @@ def ir_share(verdicts, folders, databases):
         total = shares["slice"][rail] + shares["top"][rail]
         verdicts.add(f"ir/total/{rail}", total <= IR_TOTAL_PCT,
                      f"{total:.3f}% ({shares['slice'][rail]:.3f} slice + {shares['top'][rail]:.3f} top)", limit)
+    print(TOP_IR_NOTE, flush=True)
+    verdicts.note(TOP_IR_NOTE)
 
 
 def main():
@@ -371,7 +442,7 @@ def main():
     parser.add_argument("--slice-db", required=True)
     parser.add_argument("--top-db", required=True)
     parser.add_argument("--slice-signoff", required=True)
-    parser.add_argument("--top-signoff", required=True)
+    parser.add_argument("--top-ir", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
@@ -389,7 +460,7 @@ def main():
     channels(verdicts, measured["top"])
     pins(verdicts, measured["slice"], measured["top"])
     vt_mix(verdicts, measured["slice"], measured["top"])
-    ir_share(verdicts, {"slice": arguments.slice_signoff, "top": arguments.top_signoff},
+    ir_share(verdicts, {"slice": arguments.slice_signoff, "top": arguments.top_ir},
              {"slice": arguments.slice_db, "top": arguments.top_db})
 
     missed = [item for item, passed, line in verdicts.items if not passed]
@@ -401,7 +472,7 @@ def main():
 
     with open(os.path.join(arguments.build, "report.txt"), "w") as report:
         report.write(f"slice database {arguments.slice_db}\ntop database {arguments.top_db}\n")
-        report.write(f"sign-off runs {arguments.slice_signoff} and {arguments.top_signoff}\n\n")
+        report.write(f"slice sign-off run {arguments.slice_signoff}, top IR run {arguments.top_ir}\n\n")
         for item, passed, line in verdicts.items:
             report.write(line + "\n")
         report.write(summary + "\n\n")
@@ -409,7 +480,8 @@ def main():
                      "The Vt mix counts standard cells (logic, flops, clock gates, clock, hold and repair buffers,\n"
                      "tie cells) by the flavour in their names; fill, decap and tap cells and macros are left out.\n"
                      f"The whole block is {SLICES} times the slice plus the top's own cells.\n"
-                     f"IR shares are each rail's worst node in the sign-off run's voltage files, over {SUPPLY_MV:g} mV.\n\n")
+                     f"IR shares are each rail's worst node in the voltage files, over {SUPPLY_MV:g} mV: the slice's\n"
+                     "from its sign-off run, the top's from our own run of its grid (check-top-ir).\n\n")
         for text in verdicts.details:
             report.write(text + "\n")
     return 1 if missed else 0

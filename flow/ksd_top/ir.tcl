@@ -1,8 +1,11 @@
-# Static IR drop of the top grid, fed at the bumps: KSD_IR_DB (default 4_place.odb) -> reports/ir_*.txt
-# Each slice draws its macros and logic (config.tcl) through the vias that join the top's M7 straps to
-# its M6 supply pins, in equal shares, so that its current spreads over its whole outline as the slice
-# grid would spread it. The top's own cells draw what the timer estimates for them.
+# Static IR drop of the top grid, fed at the bumps: KSD_IR_DB (default 4_place.odb) -> reports/ir_*
+# Each slice draws its power through the vias that join the top's M7 straps to its M6 supply pins, in
+# equal shares, so that its current spreads over its whole outline as the slice grid would spread it.
+# The top's own cells draw what the timer estimates for them.
 source $::env(KSD_FLOW)/common/setup.tcl
+set started [clock seconds]
+set summary_file [report_file ir_summary.txt]
+file delete $summary_file
 set database [expr {[info exists ::env(KSD_IR_DB)] ? $::env(KSD_IR_DB) : [stage_db 4_place]}]
 read_db $database
 read_constraints $sdc_file
@@ -11,9 +14,32 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# The kit gives M8 and M9 no resistance; these are its extraction rules' values
+# Fill cells draw no current, and their supply pins are most of the solver's nodes: on the routed top
+# of run top-route-3 the worst VDD drop was the same without them (20.739 against 20.738 mV), and a
+# rail's solve took about 3.5 instead of 6 to 10 minutes
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] < 0} continue
+    odb::dbInst_destroy $inst
+    incr fillers
+}
+puts "fill cells left out: $fillers"
+
+# The kit's LEF gives no layer a resistance and setRC.tcl stops at M7. These are M8 and M9 from the
+# kit's extraction rules (rcx_patterns.rules, RESOVER at the minimum width of 40 nm), in setRC.tcl's units.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Slice power: the slice's whole power in mW when given, else the plan's macros and logic
+if {[info exists ::env(KSD_SLICE_MW)]} {
+    set slice_mw $::env(KSD_SLICE_MW)
+    if {![string is double -strict $slice_mw] || $slice_mw <= 0} { stop "KSD_SLICE_MW is no power in mW: '$slice_mw'" }
+    set slice_power_from KSD_SLICE_MW
+} else {
+    set slice_mw [expr {$slice_macro_mw + $slice_logic_mw}]
+    set slice_power_from [format "plan: %.1f mW macros + %.1f mW logic" $slice_macro_mw $slice_logic_mw]
+}
+set slice_watts [expr {$slice_mw / 1000.0}]
 
 # A current sink for each via onto a slice pin: a small block with one M6 supply pin under the via.
 # The masters exist only in this session.
@@ -28,7 +54,6 @@ puts $sink_lef "END LIBRARY"
 close $sink_lef
 read_lef -library $build_dir/ir_sinks.lef
 
-set slice_watts [expr {($slice_macro_mw + $slice_logic_mw) / 1000.0}]
 set sink_half [expr {39 * $dbu / 1000}]
 set sinks 0
 foreach net {VDD VSS} {
@@ -44,6 +69,7 @@ foreach net {VDD VSS} {
             lappend vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
     }
+    set counts {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "ksd_slice"} continue
         set outline [$inst getBBox]
@@ -60,49 +86,63 @@ foreach net {VDD VSS} {
             $sink setPlacementStatus FIRM
             [$sink findITerm $net] connect $supply
             set_pdnsim_inst_power -inst [$sink getName] -power [expr {$slice_watts / [llength $inside]}]
+            dict set sink_slice [$sink getName] [$inst getName]
         }
-        puts "IR [$inst getName] $net: [llength $inside] vias of [format %.2f [expr {1000 * $slice_watts / [llength $inside]}]] mW"
+        lappend counts [llength $inside]
+        puts "IR [$inst getName] $net: [llength $inside] vias of [format %.3f [expr {1000 * $slice_watts / [llength $inside]}]] mW"
     }
+    dict set via_counts $net $counts
 }
 
-# Each rail has its own bump array at the bump pitch, the two offset by half a pitch in both directions.
-# A bump feeds the mesh over its pad footprint; bumps over the notch belong to the array.
-set die [$block getDieArea]
-set die_w [expr {[$die xMax] / double($dbu)}]
-set die_h [expr {[$die yMax] / double($dbu)}]
-set notches {}
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ne "M9"} continue
-    lappend notches [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+# Feed points: the sign-off configuration's [power] sources, so that both analyses feed the grid at the
+# same places. Each point becomes a source as wide as the M9 strap under it.
+set sources_file signoff/ksd_top.toml
+set table ""
+set feeds {}
+foreach line [split [read [open $sources_file]] \n] {
+    if {[regexp {^\s*\[\[?([^]]*)\]\]?\s*(#.*)?$} $line -> table]} continue
+    if {$table eq "power" && [regexp {^\s*sources\.(\w+)\s*=\s*(.*)$} $line -> net points]} {
+        dict set feeds $net [regexp -all -inline {\[\s*"(\w+)"\s*,\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]} $points]
+    }
 }
-set half [expr {$bump_size / 2}]
-foreach {net offset volts} [list VDD [expr {$bump_pitch / 4}] $supply_volts VSS [expr {3 * $bump_pitch / 4}] 0.0] {
-    set bumps 0
-    set sources [open $build_dir/reports/ir_$net.vsrc w]
-    for {set cy $offset} {$cy + $half <= $die_h} {set cy [expr {$cy + $bump_pitch}]} {
-        for {set cx $offset} {$cx + $half <= $die_w} {set cx [expr {$cx + $bump_pitch}]} {
-            set covered 0
-            foreach notch $notches {
-                lassign $notch nx0 ny0 nx1 ny1
-                if {$cx + $half > $nx0 && $cx - $half < $nx1 && $cy + $half > $ny0 && $cy - $half < $ny1} { set covered 1 }
-            }
-            if {$covered} continue
-            puts $sources [format "%.3f,%.3f,%.1f,%.3f" $cx $cy $bump_size $volts]
-            incr bumps
+foreach {net volts} [list VDD $supply_volts VSS 0.0] {
+    if {![dict exists $feeds $net] || ![llength [dict get $feeds $net]]} { stop "$sources_file lists no \[power\] sources.$net" }
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
+    set points 0
+    set sources [open $build_dir/reports/ir_$net.vsrc w]
+    foreach {whole layer x y} [dict get $feeds $net] {
+        if {$layer ne "M9"} { stop "$sources_file feeds $net on $layer; the mesh is fed on M9" }
+        set px [expr {round($x * $dbu)}]
+        set py [expr {round($y * $dbu)}]
+        set width 0
+        foreach strap $straps {
+            lassign $strap x0 y0 x1 y1
+            if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+                set width [expr {min($x1 - $x0, $y1 - $y0) / double($dbu)}]
+                break
+            }
+        }
+        if {!$width} { stop "feed point ($x, $y) of $sources_file is on no M9 wire of $net" }
+        puts $sources [format "%.3f,%.3f,%.3f,%.3f" $x $y $width $volts]
+        incr points
+    }
     close $sources
-    dict set bump_count $net $bumps
+    dict set feed_count $net $points
 }
 
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
-set summary [open [report_file ir_summary.txt] w]
-puts $summary "database $database"
-puts $summary "slice power [format %.1f [expr {$slice_watts * 1000}]] mW each, spread over the vias onto its M6 pins; supply $supply_volts V"
+set lines [list "database [file normalize $database] sha256 [lindex [exec sha256sum $database] 0]"]
+lappend lines [format "slice power %.3f mW each (%s), spread over the vias onto its M6 pins; supply %.2f V" \
+    $slice_mw $slice_power_from $supply_volts]
+lappend lines "feed points: \[power\] sources of $sources_file on M9, VDD [dict get $feed_count VDD], VSS [dict get $feed_count VSS]"
 foreach net {VDD VSS} {
     analyze_power_grid -net $net -vsrc $build_dir/reports/ir_$net.vsrc -voltage_file [report_file ir_$net.csv] -error_file [report_file ir_$net.err]
     set worst 0.0
@@ -116,12 +156,20 @@ foreach net {VDD VSS} {
         set drop [expr {$net eq "VDD" ? $supply_volts - $volts : $volts}]
         if {$drop > $worst} {
             set worst $drop
-            set worst_at [format "%s at (%.1f, %.1f)" [lindex $fields 0] [lindex $fields 3] [lindex $fields 4]]
+            set node [lindex $fields 0]
+            set owner [expr {[dict exists $sink_slice $node] ? " of [dict get $sink_slice $node]" : ""}]
+            set worst_at [format "%s%s (%.3f, %.3f)" $node $owner [lindex $fields 3] [lindex $fields 4]]
         }
     }
     close $voltages
-    puts $summary [format "%s: %d bumps of %.0f um at %.0f um pitch, worst drop %.2f mV, %.2f%% of %.2f V, %s" $net \
-        [dict get $bump_count $net] $bump_size $bump_pitch [expr {$worst * 1000}] [expr {100 * $worst / $supply_volts}] $supply_volts $worst_at]
+    set counts [dict get $via_counts $net]
+    lappend lines [format "%s: %d vias onto %d slices (%d to %d each), worst drop %.3f mV, %.3f%% of %.2f V, at %s" $net \
+        [tcl::mathop::+ {*}$counts] [llength $counts] [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts] \
+        [expr {$worst * 1000}] [expr {100 * $worst / $supply_volts}] $supply_volts $worst_at]
 }
+lappend lines "run time [expr {[clock seconds] - $started}] s"
+
+set summary [open $summary_file w]
+puts $summary [join $lines \n]
 close $summary
-puts [read [open [report_file ir_summary.txt]]]
+puts [join $lines \n]
