@@ -40,10 +40,11 @@ test-early: slice-place
 	signoff run signoff/ksd_top.toml --early $(TOP_PLAN_BUILD)/1_synth.v --out $(CI_OUT)/ksd_top-early
 
 # Sign-off of every level from its routed database, then the project's own checks. The top's sign-off
-# runs beside one chain of the rest: the simulations, the slice's sign-off and flat timing; the physical
-# check reads both sign-off runs, so it comes last. Two lines at once keep the memory in bounds (the
-# top's run takes about 14 GB and 3 GB for each logic proof it runs at once). Every step runs to its
-# verdict, and the target fails when any of them failed.
+# runs beside one chain of the rest: the simulations, the slice's sign-off, the top's IR run at the
+# slice's power and flat timing; the physical check reads the slice's sign-off and the IR run, so it
+# comes last. Two lines at once keep the memory in bounds (the top's run takes about 14 GB and 3 GB
+# for each logic proof it runs at once). Every step runs to its verdict, and the target fails when
+# any of them failed.
 SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_SLICE_JOBS ?= 3
 .PHONY: signoff-slice signoff-top signoff-rest
@@ -53,7 +54,7 @@ signoff-top:
 	signoff run signoff/ksd_top.toml -j $(SIGNOFF_TOP_JOBS)
 signoff-rest:
 	status=0; \
-	for step in check-scan check-reset signoff-slice check-flat; do \
+	for step in check-scan check-reset signoff-slice check-top-ir check-flat; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
@@ -61,7 +62,7 @@ signoff-rest:
 signoff: slice-views top-views
 	status=0; \
 	$(MAKE) -k -j 2 -O --no-print-directory signoff-top signoff-rest || status=1; \
-	$(MAKE) --no-print-directory check-physical || status=1; \
+	$(MAKE) --no-print-directory check-physical PHYSICAL_TOP_IR_RUN=0 || status=1; \
 	exit $$status
 
 clean:

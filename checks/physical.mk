@@ -9,9 +9,11 @@ PHYSICAL_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 .PHONY: check-physical check-physical-fails check-top-ir
 
 # The top's IR share comes from a run of our own (check-top-ir). A failed run leaves no summary, which
-# the check then refuses, so that the other items still print.
+# the check then refuses, so that the other items still print. PHYSICAL_TOP_IR_RUN=0 reads the summary
+# of a run made just before (make signoff runs it beside the top's sign-off).
+PHYSICAL_TOP_IR_RUN ?= 1
 check-physical:
-	-$(MAKE) --no-print-directory check-top-ir
+	$(if $(filter 1,$(PHYSICAL_TOP_IR_RUN)),-$(MAKE) --no-print-directory check-top-ir)
 	python3 checks/physical/check_physical.py --build $(PHYSICAL_BUILD) \
 		--slice-db $(PHYSICAL_SLICE_DB) --top-db $(PHYSICAL_TOP_DB) \
 		--slice-signoff $(PHYSICAL_SLICE_SIGNOFF) --top-ir $(PHYSICAL_TOP_IR)
