@@ -40,11 +40,12 @@ test-early: slice-place
 	signoff run signoff/ksd_top.toml --early $(TOP_PLAN_BUILD)/1_synth.v --out $(CI_OUT)/ksd_top-early
 
 # Sign-off of every level from its routed database, then the project's own checks. The top's sign-off
-# runs beside one chain of the rest: the simulations, the slice's sign-off, the top's IR run at the
-# slice's power and flat timing; the physical check reads the slice's sign-off and the IR run, so it
-# comes last. Two lines at once keep the memory in bounds (the top's run takes about 14 GB and 3 GB
-# for each logic proof it runs at once). Every step runs to its verdict, and the target fails when
-# any of them failed.
+# runs beside one chain of the rest: the simulations, the slice's sign-off and flat timing. The physical
+# check, with the top's IR run at the slice's power, reads the slice's sign-off, so it comes last. Two
+# lines at once keep the memory in bounds: the top's run takes 13 to 21 GB and up to 3 GB for each
+# logic proof that it runs at once, and the IR run 9.4 GB; with the IR run beside them and a CI run on
+# the same machine, the kernel stopped the top's run for lack of memory (run top-route-4). Every step
+# runs to its verdict, and the target fails when any of them failed.
 SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_SLICE_JOBS ?= 3
 .PHONY: signoff-slice signoff-top signoff-rest
@@ -54,7 +55,7 @@ signoff-top:
 	signoff run signoff/ksd_top.toml -j $(SIGNOFF_TOP_JOBS)
 signoff-rest:
 	status=0; \
-	for step in check-scan check-reset signoff-slice check-top-ir check-flat; do \
+	for step in check-scan check-reset signoff-slice check-flat; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
@@ -62,7 +63,7 @@ signoff-rest:
 signoff: slice-views top-views
 	status=0; \
 	$(MAKE) -k -j 2 -O --no-print-directory signoff-top signoff-rest || status=1; \
-	$(MAKE) --no-print-directory check-physical PHYSICAL_TOP_IR_RUN=0 || status=1; \
+	$(MAKE) --no-print-directory check-physical || status=1; \
 	exit $$status
 
 clean:

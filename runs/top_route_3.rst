@@ -192,7 +192,7 @@ SPEF from the kit's extraction rules):
    clock at SS: mean insertion 665.6 ps, registers 544.9 to 801.0 ps, 2286 port registers -98.2 to 82.7 ps about the mean
    clock at FF: mean insertion 415.5 ps, registers 353.6 to 561.5 ps, 2286 port registers -47.3 to 54.8 ps about the mean
 
-.. image:: ksd_top_route.png
+.. image:: ksd_top_route_3.png
 
 The routed top (``klayout -zz -r flow/common/image.py`` on
 ``build/ksd_top/6_final.def``): the eight slices, the corner block at the
