@@ -146,6 +146,15 @@ without macros, in um2.
      - 1,036 (CUGR)
      - 353 router markers
      - 25.9% utilization with the slices
+   * - top-route-4
+     - 1532c1a
+     - GDS and views; detailed route to its pass 19
+     - -832.8 (routed)
+     - -46,648.6
+     - -95.6 (FF)
+     - 3,940 (CUGR)
+     - 160 router markers
+     - 25.9% utilization with the slices
 
 Function runs of the sign-off command:
 
@@ -181,6 +190,11 @@ Function runs of the sign-off command:
        AXI channel's response bits gained their reset (whole draw 28 of 30,
        control 18 of 20; 100% of 390 lines, 213 of 214 branches), in a CI
        rehearsal on a clean clone of db43f5c.
+   * - function-scan-stages
+     - 157375e
+     - ``ksd_top`` lock, design, bench, coverage and mutants pass with the
+       scan pipeline flops in the RTL (whole draw 28 of 30, control 18 of
+       20; 100% of 393 lines, 213 of 214 branches).
    * - slice-mutants
      - af83386
      - ``ksd_slice`` draw: whole 30 of 30 caught, control 14 of 20 (bar 14),
@@ -205,6 +219,9 @@ Records
 * ``top_route_3.rst``: the top routed with CUGR's guides after repairs on
   FastRoute's routes, to GDS and views; its timing after routing, flat
   timing, and the top's sign-off run.
+* ``top_route_4.rst``: the scan pipeline flops in the RTL, the short arm's fill
+  stages held by their slices, the detailed route to its pass 19, and the
+  whole ``make signoff`` run on both levels.
 * ``slice_second_route.rst``: the slice with one modulus register per lane;
   its whole sign-off run passes 23 checks and fails slack, electrical, clocks
   and ir, which stand in ``signoff/pending``. Its figures are recorded in

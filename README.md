@@ -10,22 +10,28 @@ at 1.06 GHz in an L-shaped outline around the array.
 
 ![Routed ksd_slice, run slice-third-route](runs/ksd_slice_route.png)
 
-![Routed ksd_top, run top-route-3](runs/ksd_top_route.png)
+![Routed ksd_top, run top-route-4](runs/ksd_top_route.png)
 
 **Status: not signed off.** RTL is frozen at commit d9a34aa, with the outline
-(`doc/spec.rst`, RTL freeze). Both levels are routed to GDS with their
-hand-off views. The slice (run `slice-third-route`, commit 3bf7df4) was
-signed off again with the command's version 1.6d on 2026-12-26: SIGNOFF OPEN,
-25 checks pass, and slew on 22 pins, clock-pin slew on 3 pins and the
-slice's IR share stand in `signoff/pending`. The top (run `top-route-3`,
-route stage of commits f391450 and f87594b; see `runs/top_route_3.rst`) is
-routed with the CUGR global router's guides after repairs on FastRoute's
-routes, with the detailed router stopped after its pass 2: 353 router
-markers are left, and its timing misses by about 190 ps of setup and of hold
-(worst at slice 7's fill inputs and at leaf clock nets with a far sink).
-The top's whole sign-off run (version 1.6d) passes 16 checks and fails structure, equiv, rtl, lvs, electrical, slack, clocks and routing, all listed in `signoff/pending` or fixed in its configuration since (structure, and power and ir, whose rerun alone now fails only the IR share); its DRC check had read 684 windows after 115 minutes and had not ended when this was written, so the run has no verdict line yet. The scan shift and four-state reset
-simulations pass on the routed netlists; flat timing fails. The figures
-below come from the runs named in each row; the top's from run `top-route-3`.
+(`doc/spec.rst`, RTL freeze); one change since, the scan pipeline flops of
+the slices' chains moved into the RTL (commit 157375e), which the top's
+equivalence and RTL checks asked for. Both levels are routed to GDS with
+their hand-off views. The slice is run `slice-third-route` (commit 3bf7df4);
+the top is run `top-route-4` (commit 1532c1a, see `runs/top_route_4.rst`),
+routed with the detailed router to its pass 19, which leaves 160 markers.
+`make signoff` (commit ca233bb) ran on both at once. The slice reached its
+verdict, SIGNOFF OPEN: 25 checks pass, and slew on 22 pins, clock-pin slew
+on 3 pins and its IR share stand in `signoff/pending`. The top's run has no
+verdict line: the kernel's out-of-memory killer stopped it in its DRC check,
+46 minutes in, with the top's IR run and a CI rehearsal beside it. Its
+other checks then ran alone (`signoff run --only`): equivalence and the RTL
+check pass every proof point, and lvs (one short), electrical, slack,
+clocks and the tool-bound ir item stand in `signoff/pending`; the top's DRC
+was not run to its end in this session. The top misses setup by 832.8 ps
+at SS, on slice 7's fill path, whose detailed route runs far longer than
+the global route that the repairs timed. The scan shift and four-state reset simulations pass on the routed
+netlists; flat timing and the IR shares fail. Every miss stands in
+`signoff/pending`. The figures below come from the runs named in each row.
 
 ## Targets and results
 
@@ -38,8 +44,8 @@ estimates.
 | Stream throughput, no fill pending | 64 residues/cycle | 64.00 | bench `+test=workload` (commit d9a34aa) |
 | Stream throughput while the next tile fills | 48 residues/cycle | 48.03 | bench `+test=workload` (commit d9a34aa) |
 | First beat after the last fill beat | 18 cycles | 12 | bench `+test=latency` |
-| Bench runs, coverage | 90% lines and branches | 11 runs pass; 100% lines, 213 of 214 branches | function-rtl-freeze |
-| Mutants caught (top; slice) | 26 of 30 and 14 of 20 | 28 and 18; 30 and 14 | function-rtl-freeze; slice-third-route |
+| Bench runs, coverage | 90% lines and branches | 11 runs pass; 100% lines, 213 of 214 branches | function-scan-stages |
+| Mutants caught (top; slice) | 26 of 30 and 14 of 20 | 28 and 18; 30 and 14 | function-scan-stages; slice-third-route |
 | Slice setup at SS, routed | 0 ps | +7.8 ps | slice-third-route |
 | Slice hold at SS and FF, routed | 0 ps | +29.2 ps, +3.2 ps | slice-third-route |
 | Slice port registers about the mean clock arrival | 47.15 ps | -28.0 to +44.7 ps | slice-third-route |
@@ -48,18 +54,19 @@ estimates.
 | Slice utilization, routed | 53% | 52.2% | slice-third-route |
 | Static IR drop, slice | 0.6% | 1.11% VDD, 3.42% VSS | slice-third-route |
 | Slice DRC and LVS | clean | clean | slice-third-route |
-| Top setup at SS, routed, top's own report with the slice's Liberty | 0 ps | -190.2 ps (TNS -2,746 ps) | top-route-3 |
-| Top hold at SS and FF, routed, same report | 0 ps | -191.0 ps, -191.5 ps (TNS -21,098 ps at FF) | top-route-3 |
-| Top port registers about the mean clock arrival | 47.15 ps | up to 98.2 ps at SS (27 of 1,100 over), 54.8 ps at FF | top-route-3, sign-off clocks |
-| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | -608.1 ps, -121.4 ps; hold -191.0 ps, -191.5 ps; shift hold -191.5 ps | top-route-3, `make check-flat` |
-| Revision B budgets in flat timing at SS (fill 50%, digits 55%) | 0 ps | fill inputs -37.1 ps, digit outputs +79.6 ps | top-route-3, `make check-flat` |
-| Slices' registers against the top's port registers (DR-12) | 30 ps | -52.4 ps (SS), -15.6 ps (FF) | top-route-3, `make check-flat` |
-| Channels between slices | at most 12 um | 11.6 um widest | top-route-3, `make check-physical` |
-| SLVT share, whole block (8 slices and the top) | at most 28% | 3.32% of 215,983 cells | top-route-3, `make check-physical` |
-| Top clock-pin slew | 60 ps at TT | 546.8 ps at TT, 402 of 5,984 pins over (sign-off clocks); 552.5 ps at SS (flat check) | top-route-3 |
-| Static IR drop, top (each slice one 136.8 mW macro) | 2.4% | 13.39% VDD, 13.16% VSS (run of power and ir alone, after the configuration fix) | top-route-3 |
-| Top routing | no violations | 353 router markers after a detailed route bounded to passes 0 to 2; sign-off routing fails 21 of 25 rule items | top-route-3 |
-| Top DRC, LVS | clean | LVS: 4 shorts among the router markers; DRC not ended in the run | top-route-3 |
+| Top setup at SS, routed, top's own report with the slice's Liberty | 0 ps | -832.8 ps (TNS -46,649 ps) | top-route-4 |
+| Top hold at SS and FF, routed, same report | 0 ps | -63.6 ps, -95.6 ps (TNS -10,438 ps at FF) | top-route-4 |
+| Top port registers about the mean clock arrival | 47.15 ps | -81.1 to +110.7 ps at SS, -41.7 to +130.0 ps at FF (the flow's report) | top-route-4 |
+| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | -832.8 ps, -319.0 ps; hold -54.3 ps, -95.6 ps; shift hold the same | top-route-4, `make check-flat` |
+| Revision B budgets in flat timing at SS (fill 50%, digits 55%) | 0 ps | fill inputs -64.2 ps, digit outputs +63.0 ps | top-route-4, `make check-flat` |
+| Slices' registers against the top's port registers (DR-12) | 30 ps | -54.3 ps (SS), -21.4 ps (FF) | top-route-4, `make check-flat` |
+| Channels between slices | at most 12 um | 11.6 um widest | top-route-4, `make check-physical` |
+| SLVT share, whole block (8 slices and the top) | at most 28% | 3.31% of 216,309 cells | top-route-4, `make check-physical` |
+| Top clock-pin slew | 60 ps at TT | 562.0 ps at SS (flat check), at the control stages in the channel below slice 5 | top-route-4 |
+| Top slew | 0.32 ns | 654 pins over at SS, worst 1.803 ns on a tie net that spans the die | top-route-4, sign-off electrical |
+| Static IR drop, top, each slice's 136.8 mW spread over its supply vias (`make check-top-ir`) | 2.4% | 2.96% VDD, 3.50% VSS | top-route-4, `make check-physical` |
+| Top routing | no violations | 160 router markers after the detailed route's pass 19 (no progress after pass 5) | top-route-4 |
+| Top DRC, LVS | clean | LVS: 1 short (VSS to three digit pins); DRC not run to its end | top-route-4, sign-off lvs |
 | Revision B | every target again | not started | |
 
 ## Own checks
@@ -69,13 +76,23 @@ The sign-off command judges each level. The project's own scripts, run by
 
 | Check | What it measures | Last result |
 |---|---|---|
-| `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists: slice chains of 802 to 804 flops, top chains of 804 to 1,479 (top-route-3) |
-| `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (top-route-3); failed on the placed top before the AXI response bits gained a reset |
-| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-3): setup, hold, revision B fill budget and DR-12 skew at SS; see the table above |
-| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level | fail on the IR shares (slice 1.11% / 3.42%, top 13.39% / 13.16%); utilization, channels, pin sides and Vt mix pass (top-route-3) |
+| `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists: slice chains of 802 to 804 flops; at the top, slice chains of 804 to 806 and the top's own of 1,477 to 1,479 (top-route-4) |
+| `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (top-route-4); failed on the placed top before the AXI response bits gained a reset |
+| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-4): setup, hold, revision B fill budget and DR-12 skew at SS; see the table above |
+| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | fail on the IR shares (slice 1.11% / 3.42%, top 2.96% / 3.50%); utilization, channels, pin sides and Vt mix pass (top-route-4) |
 
 Each has a `-fails` target that feeds it a spoiled input and passes only
 when the check fails on it; all four were seen to fail so.
+
+The sign-off's `ir` check of the top is not used as the top's IR share: it
+hands each slice's power to one node at the slice's centre (its voltage
+file holds one node per slice), so it reads the drop of a 195 mA point load
+(13.39% on the routed top of run top-route-3). That item stays open in
+`signoff/pending` with a reason that starts with 'tool:', and `make
+check-top-ir` stands in: the same grid solved with each slice's power
+spread over the 361 to 380 vias onto its M6 supply pins, fed at the
+configuration's `[power] sources` (`flow/ksd_top/README.rst`, Static IR
+drop).
 
 ## Layout of the repository
 
@@ -108,8 +125,10 @@ The test command is
 It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 on the top and `--only lock,design,bench,mutants` on the slice, the slice flow through global
 placement with the floorplan and scan target check (and its failure on a
-turned bank), and `signoff run --early` on both levels. `.ci/run` installs
-pytest if it is missing and calls it.
+turned bank), and `signoff run --early` on both levels (the top's on its
+synthesis against the planned slice abstract, `TOP_SLICE_PLAN=1`). `.ci/run`
+installs pytest if it is missing (pip, else the distribution's package) and
+calls it.
 
 Other targets:
 
@@ -118,9 +137,9 @@ Other targets:
 | `make slice-place`, `make slice-detail-place` | slice through global / detailed placement |
 | `make slice-cts`, `make slice-route`, `make slice-final`, `make slice-views` | slice clock tree, routing, GDS and hand-off views |
 | `make slice-signoff` | the whole sign-off run of the slice |
-| `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing, GDS and hand-off views; the stages run on 4 threads (`TOP_THREADS`, cores `TOP_CPUS`), routing on 12 (`TOP_ROUTE_THREADS`, `TOP_ROUTE_CPUS`) |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing, GDS and hand-off views, against the slice's views (the slice flow runs first); the stages run on 4 threads (`TOP_THREADS`, cores `TOP_CPUS`), routing on 12 (`TOP_ROUTE_THREADS`, `TOP_ROUTE_CPUS`); `TOP_SLICE_PLAN=1` takes the planned slice abstract instead |
 | `make signoff` | both levels to their views, the sign-off command on both, and the own checks below |
-| `make check-scan`, `make check-reset`, `make check-flat`, `make check-physical` | the own checks, each with a `-fails` twin that feeds it a spoiled input |
+| `make check-scan`, `make check-reset`, `make check-flat`, `make check-physical` | the own checks, each with a `-fails` twin that feeds it a spoiled input; `make check-top-ir` is the top's IR run that `check-physical` reads |
 | `make slice-check`, `make top-check` | floorplan and scan targets on the placed database |
 | `make model` | Murphi models (outside CI) |
 
