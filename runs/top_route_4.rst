@@ -209,8 +209,21 @@ run had not reached but drc, ``-j 8``, into ``build/signoff/ksd_top_r4_rest``):
                       (197 endpoints at SS); hold -54.3 ps SS, -95.6 ps FF; pulse width
                       -166.0 ps at SS on 7 clock pins below slice 5
 
-The clocks, sdc, constrained, exceptions, ir and routing checks of this
-run had not ended when this record was written.
+.. code-block:: text
+
+   PASS  exceptions, constrained, sdc
+   OPEN  clocks       11 of 16 items: clock-pin slew 554.4 ps at TT on 107 of 5,984 pins
+                      (402 in top-route-3); port registers up to 81.1 ps from the mean at SS
+                      (28 of 1,098), worst the scan pipeline flops
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items: 13.391% VDD at slice 1's centre, 13.168% VSS at
+                      slice 0's: each slice's 136.8 mW at one node (the 'tool:' row)
+
+The routing check of this run (``--only``, started 15:50) had not ended
+at 17:30, when this record was written; ``ksd_top:routing`` in
+``signoff/pending`` says so.
 
 The short joins VSS to the same three digit pins as in ``top-route-3``, so
 it is more than one of the router's markers; it is not yet traced. The

@@ -27,7 +27,8 @@ verdict line: the kernel's out-of-memory killer stopped it in its DRC check,
 other checks then ran alone (`signoff run --only`): equivalence and the RTL
 check pass every proof point, and lvs (one short), electrical, slack,
 clocks and the tool-bound ir item stand in `signoff/pending`; the top's DRC
-was not run to its end in this session. The top misses setup by 832.8 ps
+was not run to its end in this session, and its routing check had not
+ended when this was written. The top misses setup by 832.8 ps
 at SS, on slice 7's fill path, whose detailed route runs far longer than
 the global route that the repairs timed. The scan shift and four-state reset simulations pass on the routed
 netlists; flat timing and the IR shares fail. Every miss stands in
@@ -56,13 +57,13 @@ estimates.
 | Slice DRC and LVS | clean | clean | slice-third-route |
 | Top setup at SS, routed, top's own report with the slice's Liberty | 0 ps | -832.8 ps (TNS -46,649 ps) | top-route-4 |
 | Top hold at SS and FF, routed, same report | 0 ps | -63.6 ps, -95.6 ps (TNS -10,438 ps at FF) | top-route-4 |
-| Top port registers about the mean clock arrival | 47.15 ps | -81.1 to +110.7 ps at SS, -41.7 to +130.0 ps at FF (the flow's report) | top-route-4 |
+| Top port registers about the mean clock arrival | 47.15 ps | up to 81.1 ps at SS (28 of 1,098 over), 83.6 ps at FF (sign-off clocks) | top-route-4 |
 | Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | -832.8 ps, -319.0 ps; hold -54.3 ps, -95.6 ps; shift hold the same | top-route-4, `make check-flat` |
 | Revision B budgets in flat timing at SS (fill 50%, digits 55%) | 0 ps | fill inputs -64.2 ps, digit outputs +63.0 ps | top-route-4, `make check-flat` |
 | Slices' registers against the top's port registers (DR-12) | 30 ps | -54.3 ps (SS), -21.4 ps (FF) | top-route-4, `make check-flat` |
 | Channels between slices | at most 12 um | 11.6 um widest | top-route-4, `make check-physical` |
 | SLVT share, whole block (8 slices and the top) | at most 28% | 3.31% of 216,309 cells | top-route-4, `make check-physical` |
-| Top clock-pin slew | 60 ps at TT | 562.0 ps at SS (flat check), at the control stages in the channel below slice 5 | top-route-4 |
+| Top clock-pin slew | 60 ps at TT | 554.4 ps at TT on 107 of 5,984 pins (sign-off clocks); 562.0 ps at SS (flat check), at the control stages in the channel below slice 5 | top-route-4 |
 | Top slew | 0.32 ns | 654 pins over at SS, worst 1.803 ns on a tie net that spans the die | top-route-4, sign-off electrical |
 | Static IR drop, top, each slice's 136.8 mW spread over its supply vias (`make check-top-ir`) | 2.4% | 2.96% VDD, 3.50% VSS | top-route-4, `make check-physical` |
 | Top routing | no violations | 160 router markers after the detailed route's pass 19 (no progress after pass 5) | top-route-4 |
