@@ -48,11 +48,12 @@ test-early: slice-place
 # runs to its verdict, and the target fails when any of them failed.
 SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_SLICE_JOBS ?= 3
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-slice signoff-top signoff-rest
 signoff-slice:
-	signoff run signoff/ksd_slice.toml -j $(SIGNOFF_SLICE_JOBS)
+	signoff run signoff/ksd_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS)
 signoff-top:
-	signoff run signoff/ksd_top.toml -j $(SIGNOFF_TOP_JOBS)
+	signoff run signoff/ksd_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS)
 signoff-rest:
 	status=0; \
 	for step in check-scan check-reset signoff-slice check-flat; do \
