@@ -1,5 +1,5 @@
-# ksd_top flow through placement. Each stage runs when the hash of what it reads changes:
-# its .key file holds that hash and is rewritten only when the hash differs.
+# ksd_top flow. Each stage runs when the hash of what it reads changes: its .key file holds the
+# hashes, with the build folder left out of the names, and is rewritten only when they differ.
 # The same targets run on a stand-in netlist with TOP_BUILD=build/ksd_top_dev TOP_RTL=build/ksd_top_dev/ksd_top_dev.sv.
 
 TOP_BUILD ?= build/ksd_top
@@ -38,7 +38,8 @@ TOP_KEY_4_place = $(TOP_SHARED) flow/ksd_top/place.tcl flow/ksd_top/scan_stitch.
 TOP_SLICE_CORNER_LIBS = $(if $(TOP_SLICE_PLAN),,$(TOP_SLICE_VIEWS)/ksd_slice_FF.lib $(TOP_SLICE_VIEWS)/ksd_slice_TT.lib)
 TOP_BACK_END = $(TOP_SLICE_CORNER_LIBS) flow/ksd_top/flow_constraints.tcl constraints/ksd_top.sdc
 TOP_KEY_5_cts = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/cts.tcl $(TOP_SLICE_VIEWS)/ksd_slice_clock.txt $(TOP_BUILD)/4_place.key
-TOP_KEY_6_route = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/route.tcl flow/common/detail_route.tcl $(TOP_BUILD)/5_cts.key
+TOP_KEY_6_2_route_detail = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/route.tcl flow/common/detail_route.tcl $(TOP_BUILD)/5_cts.key
+TOP_KEY_6_route = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/eco.tcl flow/common/detail_route.tcl $(TOP_BUILD)/6_2_route_detail.key
 TOP_KEY_6_final = $(TOP_SHARED) $(TOP_BACK_END) flow/common/final.tcl $(TOP_BUILD)/6_route.key
 TOP_KEY_views = $(TOP_SHARED) $(TOP_BACK_END) flow/common/views.tcl flow/common/abstract.tcl $(TOP_BUILD)/6_final.key
 
@@ -51,14 +52,15 @@ top-place: $(TOP_BUILD)/4_place.odb
 
 $(TOP_BUILD)/%.key: top-force $(TOP_SLICE_LEF)
 	@mkdir -p $(@D)
-	@sha256sum $(TOP_KEY_$*) > $@.new
+	@sha256sum $(TOP_KEY_$*) | sed 's| $(TOP_BUILD)/| |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_BUILD)/2_floorplan.key: $(TOP_BUILD)/1_synth.key
 $(TOP_BUILD)/3_pdn.key: $(TOP_BUILD)/2_floorplan.key
 $(TOP_BUILD)/4_place.key: $(TOP_BUILD)/3_pdn.key $(TOP_PLACE_MODEL)
 $(TOP_BUILD)/5_cts.key: $(TOP_BUILD)/4_place.key $(TOP_SLICE_VIEWS)/ksd_slice_clock.txt
-$(TOP_BUILD)/6_route.key: $(TOP_BUILD)/5_cts.key
+$(TOP_BUILD)/6_2_route_detail.key: $(TOP_BUILD)/5_cts.key
+$(TOP_BUILD)/6_route.key: $(TOP_BUILD)/6_2_route_detail.key
 $(TOP_BUILD)/6_final.key: $(TOP_BUILD)/6_route.key
 $(TOP_BUILD)/views.key: $(TOP_BUILD)/6_final.key
 
@@ -87,11 +89,16 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.key | $(TOP_BUILD)/4_place.odb
 # the top's run time
 TOP_ROUTE_OPENROAD = $(TOP_ENV) KSD_THREADS=$(TOP_ROUTE_THREADS) taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -no_splash \
 	-threads $(TOP_ROUTE_THREADS) -exit
-$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.key | $(TOP_BUILD)/5_cts.odb
+$(TOP_BUILD)/6_2_route_detail.odb: $(TOP_BUILD)/6_2_route_detail.key | $(TOP_BUILD)/5_cts.odb
 	for step in repair detail; do \
 		KSD_ROUTE_STEP=$$step $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/6_route_$$step.log flow/ksd_top/route.tcl > /dev/null \
 			|| { tail -n 20 $(TOP_BUILD)/6_route_$$step.log; exit 1; }; \
 	done
+
+# Timing ECO on the detailed routes, with the router's work on the changed nets
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.key | $(TOP_BUILD)/6_2_route_detail.odb
+	$(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/6_route_eco.log flow/ksd_top/eco.tcl > /dev/null \
+		|| { tail -n 20 $(TOP_BUILD)/6_route_eco.log; exit 1; }
 
 # Final database, DEF, netlist and SPEF, then the GDS: the top's DEF merged with the cells' GDS and
 # the slice's own GDS, which holds the macros as empty cells

@@ -1,6 +1,7 @@
 # Detailed route after the global routes, then fill: the end of the top's route stage.
 # The slice's route stage holds the same steps inline. A stage may name the router's last pass
-# (detail_route_passes, counted from 0); what is left then stands in the marker count.
+# (detail_route_passes, counted from 0); what is left then stands in the marker count. The stage names
+# the database that it writes in detail_route_output.
 set drc_report [report_file route_drc.rpt]
 set passes [expr {[info exists detail_route_passes] ? [list -droute_end_iter $detail_route_passes] : {}}]
 detailed_route -output_drc $drc_report -output_maze $::build_dir/maze.log -verbose 1 {*}$passes
@@ -13,10 +14,10 @@ if {[file exists $drc_report]} {
     close $stream
 }
 puts "Router DRC markers: $markers"
-write_db $::build_dir/6_route_unfilled.odb
+write_db $::build_dir/${detail_route_output}_unfilled.odb
 
 # Fill every gap in the rows, then the supplies of every new cell
 filler_placement $fill_cells
 check_placement
 check_supply_pins
-write_db [stage_db 6_route]
+write_db [stage_db $detail_route_output]

@@ -102,6 +102,17 @@ set clock_layers M4-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
+# The grid's M5 straps (pdn.tcl): VDD and VSS alternate every half pitch from the offset. Pins on the
+# die's edges keep clear of them (floorplan.tcl): an M5 pin's centre lies at least pin_strap_clearance
+# from a strap's centre line (half the strap, the M5 spacing to a wide wire, half the pin), and an M4
+# pin's centre at least pin_rail_clearance from each row boundary, where the first strap's via stacks
+# leave M4 pads on the rails.
+set grid_m5_width 0.12
+set grid_m5_pitch 5.4
+set grid_m5_offset 0.3
+set pin_strap_clearance 0.144
+set pin_rail_clearance 0.048
+
 # Power for the early drop analysis: 8 banks at 4 mW and 8 buffers at 2 mW per slice, plus the slice
 # logic at the plan's 3 W/mm2 over the slice outline
 set slice_macro_mw 48.0

@@ -129,18 +129,41 @@ foreach span $channel_spans {
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $row_halo \
     -halo_width_y [expr {$row_halo + $row_h}]
 
-# Pins
-proc port_layer_track {layer_name coordinate} {
+# Pins. Each takes the free track nearest its place that keeps clear of the grid (config.tcl): M5 pins
+# on the south and inner north edges clear of the M5 straps, M4 pins on the west edge clear of the row
+# boundaries, where the first strap's via stacks leave M4 pads.
+proc clear_of_grid {layer_name edge track} {
+    set at [expr {$track / double($::dbu)}]
+    if {$layer_name eq "M5" && $edge in {south inner_north}} {
+        set step [expr {$::grid_m5_pitch / 2}]
+        set phase [expr {fmod($at - $::grid_m5_offset, $step)}]
+        if {$phase < 0} { set phase [expr {$phase + $step}] }
+        return [expr {min($phase, $step - $phase) >= $::pin_strap_clearance - 1e-6}]
+    }
+    if {$layer_name eq "M4" && $edge eq "west"} {
+        set phase [expr {fmod($at, $::row_h)}]
+        return [expr {min($phase, $::row_h - $phase) >= $::pin_rail_clearance - 1e-6}]
+    }
+    return 1
+}
+
+proc port_layer_track {layer_name coordinate {edge ""}} {
     set layer [$::tech findLayer $layer_name]
     set grid [$::block findTrackGrid $layer]
     if {[$layer getDirection] eq "VERTICAL"} { set tracks [$grid getGridX] } else { set tracks [$grid getGridY] }
-    set best [lindex $tracks 0]
+    set best ""
     foreach track $tracks {
-        if {abs($track - $coordinate) < abs($best - $coordinate)} { set best $track }
-        if {$track > $coordinate} break
+        if {$edge ne ""} {
+            if {[dict exists $::used_tracks "$edge $layer_name $track"] || ![clear_of_grid $layer_name $edge $track]} continue
+        }
+        if {$best eq "" || abs($track - $coordinate) < abs($best - $coordinate)} { set best $track }
+        if {$track > $coordinate && $best ne ""} break
     }
+    if {$best eq ""} { error "no free $layer_name track near [expr {$coordinate / double($::dbu)}] um on the $edge edge" }
+    if {$edge ne ""} { dict set ::used_tracks "$edge $layer_name $best" 1 }
     return $best
 }
+set used_tracks {}
 
 proc pin_on_edge {name edge layer position} {
     set depth 0.4
@@ -175,7 +198,7 @@ foreach index $order {
 }
 set x [expr {$fill_pin_center - [llength $fill_pins] * $fill_pin_pitch / 2}]
 foreach name $fill_pins {
-    pin_on_edge $name south $pin_layer_vertical [expr {[port_layer_track $pin_layer_vertical [dbu $x]] / double($dbu)}]
+    pin_on_edge $name south $pin_layer_vertical [expr {[port_layer_track $pin_layer_vertical [dbu $x] south] / double($dbu)}]
     set x [expr {$x + $fill_pin_pitch}]
 }
 puts "FLOORPLAN fill pins on the south edge from [format %.1f [expr {$fill_pin_center - [llength $fill_pins] * $fill_pin_pitch / 2}]] to [format %.1f $x] um"
@@ -191,26 +214,26 @@ set axi_center [expr {($long_h + $die_h) / 2}]
 set y [expr {$axi_center - [llength $axi_pins] * $axi_pin_pitch / 2}]
 set axi_low $y
 foreach name $axi_pins {
-    pin_on_edge $name west $pin_layer_horizontal [expr {[port_layer_track $pin_layer_horizontal [dbu $y]] / double($dbu)}]
+    pin_on_edge $name west $pin_layer_horizontal [expr {[port_layer_track $pin_layer_horizontal [dbu $y] west] / double($dbu)}]
     set y [expr {$y + $axi_pin_pitch}]
 }
 puts "FLOORPLAN AXI pins on the west edge from [format %.1f $axi_low] to [format %.1f $y] um"
 
 # rst_n on the corner block's south edge near its east end, where its drop to the digit ports sets
 # off along the inner strips and toward the fill ports
-set reset_x [expr {[port_layer_track $pin_layer_vertical [dbu [expr {$corner_w - 2 * $inner_strip}]]] / double($dbu)}]
+set reset_x [expr {[port_layer_track $pin_layer_vertical [dbu [expr {$corner_w - 2 * $inner_strip}]] south] / double($dbu)}]
 pin_on_edge rst_n south $pin_layer_vertical $reset_x
 
 # clk beside it. The clock feeds run from there to both arms, and the far end of the long arm is
 # 230 um nearer than from the west edge.
-set clock_x [expr {[port_layer_track $pin_layer_vertical [dbu [expr {$corner_w - 2 * $inner_strip - 4.0}]]] / double($dbu)}]
+set clock_x [expr {[port_layer_track $pin_layer_vertical [dbu [expr {$corner_w - 2 * $inner_strip - 4.0}]] south] / double($dbu)}]
 pin_on_edge clk south $pin_layer_vertical $clock_x
 
 # Test on the corner block's west edge
 set misc_pins [concat test_mode scan_en [bits scan_in 36] [bits scan_out 36]]
 set y [expr {$long_h / 2 - [llength $misc_pins] * $misc_pin_pitch / 2}]
 foreach name $misc_pins {
-    pin_on_edge $name west $pin_layer_horizontal [expr {[port_layer_track $pin_layer_horizontal [dbu $y]] / double($dbu)}]
+    pin_on_edge $name west $pin_layer_horizontal [expr {[port_layer_track $pin_layer_horizontal [dbu $y] west] / double($dbu)}]
     set y [expr {$y + $misc_pin_pitch}]
 }
 
@@ -226,10 +249,10 @@ dict for {index inst} $slices {
     foreach {port slice_pin} $ports {
         set box [[$inst findITerm $slice_pin] getBBox]
         if {$long} {
-            set at [port_layer_track $pin_layer_vertical [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set at [port_layer_track $pin_layer_vertical [expr {([$box xMin] + [$box xMax]) / 2}] inner_north]
             pin_on_edge $port inner_north $pin_layer_vertical [expr {$at / double($dbu)}]
         } else {
-            set at [port_layer_track $pin_layer_horizontal [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set at [port_layer_track $pin_layer_horizontal [expr {([$box yMin] + [$box yMax]) / 2}] inner_east]
             pin_on_edge $port inner_east $pin_layer_horizontal [expr {$at / double($dbu)}]
         }
         set low [expr {min($low, $at / double($dbu))}]

@@ -1,5 +1,5 @@
-# Global and detailed routing of the top, then fill: 5_cts.odb -> 6_route.odb, in two sessions
-# (KSD_ROUTE_STEP): repair, then detail.
+# Global and detailed routing of the top, then fill: 5_cts.odb -> 6_2_route_detail.odb, in two sessions
+# (KSD_ROUTE_STEP): repair, then detail. The ECO stage (eco.tcl) then repairs on the detailed routes.
 # FastRoute overflows in the routing cells that straddle the slices' pin edges (tens of thousands, on M3 and
 # M5), where the slice blocks half of each cell. The CUGR router leaves a few hundred there, which the
 # detailed router resolves, but it leaves some pins out of its routes, which the repair commands cannot
@@ -59,5 +59,6 @@ if {$step eq "repair"} {
     # (run top-route-3). The router stops after its pass 19 at the latest; what it leaves then stands in
     # the route's report.
     set detail_route_passes 19
+    set detail_route_output 6_2_route_detail
     source $::env(KSD_FLOW)/common/detail_route.tcl
 }
