@@ -155,6 +155,33 @@ without macros, in um2.
      - 3,940 (CUGR)
      - 160 router markers
      - 25.9% utilization with the slices
+   * - top-route-4, whole sign-off (``make signoff``)
+     - b369a80
+     - SIGNOFF OPEN at both levels (slice 24 pass, top 21 pass)
+     - -832.8
+     - -46,790
+     - -95.6 (FF)
+     - -
+     - top: 7 judged DRC rules (29,299 markers), 111 shorts
+     - -
+   * - top-eco-trial (ECO stage on top-route-4's detailed route)
+     - 5629648
+     - ECO repairs; detailed route stopped for lack of memory
+     - -381.5 (new nets on wire-load models)
+     - -2,371.5
+     - -29.7 (SS), -19.9 (FF)
+     - -
+     - -
+     - 2,440 new or changed cells
+   * - top-route-5 (edge pins clear of the grid, ECO stage)
+     - 5629648
+     - global route (running)
+     - -223.2 (placed), -584.0 (FastRoute)
+     - -7,698.5 (placed)
+     - -44.3 (SS, FastRoute)
+     - -
+     - -
+     - -
 
 Function runs of the sign-off command:
 
@@ -221,7 +248,10 @@ Records
   timing, and the top's sign-off run.
 * ``top_route_4.rst``: the scan pipeline flops in the RTL, the short arm's fill
   stages held by their slices, the detailed route to its pass 19, and the
-  whole ``make signoff`` run on both levels.
+  whole ``make signoff`` runs on both levels, the second of which reached
+  both verdicts; the causes of the top's shorts and routing markers.
+* ``top_eco.rst``: edge pins clear of the grid, the timing ECO stage and its
+  trial on ``top-route-4``, and run ``top-route-5``.
 * ``slice_second_route.rst``: the slice with one modulus register per lane;
   its whole sign-off run passes 23 checks and fails slack, electrical, clocks
   and ir, which stand in ``signoff/pending``. Its figures are recorded in

@@ -8,8 +8,23 @@ ksd_slice,excepted_endpoints,0
 ksd_slice,exceptions,2
 ksd_slice,hold_slack_ns,0.003218
 ksd_slice,period_ns,0.943
-ksd_slice,power_mw,135.194
+ksd_slice,power_mw,136.848
 ksd_slice,setup_slack_ns,0.007803
 ksd_slice,synth_cells,17080
-ksd_slice,timed_endpoints,17382
+ksd_slice,timed_endpoints,17428
 ksd_slice,wire_length_um,275481
+ksd_top,bench_fill_residues_per_cycle,48.03
+ksd_top,bench_stream_residues_per_cycle,64
+ksd_top,cell_area_um2,4913.12
+ksd_top,core_area_um2,682098
+ksd_top,die_area_um2,682708
+ksd_top,excepted_endpoints,386
+ksd_top,exceptions,11
+ksd_top,hold_slack_ns,-0.095621
+ksd_top,max_delays_ns,49.0922
+ksd_top,period_ns,0.943
+ksd_top,power_mw,1120.92
+ksd_top,setup_slack_ns,-0.832778
+ksd_top,synth_cells,14621
+ksd_top,timed_endpoints,35973
+ksd_top,wire_length_um,1.11036e+06

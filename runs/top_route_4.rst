@@ -232,8 +232,8 @@ and the unused credit pin of every slice, across the die. The hold and
 pulse-width misses sit behind the leaf clock net of the control stages in
 the channel below slice 5 (562 ps of slew in the flat check).
 
-DRC was not run to its end on this database in this session: at 8 to 9
-windows at a time it needs about two hours.
+DRC was not run to its end on this database then: at 8 to 9 windows at a
+time it needs about two hours.
 
 Own checks, from the same ``make signoff``:
 
@@ -257,3 +257,81 @@ Own checks, from the same ``make signoff``:
 
 The top's own IR run ran beside the top's sign-off here; ``make signoff``
 now runs it after both sign-off runs.
+
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_TOP_JOBS=10
+SIGNOFF_SLICE_JOBS=3`` at commit b369a80, on the same databases (the slice
+of ``slice-third-route``, the top of ``top-route-4``), started 17:56 and
+ended 20:17; the top's run held about 15 GB, and the trials of
+``runs/top_eco.rst`` ran beside it, the first to be stopped if memory ran
+short.
+Both sign-off runs reached their verdicts, and every miss of both, and of
+the own checks, stands in ``signoff/pending``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ksd_slice (not signed off): 24 passed; open: ir, clocks, electrical;
+                not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN ksd_top (not signed off): 21 passed; open: routing, ir, drc, lvs, slack,
+                clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's run, 7,867 s on 10 cores; the checks that passed are lock,
+design, bench (15 of 15), size, structure, coverage, equiv, gatesim, rtl,
+mutants, crossings, grid, macros, placement, power, parasitics, corners,
+exceptions, constrained, sdc and goals. The open ones:
+
+.. code-block:: text
+
+   OPEN  lvs        6 of 7: 1 short, VSS to digit_data[1006] to digit_data[100] to digit_data[1021]
+   OPEN  electrical 7 of 13: slew 654 pins over at SS, worst _18322_/A 1.803 ns (at most 0.32)
+   OPEN  slack      24 of 36: setup -832.8 ps SS, -504.4 TT, -319.0 FF; hold -54.3 SS,
+                    -76.1 TT, -95.6 FF; pulse width -166.0 ps SS
+   OPEN  ir         0 of 2: 13.391% VDD at gen_slice[1], 13.168% VSS at gen_slice[0]
+   OPEN  clocks     11 of 16: port skew 81.1 ps SS (28 of 1,098), clock-pin slew 554.4 ps TT
+                    (107 of 5,984 pins)
+   OPEN  drc        3 of 10: M4.W.3 29,139, M5.AUX.3 68, M4.S.1 36, M5.S.2 24, M4.AUX.3 18,
+                    M5.S.1 12, V4.S.1-2-3 2 (1,379 of 6,893 windows; 479,933 markers in 18
+                    rules that stock blocks break too, not judged)
+   OPEN  routing    4 of 11: 111 shorts (VSS to scan_in[2] on M4 at 0.350 61.833 um and 110
+                    more), M5 metal spacing 112, M5 end-of-line 14, V4 cut spacing 2,
+                    shorts 14 on M4 and 18 on M5; 0 of 43,620 signal nets open
+   OPEN  levels     0 of 1: build/signoff/ksd_slice/report.json says OPEN
+   PASS  goals      2 of 2: stream 64, fill 48.03 residues a cycle
+   N/A   record     15 figures were written to runs/signoff.csv, not compared
+
+The own checks in the same run gave the figures of the section above again
+(scan and reset pass; flat timing fails as before; physical fails on the
+IR shares only, the top's own IR run 509 s).
+
+Causes of the shorts and of the routing markers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Read on this run's DEF and the check's marker boxes: the top's pins and
+its grid share the metal at the die's edges, and neither the floorplan nor
+the grid kept them apart.
+
+* West edge: the test and AXI pins are M4, 0.4 um deep. The first M5 strap
+  is VSS at x = 0.24 to 0.36 um, and its via stacks onto every VSS rail
+  leave 0.104 x 0.024 um M4 pads at x = 0.248 to 0.352 um, which 14 pins
+  overlap (the 14 M4 shorts, M4.S.1 and M4.AUX.3).
+* South edge and the long arm's inner north edge: the fill and digit pins
+  are M5, 0.4 um deep, on the nearest track; the M5 straps (0.12 um every
+  2.7 um) reach y = 0.247 um at the south edge and 148.793 um at the
+  inner north edge. Pins that overlap a VSS strap end are shorted to it
+  (69 digit pins and 28 fill pins); those beside a VDD strap end break the
+  M5 spacing and end-of-line rules (M5.S.1, M5.S.2, M5.AUX.3, V4.S.1-2-3).
+* So the one LVS short is one VSS net that holds 111 pins; the check names
+  the first three in sorted order, which is why top-route-3 showed the same
+  names.
+* M4.W.3 lies inside the slices: the slice's grid has vias onto the M4
+  supply pins of its memory macros, whose cells are empty in the GDS, so
+  at the top those vias stand as bare 0.216 x 0.096 um M4 pads. The
+  slice's own DRC (which draws the macros' pins) passes.
+
+The floorplan now puts each edge pin on the nearest free track that keeps
+clear of the straps and of the rails (commit 5629648), and the grid stage
+stops when a pin touches or comes within spacing of supply metal. Run on
+this run's floorplan, that stage stops with 131 pins listed; on the new
+floorplan it passes (5,365 ports).

@@ -16,23 +16,25 @@ at 1.06 GHz in an L-shaped outline around the array.
 (`doc/spec.rst`, RTL freeze); one change since, the scan pipeline flops of
 the slices' chains moved into the RTL (commit 157375e), which the top's
 equivalence and RTL checks asked for. Both levels are routed to GDS with
-their hand-off views. The slice is run `slice-third-route` (commit 3bf7df4);
-the top is run `top-route-4` (commit 1532c1a, see `runs/top_route_4.rst`),
-routed with the detailed router to its pass 19, which leaves 160 markers.
-`make signoff` (commit ca233bb) ran on both at once. The slice reached its
-verdict, SIGNOFF OPEN: 25 checks pass, and slew on 22 pins, clock-pin slew
-on 3 pins and its IR share stand in `signoff/pending`. The top's run has no
-verdict line: the kernel's out-of-memory killer stopped it in its DRC check,
-46 minutes in, with the top's IR run and a CI rehearsal beside it. Its
-other checks then ran alone (`signoff run --only`): equivalence and the RTL
-check pass every proof point, and lvs (one short), electrical, slack,
-clocks and the tool-bound ir item stand in `signoff/pending`; the top's DRC
-was not run to its end in this session, and its routing check had not
-ended when this was written. The top misses setup by 832.8 ps
-at SS, on slice 7's fill path, whose detailed route runs far longer than
-the global route that the repairs timed. The scan shift and four-state reset simulations pass on the routed
-netlists; flat timing and the IR shares fail. Every miss stands in
-`signoff/pending`. The figures below come from the runs named in each row.
+their hand-off views: the slice is run `slice-third-route` (commit
+3bf7df4), the top is run `top-route-4` (commit 1532c1a, see
+`runs/top_route_4.rst`). `make signoff` (commit b369a80) ran on both to
+their verdicts: **SIGNOFF OPEN** for the slice (24 checks pass; slew,
+clock-pin slew and IR open) and **SIGNOFF OPEN** for the top (21 pass;
+routing, IR, DRC, LVS, slack, clocks, electrical and levels open). Every
+miss of both runs and of the own checks stands in `signoff/pending`. The
+top misses setup by 832.8 ps at SS on slice 7's fill path, whose detailed
+route runs far longer than the global route that the repairs timed; its
+one LVS short and every routing marker come from pins on the die's edges
+that overlap the grid's straps. The scan shift and four-state reset
+simulations pass on the routed netlists; flat timing and the IR shares
+fail.
+
+Since that run, the flow keeps the edge pins clear of the grid (checked
+after the grid stage) and has a timing ECO stage on the detailed routes
+(commit 5629648); the top has not yet been routed and signed off with
+them (`runs/top_eco.rst`). The figures below come from the runs named in
+each row.
 
 ## Targets and results
 
@@ -45,7 +47,7 @@ estimates.
 | Stream throughput, no fill pending | 64 residues/cycle | 64.00 | bench `+test=workload` (commit d9a34aa) |
 | Stream throughput while the next tile fills | 48 residues/cycle | 48.03 | bench `+test=workload` (commit d9a34aa) |
 | First beat after the last fill beat | 18 cycles | 12 | bench `+test=latency` |
-| Bench runs, coverage | 90% lines and branches | 11 runs pass; 100% lines, 213 of 214 branches | function-scan-stages |
+| Bench runs, coverage | 90% lines and branches | 15 runs pass; 100% lines, 213 of 214 branches | function-scan-stages; whole sign-off (commit b369a80) |
 | Mutants caught (top; slice) | 26 of 30 and 14 of 20 | 28 and 18; 30 and 14 | function-scan-stages; slice-third-route |
 | Slice setup at SS, routed | 0 ps | +7.8 ps | slice-third-route |
 | Slice hold at SS and FF, routed | 0 ps | +29.2 ps, +3.2 ps | slice-third-route |
@@ -66,8 +68,8 @@ estimates.
 | Top clock-pin slew | 60 ps at TT | 554.4 ps at TT on 107 of 5,984 pins (sign-off clocks); 562.0 ps at SS (flat check), at the control stages in the channel below slice 5 | top-route-4 |
 | Top slew | 0.32 ns | 654 pins over at SS, worst 1.803 ns on a tie net that spans the die | top-route-4, sign-off electrical |
 | Static IR drop, top, each slice's 136.8 mW spread over its supply vias (`make check-top-ir`) | 2.4% | 2.96% VDD, 3.50% VSS | top-route-4, `make check-physical` |
-| Top routing | no violations | 160 router markers after the detailed route's pass 19 (no progress after pass 5) | top-route-4 |
-| Top DRC, LVS | clean | LVS: 1 short (VSS to three digit pins); DRC not run to its end | top-route-4, sign-off lvs |
+| Top routing | no violations | 160 router markers after the detailed route's pass 19 (no progress after pass 5); sign-off routing: 111 shorts, 130 rule markers, all at edge pins | top-route-4, whole sign-off (commit b369a80) |
+| Top DRC, LVS | clean | LVS: 1 short (VSS joined to 111 edge pins); DRC: 7 judged rules, M4.W.3 29,139 inside the slices, 160 at the edge pins | top-route-4, whole sign-off (commit b369a80) |
 | Revision B | every target again | not started | |
 
 ## Own checks
@@ -138,8 +140,8 @@ Other targets:
 | `make slice-place`, `make slice-detail-place` | slice through global / detailed placement |
 | `make slice-cts`, `make slice-route`, `make slice-final`, `make slice-views` | slice clock tree, routing, GDS and hand-off views |
 | `make slice-signoff` | the whole sign-off run of the slice |
-| `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing, GDS and hand-off views, against the slice's views (the slice flow runs first); the stages run on 4 threads (`TOP_THREADS`, cores `TOP_CPUS`), routing on 12 (`TOP_ROUTE_THREADS`, `TOP_ROUTE_CPUS`); `TOP_SLICE_PLAN=1` takes the planned slice abstract instead |
-| `make signoff` | both levels to their views, the sign-off command on both, and the own checks below |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing (with its timing ECO stage), GDS and hand-off views, against the slice's views (the slice flow runs first); the stages run on 4 threads (`TOP_THREADS`, cores `TOP_CPUS`), routing on 12 (`TOP_ROUTE_THREADS`, `TOP_ROUTE_CPUS`); `TOP_SLICE_PLAN=1` takes the planned slice abstract instead |
+| `make signoff` | both levels to their views, the sign-off command on both, and the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_TOP_JOBS` and `SIGNOFF_SLICE_JOBS` set the cores (7 and 3); the top's run needs about 15 GB and 2.2 hours on 10 cores |
 | `make check-scan`, `make check-reset`, `make check-flat`, `make check-physical` | the own checks, each with a `-fails` twin that feeds it a spoiled input; `make check-top-ir` is the top's IR run that `check-physical` reads |
 | `make slice-check`, `make top-check` | floorplan and scan targets on the placed database |
 | `make model` | Murphi models (outside CI) |
