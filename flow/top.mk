@@ -53,6 +53,7 @@ top-place: $(TOP_BUILD)/4_place.odb
 $(TOP_BUILD)/%.key: top-force $(TOP_SLICE_LEF)
 	@mkdir -p $(@D)
 	@sha256sum $(TOP_KEY_$*) | sed 's| $(TOP_BUILD)/| |' > $@.new
+	@$(if $(filter 6_route,$*),echo "TOP_ECO=$(TOP_ECO)" >> $@.new,true)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_BUILD)/2_floorplan.key: $(TOP_BUILD)/1_synth.key
@@ -95,10 +96,14 @@ $(TOP_BUILD)/6_2_route_detail.odb: $(TOP_BUILD)/6_2_route_detail.key | $(TOP_BUI
 			|| { tail -n 20 $(TOP_BUILD)/6_route_$$step.log; exit 1; }; \
 	done
 
-# Timing ECO on the detailed routes, with the router's work on the changed nets
+# Timing ECO on the detailed routes (eco.tcl), with the router's work on the changed nets. It runs only
+# with TOP_ECO=1: in its trial the detailed router did not converge on the changed nets (1,062,882
+# markers at 70% of its first pass, runs/top_eco.rst). Without it the routed database is the detailed
+# route's. The setting is part of the stage's key.
+TOP_ECO ?=
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.key | $(TOP_BUILD)/6_2_route_detail.odb
-	$(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/6_route_eco.log flow/ksd_top/eco.tcl > /dev/null \
-		|| { tail -n 20 $(TOP_BUILD)/6_route_eco.log; exit 1; }
+	$(if $(TOP_ECO),$(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/6_route_eco.log flow/ksd_top/eco.tcl > /dev/null \
+		|| { tail -n 20 $(TOP_BUILD)/6_route_eco.log; exit 1; },cp $(TOP_BUILD)/6_2_route_detail.odb $@)
 
 # Final database, DEF, netlist and SPEF, then the GDS: the top's DEF merged with the cells' GDS and
 # the slice's own GDS, which holds the macros as empty cells

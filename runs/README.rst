@@ -166,7 +166,7 @@ without macros, in um2.
      - -
    * - top-eco-trial (ECO stage on top-route-4's detailed route)
      - 5629648
-     - ECO repairs; detailed route stopped for lack of memory
+     - ECO repairs; its detailed route did not converge (1,062,882 markers at 70% of pass 0) and was stopped
      - -381.5 (new nets on wire-load models)
      - -2,371.5
      - -29.7 (SS), -19.9 (FF)
@@ -175,12 +175,12 @@ without macros, in um2.
      - 2,440 new or changed cells
    * - top-route-5 (edge pins clear of the grid, ECO stage)
      - 5629648
-     - global route (running)
-     - -223.2 (placed), -584.0 (FastRoute)
+     - detailed route, pass 0 (stopped)
+     - -223.2 (placed), -585.6 (FastRoute, repaired), -1,979.1 (CUGR)
      - -7,698.5 (placed)
-     - -44.3 (SS, FastRoute)
-     - -
-     - -
+     - +15.0 (FastRoute, repaired)
+     - 25,640 (CUGR)
+     - 14,027 at 10% of pass 0
      - -
 
 Function runs of the sign-off command:

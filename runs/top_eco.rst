@@ -60,10 +60,27 @@ its own, 5 threads), beside the whole sign-off run of that database:
 
 These figures time the new nets by wire-load models rather than routes
 (EST-0027: the repair commands have no estimate once the extracted
-parasitics are read); only a routed and extracted result counts. The trial did not reach one: the detailed
-router held 24.7 GB in its first pass, and the kernel stopped it for lack of
-memory, with the sign-off run and the next run's global route beside it.
-The ECO's detailed route loads the whole top, like the route stage's.
+parasitics are read); only a routed and extracted result counts. The trial did not reach one. Its first
+detailed route held 24.7 GB in its first pass, and the kernel stopped it for
+lack of memory, with the sign-off run and the next run's global route
+beside it: the ECO's detailed route loads the whole top, like the route
+stage's. The second, alone on the machine on 14 threads, repaired the same
+way and did not converge:
+
+.. code-block:: text
+
+   Completing 10% with 360461 violations.   elapsed time = 00:04:09, memory = 28559.20 (MB)
+   Completing 30% with 641304 violations.   elapsed time = 00:09:07
+   Completing 50% with 792677 violations.   elapsed time = 00:11:43
+   Completing 70% with 1062882 violations.  elapsed time = 00:17:41, memory = 30285.38 (MB)
+
+It was stopped there. The route stage's first pass on every net had ended
+with 7,765, so the router did more than route the 4,430 changed nets
+beside the others' wires; the database keeps every net's guides from the
+route stage, and whether the router took those nets again is not yet read.
+The stage now runs only with ``TOP_ECO=1``; next, a trial with the guides
+of the unchanged nets removed, and one with every wire removed and the
+guides kept.
 
 The worst path left is a clock gate's enable
 (``gen_stage[6].strip_cfg_valid`` to ``_18225_/ENA``, -381.5 ps): its last
@@ -77,8 +94,9 @@ Run top-route-5
 ---------------
 
 ``make top-views TOP_BUILD=build/ksd_top_r5`` at commit 5629648 (4 threads
-on cores 0 to 3, 10 in routing), from synthesis, with both changes. Its
-figures so far:
+on cores 0 to 3, 10 in routing), from synthesis, with both changes. It was
+stopped in the detailed route's first pass, to give the machine's memory to
+the ECO trial's detailed route; its figures:
 
 .. code-block:: text
 
@@ -86,10 +104,20 @@ figures so far:
    placed:      WNS -223.2 ps, TNS -7698.5 ps (top-route-4: -7.8 ps)
    clock trees repaired at SS: WNS -489.3 ps, hold +13.9 ps (top-route-4: -136.3 ps)
    global route (FastRoute) at SS: WNS -584.0 ps, hold -44.3 ps
+   repaired on FastRoute's routes at SS: WNS -585.6 ps, TNS -25,295 ps, hold +15.0 ps
+   global route (CUGR): total wire overflow 25,640 (top-route-4: 3,940); WNS -1,979.1 ps at SS
+   detailed route, pass 0: 14,027 markers at 10% (top-route-4: 7,765 at the end of pass 0)
 
 The pins moved by one to three tracks, and global placement spread the
 sequencer's counter logic this time (``u_sequencer.count[1]`` to
 ``beats_left[2]``, -223.2 ps placed, through five wire buffers); after the
 trees the worst paths are the enables of the fill distributor's ingress
 clock gate copies (``_18237_`` and its four copies, -584.0 to -328.9 ps on
-FastRoute's routes), as in ``top-route-4``.
+FastRoute's routes), as in ``top-route-4``. CUGR's worst path then runs
+through the reset trunk of the long arm, one of whose nets (111.6 fF) CUGR
+took a long way round (914 ps). Both runs' CUGR congestion reports hold
+about 27,000 units of overflow, most over the short arm's slices 4 and 5
+(x 0 to 200 um, y 150 to 350 um); how CUGR's own total rose six times is
+not yet read. The placement of this run is no base for a sign-off run;
+the next run needs the sequencer and the ingress clock gate's copies held
+together first.

@@ -31,9 +31,12 @@ simulations pass on the routed netlists; flat timing and the IR shares
 fail.
 
 Since that run, the flow keeps the edge pins clear of the grid (checked
-after the grid stage) and has a timing ECO stage on the detailed routes
-(commit 5629648); the top has not yet been routed and signed off with
-them (`runs/top_eco.rst`). The figures below come from the runs named in
+after the grid stage, commit 5629648), and has a timing ECO stage on the
+detailed routes that runs only with `TOP_ECO=1`: its repairs took the
+top-route-4 database from -832.8 to -381.5 ps at SS before routing, but
+its detailed route did not converge (`runs/top_eco.rst`). The top has not
+yet been routed and signed off with the pin change: run `top-route-5`
+placed worse (-223.2 ps) and was stopped in its detailed route. The figures below come from the runs named in
 each row.
 
 ## Targets and results
@@ -140,7 +143,7 @@ Other targets:
 | `make slice-place`, `make slice-detail-place` | slice through global / detailed placement |
 | `make slice-cts`, `make slice-route`, `make slice-final`, `make slice-views` | slice clock tree, routing, GDS and hand-off views |
 | `make slice-signoff` | the whole sign-off run of the slice |
-| `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing (with its timing ECO stage), GDS and hand-off views, against the slice's views (the slice flow runs first); the stages run on 4 threads (`TOP_THREADS`, cores `TOP_CPUS`), routing on 12 (`TOP_ROUTE_THREADS`, `TOP_ROUTE_CPUS`); `TOP_SLICE_PLAN=1` takes the planned slice abstract instead |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing (with the timing ECO stage when `TOP_ECO=1`), GDS and hand-off views, against the slice's views (the slice flow runs first); the stages run on 4 threads (`TOP_THREADS`, cores `TOP_CPUS`), routing on 12 (`TOP_ROUTE_THREADS`, `TOP_ROUTE_CPUS`); `TOP_SLICE_PLAN=1` takes the planned slice abstract instead |
 | `make signoff` | both levels to their views, the sign-off command on both, and the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_TOP_JOBS` and `SIGNOFF_SLICE_JOBS` set the cores (7 and 3); the top's run needs about 15 GB and 2.2 hours on 10 cores |
 | `make check-scan`, `make check-reset`, `make check-flat`, `make check-physical` | the own checks, each with a `-fails` twin that feeds it a spoiled input; `make check-top-ir` is the top's IR run that `check-physical` reads |
 | `make slice-check`, `make top-check` | floorplan and scan targets on the placed database |
