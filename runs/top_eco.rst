@@ -78,9 +78,13 @@ It was stopped there. The route stage's first pass on every net had ended
 with 7,765, so the router did more than route the 4,430 changed nets
 beside the others' wires; the database keeps every net's guides from the
 route stage, and whether the router took those nets again is not yet read.
-The stage now runs only with ``TOP_ECO=1``; next, a trial with the guides
-of the unchanged nets removed, and one with every wire removed and the
-guides kept.
+A third trial removed the guides of the 41,269 unchanged nets before the
+detailed route (all 4,430 changed nets had guides): the router's first pass
+read 360,909 markers at 10% and 473,143 at 20%, within 0.1% of the second
+trial, so the guides are not the cause; it was stopped there, and that
+change was not kept. The stage now runs only with ``TOP_ECO=1``; what the
+router finds in the reloaded routes is the next thing to read (its marker
+report by layer and type, on a small window).
 
 The worst path left is a clock gate's enable
 (``gen_stage[6].strip_cfg_valid`` to ``_18225_/ENA``, -381.5 ps): its last
