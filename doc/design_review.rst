@@ -111,7 +111,9 @@ Findings
      - At about 3 W/mm2 in a slice the top's 2.0% IR share scales to 2.5 to
        5.1%.
      - 0.6% in a slice and 2.4% at the top, bumps given as pad footprints
-       at 50 um pitch, M8 and M9 mesh sized for the density.
+       at 50 um pitch, M8 and M9 mesh sized for the density. Moved to 1.0%
+       and 2.0% after the routed runs measured twice the planned density
+       in the slice, because only the top has layers for power alone.
      - early IR run on the first top floorplan; signoff IR at both levels
    * - DR-11
      - medium

@@ -172,8 +172,8 @@ Power
    * - Bumps
      - One per rail every 50 um in both directions over the whole L
    * - Static IR drop
-     - At most 3% per rail from the bumps to the cells, shared out as 2.4% in
-       the top and 0.6% in each slice. The drop above the bumps is the
+     - At most 3% per rail from the bumps to the cells, shared out as 2.0% in
+       the top and 1.0% in each slice. The drop above the bumps is the
        chip's.
    * - Power basis
      - 4 mW per residue bank and 2 mW per digit buffer (384 mW of macros in

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 30000
 
 [limits]
-ir_drop_pct = 2.4
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -69,3 +69,7 @@ min = 64
 [[goal]]
 figure = "bench_fill_residues_per_cycle"
 min = 48
+
+[[goal]]
+figure = "die_area_um2"
+max = 682708

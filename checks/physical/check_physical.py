@@ -18,7 +18,7 @@ CHANNEL_LIMIT_UM = 12.0
 SLVT_LIMIT_PCT = 28.0
 SLICES = 8
 SUPPLY_MV = 700.0
-IR_SHARE_PCT = {"slice": 0.6, "top": 2.4}
+IR_SHARE_PCT = {"slice": 1.0, "top": 2.0}
 IR_TOTAL_PCT = 3.0
 TOP_IR_NOTE = ("note: the top's IR share is our own run of its grid with each slice's power spread over the vias "
                "onto its M6 pins; the sign-off ir figure of the top stands open, because the command loads each "
