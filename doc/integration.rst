@@ -168,7 +168,7 @@ Power
      - ``VDD`` and ``VSS``, one domain
    * - Block supply pins
      - The top's M9 straps. M8 and M9 form a mesh of 1.6 um straps at
-       12.8 um pitch and carry power only.
+       6.4 um pitch and carry power only.
    * - Bumps
      - One per rail every 50 um in both directions over the whole L
    * - Static IR drop

@@ -37,9 +37,9 @@ TOP_KEY_4_place = $(TOP_SHARED) flow/ksd_top/place.tcl flow/ksd_top/scan_stitch.
 	$(TOP_BUILD)/3_pdn.key
 TOP_SLICE_CORNER_LIBS = $(if $(TOP_SLICE_PLAN),,$(TOP_SLICE_VIEWS)/ksd_slice_FF.lib $(TOP_SLICE_VIEWS)/ksd_slice_TT.lib)
 TOP_BACK_END = $(TOP_SLICE_CORNER_LIBS) flow/ksd_top/flow_constraints.tcl constraints/ksd_top.sdc
-TOP_KEY_5_cts = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/cts.tcl $(TOP_SLICE_VIEWS)/ksd_slice_clock.txt $(TOP_BUILD)/4_place.key
+TOP_KEY_5_cts = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/cts.tcl flow/ksd_top/clock_leaves.tcl $(TOP_SLICE_VIEWS)/ksd_slice_clock.txt $(TOP_BUILD)/4_place.key
 TOP_KEY_6_2_route_detail = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/route.tcl flow/common/detail_route.tcl $(TOP_BUILD)/5_cts.key
-TOP_KEY_6_route = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/eco.tcl flow/common/detail_route.tcl $(TOP_BUILD)/6_2_route_detail.key
+TOP_KEY_6_route = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/eco.tcl flow/ksd_top/clock_leaves.tcl flow/common/detail_route.tcl $(TOP_BUILD)/6_2_route_detail.key
 TOP_KEY_6_final = $(TOP_SHARED) $(TOP_BACK_END) flow/common/final.tcl $(TOP_BUILD)/6_route.key
 TOP_KEY_views = $(TOP_SHARED) $(TOP_BACK_END) flow/common/views.tcl flow/common/abstract.tcl $(TOP_BUILD)/6_final.key
 

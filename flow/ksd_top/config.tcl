@@ -147,6 +147,10 @@ set clock_gate_max_sinks 128
 set setup_margin 15
 set hold_margin 15
 set slew_margin 20
+# Repeaters on every net longer than this, in um: a driver sized for the estimated route cannot make
+# up for the router's detours on a longer one (run top-route-4: three BUFx3 on 58 to 84 fF along slice
+# 7's fill path lost 240 ps between global and detailed routing)
+set repeater_wire_length 200
 set hold_delay_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 set hold_buffer_percent 40
 

@@ -276,6 +276,11 @@ puts "clock feed and chain buffers: $feed_count"
 clock_tree_synthesis -clk_nets $cts_nets -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -repair_clock_nets
 detailed_placement
 
+# Far sinks get a leaf buffer of their own before the balance rounds, which then count it
+source $::env(KSD_FLOW)/ksd_top/clock_leaves.tcl
+puts "clock leaf buffers: [buffer_far_clock_leaves leaf_clkbuf]"
+detailed_placement
+
 # Arrivals in ps at a corner, midway between the early and late arrival, as the port budgets take them
 set ::clock_tree_built 1
 proc arrival {pin corner} {
@@ -378,7 +383,7 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields
 write_db $::build_dir/5_1_cts_tree.odb
 
 # Setup, then hold at both corners
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $repeater_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -47,77 +47,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Clock leaves: sinks more than clock_leaf_reach from their buffer, and 3 or more of them close together,
-# get a buffer of their own at their centre. The tree builder's clusters leave a few such groups (in
-# run top-route-4 six control registers of slice 5 sat 107 um from their leaf buffer, 562 ps of slew).
-set clock_leaf_reach 40.0
-set clock_group_span 30.0
-set leaf_buffers 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
-    set driver NULL
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[$iterm isClocked] && ![[[$iterm getInst] getMaster] isBlock]} {
-            lappend sinks $iterm
-        }
-    }
-    if {$driver eq "NULL" || [llength $sinks] < 3} continue
-    lassign [$driver getAvgXY] found dx dy
-    set far {}
-    foreach sink $sinks {
-        lassign [$sink getAvgXY] found x y
-        set distance [expr {([tcl::mathfunc::abs [expr {$x - $dx}]] + [tcl::mathfunc::abs [expr {$y - $dy}]]) / 1000.0}]
-        if {$distance > $clock_leaf_reach} { lappend far [list $sink $x $y] }
-    }
-    # Groups of far sinks, each within clock_group_span of its first member
-    while {[llength $far] >= 3} {
-        lassign [lindex $far 0] first fx fy
-        set group {}
-        set rest {}
-        foreach entry $far {
-            lassign $entry sink x y
-            if {([tcl::mathfunc::abs [expr {$x - $fx}]] + [tcl::mathfunc::abs [expr {$y - $fy}]]) / 1000.0 <= $clock_group_span} {
-                lappend group $entry
-            } else {
-                lappend rest $entry
-            }
-        }
-        set far $rest
-        if {[llength $group] < 3} continue
-        set sx 0
-        set sy 0
-        foreach entry $group {
-            set sx [expr {$sx + [lindex $entry 1]}]
-            set sy [expr {$sy + [lindex $entry 2]}]
-        }
-        set cx [ord::dbu_to_microns [expr {$sx / [llength $group]}]]
-        set cy [ord::dbu_to_microns [expr {$sy / [llength $group]}]]
-        set pins [lmap entry $group {sta::find_pin [[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]}]
-        incr leaf_buffers
-        insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -location [list $cx $cy] \
-            -buffer_name eco_clkbuf_$leaf_buffers -net_name eco_clknet_$leaf_buffers
-        # insert_buffer appends a number to the names that it is given: take the new net from a sink
-        set leaf [[lindex $group 0 0] getNet]
-        if {$leaf eq "NULL" || $leaf eq $net} { stop "insert_buffer did not take the sinks of [$net getName]" }
-        $leaf setSigType CLOCK
-        puts [format "clock leaf %s: %d sinks %.1f um away get eco_clkbuf_%d at (%.1f, %.1f)" [$net getName] \
-            [llength $group] [expr {([tcl::mathfunc::abs [expr {$sx / [llength $group] - $dx}]] \
-            + [tcl::mathfunc::abs [expr {$sy / [llength $group] - $dy}]]) / 1000.0}] $leaf_buffers $cx $cy]
-    }
-}
-puts "clock leaf buffers: $leaf_buffers"
+# Clock leaves far from their buffer get a buffer of their own (clock_leaves.tcl)
+source $::env(KSD_FLOW)/ksd_top/clock_leaves.tcl
+puts "clock leaf buffers: [buffer_far_clock_leaves eco_clkbuf]"
 
 # One tie cell for each load: synthesis shares one tie cell among loads across the die
 repair_tie_fanout -separation 1 [join [list [lindex $tie_low 0] [lindex $tie_low 1]] /]
 repair_tie_fanout -separation 1 [join [list [lindex $tie_high 0] [lindex $tie_high 1]] /]
 
-# Repeaters on nets over eco_wire_length as well: a buffer cannot be sized out of a wire that long
-# (in run top-route-4 a BUFx24 drove 92 fF toward a far clock gate's enable)
-set eco_wire_length 200
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $eco_wire_length
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $repeater_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -17,8 +17,10 @@ add_pdn_stripe -grid top -layer M5 -width $grid_m5_width -spacing [expr {$grid_m
     -pitch $grid_m5_pitch -offset $grid_m5_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.8 -pitch 12.8 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.8 -pitch 12.8 -offset 3.0
+# M8 and M9 at half the first pitch (12.8 um): the top's drop read 2.96% on VDD and 3.50% on VSS
+# (run top-route-4), about 60% of it in these two layers, against the top's share of 2.0%
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 3.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

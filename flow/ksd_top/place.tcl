@@ -156,6 +156,52 @@ foreach inst $sequencer {
 }
 puts "sequencer: [llength $sequencer] cells held in the corner block's south-east corner"
 
+# The sequencer's own logic (the cells whose every load is a sequencer cell) is held at the mean place
+# of its loads. With only its flops held, global placement drew that logic toward the register file
+# and the fill pins: in run top-route-5 a path from one counter flop to another ran from (137, 121) to
+# (321, 9) um and back, -223 ps at placement.
+proc sequencer_load {iterm} {
+    set inst [$iterm getInst]
+    return [expr {[dict exists $::cone [$inst getName]] ? [dict get $::cone [$inst getName]] : ""}]
+}
+set cone {}
+foreach inst $sequencer { dict set cone [$inst getName] [$inst getLocation] }
+set pending $sequencer
+while {[llength $pending]} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        set driver ""
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [dict exists $cone [$driver getName]]} continue
+        if {[$driver getPlacementStatus] eq "FIRM" || [$driver isBlock]} continue
+        if {[regexp {^(SDF|DFF|ICG|TIE)} [[$driver getMaster] getName]]} continue
+        if {[regexp {^(input|output)\d+$} [$driver getName]]} continue
+        set places {}
+        foreach output [$driver getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            if {[llength [[$output getNet] getBTerms]]} { set places {}; break }
+            foreach load [[$output getNet] getITerms] {
+                if {$load eq $output} continue
+                set place [sequencer_load $load]
+                if {$place eq ""} { set places {}; break }
+                lappend places $place
+            }
+            if {![llength $places]} break
+        }
+        if {![llength $places]} continue
+        set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+        dict set cone [$driver getName] [list $x $y]
+        hold_at $driver $x $y
+        lappend pending $driver
+    }
+}
+puts "sequencer: [expr {[dict size $cone] - [llength $sequencer]}] cells of its own logic held by their loads"
+
 # rst_n forces digit_valid low after each slice's port register, as far as 1 mm from its pin, within a
 # core period. The AND gates hang on a buffer trunk of their own that runs from the pin's buffer
 # through the corner block to the inner corner, then along both inner strips. It is built before
@@ -239,11 +285,17 @@ foreach inst $held {
 
 # The top's own chains by location
 source $::env(KSD_FLOW)/ksd_top/scan_stitch.tcl
+
+# One tie cell for each load, placed beside it. Synthesis shares one tie cell among loads across the
+# die: in run top-route-4 one TIELO drove two AXI response port buffers and the unused credit pins of
+# all eight slices, with 1.8 ns of slew.
+repair_tie_fanout -separation 1 [join $tie_low /]
+repair_tie_fanout -separation 1 [join $tie_high /]
 check_supply_pins
 
 estimate_parasitics -placement
 report_slack "global placement"
-repair_design
+repair_design -max_wire_length $repeater_wire_length
 repair_timing -setup -repair_tns 100
 detailed_placement
 

@@ -30,7 +30,7 @@ if {$step eq "repair"} {
     report_corners "global route (FastRoute)"
     report_ends fastroute
 
-    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $repeater_wire_length
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -allow_congestion
