@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 export TMPDIR := /tmp
 
-.PHONY: all test test-model test-function test-flow test-early signoff clean
+.PHONY: all test test-rest test-model test-function test-function-top test-function-slice test-flow test-early signoff clean
 
 all: slice-place top-place
 
@@ -18,17 +18,28 @@ include checks/physical.mk
 CI_OUT = build/ci
 
 # Continuous integration
-test: test-model test-function test-flow test-early
+# The top's function run takes most of the time, and most of that in one proof on a single core. It runs
+# on 7 cores beside the other steps, which run in turn on 8 (the slice flow's threads, then the other
+# sign-off runs), so CI takes at most 15 cores and its time is about that of the top's run alone.
+CI_TOP_JOBS ?= 7
+CI_JOBS ?= 8
+
+test:
+	$(MAKE) --no-print-directory -j 2 -O test-function-top test-rest
 	@echo "make test: every step passed"
+
+test-rest: test-model .WAIT test-flow .WAIT test-early .WAIT test-function-slice
 
 test-model:
 	python3 -m pytest -q tests
 
-SIGNOFF_JOBS ?= 12
+test-function: test-function-top test-function-slice
 
-test-function:
-	signoff run signoff/ksd_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ksd_top-function
-	signoff run signoff/ksd_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ksd_slice-function
+test-function-top:
+	signoff run signoff/ksd_top.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_JOBS) --out $(CI_OUT)/ksd_top-function
+
+test-function-slice:
+	signoff run signoff/ksd_slice.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/ksd_slice-function
 
 test-flow: slice-place slice-check slice-check-fails
 
@@ -36,8 +47,8 @@ test-flow: slice-place slice-check slice-check-fails
 TOP_PLAN_BUILD = $(CI_OUT)/ksd_top_plan
 test-early: slice-place
 	$(MAKE) --no-print-directory top-synth TOP_SLICE_PLAN=1 TOP_BUILD=$(TOP_PLAN_BUILD)
-	signoff run signoff/ksd_slice.toml --early $(SLICE_BUILD)/4_1_global_place.odb --out $(CI_OUT)/ksd_slice-early
-	signoff run signoff/ksd_top.toml --early $(TOP_PLAN_BUILD)/1_synth.v --out $(CI_OUT)/ksd_top-early
+	signoff run signoff/ksd_slice.toml --early $(SLICE_BUILD)/4_1_global_place.odb -j $(CI_JOBS) --out $(CI_OUT)/ksd_slice-early
+	signoff run signoff/ksd_top.toml --early $(TOP_PLAN_BUILD)/1_synth.v -j $(CI_JOBS) --out $(CI_OUT)/ksd_top-early
 
 # Sign-off of every level from its routed database, then the project's own checks. The top's sign-off
 # runs beside one chain of the rest: the simulations, the slice's sign-off and flat timing. The physical

@@ -132,9 +132,11 @@ It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 on the top and `--only lock,design,bench,mutants` on the slice, the slice flow through global
 placement with the floorplan and scan target check (and its failure on a
 turned bank), and `signoff run --early` on both levels (the top's on its
-synthesis against the planned slice abstract, `TOP_SLICE_PLAN=1`). `.ci/run`
-installs pytest if it is missing (pip, else the distribution's package) and
-calls it.
+synthesis against the planned slice abstract, `TOP_SLICE_PLAN=1`). The top's
+sign-off run takes most of the time, so it runs on 7 cores (`CI_TOP_JOBS`)
+beside the other steps, which run one after another on 8 (`CI_JOBS`).
+`.ci/run` installs pytest if it is missing (pip, else the distribution's
+package) and calls it.
 
 Other targets:
 
