@@ -229,6 +229,19 @@ Function runs of the sign-off command:
        credit pulses at a count of zero and the read-ahead buffer (13 of 20
        before). The six control survivors are loads between beats and reads
        of the macro models with the enable low, which no port shows.
+   * - ci-side-by-side
+     - 93e305c
+     - ``make test`` on a clean clone with an empty ``HOME``, the top's
+       function run on 7 cores beside the other steps in turn on 8: 1,036 s
+       at a one-minute load of 6 to 37 on the 15 cores (19 on average), at
+       most 19.4 GB. ``ksd_top`` lock, design, bench, coverage and mutants
+       pass (whole draw 28 of 30, control 18 of 20; 100% of 393 lines, 213
+       of 214 branches), ``ksd_slice`` lock, design, bench and mutants pass
+       (30 of 30, 14 of 20), and the slice flow's target check, its failure
+       on a turned bank and both early runs pass. The top's mutant check
+       took 1,034 s, of which the first 10 minutes set up its proofs on one
+       core. The survivors are those of `Mutants, first draw`_ and of
+       slice-mutants.
 
 Records
 -------
@@ -289,8 +302,11 @@ ports. Survivor 2 drops a term of the read channel's idle condition, but with
 ``axi_clk`` edge sees a read in flight and not done; the chained master
 found no such edge in any run. Survivor 17 adds reads of a bank pair outside
 the window that no lane takes, and a fill write to that pair still wins.
-Survivors 90 and 106 are reads of our macro models with the enable low,
-whose data the design never takes. The sign-off command allows for such
+A check of the bank enables against the window would see survivor 17, but
+the bench may not reach inside the design, and the mutant runs simulate the
+design flattened into one module, so a monitor bound to the banks would find
+no instance to bind to. Survivors 90 and 106 are reads of our macro models
+with the enable low, whose data the design never takes. The sign-off command allows for such
 reads, but notes that the design is too large for it to prove them
 unused. The one uncovered branch is the model's unknown value for an entry
 read in the cycle it is written, which the design never does.
