@@ -241,7 +241,8 @@ Function runs of the sign-off command:
        on a turned bank and both early runs pass. The top's mutant check
        took 1,034 s, of which the first 10 minutes set up its proofs on one
        core. The survivors are those of `Mutants, first draw`_ and of
-       slice-mutants.
+       slice-mutants. A second rehearsal, of e2e8356, gave the same results
+       in 872 s at a load of 5 to 18 (13 on average), at most 19.0 GB.
 
 Records
 -------
