@@ -1,11 +1,6 @@
 # Global and detailed routing of the top, then fill: 5_cts.odb -> 6_2_route_detail.odb, in two sessions
-# (KSD_ROUTE_STEP): repair, then detail. The ECO stage (eco.tcl) then repairs on the detailed routes.
-# FastRoute overflows in the routing cells that straddle the slices' pin edges (tens of thousands, on M3 and
-# M5), where the slice blocks half of each cell. The CUGR router leaves a few hundred there, which the
-# detailed router resolves, but it leaves some pins out of its routes, which the repair commands cannot
-# build trees from (RSZ-0074), and it has no incremental mode. So the repairs time FastRoute's routes,
-# overflow allowed and without the rounds that it spends on the overflow (over a minute each), and a
-# second session routes every net afresh with CUGR for the detailed router.
+# (KSD_ROUTE_STEP): repairs on FastRoute's routes, then FastRoute again with its congestion rounds and
+# the detailed router on its guides. The ECO stage (eco.tcl) then repairs on the detailed routes.
 set corners {SS FF}
 source $::env(KSD_FLOW)/common/setup.tcl
 set step $::env(KSD_ROUTE_STEP)
@@ -18,13 +13,27 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
+# The global router blocks every layer over a BLOCK master, M7 included, although the slice's abstract
+# holds nothing above M6. M7 then carried 0.03% of the top's wire, the short arm's vertical nets
+# crowded its strips and channels, and the capacity lost where a slice covers half a routing cell
+# showed as about 217,000 overflows on M3 (run top-route-6). Typed CORE, the slice blocks only what
+# its obstructions cover: the overflow fell to 179 on M3 and 2,076 on M4 in the same routing. The
+# router builds its grid on its first call, and the slice is a BLOCK again right after it.
+proc route_globally {args} {
+    set slice [[ord::get_db] findMaster ksd_slice]
+    $slice setType CORE
+    set failed [catch {global_route {*}$args} message]
+    $slice setType BLOCK
+    if {$failed} { error $message }
+}
+
 proc report_ends {tag} {
     report_checks -path_delay max -group_path_count 10 -format end -corner SS > [report_file route_${tag}_setup_ends.txt]
     report_checks -path_delay min -group_path_count 10 -format end -corner FF > [report_file route_${tag}_hold_ends.txt]
 }
 
 if {$step eq "repair"} {
-    global_route -allow_congestion -congestion_iterations 0 -verbose \
+    route_globally -allow_congestion -congestion_iterations 0 -verbose \
         -congestion_report_file [report_file congestion_fastroute.rpt]
     estimate_parasitics -global_routing
     report_corners "global route (FastRoute)"
@@ -48,10 +57,10 @@ if {$step eq "repair"} {
     report_corners "global route repaired (FastRoute)"
     write_db [stage_db 6_1_route_repair]
 } else {
-    global_route -use_cugr -allow_congestion -verbose -congestion_report_file [report_file congestion_cugr.rpt]
+    route_globally -allow_congestion -verbose -congestion_report_file [report_file congestion_detail.rpt]
     estimate_parasitics -global_routing
-    report_corners "global route (CUGR)"
-    report_ends cugr
+    report_corners "global route (FastRoute, congestion rounds)"
+    report_ends detail
     report_checks -path_delay max -group_path_count 20 -corner SS -fields {slew cap fanout} -digits 1 > [report_file route_setup_paths.txt]
     report_checks -path_delay min -group_path_count 20 -corner FF -fields {slew cap fanout} -digits 1 > [report_file route_hold_paths.txt]
     write_guides $::build_dir/route.guide
