@@ -10,10 +10,12 @@ all: slice-place top-place
 
 include flow/slice.mk
 include flow/top.mk
+include eco/revb.mk
 include model/model.mk
 include checks/sim.mk
 include checks/flat.mk
 include checks/physical.mk
+include checks/revb.mk
 
 CI_OUT = build/ci
 

@@ -1,0 +1,9 @@
+# ksd_top revision B, scan shift at 100 MHz
+set ::ksd_mode shift
+
+# The reset synchronizers are bypassed
+set_case_analysis 1 [get_ports test_mode]
+# Shift enable on, every clock gate open
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/ksd_top_revb.sdc
