@@ -1,6 +1,7 @@
-# Revision B of ksd_slice on a copy of the routed revision A database: 0_start.odb -> 6_route.odb.
-# The slice keeps its pins, and revision A already held it to the revision B budgets, so the ECO repairs
-# only what the extracted routes break (slew and capacitance, then setup and hold), on data cells alone.
+# Revision B of ksd_slice on a copy of the routed revision A database: 0_start.odb -> 6_1_eco.odb.
+# The slice keeps its pins, and revision A already held it to the revision B budgets. With KSD_ECO_REPAIR=1
+# the ECO repairs what the extracted routes break (slew and capacitance, then setup and hold) on data cells
+# alone, and eco/detail_route.tcl routes the changed nets; by default it changes no cell.
 set corners {SS FF}
 source $::env(KSD_FLOW)/common/setup.tcl
 source eco/changes.tcl
@@ -24,50 +25,57 @@ foreach corner $corners {
 report_corners "revision A, revision B budgets"
 report_check_types -max_slew -max_capacitance -violators -corner SS > [report_file eco_before_electrical.txt]
 
-# The clock trees and every register stay as they are. Clock nets are left alone by the repairs; a
-# register or clock cell that a repair resizes gets its master back afterwards. Marking them dont_touch
-# instead stops repair_design at the first register input that it buffers (RSZ-3006).
-set frozen {}
-foreach pin [sta::all_registers -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    dict set frozen [$inst getName] [[$inst getMaster] getName]
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { dict set frozen [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] }
+set repair [expr {[info exists ::env(KSD_ECO_REPAIR)] && $::env(KSD_ECO_REPAIR)}]
+set released {}
+if {$repair} {
+    # The clock trees and every register stay as they are. Clock nets are left alone by the repairs; a
+    # register or clock cell that a repair resizes gets its master back afterwards. Marking them dont_touch
+    # instead stops repair_design at the first register input that it buffers (RSZ-3006).
+    set frozen {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        dict set frozen [$inst getName] [[$inst getMaster] getName]
     }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set frozen [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] }
+        }
+    }
+    puts "ECO: [dict size $frozen] registers, macros and clock cells held"
+
+    set before [eco_snapshot]
+    remove_fillers
+    global_route -start_incremental
+
+    # Repairs on the extracted routes
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    repair_timing -setup -setup_margin 0
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+    repair_timing -hold -hold_margin 0
+    set_dont_use $dont_use
+    report_corners "ECO, repaired"
+
+    set restored 0
+    dict for {name master} $frozen {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getName] eq $master} continue
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr restored
+    }
+    puts "ECO: $restored registers or clock cells given their masters back"
+    report_corners "ECO, clock cells and registers as before"
+
+    # Only new and resized cells are placed, and only their nets are routed again
+    eco_legalize $before
+    eco_report_changes $before [report_file eco_changes.txt]
+    set released [eco_release_nets $before]
+    puts "ECO: [llength $released] nets to route again"
+    global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
 }
-puts "ECO: [dict size $frozen] registers, macros and clock cells held"
 
-set before [eco_snapshot]
-remove_fillers
-global_route -start_incremental
-
-# Repairs on the extracted routes
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin 0
-unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin 0
-set_dont_use $dont_use
-report_corners "ECO, repaired"
-
-set restored 0
-dict for {name master} $frozen {
-    set inst [$block findInst $name]
-    if {[[$inst getMaster] getName] eq $master} continue
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    incr restored
-}
-puts "ECO: $restored registers or clock cells given their masters back"
-report_corners "ECO, clock cells and registers as before"
-
-# Only new and resized cells are placed, and only their nets are routed again
-eco_legalize $before
-eco_report_changes $before [report_file eco_changes.txt]
-set released [eco_release_nets $before]
-puts "ECO: [llength $released] nets to route again"
-global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
-
-set detail_route_output 6_route
-source $::env(KSD_FLOW)/common/detail_route.tcl
+# Nets for the detailed router, none when no cell changed
+set stream [open $::build_dir/6_1_eco_nets.txt w]
+puts -nonewline $stream [join [lmap name $released {string cat $name \n}] ""]
+close $stream
+write_db $::build_dir/6_1_eco.odb

@@ -1,6 +1,7 @@
 # Revision B of ksd_top on a copy of the routed revision A database, up to the global routes of the
-# changed nets: 0_start.odb -> 6_1_eco_global.odb. The fill pins move toward the corner, the fill inputs
-# and digit outputs get the revision B budgets, and data cells are added, resized or moved to meet them.
+# changed nets: 0_start.odb -> 6_1_eco.odb (eco/detail_route.tcl then routes them). The fill pins move
+# toward the corner, the fill inputs and digit outputs get the revision B budgets, and data cells are
+# added, resized or moved to meet them.
 set corners {SS FF}
 source $::env(KSD_FLOW)/common/setup.tcl
 source eco/changes.tcl
@@ -37,17 +38,9 @@ proc report_ports {tag} {
     }
 }
 
-# Revision A's detailed routes under the revision B budgets
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::build_dir/0_start.spef
-foreach corner $corners {
-    read_spef -corner $corner $::build_dir/0_start.spef
-}
-report_corners "revision A, extracted, revision B budgets"
-report_ports "revision A, extracted"
-
-# Global routes of every net, which the repairs time and the incremental routes start from
+# Global routes of every net, which the repairs time and the incremental routes start from. Revision A's
+# extracted routes are timed by the flat check (checks/flat_timing), so this session leaves out the
+# extraction and its memory.
 global_route -allow_congestion -congestion_iterations 0 -congestion_report_file [report_file eco_congestion_start.rpt]
 estimate_parasitics -global_routing
 report_corners "revision A, global routes"
@@ -116,6 +109,14 @@ puts [format "ECO: %d fill pins on the south edge from %.3f to %.3f um" [llength
     [expr {[$first_box xMin] / double($dbu)}] [expr {[$last_box xMax] / double($dbu)}]]
 set moved_ports $fill_names
 
+# The global router marks a net for routing again when its pins connect, not when a pin moves
+foreach name $fill_names {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+}
+
 # The moved pins' nets first, so that the repairs time their new routes
 set released [eco_release_nets $before $moved_ports]
 global_route -end_incremental -allow_congestion -congestion_report_file [report_file eco_congestion_pins.rpt]
@@ -159,5 +160,4 @@ report_checks -path_delay max -to $digit_outputs -group_path_count 5 -endpoint_p
     -fields {slew cap fanout} -digits 1 > [report_file eco_digit_paths.txt]
 report_checks -path_delay min -group_path_count 10 -format end -corner FF > [report_file eco_hold_ends.txt]
 
-write_guides $::build_dir/6_1_eco.guide
-write_db $::build_dir/6_1_eco_global.odb
+write_db $::build_dir/6_1_eco.odb

@@ -33,12 +33,22 @@ revb_gds = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_
 
 # Slice: the ECO, then the final stage of revision A's flow on its result
 REVB_SLICE_ECO = eco/ksd_slice_revb.tcl eco/changes.tcl eco/ksd_slice_revb_config.tcl constraints/ksd_slice_revb.sdc
+# REVB_SLICE_REPAIR=1 lets the ECO repair the slice's data cells (eco/ksd_slice_revb.tcl)
+REVB_SLICE_REPAIR ?= 0
 revb-slice: $(REVB_SLICE_BUILD)/6_route.odb
-$(REVB_SLICE_BUILD)/6_route.odb: $(REVB_SLICE_FROM)/6_final.gds $(REVB_SLICE_ECO)
+$(REVB_SLICE_BUILD)/6_1_eco.odb: $(REVB_SLICE_FROM)/6_final.gds $(REVB_SLICE_ECO)
 	mkdir -p $(@D)
 	cp $(REVB_SLICE_FROM)/6_final.odb $(@D)/0_start.odb
 	cp $(REVB_SLICE_FROM)/1_synth.v $(@D)/1_synth.v
-	$(call revb_run,SLICE,6_route_eco,,eco/ksd_slice_revb.tcl)
+	$(call revb_run,SLICE,6_1_eco,KSD_ECO_REPAIR=$(REVB_SLICE_REPAIR),eco/ksd_slice_revb.tcl)
+
+# An ECO that changed no cell leaves nothing to route
+$(REVB_SLICE_BUILD)/6_route.odb: $(REVB_SLICE_BUILD)/6_1_eco.odb eco/detail_route.tcl
+	if [ -s $(REVB_SLICE_BUILD)/6_1_eco_nets.txt ]; then \
+		$(call revb_run,SLICE,6_route_eco,,eco/detail_route.tcl); \
+	else \
+		cp $< $@; \
+	fi
 
 revb-slice-final: $(REVB_SLICE_BUILD)/6_final.gds
 $(REVB_SLICE_BUILD)/6_final.gds: $(REVB_SLICE_BUILD)/6_route.odb flow/common/final.tcl
@@ -64,16 +74,18 @@ $(REVB_SLICE_VIEWS)/ksd_slice.lef: $(REVB_SLICE_BUILD)/6_final.gds flow/common/v
 # detailed routes in a session of their own, then the final stage of revision A's flow
 REVB_TOP_ECO = eco/ksd_top_revb.tcl eco/changes.tcl eco/ksd_top_revb_config.tcl constraints/ksd_top_revb.sdc \
 	flow/ksd_top/flow_constraints.tcl
-revb-top-global: $(REVB_TOP_BUILD)/6_1_eco_global.odb
-$(REVB_TOP_BUILD)/6_1_eco_global.odb: $(REVB_TOP_FROM)/6_final.gds $(REVB_SLICE_VIEWS)/ksd_slice.lef $(REVB_TOP_ECO)
+revb-top-global: $(REVB_TOP_BUILD)/6_1_eco.odb
+$(REVB_TOP_BUILD)/6_1_eco.odb: $(REVB_TOP_FROM)/6_final.gds $(REVB_SLICE_VIEWS)/ksd_slice.lef $(REVB_TOP_ECO)
 	mkdir -p $(@D)
 	cp $(REVB_TOP_FROM)/6_final.odb $(@D)/0_start.odb
 	cp $(REVB_TOP_FROM)/1_synth.v $(@D)/1_synth.v
 	$(call revb_run,TOP,6_1_eco,,eco/ksd_top_revb.tcl)
 
+# The router's passes are bounded at the top (eco/detail_route.tcl)
+REVB_TOP_ROUTE_PASSES ?= 9
 revb-top: $(REVB_TOP_BUILD)/6_route.odb
-$(REVB_TOP_BUILD)/6_route.odb: $(REVB_TOP_BUILD)/6_1_eco_global.odb eco/ksd_top_revb_route.tcl
-	$(call revb_run,TOP,6_route_eco,,eco/ksd_top_revb_route.tcl)
+$(REVB_TOP_BUILD)/6_route.odb: $(REVB_TOP_BUILD)/6_1_eco.odb eco/detail_route.tcl
+	$(call revb_run,TOP,6_route_eco,KSD_ROUTE_PASSES=$(REVB_TOP_ROUTE_PASSES),eco/detail_route.tcl)
 
 REVB_TOP_LEFS = $(filter-out $(abspath $(TOP_SLICE_LEF)),$(TOP_LEFS)) $(abspath $(REVB_SLICE_VIEWS)/ksd_slice.lef)
 revb-top-final: $(REVB_TOP_BUILD)/6_final.gds
