@@ -15,10 +15,9 @@ set_dont_use $dont_use
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set block [ord::get_db_block]
 
-# Revision A's routes under the revision B budgets
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::build_dir/0_start.spef
+# Revision A's routes under the revision B budgets, by revision A's own parasitics. The database is
+# not extracted here: extraction rewrites the wires, and the GDS of a database written after it lost
+# six M2 patches in sign-off's lvs (run revb-slice-4).
 foreach corner $corners {
     read_spef -corner $corner $::build_dir/0_start.spef
 }

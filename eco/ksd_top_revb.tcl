@@ -28,11 +28,11 @@ proc report_ports {tag} {
     foreach corner [sta::scenes] {
         set lines {}
         foreach {name side ports share} [list fill -from $::fill_inputs 0.10 digit -to $::digit_outputs 0.15] {
-            set path [lindex [get_timing_paths $side $ports -corner $corner -path_delay max] 0]
-            set slack [sta::time_sta_ui [get_property $path slack]]
+            set path [lindex [find_timing_paths $side $ports -corner $corner -path_delay max] 0]
+            set slack [get_property $path slack]
             set pin [get_property $path [expr {$side eq "-from" ? "startpoint" : "endpoint"}]]
             lappend lines [format "%s %.1f ps under B, %.1f ps under A (%s)" $name $slack \
-                [expr {$slack + $share * [sta::time_sta_ui $::period]}] [get_full_name $pin]]
+                [expr {$slack + $share * $::period}] [get_full_name $pin]]
         }
         puts "$tag at $corner: [join $lines {; }]"
     }

@@ -39,6 +39,7 @@ revb-slice: $(REVB_SLICE_BUILD)/6_route.odb
 $(REVB_SLICE_BUILD)/6_1_eco.odb: $(REVB_SLICE_FROM)/6_final.gds $(REVB_SLICE_ECO)
 	mkdir -p $(@D)
 	cp $(REVB_SLICE_FROM)/6_final.odb $(@D)/0_start.odb
+	cp $(REVB_SLICE_FROM)/6_final.spef $(@D)/0_start.spef
 	cp $(REVB_SLICE_FROM)/1_synth.v $(@D)/1_synth.v
 	$(call revb_run,SLICE,6_1_eco,KSD_ECO_REPAIR=$(REVB_SLICE_REPAIR),eco/ksd_slice_revb.tcl)
 
