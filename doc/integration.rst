@@ -11,9 +11,9 @@ design and floorplan in *Key-switch digit decomposer: design plan*.
 Views
 -----
 
-``make views`` builds the hand-off views of both levels and both revisions
-from a clean checkout. Revision A lands in ``build/views/a/LEVEL/`` and
-revision B in ``build/views/b/LEVEL/``, where ``LEVEL`` is ``ksd_top`` or
+``make handoff`` builds the hand-off views of both levels and both revisions
+from a clean checkout. Revision A lands in ``build/handoff/a/LEVEL/`` and
+revision B in ``build/handoff/b/LEVEL/``, where ``LEVEL`` is ``ksd_top`` or
 ``ksd_slice``. The chip needs the top's views. The slice's views are needed
 only for flat timing or for a look inside the top.
 
@@ -42,12 +42,15 @@ only for flat timing or for a look inside the top.
        ``ksd_slice`` eight times.
    * - SPEF
      - ``LEVEL.spef``
-     - One file per level, since ASAP7 has one set of extraction rules. For
-       flat timing, read the slice's file once for each instance with
-       ``-path``.
+     - One file per level, since ASAP7 has one set of extraction rules, which
+       serves both the SS and the FF corner. For flat timing, read the slice's
+       file once for each instance with ``-path``.
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - Clocks, port budgets and case analysis of each mode.
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc`` (revision A),
+       ``LEVEL_revb_func.sdc``, ``LEVEL_revb_shift.sdc`` (revision B)
+     - Clocks, port budgets and case analysis of each mode, each file whole.
+       They source the sign-off command's ``sdc.tcl`` for the mean clock
+       arrival that the port budgets count from.
 
 Clocks
 ------
@@ -199,24 +202,111 @@ Revision B
 ----------
 
 Revision B follows the next chip floorplan. Its fill pins sit 200 um nearer
-the corner, about 300 um from the west end. Its port budgets assume a fill
-input delay of 50% and a digit output delay of 55% of the period. The outline,
-every other pin, the clocks, the resets, the scan chains and the power are the
-same as in revision A. Both revisions are delivered, and the chip integrator
-picks one.
+the corner, and its port budgets assume a fill input delay of 50% and a digit
+output delay of 55% of the period. The outline, every other pin, the clocks,
+the resets, the scan chains and the power are the same as in revision A. Both
+revisions are delivered, and the chip integrator picks one.
+
+Pins and budgets
+~~~~~~~~~~~~~~~~
+
+The fill pins keep their edge, layer, order and pitch, and only their span
+moves. Each pin takes the M5 track nearest its place that keeps clear of the
+grid's straps, as in revision A.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 33 33
 
-   * - Deliverable
-     - Where
-   * - GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-     - ``build/views/b/LEVEL/``, as for revision A
-   * - ECO script and any patch it needs
-     - ``eco/``, applied by make to the routed databases of revision A
-   * - Margins at the tightened ports (fill inputs, digit outputs)
-     - The sign-off reports of revision B and the README's table of targets
-   * - Clock-tree comparison with revision A, and each database's changed
-       instances against the 10% limit
-     - The run records in ``runs/``
+   * - Item
+     - Revision A
+     - Revision B
+   * - ``fill_valid``, ``fill_ready``, ``fill_last``, ``fill_data[1023:0]``
+     - South edge, M5, 0.144 um pitch, REVA_SPAN
+     - South edge, M5, 0.144 um pitch, REVB_SPAN
+   * - Fill input delay (``fill_valid``, ``fill_last``, ``fill_data``)
+     - 40% (377 ps)
+     - 50% (472 ps)
+   * - ``fill_ready`` output delay
+     - 40%
+     - 40%
+   * - Digit output delay (``digit_valid``, ``digit_last``, ``digit_count``,
+       ``digit_data``)
+     - 40% (377 ps)
+     - 55% (519 ps)
+   * - Reset drop at ``digit_valid`` (``set_max_delay`` from ``rst_n``)
+     - 1.40 periods
+     - 1.55 periods, one period plus the output delay
+
+The slice's own budgets are the same in both revisions, because the slice was
+held to the revision B digit budget from the start and its fill inputs come
+from the top's last register stage.
+
+The ECO
+~~~~~~~
+
+Revision B is made from the routed revision A databases by the ECO scripts in
+``eco/``, which make runs on a copy of each database in a build folder of its
+own (``build/ksd_slice_revb``, ``build/ksd_top_revb``). Revision A's RTL,
+constraints and scripts are unchanged, so make still rebuilds revision A. No
+RTL or test change is needed, so ``eco/`` holds no patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Does
+   * - ``eco/ksd_slice_revb.tcl``
+     - Times the slice under the revision B constraints. With
+       ``REVB_SLICE_REPAIR=1`` it also repairs slew, capacitance, setup and
+       hold on data cells. By default it changes nothing.
+   * - ``eco/ksd_top_revb.tcl``
+     - Moves the fill pins, repairs on global routes, legalizes the new and
+       resized cells around the others, which are locked, and gives the
+       changed nets new global routes
+   * - ``eco/detail_route.tcl``
+     - Routes the nets that the ECO released, then fills the rows
+   * - ``eco/changes.tcl``
+     - Counts what an edit changed and releases the nets that it touched
+   * - ``constraints/*_revb*.sdc``
+     - The revision B constraints of each level, shared and per mode
+
+Clock trees are frozen. The repairs leave clock nets alone, and any register,
+macro, slice or clock cell that a repair resizes gets its master back before
+legalization. Only new and resized cells are placed, so no register moves.
+Afterwards the final stage, GDS, views and sign-off run as in revision A.
+
+ECO_COUNTS
+
+Checks of revision B
+~~~~~~~~~~~~~~~~~~~~
+
+Two own checks compare revision B with revision A. Each has a ``-fails``
+target that spoils the revision B slice and passes only when the check fails
+on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Judges
+   * - ``make check-revb-changes``
+     - Instances added, resized, moved or removed in each database, against
+       10% of the revision A database's instances. Fill cells are left out of
+       both counts, because they carry no logic and the rows are filled again
+       wherever a cell moves.
+   * - ``make check-revb-latency``
+     - Clock latency at every register, macro clock pin and slice clock pin,
+       at SS and FF, each database extracted in the same way. Any difference
+       over 0.5 ps fails, and every difference is listed.
+
+The 0.5 ps is the extraction noise that a frozen tree can still show. The
+tree's cells, places and wires do not change, but a clock wire's coupling to
+a new or rerouted data wire beside it does. A new M2 to M4 wire along 10 um
+of a leaf couples about 0.3 fF to it (ASAP7 extraction rules). That is less
+than 0.1 ps at the leaf buffer's drive, so 0.5 ps allows for a few such
+neighbours on one path, and anything beyond it is a change to the tree.
+
+MARGINS

@@ -23,16 +23,43 @@ set period [get_property [get_clocks clk] period]
 
 # Worst setup slack at the fill inputs and digit outputs under both revisions' budgets at each corner.
 # Revision A's port delays are 10% (fill) and 15% (digits) of the period shorter, which adds exactly
-# that to a port's slack.
+# that to a port's slack. A search from the 1,027 fill ports runs for many minutes at the top, so the
+# fill paths are found at their ends: the register pins that the ports reach through logic alone.
+proc port_endpoints {ports} {
+    set found {}
+    set visited {}
+    set queue [lmap port $ports {[[ord::get_db_block] findBTerm [get_full_name $port]] getNet}]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $visited $net]} continue
+        dict set visited $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [string match *DFF* [[$inst getMaster] getName]] || [string match SDF* [[$inst getMaster] getName]]} {
+                dict set found [$inst getName]/[[$iterm getMTerm] getName] 1
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend queue [$other getNet] }
+            }
+        }
+    }
+    return [lmap name [dict keys $found] {sta::find_pin $name}]
+}
+set fill_ends [port_endpoints $fill_inputs]
+puts "ECO: the fill inputs reach [llength $fill_ends] register pins"
+
 proc report_ports {tag} {
     foreach corner [sta::scenes] {
         set lines {}
-        foreach {name side ports share} [list fill -from $::fill_inputs 0.10 digit -to $::digit_outputs 0.15] {
-            set path [lindex [find_timing_paths $side $ports -corner $corner -path_delay max] 0]
+        foreach {name ends share} [list fill $::fill_ends 0.10 digit $::digit_outputs 0.15] {
+            set path [lindex [find_timing_paths -to $ends -corner $corner -path_delay max] 0]
             set slack [get_property $path slack]
-            set pin [get_property $path [expr {$side eq "-from" ? "startpoint" : "endpoint"}]]
-            lappend lines [format "%s %.1f ps under B, %.1f ps under A (%s)" $name $slack \
-                [expr {$slack + $share * $::period}] [get_full_name $pin]]
+            set start [get_full_name [get_property $path startpoint]]
+            set end [get_full_name [get_property $path endpoint]]
+            lappend lines [format "%s %.1f ps under B, %.1f ps under A (%s to %s)" $name $slack \
+                [expr {$slack + $share * $::period}] $start $end]
         }
         puts "$tag at $corner: [join $lines {; }]"
     }
@@ -62,7 +89,6 @@ puts "ECO: [dict size $frozen] registers, slices and clock cells held"
 
 set before [eco_snapshot]
 remove_fillers
-global_route -start_incremental
 
 # Fill pins. They keep revision A's order and pitch on the south edge, around a centre fill_pin_shift
 # away, each on the nearest free M5 track clear of the grid's straps (as in flow/ksd_top/floorplan.tcl).
@@ -117,9 +143,12 @@ foreach name $fill_names {
     $bterm connect $net
 }
 
-# The moved pins' nets first, so that the repairs time their new routes
+# The moved pins' nets first, so that the repairs time their new routes. Every net gets a new global
+# route, as in the first one: the incremental global route of the pins' nets alone (-start_incremental,
+# -end_incremental) was still in FastRoute's maze routing after 25 minutes, where the whole route takes
+# well under a minute (runs/revb_top.rst).
 set released [eco_release_nets $before $moved_ports]
-global_route -end_incremental -allow_congestion -congestion_report_file [report_file eco_congestion_pins.rpt]
+global_route -allow_congestion -congestion_iterations 0 -congestion_report_file [report_file eco_congestion_pins.rpt]
 estimate_parasitics -global_routing
 report_corners "fill pins moved, global routes"
 report_ports "fill pins moved, global routes"
@@ -127,7 +156,6 @@ report_checks -path_delay max -from $fill_inputs -group_path_count 5 -endpoint_p
     -fields {slew cap fanout} -digits 1 > [report_file eco_fill_paths_moved.txt]
 
 # Repairs on the global routes
-global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin 0
 unset_dont_use [get_lib_cells $hold_delay_cells]
@@ -150,7 +178,7 @@ set stream [open [report_file eco_rerouted_nets.txt] w]
 puts $stream [join $released \n]
 close $stream
 puts "ECO: [llength $released] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file [report_file eco_congestion.rpt]
+global_route -allow_congestion -congestion_iterations 0 -congestion_report_file [report_file eco_congestion.rpt]
 estimate_parasitics -global_routing
 report_corners "ECO, global routes"
 report_ports "ECO, global routes"

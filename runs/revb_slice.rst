@@ -1,0 +1,104 @@
+Revision B of the slice
+=======================
+
+Runs ``revb-slice-1`` to ``revb-slice-5``: ``eco/ksd_slice_revb.tcl`` on a
+copy of the routed slice of run ``slice-third-route`` (its ``6_final.odb``),
+through ``make revb-slice-views REVB_SLICE_FROM=...`` on 1 to 3 threads, then
+``signoff run signoff/ksd_slice_revb.toml -j 3``.
+
+The slice's budgets do not change with revision B. Its fill and
+configuration inputs come from the top's last register stage, which already
+kept 50% of the period, and its digit outputs were held to the 55% budget
+plus the 40 ps port gate from the start (*Key-switch digit decomposer: design
+plan*, Port budgets). The revision B SDC therefore gives the same delays as
+revision A's, and revision A's routes meet them:
+
+.. code-block:: text
+
+   revision A, revision B budgets at SS: WNS 7.8 ps, TNS 0.0 ps, hold WNS 29.2 ps, hold TNS 0.0 ps
+   revision A, revision B budgets at FF: WNS 138.0 ps, TNS 0.0 ps, hold WNS 3.2 ps, hold TNS 0.0 ps
+
+Repair round
+------------
+
+The first runs also repaired the 22 pins over the 0.32 ns slew limit that
+revision A leaves open (``ksd_slice:electrical``), to prove the ECO round on
+the slice before the top: repairs on the extracted routes with registers,
+macros and clock cells held to their masters, legalization of the new cells
+around the locked others, and the changed nets released for the router.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 49 slew violations.
+   [INFO RSZ-0039] Resized 7 instances.
+   [INFO RSZ-0038] Inserted 38 buffers in 45 nets.
+   ECO: 0 registers or clock cells given their masters back
+   ECO: 38 added, 7 resized, 2 moved, 0 removed of 26739 instances (fill aside)
+   ECO: 99 nets to route again
+
+That is 45 changed instances, 0.17% of the slice. Setup and hold did not
+move (no path through the new buffers was critical). The detailed router then
+did not get to route: each run was stopped when its memory passed the 10 GB
+that these runs were given, before the router's first pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Run
+     - Router session
+     - Stopped at
+   * - revb-slice-1
+     - in the ECO session, guides of every net
+     - 11.1 GB, ``Init guide query``
+   * - revb-slice-2
+     - a session of its own, guides of every net
+     - 10.1 GB, ``Post process guides``
+   * - revb-slice-3
+     - a session of its own, guides of the 100 unrouted nets only (2,822
+       guides)
+     - 10.3 GB, ``Init guide query``
+
+Revision A's whole route of the slice peaked at 13.2 GB on 8 threads, but its
+guide preparation took no time and no memory (1.6 GB before and after). On the
+routed database the router's guide preparation grows by about 300 MB every
+10 s, with all guides or with the released nets' alone, so it is the routed
+wires of the other nets that it loads, not the guides. The same step is the
+likely cause of the 24.7 to 30 GB of the top's ECO trial
+(``runs/top_eco.rst``). The router's options (``help detailed_route``:
+``-droute_end_iter``, ``-no_pin_access``, ``-min_access_points``,
+``-clean_patches``, ``-save_guide_updates``) name no nets, so the work can
+only be bounded by the guides, which did not help here. What is left to try
+is to route the released nets in a scratch database where every other net's
+wires are special wires, and to copy their routes back.
+
+The slice ECO therefore repairs only with ``REVB_SLICE_REPAIR=1``. By
+default it changes no cell and releases no net, so the router does not run,
+and revision B's slice is revision A's database under the revision B
+constraints.
+
+Revision B slice
+----------------
+
+Run ``revb-slice-4`` read the parasitics by extracting the database in the ECO
+session and wrote the database after that. Sign-off's ``lvs`` then failed its
+GDS comparison:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 323 s
+           fail gds/wires: 6 wires, vias or pins of the database are missing from the GDS: on M2 at 80.934 19.323 um, ...
+
+Extraction rewrites the router's patch wires (the final stage writes its
+database before extracting for this reason). Run ``revb-slice-5`` reads
+revision A's own SPEF instead, and its database, DEF and netlist equal
+revision A's (``diff`` and ``cmp`` find no difference; the GDS and SPEF
+differ only in their dates). Its views are revision A's as well: the Liberty
+of each corner and the abstract are byte for byte the same.
+
+SIGNOFF_RESULT
+
+Checks of our own
+-----------------
+
+OWN_RESULT
