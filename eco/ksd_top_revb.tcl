@@ -54,7 +54,11 @@ proc report_ports {tag} {
     foreach corner [sta::scenes] {
         set lines {}
         foreach {name ends share} [list fill $::fill_ends 0.10 digit $::digit_outputs 0.15] {
-            set path [lindex [find_timing_paths -to $ends -corner $corner -path_delay max] 0]
+            # One path for each path group: the worst of them
+            set path ""
+            foreach candidate [find_timing_paths -to $ends -corner $corner -path_delay max] {
+                if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
+            }
             set slack [get_property $path slack]
             set start [get_full_name [get_property $path startpoint]]
             set end [get_full_name [get_property $path endpoint]]
@@ -152,10 +156,13 @@ global_route -allow_congestion -congestion_iterations 0 -congestion_report_file 
 estimate_parasitics -global_routing
 report_corners "fill pins moved, global routes"
 report_ports "fill pins moved, global routes"
-report_checks -path_delay max -from $fill_inputs -group_path_count 5 -endpoint_path_count 1 -corner SS \
+report_checks -path_delay max -to $fill_ends -group_path_count 5 -endpoint_path_count 1 -corner SS \
     -fields {slew cap fanout} -digits 1 > [report_file eco_fill_paths_moved.txt]
+report_checks -path_delay min -group_path_count 10 -format end -corner SS > [report_file eco_hold_ends_moved.txt]
 
-# Repairs on the global routes
+# Repairs on placement estimates. On the global routes of this database repair_design stops at once
+# with EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin 0
 unset_dont_use [get_lib_cells $hold_delay_cells]
@@ -182,7 +189,7 @@ global_route -allow_congestion -congestion_iterations 0 -congestion_report_file 
 estimate_parasitics -global_routing
 report_corners "ECO, global routes"
 report_ports "ECO, global routes"
-report_checks -path_delay max -from $fill_inputs -group_path_count 5 -endpoint_path_count 1 -corner SS \
+report_checks -path_delay max -to $fill_ends -group_path_count 5 -endpoint_path_count 1 -corner SS \
     -fields {slew cap fanout} -digits 1 > [report_file eco_fill_paths.txt]
 report_checks -path_delay max -to $digit_outputs -group_path_count 5 -endpoint_path_count 1 -corner SS \
     -fields {slew cap fanout} -digits 1 > [report_file eco_digit_paths.txt]
