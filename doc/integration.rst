@@ -222,8 +222,8 @@ grid's straps, as in revision A.
      - Revision A
      - Revision B
    * - ``fill_valid``, ``fill_ready``, ``fill_last``, ``fill_data[1023:0]``
-     - South edge, M5, 0.144 um pitch, REVA_SPAN
-     - South edge, M5, 0.144 um pitch, REVB_SPAN
+     - South edge, M5, 0.144 um pitch, 426.1 to 573.9 um from the west end
+     - South edge, M5, 0.144 um pitch, 226.0 to 373.8 um from the west end
    * - Fill input delay (``fill_valid``, ``fill_last``, ``fill_data``)
      - 40% (377 ps)
      - 50% (472 ps)
@@ -277,7 +277,40 @@ macro, slice or clock cell that a repair resizes gets its master back before
 legalization. Only new and resized cells are placed, so no register moves.
 Afterwards the final stage, GDS, views and sign-off run as in revision A.
 
-ECO_COUNTS
+The counts below come from ``make check-revb-changes``, which compares each
+revision B database with revision A's instance by instance, fill cells aside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 10 10 10 30
+
+   * - Level
+     - Instances in A
+     - Added
+     - Resized
+     - Moved
+     - Removed
+     - Changed, against 10%
+   * - ``ksd_slice``
+     - 26,739
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0 (0%), run revb-slice-5
+   * - ``ksd_top``
+     - 48,320
+     - 1,575
+     - 72
+     - 6
+     - 1,205
+     - 2,852 (5.90%), run revb-top-6, before its detailed route
+
+The slice needs no cell change: revision A meets the revision B budgets
+(setup +7.8 ps at SS, hold +3.2 ps at FF), so its revision B database is
+revision A's under the revision B constraints. At the top the 2,748 nets of
+the moved pins and of the changed cells must be routed again, which has not
+been done (*Runs*, ``runs/revb_top.rst``).
 
 Checks of revision B
 ~~~~~~~~~~~~~~~~~~~~
@@ -303,10 +336,103 @@ on it.
        over 0.5 ps fails, and every difference is listed.
 
 The 0.5 ps is the extraction noise that a frozen tree can still show. The
-tree's cells, places and wires do not change, but a clock wire's coupling to
-a new or rerouted data wire beside it does. A new M2 to M4 wire along 10 um
-of a leaf couples about 0.3 fF to it (ASAP7 extraction rules). That is less
-than 0.1 ps at the leaf buffer's drive, so 0.5 ps allows for a few such
-neighbours on one path, and anything beyond it is a change to the tree.
+tree's cells, places and wires stay as they are, but the extraction counts
+each clock wire's coupling to the data wires beside it, and those change
+where the ECO adds or reroutes a data net. NOISE_MEASURED
 
-MARGINS
+Margins at the tightened ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst setup slack at the fill inputs and at the digit outputs, under each
+revision's budgets. Revision A's figures come from flat timing of the routed
+and extracted block (both netlists, every slice's SPEF, ``make
+check-flat``). Revision B has no detailed route yet, so its figures, and
+revision A's on the same footing, come from the top's global routes with the
+slices by their Liberty. They are estimates, and the two kinds of figure are
+not to be compared with each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 14 14 14 14 10
+
+   * - Database and parasitics
+     - Corner
+     - Fill, A budget (40%)
+     - Fill, B budget (50%)
+     - Digits, A budget (40%)
+     - Digits, B budget (55%)
+     - Run
+   * - Revision A, routed, flat
+     - SS
+     - +30.1 ps
+     - -64.2 ps
+     - +204.4 ps
+     - +63.0 ps
+     - top-route-4
+   * - Revision A, routed, flat
+     - FF
+     - +275.8 ps
+     - +181.5 ps
+     - +342.8 ps
+     - +201.4 ps
+     - top-route-4
+   * - Revision A, global routes
+     - SS
+     - -4.5 ps
+     - -98.8 ps
+     - +189.2 ps
+     - +47.8 ps
+     - revb-top-6
+   * - Revision A, global routes
+     - FF
+     - +273.9 ps
+     - +179.6 ps
+     - +316.8 ps
+     - +175.3 ps
+     - revb-top-6
+   * - Revision B, global routes
+     - SS
+     - -106.1 ps
+     - -200.4 ps
+     - +126.9 ps
+     - -14.5 ps
+     - revb-top-6
+   * - Revision B, global routes
+     - FF
+     - +20.0 ps
+     - -74.3 ps
+     - +302.8 ps
+     - +161.4 ps
+     - revb-top-6
+
+Revision B does not yet meet its own budgets at SS. The worst fill path runs
+from the moved pin over a long route to the port buffer beside the ingress
+register (395 ps of wire at SS), and the digit figure moves by 62 ps between
+two global routes of the same nets, so the next ECO round repairs on the
+global routes with repeaters on the fill nets, and its result counts only once
+it is routed and extracted.
+
+Deliverables
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Deliverable
+     - Where
+   * - GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+     - ``build/handoff/b/LEVEL/`` (``make handoff``), as for revision A
+   * - ECO scripts and constraints
+     - ``eco/``, ``constraints/*_revb*.sdc``, applied by make to copies of the
+       routed databases of revision A
+   * - Sign-off configurations
+     - ``signoff/ksd_slice_revb.toml``, ``signoff/ksd_top_revb.toml``, with
+       the same locked limits and a ``[frozen]`` table whose start is
+       revision A's routed database
+   * - Margins, changed instances and clock-tree comparison
+     - The tables above, and the run records ``runs/revb_slice.rst`` and
+       ``runs/revb_top.rst``
+
+The revision B top has no routed database yet, so ``make handoff`` does not
+complete for it (see the sign-off list of open items).
