@@ -36,8 +36,20 @@ detailed routes that runs only with `TOP_ECO=1`: its repairs took the
 top-route-4 database from -832.8 to -381.5 ps at SS before routing, but
 its detailed route did not converge (`runs/top_eco.rst`). The top has not
 yet been routed and signed off with the pin change: run `top-route-5`
-placed worse (-223.2 ps) and was stopped in its detailed route. The figures below come from the runs named in
-each row.
+placed worse (-223.2 ps) and was stopped in its detailed route.
+
+Revision B (moved fill pins, fill inputs at 50% and digit outputs at 55%)
+is an ECO in `eco/` on copies of these routed databases, with its own
+constraints and sign-off configurations (`signoff/ksd_slice_revb.toml`,
+`signoff/ksd_top_revb.toml`). The slice needs no cell change, and its
+revision B database is revision A's under the revision B constraints
+(`runs/revb_slice.rst`). The top's ECO has been run up to its global
+routes only: the pins moved and 2,852 instances changed, but the 2,748
+changed nets are not yet routed, because the detailed router needs more
+memory on a routed database than these runs had (`runs/revb_top.rst`).
+The integration notes (`doc/integration.rst`, Revision B) give the pin
+map, the counts and the margins. The figures below come from the runs
+named in each row.
 
 ## Targets and results
 
@@ -73,7 +85,10 @@ estimates.
 | Static IR drop, top, each slice's 136.8 mW spread over its supply vias (`make check-top-ir`) | 2.4% | 2.96% VDD, 3.50% VSS | top-route-4, `make check-physical` |
 | Top routing | no violations | 160 router markers after the detailed route's pass 19 (no progress after pass 5); sign-off routing: 111 shorts, 130 rule markers, all at edge pins | top-route-4, whole sign-off (commit b369a80) |
 | Top DRC, LVS | clean | LVS: 1 short (VSS joined to 111 edge pins); DRC: 7 judged rules, M4.W.3 29,139 inside the slices, 160 at the edge pins | top-route-4, whole sign-off (commit b369a80) |
-| Revision B | every target again | not started | |
+| Revision B, changed instances | at most 10% of each database | slice 0 of 26,739; top 2,852 of 48,320 (5.90%), before its detailed route | revb-slice-5, revb-top-6, `make check-revb-changes` |
+| Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ; top: TOP_LATENCY | revb-slice-5, revb-top-6, `make check-revb-latency` |
+| Revision B, top at its moved fill pins and digit outputs (global routes, estimates) | 0 ps at 50% and 55% | fill -200.4 ps, digits -14.5 ps at SS | revb-top-6 |
+| Revision B, every target again | sign-off at both levels | slice: SLICE_VERDICT; top: not routed (ECO to its global routes only) | revb-slice-5, revb-top-6 |
 
 ## Own checks
 
@@ -85,10 +100,12 @@ The sign-off command judges each level. The project's own scripts, run by
 | `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists: slice chains of 802 to 804 flops; at the top, slice chains of 804 to 806 and the top's own of 1,477 to 1,479 (top-route-4) |
 | `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (top-route-4); failed on the placed top before the AXI response bits gained a reset |
 | `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-4): setup, hold, revision B fill budget and DR-12 skew at SS; see the table above |
+| `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0, top 2,852 of 48,320 before its detailed route |
+| `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | TOP_LATENCY_SHORT |
 | `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | fail on the IR shares (slice 1.11% / 3.42%, top 2.96% / 3.50%); utilization, channels, pin sides and Vt mix pass (top-route-4) |
 
 Each has a `-fails` target that feeds it a spoiled input and passes only
-when the check fails on it; all four were seen to fail so.
+when the check fails on it; all six were seen to fail so.
 
 The sign-off's `ir` check of the top is not used as the top's IR share: it
 hands each slice's power to one node at the slice's centre (its voltage
@@ -146,6 +163,9 @@ Other targets:
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing (with the timing ECO stage when `TOP_ECO=1`), GDS and hand-off views, against the slice's views (the slice flow runs first); the stages run on 4 threads (`TOP_THREADS`, cores `TOP_CPUS`), routing on 12 (`TOP_ROUTE_THREADS`, `TOP_ROUTE_CPUS`); `TOP_SLICE_PLAN=1` takes the planned slice abstract instead |
 | `make signoff` | both levels to their views, the sign-off command on both, and the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_TOP_JOBS` and `SIGNOFF_SLICE_JOBS` set the cores (7 and 3); the top's run needs about 15 GB and 2.2 hours on 10 cores |
 | `make check-scan`, `make check-reset`, `make check-flat`, `make check-physical` | the own checks, each with a `-fails` twin that feeds it a spoiled input; `make check-top-ir` is the top's IR run that `check-physical` reads |
+| `make revb-slice-views`, `make revb-top-global`, `make revb-top-views` | revision B: the ECO (`eco/`) on a copy of each level's routed revision A database, in `build/ksd_slice_revb` and `build/ksd_top_revb`, then the final stage, GDS and views as for revision A; `revb-top-global` stops at the top's global routes |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both revisions and levels, in `build/handoff/REVISION/LEVEL` |
+| `make check-revb-changes`, `make check-revb-latency` | revision B against revision A, each with a `-fails` twin |
 | `make slice-check`, `make top-check` | floorplan and scan targets on the placed database |
 | `make model` | Murphi models (outside CI) |
 
