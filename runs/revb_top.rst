@@ -117,11 +117,11 @@ move the port buffers to the middle of their nets.
 
 The digit outputs lose 62 ps at SS between the two global routes of the
 same digit nets, before and after the pins move, and the AXI registers'
-hold goes from -90.8 to -219.8 ps with nothing changed at the AXI pins. Both
-come from FastRoute taking other ways for unchanged nets (clock nets too,
-whose estimates replace their real wires), so differences of this size
-between two global routes are noise here. Only the extracted detailed routes
-can say what revision B's margins are.
+hold goes from -90.8 to -219.8 ps with nothing changed at the AXI pins. The
+likely cause is FastRoute taking other ways for unchanged nets in the second
+route, clock nets too, whose estimates replace their real wires; the paths
+have not been compared one by one. Only the extracted detailed routes can say
+what revision B's margins are.
 
 Runs that led here
 ------------------
