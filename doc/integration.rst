@@ -338,7 +338,33 @@ on it.
 The 0.5 ps is the extraction noise that a frozen tree can still show. The
 tree's cells, places and wires stay as they are, but the extraction counts
 each clock wire's coupling to the data wires beside it, and those change
-where the ECO adds or reroutes a data net. NOISE_MEASURED
+where the ECO adds or reroutes a data net. The figure is not derived
+from a model of that coupling, and it is read again once the top is routed,
+because the top's comparison before its detailed route shows how large the
+effect can be:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Comparison (``make check-revb-latency``)
+     - Result
+   * - Slice, revision B (run revb-slice-5) against revision A
+     - 0 of 6,460 pin and corner figures differ
+   * - Top, revision B before its detailed route (run revb-top-6), whose
+       2,748 changed nets have no wires yet, against revision A
+     - 661 of 11,984 figures over 0.5 ps, all earlier in revision B, the
+       largest 3.4 ps at SS
+   * - The same, with the wires of the same nets taken out of revision A too
+     - 157 figures over 0.5 ps, all earlier and all in the fill distributor,
+       the largest 1.4 ps at SS
+
+Every clock cell, place and wire of the top is revision A's, so these
+differences come from the data wires that are missing beside the clock wires
+(in the last row, the wires that revision A still has for the nets of the
+1,205 cells that the ECO removed). The top's check is judged on its routed
+database, which does not exist yet.
+
 
 Margins at the tightened ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -408,9 +434,9 @@ not to be compared with each other.
 Revision B does not yet meet its own budgets at SS. The worst fill path runs
 from the moved pin over a long route to the port buffer beside the ingress
 register (395 ps of wire at SS), and the digit figure moves by 62 ps between
-two global routes of the same nets, so the next ECO round repairs on the
-global routes with repeaters on the fill nets, and its result counts only once
-it is routed and extracted.
+two global routes of the same nets. The next ECO round should therefore
+repair on the global routes, with repeaters on the fill nets, and its result
+counts only once it is routed and extracted.
 
 Deliverables
 ~~~~~~~~~~~~

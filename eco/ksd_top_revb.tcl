@@ -164,7 +164,8 @@ report_checks -path_delay min -group_path_count 10 -format end -corner SS > [rep
 # with EST-0104 (inconsistent parasitics state).
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin 0
+# Buffer removal is left out: in run revb-top-6 it took out 1,167 of revision A's hold buffers
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin 0
 set_dont_use $dont_use

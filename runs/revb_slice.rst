@@ -4,7 +4,8 @@ Revision B of the slice
 Runs ``revb-slice-1`` to ``revb-slice-5``: ``eco/ksd_slice_revb.tcl`` on a
 copy of the routed slice of run ``slice-third-route`` (its ``6_final.odb``),
 through ``make revb-slice-views REVB_SLICE_FROM=...`` on 1 to 3 threads, then
-``signoff run signoff/ksd_slice_revb.toml -j 3``.
+``signoff run signoff/ksd_slice_revb.toml -j 2`` with ``-D revision_a=`` the
+revision A build folder.
 
 The slice's budgets do not change with revision B. Its fill and
 configuration inputs come from the top's last register stage, which already
@@ -96,9 +97,44 @@ revision A's (``diff`` and ``cmp`` find no difference; the GDS and SPEF
 differ only in their dates). Its views are revision A's as well: the Liberty
 of each corner and the abstract are byte for byte the same.
 
-SIGNOFF_RESULT
+Sign-off of run ``revb-slice-5`` (``signoff run signoff/ksd_slice_revb.toml
+-j 2``, whole, drc included) finds the revision A slice's three misses again,
+with the same figures, and one more:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 1719 s
+           fail slew/func/SS: 22 pins over; worst u_crossbar.residue[69]$_DFFE_PP_/D 0.5671 ns (at most 0.32), ...
+   FAIL  clocks       8 of 10 items passed, 2048 s
+           fail slew/func/TT: 68.214 ps (at most 60), u_crossbar.residue[87]$_DFFE_PP_/CLK; 3 of 3214 pins over
+   FAIL  ir           0 of 2 items passed, 2077 s
+           fail drop/VDD: 1.1067 % (at most 1), 7.75 mV at clkbuf_macro_4 (130.572, 89.91)
+           fail drop/VSS: 3.4157 % (at most 1), 23.9 mV at delaybuf_11_clk (104.544, 48.06)
+   ERROR frozen       0 of 1 items passed, 17 s
+           error run: frozen.start is the final layout itself
+
+Setup, hold and every port budget pass in both modes at every corner
+(``slack`` 36 of 36), as do equivalence with the synthesized netlist and the
+RTL, the bench on RTL and netlists, lvs and the rest. ``lock`` reads N/A,
+because the worktree that ran it has no ``../shared/lock``; the
+configuration includes the same locked limits file as revision A.
+
+The ``frozen`` check refuses a start that equals the final layout, which is
+what an ECO that changes no cell leaves. It stands in ``signoff/pending`` as
+a fault of the command for this case, and our own checks below stand in for
+it.
+
+SO_REST
 
 Checks of our own
 -----------------
 
-OWN_RESULT
+.. code-block:: text
+
+   changes slice: PASS, 0 of 26739 instances changed (0.00%, limit 10%): 0 added, 0 resized, 0 moved, 0 removed; fill cells 301486 before, 301486 after
+   latency slice: PASS, 6460 pin and corner figures; 0 differ, largest +0.000 ps ..., 0 over 0.5 ps; 0 missing and 0 new in B
+
+Both ``-fails`` targets fail the check on a spoiled copy of this database:
+every eighth placed instance moved by one site (2,839 of 26,739, 10.62%), and
+the busiest clock buffer (``clkbuf_0__26514__copy3_gclk``, 17 sinks) made a
+``BUFx2`` (256 figures over 0.5 ps, the worst 68.5 ps later).
