@@ -262,9 +262,10 @@ RTL or test change is needed, so ``eco/`` holds no patch.
        ``REVB_SLICE_REPAIR=1`` it also repairs slew, capacitance, setup and
        hold on data cells. By default it changes nothing.
    * - ``eco/ksd_top_revb.tcl``
-     - Moves the fill pins, repairs on global routes, legalizes the new and
-       resized cells around the others, which are locked, and gives the
-       changed nets new global routes
+     - Moves the fill pins, repairs on placement estimates (keeping
+       revision A's buffers), legalizes the new and resized cells around the
+       others, which are locked, releases the changed nets and times the
+       result on global routes
    * - ``eco/detail_route.tcl``
      - Routes the nets that the ECO released, then fills the rows
    * - ``eco/changes.tcl``

@@ -124,7 +124,19 @@ what an ECO that changes no cell leaves. It stands in ``signoff/pending`` as
 a fault of the command for this case, and our own checks below stand in for
 it.
 
-SO_REST
+The run's verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ksd_slice_revb (not signed off): 24 passed; failed: frozen, ir, clocks, electrical, record; not applicable: lock, antenna, rebuilt, levels, faults
+
+``record`` failed because ``runs/signoff.csv`` had no rows for
+``ksd_slice_revb``; they now hold this run's figures, which equal revision
+A's. With the rows for ``electrical``, ``clocks``, ``ir`` and ``frozen`` in
+``signoff/pending``, a run of ``--only frozen,record`` reads ``frozen`` as
+open; the whole run has not been repeated with them, and we expect it to read
+SIGNOFF OPEN. Mutants: 30 of 30 caught, and 14 of 20 in control logic (70%,
+at least 70), as for revision A.
 
 Checks of our own
 -----------------

@@ -33,6 +33,13 @@ each on a track clear of the grid's straps.
    ECO: 1575 added, 72 resized, 6 moved, 1205 removed of 48320 instances (fill aside)
    ECO: 2748 nets to route again
 
+Of the 1,205 removed cells, 1,167 are revision A's hold buffers, 22 its port
+buffers and 16 other buffers: ``repair_timing -setup`` takes buffers out
+(``UnbufferMove``) where its placement estimates see them on a failing path.
+The hold figures below do not show it, because they time global routes whose
+hold is already off by more than that, but revision A needed those buffers
+after its detailed route. The script now passes ``-skip_buffer_removal``.
+
 The top database holds 48,320 instances besides its 3,015,480 fill cells
 (the eight slices count as one instance each). ``make check-revb-changes``
 on this database against revision A's counts 2,852 changed instances, 5.90%

@@ -13,6 +13,20 @@ ksd_slice,setup_slack_ns,0.007803
 ksd_slice,synth_cells,17080
 ksd_slice,timed_endpoints,17428
 ksd_slice,wire_length_um,275481
+ksd_slice_revb,bench_fill_residues_per_cycle,48.03
+ksd_slice_revb,bench_stream_residues_per_cycle,64
+ksd_slice_revb,cell_area_um2,3190.56
+ksd_slice_revb,core_area_um2,20702.3
+ksd_slice_revb,die_area_um2,21420
+ksd_slice_revb,excepted_endpoints,0
+ksd_slice_revb,exceptions,2
+ksd_slice_revb,hold_slack_ns,0.003218
+ksd_slice_revb,period_ns,0.943
+ksd_slice_revb,power_mw,136.848
+ksd_slice_revb,setup_slack_ns,0.007803
+ksd_slice_revb,synth_cells,17080
+ksd_slice_revb,timed_endpoints,17428
+ksd_slice_revb,wire_length_um,275481
 ksd_top,bench_fill_residues_per_cycle,48.03
 ksd_top,bench_stream_residues_per_cycle,64
 ksd_top,cell_area_um2,4913.12

@@ -88,7 +88,7 @@ estimates.
 | Revision B, changed instances | at most 10% of each database | slice 0 of 26,739; top 2,852 of 48,320 (5.90%), before its detailed route | revb-slice-5, revb-top-6, `make check-revb-changes` |
 | Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ; top, before its detailed route: 661 of 11,984 over 0.5 ps, up to 3.4 ps earlier, from its 2,748 nets without wires (not judged until routed) | revb-slice-5, revb-top-6, `make check-revb-latency` |
 | Revision B, top at its moved fill pins and digit outputs (global routes, estimates) | 0 ps at 50% and 55% | fill -200.4 ps, digits -14.5 ps at SS | revb-top-6 |
-| Revision B, every target again | sign-off at both levels | slice: SLICE_VERDICT; top: not routed (ECO to its global routes only) | revb-slice-5, revb-top-6 |
+| Revision B, every target again | sign-off at both levels | slice: SIGNOFF FAIL before its pending rows (frozen, record) were written, open on electrical, clocks and IR as revision A; top: not routed (ECO to its global routes only) | revb-slice-5, revb-top-6 |
 
 ## Own checks
 
