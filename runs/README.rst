@@ -183,6 +183,43 @@ without macros, in um2.
      - 14,027 at 10% of pass 0
      - -
 
+   * - revb-slice-1 to 3 (revision B slice with its slew repair, ``REVB_SLICE_REPAIR=1``)
+     - 6a639c8 to 6439c0e
+     - repairs and global routes; the detailed route stopped past 10 GB in the router's guide preparation
+     - +7.8
+     - 0
+     - +3.2 (FF)
+     - -
+     - -
+     - 45 changed cells of 26,739
+   * - revb-slice-5 (revision B slice, no cell change), whole sign-off
+     - d2ed90e
+     - GDS, views, sign-off (24 pass; electrical, clocks, ir as revision A; frozen, record)
+     - +7.8
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 3,191
+   * - revb-top-6 (revision B top on top-route-4)
+     - 235befd
+     - fill pins moved, repairs, global routes; not detail-routed
+     - -200.4 (global routes)
+     - -3,861.8
+     - -219.8 (SS, global routes)
+     - -
+     - -
+     - 2,852 changed instances of 48,320
+   * - revb-top-7 (as revb-top-6, keeping revision A's buffers)
+     - REVB_TOP7_COMMIT
+     - REVB_TOP7_STAGE
+     - REVB_TOP7_WNS
+     - REVB_TOP7_TNS
+     - REVB_TOP7_HOLD
+     - -
+     - -
+     - REVB_TOP7_AREA
+
 Function runs of the sign-off command:
 
 .. list-table::
