@@ -301,15 +301,15 @@ revision B database with revision A's instance by instance, fill cells aside.
      - 0 (0%), run revb-slice-5
    * - ``ksd_top``
      - 48,320
-     - 1,575
-     - 72
-     - 6
-     - 1,205
-     - 2,852 (5.90%), run revb-top-6, before its detailed route
+     - 1,587
+     - 1,368
+     - 158
+     - 0
+     - 2,955 (6.12%), run revb-top-7, before its detailed route
 
 The slice needs no cell change: revision A meets the revision B budgets
 (setup +7.8 ps at SS, hold +3.2 ps at FF), so its revision B database is
-revision A's under the revision B constraints. At the top the 2,748 nets of
+revision A's under the revision B constraints. At the top the 4,174 nets of
 the moved pins and of the changed cells must be routed again, which has not
 been done (*Runs*, ``runs/revb_top.rst``).
 
@@ -409,35 +409,36 @@ not to be compared with each other.
      - -98.8 ps
      - +189.2 ps
      - +47.8 ps
-     - revb-top-6
+     - revb-top-7
    * - Revision A, global routes
      - FF
      - +273.9 ps
      - +179.6 ps
      - +316.8 ps
      - +175.3 ps
-     - revb-top-6
+     - revb-top-7
    * - Revision B, global routes
      - SS
-     - -106.1 ps
-     - -200.4 ps
+     - -12.3 ps
+     - -106.6 ps
      - +126.9 ps
      - -14.5 ps
-     - revb-top-6
+     - revb-top-7
    * - Revision B, global routes
      - FF
-     - +20.0 ps
-     - -74.3 ps
+     - +154.8 ps
+     - +60.5 ps
      - +302.8 ps
      - +161.4 ps
-     - revb-top-6
+     - revb-top-7
 
-Revision B does not yet meet its own budgets at SS. The worst fill path runs
-from the moved pin over a long route to the port buffer beside the ingress
-register (395 ps of wire at SS), and the digit figure moves by 62 ps between
-two global routes of the same nets. The next ECO round should therefore
-repair on the global routes, with repeaters on the fill nets, and its result
-counts only once it is routed and extracted.
+Revision B does not yet meet its own budgets at SS on these estimates. The
+worst fill path runs from the moved pin over two new wire buffers and
+revision A's port and hold buffers to its ingress register, whose clock the
+global routes put 125 ps before the reference register's, and the digit
+figure moves by 62 ps between two global routes of the same nets. The next
+ECO round should therefore repair on the extracted detailed routes, and its
+result counts only once it is routed and extracted.
 
 Deliverables
 ~~~~~~~~~~~~

@@ -211,14 +211,14 @@ without macros, in um2.
      - -
      - 2,852 changed instances of 48,320
    * - revb-top-7 (as revb-top-6, keeping revision A's buffers)
-     - REVB_TOP7_COMMIT
-     - REVB_TOP7_STAGE
-     - REVB_TOP7_WNS
-     - REVB_TOP7_TNS
-     - REVB_TOP7_HOLD
+     - ccdf46a
+     - fill pins moved, repairs, global routes; not detail-routed
+     - -106.6 (global routes)
+     - -5,779.9
+     - -219.8 (SS, global routes)
      - -
      - -
-     - REVB_TOP7_AREA
+     - 2,955 changed instances of 48,320
 
 Function runs of the sign-off command:
 

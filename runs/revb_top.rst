@@ -1,9 +1,10 @@
 Revision B of the top, to its global routes
 ===========================================
 
-Run ``revb-top-6``: ``eco/ksd_top_revb.tcl`` on a copy of the routed top of
-run ``top-route-4`` (its ``6_final.odb``), with the revision B slice's views,
-on one thread, in about 15 minutes with at most 8.1 GB. The detailed route of the
+Run ``revb-top-7`` (commit ccdf46a): ``eco/ksd_top_revb.tcl`` on a copy of
+the routed top of run ``top-route-4`` (its ``6_final.odb``), with the
+revision B slice's views (byte for byte revision A's), on one thread, in
+about 15 minutes with at most 8.0 GB. The detailed route of the
 changed nets (``eco/detail_route.tcl``) was not run: the router's guide
 preparation on a routed database needed more than the 10 GB that these runs
 were given at the slice already (``runs/revb_slice.rst``), and the top's ECO
@@ -25,28 +26,38 @@ each on a track clear of the grid's straps.
    [INFO RSZ-0034] Found 992 slew violations.
    [INFO RSZ-0038] Inserted 1567 buffers in 992 nets.
    [INFO RSZ-0094] Found 1046 endpoints with setup violations.
-   [INFO RSZ-0059] Removed 1220 buffers.
-   [INFO RSZ-0051] Resized 215 instances: 99 up, 1 up match, 0 down, 115 VT
+   [INFO RSZ-0040] Inserted 2 buffers.
+   [INFO RSZ-0051] Resized 2017 instances: 219 up, 2 up match, 0 down, 1796 VT
    [WARNING RSZ-0062] Unable to repair all setup violations.
-   [INFO RSZ-0032] Inserted 22 hold buffers.
+   [INFO RSZ-0032] Inserted 10 hold buffers.
    ECO: 0 registers or clock cells given their masters back
-   ECO: 1575 added, 72 resized, 6 moved, 1205 removed of 48320 instances (fill aside)
-   ECO: 2748 nets to route again
-
-Of the 1,205 removed cells, 1,167 are revision A's hold buffers, 22 its port
-buffers and 16 other buffers: ``repair_timing -setup`` takes buffers out
-(``UnbufferMove``) where its placement estimates see them on a failing path.
-The hold figures below do not show it, because they time global routes whose
-hold is already off by more than that, but revision A needed those buffers
-after its detailed route. The script now passes ``-skip_buffer_removal``.
+   ECO: 1587 added, 1368 resized, 158 moved, 0 removed of 48320 instances (fill aside)
+   ECO: 4174 nets to route again
 
 The top database holds 48,320 instances besides its 3,015,480 fill cells
 (the eight slices count as one instance each). ``make check-revb-changes``
-on this database against revision A's counts 2,852 changed instances, 5.90%
-against the limit of 10%. The detailed router would have to route the 2,748
-released nets: the 1,027 pins' nets, and the nets of every new, resized,
-moved or removed cell (``reports/eco_rerouted_nets.txt`` in the build
-folder). That is 6.3% of the top's 43,620 signal nets.
+on this database against revision A's counts 2,955 changed instances, 6.12%
+against the limit of 10%. The 158 moved cells are resized ones that
+legalization shifted (148 of them hold buffers); no unchanged cell moved. The
+detailed router would have to route the 4,174 released nets: the 1,027
+pins' nets, and the nets of every new, resized or moved cell
+(``reports/eco_rerouted_nets.txt`` in the build folder). That is 9.6% of the
+top's 43,620 signal nets.
+
+Run ``revb-top-6`` (commit 235befd) made the same edits with buffer removal
+allowed in ``repair_timing -setup``:
+
+.. code-block:: text
+
+   [INFO RSZ-0059] Removed 1220 buffers.
+   ECO: 1575 added, 72 resized, 6 moved, 1205 removed of 48320 instances (fill aside)
+   ECO: 2748 nets to route again
+
+Of the 1,205 removed cells, 1,167 were revision A's hold buffers and 22 its
+port buffers: the repair takes out buffers (``UnbufferMove``) where its
+placement estimates see them on a failing path. Revision A needed those hold
+buffers after its detailed route, and sign-off wants a buffer at every port,
+so the script now passes ``-skip_buffer_removal``.
 
 Timing on global routes
 -----------------------
@@ -85,13 +96,13 @@ the fill inputs reach, a digit figure the worst path to a digit output.
      - +161.4 ps
      - +302.8 ps
    * - Revision B (after the ECO), SS
-     - -200.4 ps
-     - -106.1 ps
+     - -106.6 ps
+     - -12.3 ps
      - -14.5 ps
      - +126.9 ps
    * - Revision B (after the ECO), FF
-     - -74.3 ps
-     - +20.0 ps
+     - +60.5 ps
+     - +154.8 ps
      - +161.4 ps
      - +302.8 ps
 
@@ -101,26 +112,34 @@ The whole top on the same routes:
 
    revision A, global routes at SS: WNS -591.6 ps, TNS -28197.2 ps, hold WNS -90.8 ps
    revision A, global routes at FF: WNS -118.2 ps, TNS -571.0 ps, hold WNS -94.9 ps
-   ECO, global routes at SS: WNS -200.4 ps, TNS -3861.8 ps, hold WNS -219.8 ps
-   ECO, global routes at FF: WNS -74.3 ps, TNS -137.0 ps, hold WNS -146.1 ps
+   ECO, global routes at SS: WNS -106.6 ps, TNS -5779.9 ps, hold WNS -219.8 ps
+   ECO, global routes at FF: WNS 60.5 ps, TNS 0.0 ps, hold WNS -146.1 ps
 
-The worst fill path after the ECO runs from the new pin through the wire
-buffer that repair placed beside it, then 395 ps of wire to the port buffer
-that still stands by the ingress register:
+The worst fill path after the ECO runs from the new pin through two wire
+buffers that repair placed along the route, then through revision A's port
+buffer and its two hold buffers to the ingress register:
 
 .. code-block:: text
 
    471.5 1021.1 v input external delay
-    49.9 1071.0 v fill_data[485] (in)
-    48.9 1120.0 v wire36954/Y (BUFx16f_ASAP7_75t_L)      55.7 fF
-   395.4 1515.4 v input461/Y (BUFx6f_ASAP7_75t_L)
-                                                          -200.4 slack (VIOLATED)
+    29.0 1050.1 v fill_data[462] (in)
+    44.0 1094.0 v wire37000/Y (BUFx12f_ASAP7_75t_R)
+   105.7 1199.7 v wire36999/Y (BUFx12f_ASAP7_75t_R)
+   109.8 1309.5 v hold32643/Y (BUFx3_ASAP7_75t_L)
+    72.7 1382.2 v input436/Y (BUFx2_ASAP7_75t_R)
+    40.9 1423.0 v hold32644/Y (BUFx4_ASAP7_75t_L)
+   424.8 1367.8   clock network delay (propagated), capture
+                                                          -106.6 slack (VIOLATED)
 
-The repairs timed placement estimates (see below), on which this wire is a
-straight line; its global route runs through the crowded outer strip and is
-far longer. The next round should repair on the global routes, with
-``repair_design -max_wire_length`` so that the fill nets get repeaters, or
-move the port buffers to the middle of their nets.
+The input delay counts from the reference register's clock (549.6 ps in
+these estimates), while the ingress register's clock arrives 124.8 ps
+earlier; on revision A's extracted routes the same registers arrive within
+81.1 ps of the mean (``ksd_top:clocks``). Clock nets are timed here by their
+global routes, not by their real wires, so this figure, too, waits for the
+routed database. In run revb-top-6 the worst fill path (-200.4 ps) had 395
+ps of wire into a port buffer that had stayed by its register; the repairs
+time placement estimates (see below), on which such a wire is a straight
+line, while its global route runs through the crowded outer strip.
 
 The digit outputs lose 62 ps at SS between the two global routes of the
 same digit nets, before and after the pins move, and the AXI registers'
@@ -128,7 +147,9 @@ hold goes from -90.8 to -219.8 ps with nothing changed at the AXI pins. The
 likely cause is FastRoute taking other ways for unchanged nets in the second
 route, clock nets too, whose estimates replace their real wires; the paths
 have not been compared one by one. Only the extracted detailed routes can say
-what revision B's margins are.
+what revision B's margins are, so the next round repairs on them: the
+detailed route first, then an ECO on its extraction as
+``flow/ksd_top/eco.tcl`` does.
 
 Runs that led here
 ------------------
@@ -140,8 +161,9 @@ Runs that led here
    * - Run
      - What stopped it, and the change that followed
    * - revb-top-1
-     - The port report called ``get_timing_paths``, which this OpenSTA does
-       not have, after the first global route; it now uses
+     - Stopped after the first global route, when the memory of this run and
+       a sign-off run beside it passed 10 GB; its port report also called
+       ``get_timing_paths``, which this OpenSTA does not have, and now uses
        ``find_timing_paths``.
    * - revb-top-2
      - The slice's views were rebuilt while the session read them.
@@ -162,6 +184,9 @@ Runs that led here
      - ``repair_design`` stopped at once with ``[ERROR EST-0104]
        inconsistent parasitics state`` on the global-route parasitics of this
        database. The repairs now time placement estimates.
+   * - revb-top-6
+     - Completed; its setup repair removed 1,167 hold buffers and 22 port
+       buffers (above). Buffer removal is now left out.
 
 Detailed route
 --------------

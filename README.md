@@ -44,7 +44,7 @@ constraints and sign-off configurations (`signoff/ksd_slice_revb.toml`,
 `signoff/ksd_top_revb.toml`). The slice needs no cell change, and its
 revision B database is revision A's under the revision B constraints
 (`runs/revb_slice.rst`). The top's ECO has been run up to its global
-routes only: the pins moved and 2,852 instances changed, but the 2,748
+routes only: the pins moved and 2,955 instances changed, but the 4,174
 changed nets are not yet routed, because the detailed router needs more
 memory on a routed database than these runs had (`runs/revb_top.rst`).
 The integration notes (`doc/integration.rst`, Revision B) give the pin
@@ -85,10 +85,10 @@ estimates.
 | Static IR drop, top, each slice's 136.8 mW spread over its supply vias (`make check-top-ir`) | 2.4% | 2.96% VDD, 3.50% VSS | top-route-4, `make check-physical` |
 | Top routing | no violations | 160 router markers after the detailed route's pass 19 (no progress after pass 5); sign-off routing: 111 shorts, 130 rule markers, all at edge pins | top-route-4, whole sign-off (commit b369a80) |
 | Top DRC, LVS | clean | LVS: 1 short (VSS joined to 111 edge pins); DRC: 7 judged rules, M4.W.3 29,139 inside the slices, 160 at the edge pins | top-route-4, whole sign-off (commit b369a80) |
-| Revision B, changed instances | at most 10% of each database | slice 0 of 26,739; top 2,852 of 48,320 (5.90%), before its detailed route | revb-slice-5, revb-top-6, `make check-revb-changes` |
+| Revision B, changed instances | at most 10% of each database | slice 0 of 26,739; top 2,955 of 48,320 (6.12%), before its detailed route | revb-slice-5, revb-top-7, `make check-revb-changes` |
 | Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ; top, before its detailed route: 661 of 11,984 over 0.5 ps, up to 3.4 ps earlier, from its 2,748 nets without wires (not judged until routed) | revb-slice-5, revb-top-6, `make check-revb-latency` |
-| Revision B, top at its moved fill pins and digit outputs (global routes, estimates) | 0 ps at 50% and 55% | fill -200.4 ps, digits -14.5 ps at SS | revb-top-6 |
-| Revision B, every target again | sign-off at both levels | slice: SIGNOFF FAIL before its pending rows (frozen, record) were written, open on electrical, clocks and IR as revision A; top: not routed (ECO to its global routes only) | revb-slice-5, revb-top-6 |
+| Revision B, top at its moved fill pins and digit outputs (global routes, estimates) | 0 ps at 50% and 55% | fill -106.6 ps, digits -14.5 ps at SS | revb-top-7 |
+| Revision B, every target again | sign-off at both levels | slice: SIGNOFF FAIL before its pending rows (frozen, record) were written, open on electrical, clocks and IR as revision A; top: not routed (ECO to its global routes only) | revb-slice-5, revb-top-7 |
 
 ## Own checks
 
@@ -100,7 +100,7 @@ The sign-off command judges each level. The project's own scripts, run by
 | `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists: slice chains of 802 to 804 flops; at the top, slice chains of 804 to 806 and the top's own of 1,477 to 1,479 (top-route-4) |
 | `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (top-route-4); failed on the placed top before the AXI response bits gained a reset |
 | `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-4): setup, hold, revision B fill budget and DR-12 skew at SS; see the table above |
-| `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0, top 2,852 of 48,320 before its detailed route |
+| `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0, top 2,955 of 48,320 before its detailed route |
 | `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass; top not judged until routed (before its detailed route: 661 of 11,984 figures over 0.5 ps, all from nets without wires yet) |
 | `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | fail on the IR shares (slice 1.11% / 3.42%, top 2.96% / 3.50%); utilization, channels, pin sides and Vt mix pass (top-route-4) |
 
