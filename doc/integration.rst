@@ -352,20 +352,18 @@ effect can be:
      - Result
    * - Slice, revision B (run revb-slice-5) against revision A
      - 0 of 6,460 pin and corner figures differ
-   * - Top, revision B before its detailed route (run revb-top-6), whose
-       2,748 changed nets have no wires yet, against revision A
-     - 661 of 11,984 figures over 0.5 ps, all earlier in revision B, the
+   * - Top, revision B before its detailed route (run revb-top-7), whose
+       4,174 changed nets have no wires yet, against revision A
+     - 909 of 11,984 figures over 0.5 ps, all earlier in revision B, the
        largest 3.4 ps at SS
    * - The same, with the wires of the same nets taken out of revision A too
-     - 157 figures over 0.5 ps, all earlier and all in the fill distributor,
-       the largest 1.4 ps at SS
+     - 0 of 11,984 figures differ
 
-Every clock cell, place and wire of the top is revision A's, so these
-differences come from the data wires that are missing beside the clock wires
-(in the last row, the wires that revision A still has for the nets of the
-1,205 cells that the ECO removed). The top's check is judged on its routed
-database, which does not exist yet.
-
+So the top's tree is revision A's, and what moves its latency is only the
+coupling to data wires beside the clock wires: taking out the wires of the
+changed nets makes the clocks up to 3.4 ps earlier. The detailed route puts
+new wires there, so the top's check is judged on its routed database, which
+does not exist yet.
 
 Margins at the tightened ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -69,9 +69,8 @@ proc report_ports {tag} {
     }
 }
 
-# Global routes of every net, which the repairs time and the incremental routes start from. Revision A's
-# extracted routes are timed by the flat check (checks/flat_timing), so this session leaves out the
-# extraction and its memory.
+# Global routes of every net, which the timing reports below read. Revision A's extracted routes are
+# timed by the flat check (checks/flat_timing), so this session leaves out the extraction and its memory.
 global_route -allow_congestion -congestion_iterations 0 -congestion_report_file [report_file eco_congestion_start.rpt]
 estimate_parasitics -global_routing
 report_corners "revision A, global routes"

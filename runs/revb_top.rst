@@ -207,6 +207,8 @@ Not run or not checked
 * Detailed route, fill, final stage, GDS, views and ``signoff run
   signoff/ksd_top_revb.toml``.
 * Flat timing of revision B.
-* The latency check of the top compares the revision B database before its
-  detailed route, whose clock nets keep revision A's wires (see the
-  integration notes for its result).
+* The latency check of the top on its routed database. On the database
+  before the detailed route, 909 of 11,984 pin and corner latencies are more
+  than 0.5 ps earlier than revision A's (up to 3.4 ps at SS); with the wires
+  of the same 4,174 nets taken out of a copy of revision A as well, none
+  differ, so the tree is unchanged.

@@ -86,7 +86,7 @@ estimates.
 | Top routing | no violations | 160 router markers after the detailed route's pass 19 (no progress after pass 5); sign-off routing: 111 shorts, 130 rule markers, all at edge pins | top-route-4, whole sign-off (commit b369a80) |
 | Top DRC, LVS | clean | LVS: 1 short (VSS joined to 111 edge pins); DRC: 7 judged rules, M4.W.3 29,139 inside the slices, 160 at the edge pins | top-route-4, whole sign-off (commit b369a80) |
 | Revision B, changed instances | at most 10% of each database | slice 0 of 26,739; top 2,955 of 48,320 (6.12%), before its detailed route | revb-slice-5, revb-top-7, `make check-revb-changes` |
-| Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ; top, before its detailed route: 661 of 11,984 over 0.5 ps, up to 3.4 ps earlier, from its 2,748 nets without wires (not judged until routed) | revb-slice-5, revb-top-6, `make check-revb-latency` |
+| Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ; top, before its detailed route: 909 of 11,984 over 0.5 ps, up to 3.4 ps earlier, and 0 differ once revision A loses the wires of the same 4,174 nets (not judged until routed) | revb-slice-5, revb-top-7, `make check-revb-latency` |
 | Revision B, top at its moved fill pins and digit outputs (global routes, estimates) | 0 ps at 50% and 55% | fill -106.6 ps, digits -14.5 ps at SS | revb-top-7 |
 | Revision B, every target again | sign-off at both levels | slice: SIGNOFF FAIL before its pending rows (frozen, record) were written, open on electrical, clocks and IR as revision A; top: not routed (ECO to its global routes only) | revb-slice-5, revb-top-7 |
 
@@ -101,7 +101,7 @@ The sign-off command judges each level. The project's own scripts, run by
 | `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (top-route-4); failed on the placed top before the AXI response bits gained a reset |
 | `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-4): setup, hold, revision B fill budget and DR-12 skew at SS; see the table above |
 | `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0, top 2,955 of 48,320 before its detailed route |
-| `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass; top not judged until routed (before its detailed route: 661 of 11,984 figures over 0.5 ps, all from nets without wires yet) |
+| `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass; top not judged until routed (before its detailed route: 909 of 11,984 figures over 0.5 ps, none once revision A loses the same nets' wires) |
 | `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | fail on the IR shares (slice 1.11% / 3.42%, top 2.96% / 3.50%); utilization, channels, pin sides and Vt mix pass (top-route-4) |
 
 Each has a `-fails` target that feeds it a spoiled input and passes only
