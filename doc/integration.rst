@@ -311,7 +311,7 @@ The slice needs no cell change: revision A meets the revision B budgets
 (setup +7.8 ps at SS, hold +3.2 ps at FF), so its revision B database is
 revision A's under the revision B constraints. At the top the 4,174 nets of
 the moved pins and of the changed cells must be routed again, which has not
-been done (*Runs*, ``runs/revb_top.rst``).
+been done (run record *Revision B of the top, to its global routes*).
 
 Checks of revision B
 ~~~~~~~~~~~~~~~~~~~~
@@ -457,8 +457,8 @@ Deliverables
        the same locked limits and a ``[frozen]`` table whose start is
        revision A's routed database
    * - Margins, changed instances and clock-tree comparison
-     - The tables above, and the run records ``runs/revb_slice.rst`` and
-       ``runs/revb_top.rst``
+     - The tables above, and the run records *Revision B of the slice* and
+       *Revision B of the top, to its global routes*
 
 The revision B top has no routed database yet, so ``make handoff`` does not
 complete for it (see the sign-off list of open items).
