@@ -11,9 +11,9 @@ design and floorplan in *Key-switch digit decomposer: design plan*.
 Views
 -----
 
-``make views`` builds the hand-off views of both levels and both revisions
-from a clean checkout. Revision A lands in ``build/views/a/LEVEL/`` and
-revision B in ``build/views/b/LEVEL/``, where ``LEVEL`` is ``ksd_top`` or
+``make handoff`` builds the hand-off views of both levels and both revisions
+from a clean checkout. Revision A lands in ``build/handoff/a/LEVEL/`` and
+revision B in ``build/handoff/b/LEVEL/``, where ``LEVEL`` is ``ksd_top`` or
 ``ksd_slice``. The chip needs the top's views. The slice's views are needed
 only for flat timing or for a look inside the top.
 
@@ -42,12 +42,15 @@ only for flat timing or for a look inside the top.
        ``ksd_slice`` eight times.
    * - SPEF
      - ``LEVEL.spef``
-     - One file per level, since ASAP7 has one set of extraction rules. For
-       flat timing, read the slice's file once for each instance with
-       ``-path``.
+     - One file per level, since ASAP7 has one set of extraction rules, which
+       serves both the SS and the FF corner. For flat timing, read the slice's
+       file once for each instance with ``-path``.
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - Clocks, port budgets and case analysis of each mode.
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc`` (revision A),
+       ``LEVEL_revb_func.sdc``, ``LEVEL_revb_shift.sdc`` (revision B)
+     - Clocks, port budgets and case analysis of each mode, each file whole.
+       They source the sign-off command's ``sdc.tcl`` for the mean clock
+       arrival that the port budgets count from.
 
 Clocks
 ------
@@ -199,11 +202,244 @@ Revision B
 ----------
 
 Revision B follows the next chip floorplan. Its fill pins sit 200 um nearer
-the corner, about 300 um from the west end. Its port budgets assume a fill
-input delay of 50% and a digit output delay of 55% of the period. The outline,
-every other pin, the clocks, the resets, the scan chains and the power are the
-same as in revision A. Both revisions are delivered, and the chip integrator
-picks one.
+the corner, and its port budgets assume a fill input delay of 50% and a digit
+output delay of 55% of the period. The outline, every other pin, the clocks,
+the resets, the scan chains and the power are the same as in revision A. Both
+revisions are delivered, and the chip integrator picks one.
+
+Pins and budgets
+~~~~~~~~~~~~~~~~
+
+The fill pins keep their edge, layer, order and pitch, and only their span
+moves. Each pin takes the M5 track nearest its place that keeps clear of the
+grid's straps, as in revision A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - ``fill_valid``, ``fill_ready``, ``fill_last``, ``fill_data[1023:0]``
+     - South edge, M5, 0.144 um pitch, 426.1 to 573.9 um from the west end
+     - South edge, M5, 0.144 um pitch, 226.0 to 373.8 um from the west end
+   * - Fill input delay (``fill_valid``, ``fill_last``, ``fill_data``)
+     - 40% (377 ps)
+     - 50% (472 ps)
+   * - ``fill_ready`` output delay
+     - 40%
+     - 40%
+   * - Digit output delay (``digit_valid``, ``digit_last``, ``digit_count``,
+       ``digit_data``)
+     - 40% (377 ps)
+     - 55% (519 ps)
+   * - Reset drop at ``digit_valid`` (``set_max_delay`` from ``rst_n``)
+     - 1.40 periods
+     - 1.55 periods, one period plus the output delay
+
+The slice's own budgets are the same in both revisions, because the slice was
+held to the revision B digit budget from the start and its fill inputs come
+from the top's last register stage.
+
+The ECO
+~~~~~~~
+
+Revision B is made from the routed revision A databases by the ECO scripts in
+``eco/``, which make runs on a copy of each database in a build folder of its
+own (``build/ksd_slice_revb``, ``build/ksd_top_revb``). Revision A's RTL,
+constraints and scripts are unchanged, so make still rebuilds revision A. No
+RTL or test change is needed, so ``eco/`` holds no patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Does
+   * - ``eco/ksd_slice_revb.tcl``
+     - Times the slice under the revision B constraints. With
+       ``REVB_SLICE_REPAIR=1`` it also repairs slew, capacitance, setup and
+       hold on data cells. By default it changes nothing.
+   * - ``eco/ksd_top_revb.tcl``
+     - Moves the fill pins, repairs on placement estimates (keeping
+       revision A's buffers), legalizes the new and resized cells around the
+       others, which are locked, releases the changed nets and times the
+       result on global routes
+   * - ``eco/detail_route.tcl``
+     - Routes the nets that the ECO released, then fills the rows
+   * - ``eco/changes.tcl``
+     - Counts what an edit changed and releases the nets that it touched
+   * - ``constraints/*_revb*.sdc``
+     - The revision B constraints of each level, shared and per mode
+
+Clock trees are frozen. The repairs leave clock nets alone, and any register,
+macro, slice or clock cell that a repair resizes gets its master back before
+legalization. Only new and resized cells are placed, so no register moves.
+Afterwards the final stage, GDS, views and sign-off run as in revision A.
+
+The counts below come from ``make check-revb-changes``, which compares each
+revision B database with revision A's instance by instance, fill cells aside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 10 10 10 30
+
+   * - Level
+     - Instances in A
+     - Added
+     - Resized
+     - Moved
+     - Removed
+     - Changed, against 10%
+   * - ``ksd_slice``
+     - 26,739
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0 (0%), run revb-slice-5
+   * - ``ksd_top``
+     - 48,320
+     - 1,587
+     - 1,368
+     - 158
+     - 0
+     - 2,955 (6.12%), run revb-top-7, before its detailed route
+
+The slice needs no cell change: revision A meets the revision B budgets
+(setup +7.8 ps at SS, hold +3.2 ps at FF), so its revision B database is
+revision A's under the revision B constraints. At the top the 4,174 nets of
+the moved pins and of the changed cells must be routed again, which has not
+been done (run record *Revision B of the top, to its global routes*).
+
+Checks of revision B
+~~~~~~~~~~~~~~~~~~~~
+
+Two own checks compare revision B with revision A. Each has a ``-fails``
+target that spoils the revision B slice and passes only when the check fails
+on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Judges
+   * - ``make check-revb-changes``
+     - Instances added, resized, moved or removed in each database, against
+       10% of the revision A database's instances. Fill cells are left out of
+       both counts, because they carry no logic and the rows are filled again
+       wherever a cell moves.
+   * - ``make check-revb-latency``
+     - Clock latency at every register, macro clock pin and slice clock pin,
+       at SS and FF, each database extracted in the same way. Any difference
+       over 0.5 ps fails, and every difference is listed.
+
+The 0.5 ps is the extraction noise that a frozen tree can still show. The
+tree's cells, places and wires stay as they are, but the extraction counts
+each clock wire's coupling to the data wires beside it, and those change
+where the ECO adds or reroutes a data net. The figure is not derived
+from a model of that coupling, and it is read again once the top is routed,
+because the top's comparison before its detailed route shows how large the
+effect can be:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Comparison (``make check-revb-latency``)
+     - Result
+   * - Slice, revision B (run revb-slice-5) against revision A
+     - 0 of 6,460 pin and corner figures differ
+   * - Top, revision B before its detailed route (run revb-top-7), whose
+       4,174 changed nets have no wires yet, against revision A
+     - 909 of 11,984 figures over 0.5 ps, all earlier in revision B, the
+       largest 3.4 ps at SS
+   * - The same, with the wires of the same nets taken out of revision A too
+     - 0 of 11,984 figures differ
+
+So the top's tree is revision A's, and what moves its latency is only the
+coupling to data wires beside the clock wires: taking out the wires of the
+changed nets makes the clocks up to 3.4 ps earlier. The detailed route puts
+new wires there, so the top's check is judged on its routed database, which
+does not exist yet.
+
+Margins at the tightened ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst setup slack at the fill inputs and at the digit outputs, under each
+revision's budgets. Revision A's figures come from flat timing of the routed
+and extracted block (both netlists, every slice's SPEF, ``make
+check-flat``). Revision B has no detailed route yet, so its figures, and
+revision A's on the same footing, come from the top's global routes with the
+slices by their Liberty. They are estimates, and the two kinds of figure are
+not to be compared with each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 14 14 14 14 10
+
+   * - Database and parasitics
+     - Corner
+     - Fill, A budget (40%)
+     - Fill, B budget (50%)
+     - Digits, A budget (40%)
+     - Digits, B budget (55%)
+     - Run
+   * - Revision A, routed, flat
+     - SS
+     - +30.1 ps
+     - -64.2 ps
+     - +204.4 ps
+     - +63.0 ps
+     - top-route-4
+   * - Revision A, routed, flat
+     - FF
+     - +275.8 ps
+     - +181.5 ps
+     - +342.8 ps
+     - +201.4 ps
+     - top-route-4
+   * - Revision A, global routes
+     - SS
+     - -4.5 ps
+     - -98.8 ps
+     - +189.2 ps
+     - +47.8 ps
+     - revb-top-7
+   * - Revision A, global routes
+     - FF
+     - +273.9 ps
+     - +179.6 ps
+     - +316.8 ps
+     - +175.3 ps
+     - revb-top-7
+   * - Revision B, global routes
+     - SS
+     - -12.3 ps
+     - -106.6 ps
+     - +126.9 ps
+     - -14.5 ps
+     - revb-top-7
+   * - Revision B, global routes
+     - FF
+     - +154.8 ps
+     - +60.5 ps
+     - +302.8 ps
+     - +161.4 ps
+     - revb-top-7
+
+Revision B does not yet meet its own budgets at SS on these estimates. The
+worst fill path runs from the moved pin over two new wire buffers and
+revision A's port and hold buffers to its ingress register, whose clock the
+global routes put 125 ps before the reference register's, and the digit
+figure moves by 62 ps between two global routes of the same nets. The next
+ECO round should therefore repair on the extracted detailed routes, and its
+result counts only once it is routed and extracted.
+
+Deliverables
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -212,11 +448,17 @@ picks one.
    * - Deliverable
      - Where
    * - GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-     - ``build/views/b/LEVEL/``, as for revision A
-   * - ECO script and any patch it needs
-     - ``eco/``, applied by make to the routed databases of revision A
-   * - Margins at the tightened ports (fill inputs, digit outputs)
-     - The sign-off reports of revision B and the README's table of targets
-   * - Clock-tree comparison with revision A, and each database's changed
-       instances against the 10% limit
-     - The run records in ``runs/``
+     - ``build/handoff/b/LEVEL/`` (``make handoff``), as for revision A
+   * - ECO scripts and constraints
+     - ``eco/``, ``constraints/*_revb*.sdc``, applied by make to copies of the
+       routed databases of revision A
+   * - Sign-off configurations
+     - ``signoff/ksd_slice_revb.toml``, ``signoff/ksd_top_revb.toml``, with
+       the same locked limits and a ``[frozen]`` table whose start is
+       revision A's routed database
+   * - Margins, changed instances and clock-tree comparison
+     - The tables above, and the run records *Revision B of the slice* and
+       *Revision B of the top, to its global routes*
+
+The revision B top has no routed database yet, so ``make handoff`` does not
+complete for it (see the sign-off list of open items).
