@@ -97,6 +97,16 @@ without macros, in um2.
      - 0
      - -
 
+   * - slice-fourth-route (trial, grid and repair stage not committed)
+     - daaa18b with the trial's grid
+     - routed, GDS; sign-off ir, drc, lvs, routing, electrical, clocks, slack
+     - -34.9
+     - -35.3
+     - -22.2
+     - 0
+     - 0
+     - 3,225
+
    * - top-route-1
      - 960969c
      - clock trees; routing stopped in pin access
