@@ -193,6 +193,26 @@ without macros, in um2.
      - 14,027 at 10% of pass 0
      - -
 
+   * - top-route-6, first route (CUGR guides)
+     - adc8362
+     - global route (CUGR), stopped before the detailed route
+     - +3.5 (placed), -157.9 (clock trees), -209.6 (FastRoute, repaired), -2,776.3 (CUGR)
+     - 0 (placed), -54,443 (CUGR)
+     - +15.4 (clock trees, SS)
+     - 16,029 (CUGR); FastRoute 234,132 with the slices as BLOCK masters
+     - -
+     - -
+
+   * - top-route-6 (slice typed CORE for global routing, FastRoute guides)
+     - a1a45b4
+     - detailed route, pass 1 of 19 (38,977 markers), not ended
+     - -227.5 (FastRoute), -209.6 (repaired), -279.0 (after congestion rounds)
+     - -1,850.9 (repaired)
+     - +23.5 (SS), +15.0 (FF)
+     - 2,256 (first route), 12,021 (after congestion rounds)
+     - 57,964 after pass 0, 38,977 after pass 1
+     - -
+
    * - revb-slice-1 to 3 (revision B slice with its slew repair, ``REVB_SLICE_REPAIR=1``)
      - 6a639c8 to 6439c0e
      - repairs and global routes; the detailed route stopped past 10 GB in the router's guide preparation

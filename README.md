@@ -34,9 +34,21 @@ Since that run, the flow keeps the edge pins clear of the grid (checked
 after the grid stage, commit 5629648), and has a timing ECO stage on the
 detailed routes that runs only with `TOP_ECO=1`: its repairs took the
 top-route-4 database from -832.8 to -381.5 ps at SS before routing, but
-its detailed route did not converge (`runs/top_eco.rst`). The top has not
-yet been routed and signed off with the pin change: run `top-route-5`
-placed worse (-223.2 ps) and was stopped in its detailed route.
+its detailed route did not converge (`runs/top_eco.rst`). Run
+`top-route-6` (commits adc8362 and a1a45b4, `runs/top_route_6.rst`) holds
+the sequencer's own logic by its flops, places one tie cell by each load,
+adds leaf buffers for far clock sinks and halves the M8 and M9 pitch: it
+placed at +3.5 ps, its clock trees repaired to -157.9 ps, and the top's
+IR share reads 1.40% VDD and 1.74% VSS on its placed database. Its routing
+found that the global router blocks M7 over the slices (BLOCK masters);
+typed CORE for global routing, FastRoute's overflow fell from 234,132 to
+2,256 and the repaired routes read -209.6 ps. Its detailed route on
+those guides left 38,977 markers after two passes of about 48 minutes and
+had not ended when these records were written, so the top's routed
+database and sign-off figures are still those of `top-route-4`, and `make`
+at this commit rebuilds a top whose detailed route is not yet shown to
+converge. A slice trial without the macro halo (`slice-fourth-route`)
+closed the slice's IR but lost setup and hold, and is not committed.
 
 Revision B (moved fill pins, fill inputs at 50% and digit outputs at 55%)
 is an ECO in `eco/` on copies of these routed databases, with its own
@@ -70,7 +82,7 @@ estimates.
 | Slice slew, clock-pin slew | Liberty limits; 60 ps at TT | 22 pins over 0.32 ns (worst 0.567 ns); 68.2 ps on 3 pins | slice-third-route |
 | SLVT share of cells | at most 28% | 3.9% (slice, routed) | slice-third-route |
 | Slice utilization, routed | 53% | 52.2% | slice-third-route |
-| Static IR drop, slice | 0.6% | 1.11% VDD, 3.42% VSS | slice-third-route |
+| Static IR drop, slice | 1.0% | 1.11% VDD, 3.42% VSS (trial without the macro halo and with M5 straps every 3.6 um: 0.69% and 0.64%, but setup -34.9 ps and hold -22.2 ps, not committed) | slice-third-route; slice-fourth-route |
 | Slice DRC and LVS | clean | clean | slice-third-route |
 | Top setup at SS, routed, top's own report with the slice's Liberty | 0 ps | -832.8 ps (TNS -46,649 ps) | top-route-4 |
 | Top hold at SS and FF, routed, same report | 0 ps | -63.6 ps, -95.6 ps (TNS -10,438 ps at FF) | top-route-4 |
@@ -82,7 +94,7 @@ estimates.
 | SLVT share, whole block (8 slices and the top) | at most 28% | 3.31% of 216,309 cells | top-route-4, `make check-physical` |
 | Top clock-pin slew | 60 ps at TT | 554.4 ps at TT on 107 of 5,984 pins (sign-off clocks); 562.0 ps at SS (flat check), at the control stages in the channel below slice 5 | top-route-4 |
 | Top slew | 0.32 ns | 654 pins over at SS, worst 1.803 ns on a tie net that spans the die | top-route-4, sign-off electrical |
-| Static IR drop, top, each slice's 136.8 mW spread over its supply vias (`make check-top-ir`) | 2.4% | 2.96% VDD, 3.50% VSS | top-route-4, `make check-physical` |
+| Static IR drop, top, each slice's 136.8 mW spread over its supply vias (`make check-top-ir`) | 2.0% | 1.40% VDD, 1.74% VSS with M8 and M9 at 6.4 um pitch, on the placed top (top-route-4, 12.8 um pitch: 2.96% and 3.50%) | top-route-6, `make check-top-ir` on `4_place.odb` |
 | Top routing | no violations | 160 router markers after the detailed route's pass 19 (no progress after pass 5); sign-off routing: 111 shorts, 130 rule markers, all at edge pins | top-route-4, whole sign-off (commit b369a80) |
 | Top DRC, LVS | clean | LVS: 1 short (VSS joined to 111 edge pins); DRC: 7 judged rules, M4.W.3 29,139 inside the slices, 160 at the edge pins | top-route-4, whole sign-off (commit b369a80) |
 | Revision B, changed instances | at most 10% of each database | slice 0 of 26,739; top 2,955 of 48,320 (6.12%), before its detailed route | revb-slice-5, revb-top-7, `make check-revb-changes` |
