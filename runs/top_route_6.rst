@@ -167,6 +167,13 @@ The detailed route's first try was stopped by the kernel for lack of
 memory (a slice run and a sign-off run beside it); it was started
 again in a session of its own on the same guides.
 
+A scratch session ran CUGR on the repaired database with the slice typed
+CORE as well: 15,856 overflows, bottleneck on M4 in routing cell (90, 475),
+about (51, 271) um, in the channel below slice 5 where its last fill stage
+and control registers stand, and -1,357.5 ps at SS on its routes
+(-2,776.3 ps as BLOCK). So CUGR's detours do not come from M7 alone, and
+FastRoute's guides stay in the flow.
+
 Detailed route
 --------------
 
