@@ -178,8 +178,9 @@ Detailed route
 --------------
 
 On FastRoute's guides the detailed router left far more markers than on
-CUGR's in ``top-route-4``, and its passes were slow (10 threads, 21 to
-24 GB):
+CUGR's in ``top-route-4``, and its first passes were slow (10 threads, 21 to
+24 GB); later passes took about 11 minutes and removed a fifth to a
+third of the markers each:
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +199,14 @@ CUGR's in ``top-route-4``, and its passes were slow (10 threads, 21 to
      - 38,977
      - shorts 7,942 on M6, 3,422 on M7, 2,348 on M4; end-of-line keep-out
        5,216 on M6, 3,486 on M7; V6 cut spacing 2,424
+   * - 2
+     - 11.6 min
+     - 27,417
+     -
+   * - 3
+     - 10.4 min
+     - 22,451
+     -
 
 The wire on M7 rose to 164,789 um (of 991,202), most of it over the
 slices, and the markers gather on M6 and M7 and the V6 cuts between
