@@ -207,10 +207,17 @@ third of the markers each:
      - 10.4 min
      - 22,451
      -
+   * - 4 to 6
+     - about 9 min each
+     - 18,671, 17,385, 16,582
+     - after pass 6: shorts 5,632 on M6, 1,418 on M4, 1,301 on M3, 1,157
+       on M5, 891 on M2, 836 on M7; end-of-line keep-out 1,403 on M6,
+       1,049 on M5; V6 cut spacing 638
 
 The wire on M7 rose to 164,789 um (of 991,202), most of it over the
-slices, and the markers gather on M6 and M7 and the V6 cuts between
-them. Where they lie was not read: the router writes its marker report
+slices, and the markers gather on M6 above all (shorts) and on the V6
+cuts. From pass 4 on, each pass removed only 5 to 7% of them, so the
+run does not reach a clean route within its 19 passes. Where they lie was not read: the router writes its marker report
 only at its end, and the run had not ended when the work of this commit
 was written down, so no routed database, GDS or sign-off of this run
 exists. The top's routed database stays that of ``top-route-4``.

@@ -43,8 +43,8 @@ IR share reads 1.40% VDD and 1.74% VSS on its placed database. Its routing
 found that the global router blocks M7 over the slices (BLOCK masters);
 typed CORE for global routing, FastRoute's overflow fell from 234,132 to
 2,256 and the repaired routes read -209.6 ps. Its detailed route on
-those guides left 22,451 markers after four passes (the first two about 48
-minutes each, the next about 11) and
+those guides left 16,582 markers after seven passes (the first two about 48
+minutes each, the next about 10), losing only 5 to 7% a pass by then, and
 had not ended when these records were written, so the top's routed
 database and sign-off figures are still those of `top-route-4`, and `make`
 at this commit rebuilds a top whose detailed route is not yet shown to
