@@ -86,12 +86,12 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.key | $(TOP_BUILD)/3_pdn.odb
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.key | $(TOP_BUILD)/4_place.odb
 	$(call top_run,5_cts,flow/ksd_top/cts.tcl)
 
-# Routing in two sessions (see flow/ksd_top/route.tcl), on more threads: detailed routing is most of
+# Routing in three sessions (see flow/ksd_top/route.tcl), on more threads: detailed routing is most of
 # the top's run time
 TOP_ROUTE_OPENROAD = $(TOP_ENV) KSD_THREADS=$(TOP_ROUTE_THREADS) taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -no_splash \
 	-threads $(TOP_ROUTE_THREADS) -exit
 $(TOP_BUILD)/6_2_route_detail.odb: $(TOP_BUILD)/6_2_route_detail.key | $(TOP_BUILD)/5_cts.odb
-	for step in repair detail; do \
+	for step in repair guides detail; do \
 		KSD_ROUTE_STEP=$$step $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/6_route_$$step.log flow/ksd_top/route.tcl > /dev/null \
 			|| { tail -n 20 $(TOP_BUILD)/6_route_$$step.log; exit 1; }; \
 	done

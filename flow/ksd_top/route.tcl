@@ -1,10 +1,10 @@
-# Global and detailed routing of the top, then fill: 5_cts.odb -> 6_2_route_detail.odb, in two sessions
-# (KSD_ROUTE_STEP): repairs on FastRoute's routes, then FastRoute again with its congestion rounds and
-# the detailed router on its guides. The ECO stage (eco.tcl) then repairs on the detailed routes.
+# Global and detailed routing of the top, then fill: 5_cts.odb -> 6_2_route_detail.odb, in three sessions
+# (KSD_ROUTE_STEP): repairs on FastRoute's routes, FastRoute again with its congestion rounds for the
+# guides, and the detailed router on them. The ECO stage (eco.tcl) then repairs on the detailed routes.
 set corners {SS FF}
 source $::env(KSD_FLOW)/common/setup.tcl
 set step $::env(KSD_ROUTE_STEP)
-read_db [stage_db [dict get {repair 5_cts detail 6_1_route_repair} $step]]
+read_db [stage_db [dict get {repair 5_cts guides 6_1_route_repair detail 6_1_route_repair} $step]]
 set ::clock_tree_built 1
 read_constraints $sdc_file
 relax_scan_enable
@@ -17,14 +17,88 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 # holds nothing above M6. M7 then carried 0.03% of the top's wire, the short arm's vertical nets
 # crowded its strips and channels, and the capacity lost where a slice covers half a routing cell
 # showed as about 217,000 overflows on M3 (run top-route-6). Typed CORE, the slice blocks only what
-# its obstructions cover: the overflow fell to 179 on M3 and 2,076 on M4 in the same routing. The
-# router builds its grid on its first call, and the slice is a BLOCK again right after it.
+# its obstructions cover. The router builds its grid on its first call, and the slice is a BLOCK again
+# right after it.
 proc route_globally {args} {
     set slice [[ord::get_db] findMaster ksd_slice]
     $slice setType CORE
     set failed [catch {global_route {*}$args} message]
     $slice setType BLOCK
     if {$failed} { error $message }
+}
+
+# Typed CORE, though, the slice's pins are reached like a standard cell's, from above: in run
+# top-route-6 about 2,000 nets came down from M7 through the slice's M6 inside its east edge, 10,022
+# of its 12,021 overflows, and the detailed router's shorts on M6. The guides therefore come from a
+# session of their own, in which each slice is replaced by a CORE copy whose signal pins stand
+# pin_offset outside its edges. That session writes no database, and the detailed router extends each
+# guide from the copy's pin to the slice's own.
+set pin_offset 0.3
+proc write_routing_lef {source target} {
+    set stream [open $source]
+    set lines [split [read $stream] \n]
+    close $stream
+    set width 0
+    set height 0
+    set signal 0
+    set out {}
+    foreach line $lines {
+        if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+        } elseif {[regexp {^\s*PIN\s} $line]} {
+            set signal 1
+        } elseif {[regexp {^\s*USE\s+(POWER|GROUND)} $line]} {
+            set signal 0
+        } elseif {$signal && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(.*)$} $line -> lead x1 y1 x2 y2 tail]} {
+            set dx 0.0
+            set dy 0.0
+            if {$x1 <= 0} {
+                set dx [expr {$x1 - $x2 - $::pin_offset}]
+            } elseif {$x2 >= $width} {
+                set dx [expr {$x2 - $x1 + $::pin_offset}]
+            } elseif {$y1 <= 0} {
+                set dy [expr {$y1 - $y2 - $::pin_offset}]
+            } elseif {$y2 >= $height} {
+                set dy [expr {$y2 - $y1 + $::pin_offset}]
+            }
+            set line [format "%s%.3f %.3f %.3f %.3f%s" $lead [expr {$x1 + $dx}] [expr {$y1 + $dy}] \
+                [expr {$x2 + $dx}] [expr {$y2 + $dy}] $tail]
+        }
+        regsub {^(\s*(MACRO|FOREIGN|END))\s+ksd_slice\M} $line {\1 ksd_slice_routing} line
+        regsub {^(\s*CLASS)\s+BLOCK} $line {\1 CORE} line
+        lappend out $line
+    }
+    set stream [open $target w]
+    puts -nonewline $stream [join $out \n]
+    close $stream
+}
+
+proc use_routing_copies {} {
+    set lef $::build_dir/ksd_slice_routing.lef
+    write_routing_lef $::env(KSD_SLICE_LEF) $lef
+    read_lef $lef
+    set copy [[ord::get_db] findMaster ksd_slice_routing]
+    set block [ord::get_db_block]
+    set replaced 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "ksd_slice"} continue
+        set name [$inst getName]
+        set location [$inst getLocation]
+        set orient [$inst getOrient]
+        set connections [lmap iterm [$inst getITerms] {
+            expr {[$iterm getNet] eq "NULL" ? [continue] : [list [[$iterm getMTerm] getName] [$iterm getNet]]}
+        }]
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block $copy $name]
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setPlacementStatus FIRM
+        foreach connection $connections {
+            lassign $connection terminal net
+            [$inst findITerm $terminal] connect $net
+        }
+        incr replaced
+    }
+    puts "slices replaced by their routing copy: $replaced"
 }
 
 proc report_ends {tag} {
@@ -55,15 +129,17 @@ if {$step eq "repair"} {
     check_placement -verbose
     estimate_parasitics -global_routing
     report_corners "global route repaired (FastRoute)"
-    write_db [stage_db 6_1_route_repair]
-} else {
-    route_globally -allow_congestion -verbose -congestion_report_file [report_file congestion_detail.rpt]
-    estimate_parasitics -global_routing
-    report_corners "global route (FastRoute, congestion rounds)"
-    report_ends detail
+    report_ends repaired
     report_checks -path_delay max -group_path_count 20 -corner SS -fields {slew cap fanout} -digits 1 > [report_file route_setup_paths.txt]
     report_checks -path_delay min -group_path_count 20 -corner FF -fields {slew cap fanout} -digits 1 > [report_file route_hold_paths.txt]
+    write_db [stage_db 6_1_route_repair]
+} elseif {$step eq "guides"} {
+    use_routing_copies
+    global_route -allow_congestion -verbose -congestion_report_file [report_file congestion_detail.rpt]
     write_guides $::build_dir/route.guide
+} else {
+    foreach net [[ord::get_db_block] getNets] { $net clearGuides }
+    read_guides $::build_dir/route.guide
     # Passes 0 to 2 took about 25, 23 and 5 minutes on 12 threads and left 7,953, 645 and 353 markers
     # (run top-route-3). The router stops after its pass 19 at the latest; what it leaves then stands in
     # the route's report.
