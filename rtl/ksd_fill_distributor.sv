@@ -77,20 +77,21 @@ module ksd_fill_distributor (
       slice_cfg_valid[s] <= strip_cfg_valid;
     end
 
+    // The strip stage loads in every cycle, and only the value that the slice stage takes with
+    // strip_valid or strip_cfg_valid is passed on. Loaded on ingress_valid and ingress_cfg_valid, the
+    // strip registers of all eight slices shared two clock gates whose enables crossed the die from
+    // the ingress in one cycle, and failed setup by 124 and 279 ps on global routes.
     always_ff @(posedge clk) begin
-      if (ingress_valid)
-        strip_data <= ingress_data[s];
+      strip_data <= ingress_data[s];
       if (strip_valid)
         slice_fill_data[s] <= strip_data;
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (ingress_cfg_valid) begin
-        strip_modulus <= ingress_modulus;
-        strip_lines <= ingress_lines;
-        strip_passes <= ingress_passes;
-      end
+      strip_modulus <= ingress_modulus;
+      strip_lines <= ingress_lines;
+      strip_passes <= ingress_passes;
       if (strip_cfg_valid) begin
         slice_cfg_modulus[s] <= strip_modulus;
         slice_cfg_lines[s] <= strip_lines;
