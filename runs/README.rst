@@ -205,12 +205,22 @@ without macros, in um2.
 
    * - top-route-6 (slice typed CORE for global routing, FastRoute guides)
      - a1a45b4
-     - detailed route, pass 1 of 19 (38,977 markers), not ended
+     - detailed route to pass 6 of 19 (16,582 markers), not ended
      - -227.5 (FastRoute), -209.6 (repaired), -279.0 (after congestion rounds)
      - -1,850.9 (repaired)
      - +23.5 (SS), +15.0 (FF)
      - 2,256 (first route), 12,021 (after congestion rounds)
-     - 57,964 after pass 0, 38,977 after pass 1
+     - 57,964 after pass 0, 16,582 after pass 6
+     - -
+
+   * - top-route-7 (guides on CORE copies of the slice with their pins outside)
+     - c6328d1
+     - detailed route, pass 1; stopped by the kernel for lack of memory
+     - as top-route-6 (same repaired database)
+     - -
+     - -
+     - 0
+     - 8,383 after pass 0
      - -
 
    * - revb-slice-1 to 3 (revision B slice with its slew repair, ``REVB_SLICE_REPAIR=1``)
