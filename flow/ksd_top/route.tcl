@@ -134,8 +134,11 @@ if {$step eq "repair"} {
     report_checks -path_delay min -group_path_count 20 -corner FF -fields {slew cap fanout} -digits 1 > [report_file route_hold_paths.txt]
     write_db [stage_db 6_1_route_repair]
 } elseif {$step eq "guides"} {
+    # The copies carry no timing, and the timer crashed on them when the congestion rounds asked it
+    # for the slack of critical nets, so these rounds are not timing-driven.
     use_routing_copies
-    global_route -allow_congestion -verbose -congestion_report_file [report_file congestion_detail.rpt]
+    global_route -allow_congestion -verbose -critical_nets_percentage 0 \
+        -congestion_report_file [report_file congestion_detail.rpt]
     write_guides $::build_dir/route.guide
 } else {
     foreach net [[ord::get_db_block] getNets] { $net clearGuides }
