@@ -223,6 +223,16 @@ without macros, in um2.
      - 8,383 after pass 0
      - -
 
+   * - top-route-8 (strip stage without clock gates; guides on the slice copies)
+     - 3232fb3
+     - routed, GDS, views; sign-off without DRC (routing, LVS, equiv, rtl pass; slack, clocks, electrical open)
+     - -16.5 (placed), -13.7 (clock trees), -95.0 (repaired global routes), -60.6 (routed, sign-off)
+     - -207.5 (routed, sign-off)
+     - -53.1 (SS), -28.9 (FF)
+     - 0
+     - 0 after pass 3
+     - -
+
    * - revb-slice-1 to 3 (revision B slice with its slew repair, ``REVB_SLICE_REPAIR=1``)
      - 6a639c8 to 6439c0e
      - repairs and global routes; the detailed route stopped past 10 GB in the router's guide preparation

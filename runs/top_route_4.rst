@@ -157,7 +157,7 @@ the short arm's middle stages placed where their vertical wires can
 spread over the slices. The capture clock of the last stages, 165 ps early,
 points at the trees of the channels.
 
-.. image:: ksd_top_route.png
+.. image:: ksd_top_route_4.png
 
 The routed top (``klayout -zz -r flow/common/image.py`` on
 ``build/ksd_top/6_final.def``): the long arm along the bottom, the short

@@ -10,59 +10,52 @@ at 1.06 GHz in an L-shaped outline around the array.
 
 ![Routed ksd_slice, run slice-third-route](runs/ksd_slice_route.png)
 
-![Routed ksd_top, run top-route-4](runs/ksd_top_route.png)
+![Routed ksd_top, run top-route-8](runs/ksd_top_route.png)
 
-**Status: not signed off.** RTL is frozen at commit d9a34aa, with the outline
-(`doc/spec.rst`, RTL freeze); one change since, the scan pipeline flops of
-the slices' chains moved into the RTL (commit 157375e), which the top's
-equivalence and RTL checks asked for. Both levels are routed to GDS with
-their hand-off views: the slice is run `slice-third-route` (commit
-3bf7df4), the top is run `top-route-4` (commit 1532c1a, see
-`runs/top_route_4.rst`). `make signoff` (commit b369a80) ran on both to
-their verdicts: **SIGNOFF OPEN** for the slice (24 checks pass; slew,
-clock-pin slew and IR open) and **SIGNOFF OPEN** for the top (21 pass;
-routing, IR, DRC, LVS, slack, clocks, electrical and levels open). Every
-miss of both runs and of the own checks stands in `signoff/pending`. The
-top misses setup by 832.8 ps at SS on slice 7's fill path, whose detailed
-route runs far longer than the global route that the repairs timed; its
-one LVS short and every routing marker come from pins on the die's edges
-that overlap the grid's straps. The scan shift and four-state reset
-simulations pass on the routed netlists; flat timing and the IR shares
-fail.
+**Status: not signed off.** Both levels are routed to GDS with their
+hand-off views. The slice is run `slice-third-route` (commit 3bf7df4),
+SIGNOFF OPEN in its whole run (commit b369a80) on slew, clock-pin slew and
+IR. The top is run `top-route-8` (commit 3232fb3, `runs/top_route_8.rst`),
+the first top whose detailed route is clean: 0 router markers after four
+passes in 78 minutes, and sign-off's routing and LVS checks pass on it.
+Its sign-off was run in parts, without DRC: lock, size, structure,
+equivalence, RTL, routing and LVS pass; slack, clocks and electrical are
+open (setup -60.6 ps at SS on two scan inputs behind a hold buffer, hold
+-53.1 ps on 15 crossings from `clk` to `axi_clk`, 18 clock pins over 60 ps
+of slew, 24 port registers over 47.15 ps from the mean clock arrival, 11
+signal pins over 0.32 ns of slew). Every miss stands in `signoff/pending`.
+The top's IR share reads 1.40% VDD and 1.74% VSS on this routed top,
+within its 2.0%; the slice's 1.11% / 3.42% still misses its 1.0%. The scan
+shift and four-state reset simulations pass on the routed netlists.
 
-Since that run, the flow keeps the edge pins clear of the grid (checked
-after the grid stage, commit 5629648), and has a timing ECO stage on the
-detailed routes that runs only with `TOP_ECO=1`: its repairs took the
-top-route-4 database from -832.8 to -381.5 ps at SS before routing, but
-its detailed route did not converge (`runs/top_eco.rst`). Run
-`top-route-6` (commits adc8362 and a1a45b4, `runs/top_route_6.rst`) holds
-the sequencer's own logic by its flops, places one tie cell by each load,
-adds leaf buffers for far clock sinks and halves the M8 and M9 pitch: it
-placed at +3.5 ps, its clock trees repaired to -157.9 ps, and the top's
-IR share reads 1.40% VDD and 1.74% VSS on its placed database. Its routing
-found that the global router blocks M7 over the slices (BLOCK masters);
-typed CORE for global routing, FastRoute's overflow fell from 234,132 to
-2,256 and the repaired routes read -209.6 ps. Its detailed route on
-those guides left 16,582 markers after seven passes (the first two about 48
-minutes each, the next about 10), losing only 5 to 7% a pass by then, and
-had not ended when these records were written, so the top's routed
-database and sign-off figures are still those of `top-route-4`, and `make`
-at this commit rebuilds a top whose detailed route is not yet shown to
-converge. A slice trial without the macro halo (`slice-fourth-route`)
-closed the slice's IR but lost setup and hold, and is not committed.
+Two changes made this top. The RTL change of commit 67d5b09 lets the fill
+distributor's strip stage load in every cycle: the clock gates that it
+shared across all eight slices took their enables across the die in one
+cycle and missed setup by up to 279 ps on global routes (run
+`top-route-6`); the slice stage still takes each beat with its own valid
+flag, and the bench, coverage and mutants pass on it. The route stage
+(commits c6328d1 and 76a948d) takes its guides from a session in which
+each slice is a CORE copy with its pins just outside its edges, so that
+the global router uses M7 over the slices and still reaches each slice pin
+from outside: the overflow fell from 12,021 to 0, and the markers after
+the detailed router's first pass from 57,964 to 8,509 (`runs/top_route_7.rst`).
+The top's repair on the detailed routes (the ECO stage) is not yet shown
+to converge, so its last hold and setup misses are not yet fixed. A slice
+trial without the macro halo (`slice-fourth-route`) closed the slice's IR
+but lost setup and hold, and is not committed.
 
 Revision B (moved fill pins, fill inputs at 50% and digit outputs at 55%)
-is an ECO in `eco/` on copies of these routed databases, with its own
+is an ECO in `eco/` on copies of the routed databases, with its own
 constraints and sign-off configurations (`signoff/ksd_slice_revb.toml`,
 `signoff/ksd_top_revb.toml`). The slice needs no cell change, and its
 revision B database is revision A's under the revision B constraints
-(`runs/revb_slice.rst`). The top's ECO has been run up to its global
-routes only: the pins moved and 2,955 instances changed, but the 4,174
-changed nets are not yet routed, because the detailed router needs more
-memory on a routed database than these runs had (`runs/revb_top.rst`).
-The integration notes (`doc/integration.rst`, Revision B) give the pin
-map, the counts and the margins. The figures below come from the runs
-named in each row.
+(`runs/revb_slice.rst`). The top's ECO was run on the earlier top of run
+`top-route-4`, up to its global routes only: the pins moved and 2,955
+instances changed, but the 4,174 changed nets were not routed
+(`runs/revb_top.rst`); it has not yet been run on `top-route-8`. The
+integration notes (`doc/integration.rst`, Revision B) give the pin map,
+the counts and the margins. The figures below come from the runs named in
+each row.
 
 ## Targets and results
 
@@ -85,19 +78,19 @@ estimates.
 | Slice utilization, routed | 53% | 52.2% | slice-third-route |
 | Static IR drop, slice | 1.0% | 1.11% VDD, 3.42% VSS (trial without the macro halo and with M5 straps every 3.6 um: 0.69% and 0.64%, but setup -34.9 ps and hold -22.2 ps, not committed) | slice-third-route; slice-fourth-route |
 | Slice DRC and LVS | clean | clean | slice-third-route |
-| Top setup at SS, routed, top's own report with the slice's Liberty | 0 ps | -832.8 ps (TNS -46,649 ps) | top-route-4 |
-| Top hold at SS and FF, routed, same report | 0 ps | -63.6 ps, -95.6 ps (TNS -10,438 ps at FF) | top-route-4 |
-| Top port registers about the mean clock arrival | 47.15 ps | up to 81.1 ps at SS (28 of 1,098 over), 83.6 ps at FF (sign-off clocks) | top-route-4 |
+| Top setup at SS, routed (sign-off, func mode) | 0 ps | -60.6 ps on 7 of 13,757 endpoints (TNS -207.5 ps), scan inputs behind a hold buffer; top-route-4: -832.8 ps | top-route-8, sign-off timing group |
+| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | -53.1, -37.0, -28.9 ps on 15 crossings from `clk` to `axi_clk`; top-route-4: -95.6 ps at FF | top-route-8, sign-off timing group |
+| Top port registers about the mean clock arrival | 47.15 ps | up to 84.7 ps at SS (24 of 1,100 over), 59.4 ps at TT, 47.9 ps at FF (sign-off clocks) | top-route-8 |
 | Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | -832.8 ps, -319.0 ps; hold -54.3 ps, -95.6 ps; shift hold the same | top-route-4, `make check-flat` |
 | Revision B budgets in flat timing at SS (fill 50%, digits 55%) | 0 ps | fill inputs -64.2 ps, digit outputs +63.0 ps | top-route-4, `make check-flat` |
 | Slices' registers against the top's port registers (DR-12) | 30 ps | -54.3 ps (SS), -21.4 ps (FF) | top-route-4, `make check-flat` |
-| Channels between slices | at most 12 um | 11.6 um widest | top-route-4, `make check-physical` |
-| SLVT share, whole block (8 slices and the top) | at most 28% | 3.31% of 216,309 cells | top-route-4, `make check-physical` |
-| Top clock-pin slew | 60 ps at TT | 554.4 ps at TT on 107 of 5,984 pins (sign-off clocks); 562.0 ps at SS (flat check), at the control stages in the channel below slice 5 | top-route-4 |
-| Top slew | 0.32 ns | 654 pins over at SS, worst 1.803 ns on a tie net that spans the die | top-route-4, sign-off electrical |
-| Static IR drop, top, each slice's 136.8 mW spread over its supply vias (`make check-top-ir`) | 2.0% | 1.40% VDD, 1.74% VSS with M8 and M9 at 6.4 um pitch, on the placed top (top-route-4, 12.8 um pitch: 2.96% and 3.50%) | top-route-6, `make check-top-ir` on `4_place.odb` |
-| Top routing | no violations | 160 router markers after the detailed route's pass 19 (no progress after pass 5); sign-off routing: 111 shorts, 130 rule markers, all at edge pins | top-route-4, whole sign-off (commit b369a80) |
-| Top DRC, LVS | clean | LVS: 1 short (VSS joined to 111 edge pins); DRC: 7 judged rules, M4.W.3 29,139 inside the slices, 160 at the edge pins | top-route-4, whole sign-off (commit b369a80) |
+| Channels between slices | at most 12 um | 11.6 um widest | top-route-8, `make check-physical` |
+| SLVT share, whole block (8 slices and the top) | at most 28% | 3.34% of 214,587 cells | top-route-8, `make check-physical` |
+| Top clock-pin slew | 60 ps at TT | 152.3 ps at TT on 18 of 5,984 pins, slice 4's control registers worst (top-route-4: 554.4 ps on 107 pins) | top-route-8, sign-off clocks |
+| Top slew | 0.32 ns | 11 pins over at SS, worst 0.394 ns (top-route-4: 654 pins, 1.803 ns on a tie net that spanned the die) | top-route-8, sign-off electrical |
+| Static IR drop, top, each slice's 136.8 mW spread over its supply vias (`make check-top-ir`) | 2.0% | 1.396% VDD, 1.742% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%) | top-route-8, `make check-physical` |
+| Top routing | no violations | 0 router markers after pass 3; sign-off routing passes (919,820 um of wire, 0 opens, 0 shorts) | top-route-8, sign-off routing |
+| Top DRC, LVS | clean | LVS passes; DRC not run on this top (top-route-4: M4.W.3 29,139 inside the slices, 160 at edge pins) | top-route-8, sign-off lvs; top-route-4 |
 | Revision B, changed instances | at most 10% of each database | slice 0 of 26,739; top 2,955 of 48,320 (6.12%), before its detailed route | revb-slice-5, revb-top-7, `make check-revb-changes` |
 | Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ; top, before its detailed route: 909 of 11,984 over 0.5 ps, up to 3.4 ps earlier, and 0 differ once revision A loses the wires of the same 4,174 nets (not judged until routed) | revb-slice-5, revb-top-7, `make check-revb-latency` |
 | Revision B, top at its moved fill pins and digit outputs (global routes, estimates) | 0 ps at 50% and 55% | fill -106.6 ps, digits -14.5 ps at SS | revb-top-7 |
