@@ -81,9 +81,9 @@ estimates.
 | Top setup at SS, routed (sign-off, func mode) | 0 ps | -60.6 ps on 7 of 13,757 endpoints (TNS -207.5 ps), scan inputs behind a hold buffer; top-route-4: -832.8 ps | top-route-8, sign-off timing group |
 | Top hold at SS, TT and FF, routed (sign-off) | 0 ps | -53.1, -37.0, -28.9 ps on 15 crossings from `clk` to `axi_clk`; top-route-4: -95.6 ps at FF | top-route-8, sign-off timing group |
 | Top port registers about the mean clock arrival | 47.15 ps | up to 84.7 ps at SS (24 of 1,100 over), 59.4 ps at TT, 47.9 ps at FF (sign-off clocks) | top-route-8 |
-| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | -832.8 ps, -319.0 ps; hold -54.3 ps, -95.6 ps; shift hold the same | top-route-4, `make check-flat` |
-| Revision B budgets in flat timing at SS (fill 50%, digits 55%) | 0 ps | fill inputs -64.2 ps, digit outputs +63.0 ps | top-route-4, `make check-flat` |
-| Slices' registers against the top's port registers (DR-12) | 30 ps | -54.3 ps (SS), -21.4 ps (FF) | top-route-4, `make check-flat` |
+| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | -60.6 ps, +138.0 ps; hold -53.1 ps, -28.9 ps; shift hold the same | top-route-8, `make check-flat` |
+| Revision B budgets in flat timing at SS (fill 50%, digits 55%) | 0 ps | fill inputs -68.3 ps, digit outputs +42.3 ps | top-route-8, `make check-flat` |
+| Slices' registers against the top's port registers (DR-12) | 30 ps | -37.0 ps (SS), -5.0 ps (FF) | top-route-8, `make check-flat` |
 | Channels between slices | at most 12 um | 11.6 um widest | top-route-8, `make check-physical` |
 | SLVT share, whole block (8 slices and the top) | at most 28% | 3.34% of 214,587 cells | top-route-8, `make check-physical` |
 | Top clock-pin slew | 60 ps at TT | 152.3 ps at TT on 18 of 5,984 pins, slice 4's control registers worst (top-route-4: 554.4 ps on 107 pins) | top-route-8, sign-off clocks |
@@ -103,12 +103,12 @@ The sign-off command judges each level. The project's own scripts, run by
 
 | Check | What it measures | Last result |
 |---|---|---|
-| `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists: slice chains of 802 to 804 flops; at the top, slice chains of 804 to 806 and the top's own of 1,477 to 1,479 (top-route-4) |
-| `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (top-route-4); failed on the placed top before the AXI response bits gained a reset |
-| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-4): setup, hold, revision B fill budget and DR-12 skew at SS; see the table above |
+| `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists: slice chains of 802 to 804 flops; at the top, slice chains of 804 to 806 and the top's own of 804 to 1,479 (top-route-8) |
+| `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (top-route-8); failed on the placed top before the AXI response bits gained a reset |
+| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-8): setup and hold at SS, hold at FF, revision B fill budget and DR-12 skew at SS; see the table above |
 | `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0, top 2,955 of 48,320 before its detailed route |
 | `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass; top not judged until routed (before its detailed route: 909 of 11,984 figures over 0.5 ps, none once revision A loses the same nets' wires) |
-| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | fail on the IR shares (slice 1.11% / 3.42%, top 2.96% / 3.50%); utilization, channels, pin sides and Vt mix pass (top-route-4) |
+| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | fail on the slice's IR share (1.11% / 3.42%, slice-third-route) and the VSS total (5.16%); the top's share passes (1.40% / 1.74%), and utilization, channels, pin sides and Vt mix pass (top-route-8) |
 
 Each has a `-fails` target that feeds it a spoiled input and passes only
 when the check fails on it; all six were seen to fail so.
