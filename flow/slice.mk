@@ -18,7 +18,9 @@ SLICE_KEY_4_1_global_place = $(SLICE_SHARED) flow/common/global_place.tcl flow/c
 	flow/ksd_slice/pins.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/3_pdn.key
 SLICE_KEY_4_place = $(SLICE_SHARED) flow/common/place.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/4_1_global_place.key
 SLICE_KEY_5_cts = $(SLICE_SHARED) flow/common/cts.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/4_place.key
-SLICE_KEY_6_route = $(SLICE_SHARED) flow/common/route.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/5_cts.key
+SLICE_KEY_6_route_detail = $(SLICE_SHARED) flow/common/route.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/5_cts.key
+SLICE_KEY_6_route = $(SLICE_SHARED) flow/ksd_slice/eco.tcl flow/common/detail_route.tcl constraints/ksd_slice.sdc \
+	$(SLICE_BUILD)/6_route_detail.key
 SLICE_KEY_6_final = $(SLICE_SHARED) flow/common/final.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/6_route.key
 SLICE_KEY_views = $(SLICE_SHARED) flow/common/views.tcl flow/common/abstract.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/6_final.key
 
@@ -44,7 +46,8 @@ $(SLICE_BUILD)/3_pdn.key: $(SLICE_BUILD)/2_floorplan.key
 $(SLICE_BUILD)/4_1_global_place.key: $(SLICE_BUILD)/3_pdn.key
 $(SLICE_BUILD)/4_place.key: $(SLICE_BUILD)/4_1_global_place.key
 $(SLICE_BUILD)/5_cts.key: $(SLICE_BUILD)/4_place.key
-$(SLICE_BUILD)/6_route.key: $(SLICE_BUILD)/5_cts.key
+$(SLICE_BUILD)/6_route_detail.key: $(SLICE_BUILD)/5_cts.key
+$(SLICE_BUILD)/6_route.key: $(SLICE_BUILD)/6_route_detail.key
 $(SLICE_BUILD)/6_final.key: $(SLICE_BUILD)/6_route.key
 $(SLICE_BUILD)/views.key: $(SLICE_BUILD)/6_final.key
 
@@ -67,8 +70,14 @@ $(SLICE_BUILD)/4_place.odb: $(SLICE_BUILD)/4_place.key | $(SLICE_BUILD)/4_1_glob
 $(SLICE_BUILD)/5_cts.odb: $(SLICE_BUILD)/5_cts.key | $(SLICE_BUILD)/4_place.odb
 	$(call slice_run,5_cts,flow/common/cts.tcl)
 
-$(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/6_route.key | $(SLICE_BUILD)/5_cts.odb
-	$(call slice_run,6_route,flow/common/route.tcl)
+# Routing writes 6_route.odb, which becomes the detailed route that the repair stage reads
+$(SLICE_BUILD)/6_route_detail.odb: $(SLICE_BUILD)/6_route_detail.key | $(SLICE_BUILD)/5_cts.odb
+	$(call slice_run,6_route_detail,flow/common/route.tcl)
+	mv $(SLICE_BUILD)/6_route.odb $@
+
+# Repair on the extracted detailed routes, and the changed nets routed again
+$(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/6_route.key | $(SLICE_BUILD)/6_route_detail.odb
+	$(call slice_run,6_route,flow/ksd_slice/eco.tcl)
 
 # Final database, DEF, netlist and SPEF, then the GDS: the DEF merged with the cells' GDS by
 # KLayout as the platform does. The macros have no GDS and stay empty cells. The technology

@@ -9,11 +9,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Standard cells
+# Standard cells. The M2 rails are thin (about 46 ohm/um), so the drop follows the length of rail
+# between two M2-M5 vias, and the rows that end beside a macro reach a strap on one side only.
+# With M5 every 5.4 um a macro clock buffer (BUFx12f) at the end of such a row dropped 1.03%, and
+# 0.67% with M5 every 3.6 um. At 2.7 um the via stacks took enough M3 and M4 tracks that global
+# routing had not converged after 30 minutes (3 minutes at 5.4 um).
 define_pdn_grid -name core -voltage_domains Core -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 3.6 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -22,8 +26,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Banks and digit buffers. Each draws about 11 mA through its M4 rails. With only the core's M5 straps
 # (5.4 um pitch), a digit buffer, 8.4 um wide, met one or two straps and dropped 1.5%. Wide M5 straps
 # every 0.96 um over each macro, clear of the pins along its west edge, take the current up to M6.
-# M6 at half its pitch overflowed global routing, so it stays at 5.4 um.
-define_pdn_grid -name macros -voltage_domains Core -macro -cells {fakeram_256x64 fakeregfile_64x64} -halo {1 1 1 1}
+# M6 at half its pitch overflowed global routing, so it stays at 5.4 um. No halo: a halo cuts the
+# core's M5 straps back from the macro, and the rails of the row beside it then meet no strap.
+define_pdn_grid -name macros -voltage_domains Core -macro -cells {fakeram_256x64 fakeregfile_64x64} -halo {0 0 0 0}
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.264 -pitch 0.96 -offset 0.96
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -1,0 +1,155 @@
+# Repair on the detailed routes: 6_route_detail.odb -> 6_route.odb
+# The route stage repairs on the global routes, and some nets came out far longer once routed: a
+# crossbar select over the banks (45 fF on a BUFx3, 567 ps of slew at SS in run slice-third-route) and
+# the scan_en branch to the fill input registers (520 ps). This stage times the routes as extracted and
+# repairs on them: clock pins whose slew is high, slew and capacitance, setup, then hold. The cells that
+# were there stay in place, and only the nets whose pins changed lose their wires and are routed again.
+set corners {SS FF}
+source $::env(KSD_FLOW)/common/setup.tcl
+read_db [stage_db 6_route_detail]
+set ::clock_tree_built 1
+read_constraints $sdc_file
+relax_scan_enable
+set_wire_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set block [ord::get_db_block]
+
+# Parasitics of the detailed routes
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::build_dir/6_route_detail.spef
+foreach corner $corners {
+    read_spef -corner $corner $::build_dir/6_route_detail.spef
+}
+report_corners "detailed route, extracted"
+report_check_types -max_slew -max_capacitance -violators -corner SS > [report_file eco_before_slew.txt]
+
+# Each net's pins, and each cell's master and place, before the edits
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+set before_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before_nets [$net getName] [net_pins $net]
+}
+set before_insts {}
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Clock pins over clock_pin_slew at SS, grouped within clock_group_span of the group's first pin, get a
+# leaf buffer of their own at the group's centre. Sign-off holds clock pins to 60 ps at TT, and we build
+# for it at SS. The tree builder could not place some leaf buffers over the banks and legalized them
+# beside the bank row, so that in run slice-third-route three crossbar registers sat 54 um from theirs.
+set clock_pin_slew 50.0
+set clock_group_span 20.0
+set leaf_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set slow {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isClocked] || [$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max_rise]
+        if {$slew > $clock_pin_slew} {
+            lassign [$iterm getAvgXY] found x y
+            lappend slow [list $iterm $x $y $slew]
+        }
+    }
+    while {[llength $slow]} {
+        lassign [lindex $slow 0] first fx fy
+        set group {}
+        set rest {}
+        foreach entry $slow {
+            lassign $entry iterm x y
+            if {([tcl::mathfunc::abs [expr {$x - $fx}]] + [tcl::mathfunc::abs [expr {$y - $fy}]]) / 1000.0 <= $clock_group_span} {
+                lappend group $entry
+            } else {
+                lappend rest $entry
+            }
+        }
+        set slow $rest
+        set sx 0
+        set sy 0
+        foreach entry $group {
+            set sx [expr {$sx + [lindex $entry 1]}]
+            set sy [expr {$sy + [lindex $entry 2]}]
+        }
+        set cx [ord::dbu_to_microns [expr {$sx / [llength $group]}]]
+        set cy [ord::dbu_to_microns [expr {$sy / [llength $group]}]]
+        set pins [lmap entry $group {sta::find_pin [[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]}]
+        incr leaf_buffers
+        insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -location [list $cx $cy] \
+            -buffer_name eco_clkbuf_$leaf_buffers -net_name eco_clknet_$leaf_buffers
+        # insert_buffer appends a number to the names that it is given: take the new net from a sink
+        set leaf [[lindex $group 0 0] getNet]
+        if {$leaf eq "NULL" || $leaf eq $net} { stop "insert_buffer did not take the sinks of [$net getName]" }
+        $leaf setSigType CLOCK
+        puts [format "clock leaf %s: %d pins up to %.1f ps get eco_clkbuf_%d at (%.1f, %.1f)" [$net getName] \
+            [llength $group] [tcl::mathfunc::max {*}[lmap entry $group {lindex $entry 3}]] $leaf_buffers $cx $cy]
+    }
+}
+puts "clock leaf buffers: $leaf_buffers"
+
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $dont_use
+report_corners "repaired on the detailed routes"
+
+# Legalize the new and resized cells around the others, held in place
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name]
+        && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Nets whose pins changed, or whose cells changed or moved, are routed again
+set changed_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]
+        || [dict get $before_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        dict set changed_insts $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed} {
+        incr rerouted
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
+puts "ECO: [dict size $changed_insts] new or changed cells, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file [report_file congestion_eco.rpt]
+
+set detail_route_output 6_route
+source $::env(KSD_FLOW)/common/detail_route.tcl
