@@ -39,6 +39,7 @@ slice-views: $(SLICE_BUILD)/views/ksd_slice.lef
 $(SLICE_BUILD)/%.key: slice-force
 	@mkdir -p $(@D)
 	@sha256sum $(SLICE_KEY_$*) > $@.new
+	@$(if $(filter 6_route,$*),echo "SLICE_ECO=$(SLICE_ECO)" >> $@.new,true)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE_BUILD)/2_floorplan.key: $(SLICE_BUILD)/1_synth.key
@@ -75,9 +76,13 @@ $(SLICE_BUILD)/6_route_detail.odb: $(SLICE_BUILD)/6_route_detail.key | $(SLICE_B
 	$(call slice_run,6_route_detail,flow/common/route.tcl)
 	mv $(SLICE_BUILD)/6_route.odb $@
 
-# Repair on the extracted detailed routes, and the changed nets routed again
+# Repair on the extracted detailed routes, and the changed nets routed again (eco.tcl). It runs only
+# with SLICE_ECO=1: in run slice-fourth-route its detailed route ended after 18 minutes with its log
+# cut short (runs/slice_fourth_route.rst). Without it the routed database is the detailed route's.
+# The setting is part of the stage's key.
+SLICE_ECO ?=
 $(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/6_route.key | $(SLICE_BUILD)/6_route_detail.odb
-	$(call slice_run,6_route,flow/ksd_slice/eco.tcl)
+	$(if $(SLICE_ECO),$(call slice_run,6_route,flow/ksd_slice/eco.tcl),cp $(SLICE_BUILD)/6_route_detail.odb $@)
 
 # Final database, DEF, netlist and SPEF, then the GDS: the DEF merged with the cells' GDS by
 # KLayout as the platform does. The macros have no GDS and stay empty cells. The technology
