@@ -5,7 +5,10 @@ SLICE_BUILD ?= build/ksd_slice
 SHELL = /bin/bash
 SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/ksd_slice.json"))["files"] if not f.startswith("rtl/macros/")))')
 SLICE_ENV = KSD_CONFIG=flow/ksd_slice/config.tcl KSD_BUILD=$(SLICE_BUILD) KSD_FLOW=flow KSD_RTL="$(SLICE_RTL)" TMPDIR=/tmp
-SLICE_OPENROAD = $(SLICE_ENV) openroad -no_init -no_splash -threads 8 -exit
+SLICE_THREADS ?= 8
+SLICE_CPUS ?= 0-7
+SLICE_OPENROAD = $(SLICE_ENV) KSD_THREADS=$(SLICE_THREADS) taskset -c $(SLICE_CPUS) openroad -no_init -no_splash \
+	-threads $(SLICE_THREADS) -exit
 SLICE_SHARED = flow/ksd_slice/config.tcl flow/common/setup.tcl
 
 # An OpenROAD step with its log; the log's end is printed when it fails
@@ -39,7 +42,6 @@ slice-views: $(SLICE_BUILD)/views/ksd_slice.lef
 $(SLICE_BUILD)/%.key: slice-force
 	@mkdir -p $(@D)
 	@sha256sum $(SLICE_KEY_$*) > $@.new
-	@$(if $(filter 6_route,$*),echo "SLICE_ECO=$(SLICE_ECO)" >> $@.new,true)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE_BUILD)/2_floorplan.key: $(SLICE_BUILD)/1_synth.key
@@ -76,13 +78,9 @@ $(SLICE_BUILD)/6_route_detail.odb: $(SLICE_BUILD)/6_route_detail.key | $(SLICE_B
 	$(call slice_run,6_route_detail,flow/common/route.tcl)
 	mv $(SLICE_BUILD)/6_route.odb $@
 
-# Repair on the extracted detailed routes, and the changed nets routed again (eco.tcl). It runs only
-# with SLICE_ECO=1: in run slice-fourth-route its detailed route ended after 18 minutes with its log
-# cut short (runs/slice_fourth_route.rst). Without it the routed database is the detailed route's.
-# The setting is part of the stage's key.
-SLICE_ECO ?=
+# Repair on the extracted detailed routes, then every net routed again (eco.tcl)
 $(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/6_route.key | $(SLICE_BUILD)/6_route_detail.odb
-	$(if $(SLICE_ECO),$(call slice_run,6_route,flow/ksd_slice/eco.tcl),cp $(SLICE_BUILD)/6_route_detail.odb $@)
+	$(call slice_run,6_route,flow/ksd_slice/eco.tcl)
 
 # Final database, DEF, netlist and SPEF, then the GDS: the DEF merged with the cells' GDS by
 # KLayout as the platform does. The macros have no GDS and stay empty cells. The technology

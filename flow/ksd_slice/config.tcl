@@ -79,7 +79,7 @@ set place_density 0.62
 set scan_chains 4
 set scan_exclude {}
 
-set threads 8
+set threads [expr {[info exists ::env(KSD_THREADS)] ? $::env(KSD_THREADS) : 8}]
 
 # Clock tree in LVT. The macros' clock pins hang on the register tree, each macro through a
 # buffer of its own, whose delay with its wire is taken as 65 ps plus 0.3 ps per um at SS.

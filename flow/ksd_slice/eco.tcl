@@ -1,9 +1,10 @@
 # Repair on the detailed routes: 6_route_detail.odb -> 6_route.odb
-# The route stage repairs on the global routes, and some nets came out far longer once routed: a
-# crossbar select over the banks (45 fF on a BUFx3, 567 ps of slew at SS in run slice-third-route) and
-# the scan_en branch to the fill input registers (520 ps). This stage times the routes as extracted and
-# repairs on them: clock pins whose slew is high, slew and capacitance, setup, then hold. The cells that
-# were there stay in place, and only the nets whose pins changed lose their wires and are routed again.
+# The route stage repairs on the global routes, and some nets come out far longer once routed (a
+# crossbar select over the banks, the scan_en branch to the fill input registers). This stage times
+# the extracted routes and repairs on them: clock pins whose slew is high, slew and capacitance, setup,
+# then hold. Only new and resized cells move. Every net, clock nets too, is then routed again from new
+# global routes, because the detailed router took up the kept wires of a routed database over the whole
+# die (428,153 markers in its first pass in run slice-fourth-route) and did not converge.
 set corners {SS FF}
 source $::env(KSD_FLOW)/common/setup.tcl
 read_db [stage_db 6_route_detail]
@@ -26,24 +27,13 @@ foreach corner $corners {
 report_corners "detailed route, extracted"
 report_check_types -max_slew -max_capacitance -violators -corner SS > [report_file eco_before_slew.txt]
 
-# Each net's pins, and each cell's master and place, before the edits
-proc net_pins {net} {
-    set pins [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-    return [lsort $pins]
-}
-set before_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set before_nets [$net getName] [net_pins $net]
-}
+# Each cell's master and place before the edits
 set before_insts {}
 foreach inst [$block getInsts] {
     dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 remove_fillers
-global_route -start_incremental
 
 # Clock pins over clock_pin_slew at SS, grouped within clock_group_span of the group's first pin, get a
 # leaf buffer of their own at the group's centre. Sign-off holds clock pins to 60 ps at TT, and we build
@@ -121,35 +111,29 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Nets whose pins changed, or whose cells changed or moved, are routed again
-set changed_insts {}
+# Every wire removed, the nets routed afresh
+set changed_insts 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_insts $name]
         || [dict get $before_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        dict set changed_insts $name 1
+        incr changed_insts
     }
 }
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
-    if {!$changed} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
-                set changed 1
-                break
-            }
-        }
-    }
-    if {$changed} {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
         incr rerouted
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
 }
-puts "ECO: [dict size $changed_insts] new or changed cells, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file [report_file congestion_eco.rpt]
+puts "ECO: $changed_insts new or changed cells, $rerouted nets lose their wires"
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file [report_file congestion_eco.rpt] -verbose
+estimate_parasitics -global_routing
+report_corners "repaired, global routes"
 
 set detail_route_output 6_route
 source $::env(KSD_FLOW)/common/detail_route.tcl
