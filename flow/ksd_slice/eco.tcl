@@ -35,22 +35,31 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-# Clock pins over clock_pin_slew at SS, grouped within clock_group_span of the group's first pin, get a
-# leaf buffer of their own at the group's centre. Sign-off holds clock pins to 60 ps at TT, and we build
-# for it at SS. The tree builder could not place some leaf buffers over the banks and legalized them
-# beside the bank row, so that in run slice-third-route three crossbar registers sat 54 um from theirs.
+# Clock pins over clock_pin_slew at SS, or more than clock_leaf_reach from their driver, grouped within
+# clock_group_span of the group's first pin, get a leaf buffer of their own at the group's centre.
+# Sign-off holds clock pins to 60 ps at TT, and we build for it at SS. The tree builder could not place
+# some leaf buffers over the banks and legalized them beside the bank row, so that in run
+# slice-third-route three crossbar registers sat 54 um from theirs. The reach counts too because every
+# net is routed again below: in run slice-fifth-route three registers 51 to 54 um from their leaf passed
+# on the first routes and read 87 ps at TT on the second.
 set clock_pin_slew 50.0
+set clock_leaf_reach 25.0
 set clock_group_span 20.0
 set leaf_buffers 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
     set slow {}
+    set dx ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found dx dy }
+    }
     foreach iterm [$net getITerms] {
         if {![$iterm isClocked] || [$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
         set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set slew [get_property $pin slew_max_rise]
-        if {$slew > $clock_pin_slew} {
-            lassign [$iterm getAvgXY] found x y
+        lassign [$iterm getAvgXY] found x y
+        set far [expr {$dx ne "" && (abs($x - $dx) + abs($y - $dy)) / 1000.0 > $clock_leaf_reach}]
+        if {$slew > $clock_pin_slew || $far} {
             lappend slow [list $iterm $x $y $slew]
         }
     }
@@ -134,6 +143,26 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file [report_file congestion_eco.rpt] -verbose
 estimate_parasitics -global_routing
 report_corners "repaired, global routes"
+
+# The new global routes take other paths than the old ones for some nets (run slice-fifth-route read
+# -882 ps at SS on crossbar selects routed from them unrepaired), so they are repaired as in the route stage
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file congestion_eco_design.rpt]
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $dont_use
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file congestion_eco_timing.rpt]
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_corners "repaired again, global routes"
 
 set detail_route_output 6_route
 source $::env(KSD_FLOW)/common/detail_route.tcl
