@@ -97,8 +97,8 @@ without macros, in um2.
      - 0
      - -
 
-   * - slice-fourth-route (trial, grid and repair stage not committed)
-     - daaa18b with the trial's grid
+   * - slice-fourth-route (grid without macro halo, repair stage off)
+     - 4cc1709, a542309
      - routed, GDS; sign-off ir, drc, lvs, routing, electrical, clocks, slack
      - -34.9
      - -35.3
@@ -106,6 +106,36 @@ without macros, in um2.
      - 0
      - 0
      - 3,225
+
+   * - slice-leaf-trial (leaf buffer copies and macro feed reach at the clock tree, not committed)
+     - 5fc5eb2 with a changed ``flow/common/cts.tcl``
+     - clock tree and global route (one thread)
+     - +9.8 (clock tree), -13.3 (global route, repaired)
+     - 0 (clock tree)
+     - +10.6 (FF, global route)
+     - 0
+     - -
+     - -
+
+   * - slice-fifth-route (repair stage on the fourth route's detailed route, new global routes not repaired)
+     - 1558661
+     - routed, GDS and views
+     - -882.1
+     - -60,748.1
+     - -42.9 (FF)
+     - 0
+     - 0
+     - -
+
+   * - slice-sixth-route (repair stage with reach rule and repair on the new global routes)
+     - 5fc5eb2
+     - routed, GDS, views; whole sign-off OPEN (25 pass; slack, clocks)
+     - -6.9 (sign-off; -59.7 in the flow's report)
+     - -16.0 (sign-off)
+     - -35.1 (FF)
+     - 0
+     - 0
+     - 3,293
 
    * - top-route-1
      - 960969c
@@ -333,6 +363,12 @@ Records
   both verdicts; the causes of the top's shorts and routing markers.
 * ``top_eco.rst``: edge pins clear of the grid, the timing ECO stage and its
   trial on ``top-route-4``, and run ``top-route-5``.
+* ``slice_fourth_route.rst``: the power grid without the macro halo and with
+  M5 straps every 3.6 um, and the first try of the repair stage on the
+  detailed routes.
+* ``slice_fifth_route.rst``: the repair stage with every net routed again
+  (runs slice-fifth-route and slice-sixth-route) and the clock-leaf trial at
+  the clock tree.
 * ``slice_second_route.rst``: the slice with one modulus register per lane;
   its whole sign-off run passes 23 checks and fails slack, electrical, clocks
   and ir, which stand in ``signoff/pending``. Its figures are recorded in

@@ -1,12 +1,11 @@
 Slice fourth route: power grid and a repair stage on the detailed routes
 ========================================================================
 
-Run ``slice-fourth-route``, a trial whose flow changes are not committed:
-``make slice-views`` from the power grid on, 5 cores, in a build folder of
-its own, with the grid and the repair stage below (the stage's detailed
-route ended without a result), then without the stage. The committed slice
-flow stays that of ``slice-third-route``, which the top reads, because
-this run trades the IR miss for setup and hold misses (table at the end). The netlist, the
+Run ``slice-fourth-route``: ``make slice-views`` from the power grid on,
+5 cores, with the grid and the repair stage below at commit 4cc1709 (the
+stage's detailed route ended without a result), then without the stage at
+commit a542309. The stage's routed result came with the fifth and sixth
+routes (``slice_fifth_route.rst``). The netlist, the
 placement, the clock tree and every pin are those of ``slice-third-route``
 (the stages before the grid did not change, the placed and clock-tree
 figures came out the same to the picosecond, and the pins of the new
