@@ -6,9 +6,9 @@ SHELL = /bin/bash
 SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/ksd_slice.json"))["files"] if not f.startswith("rtl/macros/")))')
 SLICE_ENV = KSD_CONFIG=flow/ksd_slice/config.tcl KSD_BUILD=$(SLICE_BUILD) KSD_FLOW=flow KSD_RTL="$(SLICE_RTL)" TMPDIR=/tmp
 SLICE_THREADS ?= 8
-SLICE_CPUS ?= 0-7
-SLICE_OPENROAD = $(SLICE_ENV) KSD_THREADS=$(SLICE_THREADS) taskset -c $(SLICE_CPUS) openroad -no_init -no_splash \
-	-threads $(SLICE_THREADS) -exit
+SLICE_CPUS ?=
+SLICE_OPENROAD = $(SLICE_ENV) KSD_THREADS=$(SLICE_THREADS) $(if $(SLICE_CPUS),taskset -c $(SLICE_CPUS)) openroad -no_init \
+	-no_splash -threads $(SLICE_THREADS) -exit
 SLICE_SHARED = flow/ksd_slice/config.tcl flow/common/setup.tcl
 
 # An OpenROAD step with its log; the log's end is printed when it fails
