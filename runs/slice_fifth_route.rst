@@ -258,9 +258,16 @@ cells out of the port path.
 Not checked
 -----------
 
-The revision B slice was not rebuilt on this layout, so its sign-off, the
-revision B checks and the top against the new slice views were not run.
-The flat timing, scan and reset checks were not run on this database. The
+The scan shift and four-state reset simulations pass on the sixth route's
+netlist (``checks/scan_shift/scan_check.py`` and
+``checks/reset_sim/reset_check.py``, with the top netlist of the main build:
+4 slice chains of 802 to 804 flops, control outputs known from cycle 6 of the
+reset). The revision B slice was not rebuilt on this layout, so its sign-off,
+the revision B checks and the top against the new slice views were not run,
+and neither was the flat timing check. Revision B's ``frozen`` check, run on
+the earlier revision B databases, still stops with ``error run: frozen.start
+is the final layout itself``, since their start and final databases are the
+same file byte for byte. The
 leaf-copy change at the clock tree has no detailed route. The first detailed
 route of both runs is the fourth route's, made with 8 threads on 5 cores
 before the thread setting was added; a rebuild from scratch with
