@@ -63,8 +63,8 @@ The router converged in six passes and 75 minutes, at 12.8 GB:
    Router DRC markers: 0
 
 The new global routes are not those that the first detailed route
-followed, and nothing repaired them, so the crossbar nets that the new
-routes carried the long way came out far worse than before:
+followed, and nothing repaired them, so some crossbar nets came out far
+worse than before:
 
 .. code-block:: text
 
@@ -117,15 +117,16 @@ misses are gone. Timing is not:
   registers that got a leaf buffer in series (``u_crossbar.residue[132]``
   to ``residue[150]`` SI, -35.1 ps, whose capture clock now arrives 84 ps
   after the launch clock) and three inputs of bank 1. The hold repair on
-  the new global routes stopped with RSZ-0064 after 6 buffers, since those
-  global routes showed setup misses of up to -243.6 ps that the detailed
+  the new global routes stopped with RSZ-0064 after 6 buffers, on global
+  routes that showed setup misses of up to -243.6 ps, which the detailed
   route did not confirm.
 * The port registers spread to 47.6 ps after the mean clock arrival at SS,
   against 47.15 ps.
 
 The leaf buffer in series is the wrong tool for registers whose neighbours
 on the scan chain stay on the old leaf; the copy beside the leaf buffer
-(below) keeps their arrival.
+(below) is meant to keep their arrival, but has no routed result yet.
+
 Clock leaves at the clock tree
 ------------------------------
 
