@@ -108,4 +108,4 @@ these came out longer after detailed routing. The record check failed on
 the moved cell area (3,191 against 3,037 um2) and wire length, so the
 placement, routing and slack figures were renewed with ``--record``.
 
-.. image:: ksd_slice_route.png
+.. image:: ksd_slice_route_3.png

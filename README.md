@@ -8,14 +8,19 @@ and eight digit buffers each), and streams it to the inner-product array once
 per group of target moduli, 64 residues a cycle. The block is built for ASAP7
 at 1.06 GHz in an L-shaped outline around the array.
 
-![Routed ksd_slice, run slice-third-route](runs/ksd_slice_route.png)
+![Routed ksd_slice, run slice-sixth-route](runs/ksd_slice_route.png)
 
 ![Routed ksd_top, run top-route-8](runs/ksd_top_route.png)
 
 **Status: not signed off.** Both levels are routed to GDS with their
-hand-off views. The slice is run `slice-third-route` (commit 3bf7df4),
-SIGNOFF OPEN in its whole run (commit b369a80) on slew, clock-pin slew and
-IR. The top is run `top-route-8` (commit 3232fb3, `runs/top_route_8.rst`),
+hand-off views. The slice is run `slice-sixth-route` (commit 5fc5eb2,
+`runs/slice_fifth_route.rst`): its power grid has no macro halo and M5
+straps every 3.6 um, and a repair stage on the extracted detailed routes
+routes every net again. Its whole sign-off run is SIGNOFF OPEN on two
+checks: setup -6.9 ps on 5 fill inputs, hold -35.1 ps at FF on 5
+endpoints, and one port register 0.4 ps over its clock-arrival limit; IR,
+slew and clock-pin slew, open on the earlier `slice-third-route`, pass.
+The top is run `top-route-8` (commit 3232fb3, `runs/top_route_8.rst`),
 the first top whose detailed route is clean: 0 router markers after four
 passes in 78 minutes, and sign-off's routing and LVS checks pass on it.
 Its sign-off was run in parts, without DRC: lock, size, structure,
@@ -25,8 +30,11 @@ open (setup -60.6 ps at SS on two scan inputs behind a hold buffer, hold
 of slew, 24 port registers over 47.15 ps from the mean clock arrival, 11
 signal pins over 0.32 ns of slew). Every miss stands in `signoff/pending`.
 The top's IR share reads 1.40% VDD and 1.74% VSS on this routed top,
-within its 2.0%; the slice's 1.11% / 3.42% still misses its 1.0%. The scan
-shift and four-state reset simulations pass on the routed netlists.
+within its 2.0%. The scan shift and four-state reset simulations pass on
+the routed netlists of both levels. Note that the top of `top-route-8`
+was built on, and holds, the slice of `slice-third-route`; `make` at this
+commit builds the top again on the slice of the sixth route, and that top
+has not been built yet.
 
 Two changes made this top. The RTL change of commit 67d5b09 lets the fill
 distributor's strip stage load in every cycle: the clock gates that it
@@ -40,9 +48,7 @@ the global router uses M7 over the slices and still reaches each slice pin
 from outside: the overflow fell from 12,021 to 0, and the markers after
 the detailed router's first pass from 57,964 to 8,509 (`runs/top_route_7.rst`).
 The top's repair on the detailed routes (the ECO stage) is not yet shown
-to converge, so its last hold and setup misses are not yet fixed. A slice
-trial without the macro halo (`slice-fourth-route`) closed the slice's IR
-but lost setup and hold, and is not committed.
+to converge, so its last hold and setup misses are not yet fixed.
 
 Revision B (moved fill pins, fill inputs at 50% and digit outputs at 55%)
 is an ECO in `eco/` on copies of the routed databases, with its own
@@ -70,14 +76,14 @@ estimates.
 | First beat after the last fill beat | 18 cycles | 12 | bench `+test=latency` |
 | Bench runs, coverage | 90% lines and branches | 15 runs pass; 100% lines, 213 of 214 branches | function-scan-stages; whole sign-off (commit b369a80) |
 | Mutants caught (top; slice) | 26 of 30 and 14 of 20 | 28 and 18; 30 and 14 | ci-side-by-side (commit 93e305c, `make test`) |
-| Slice setup at SS, routed | 0 ps | +7.8 ps | slice-third-route |
-| Slice hold at SS and FF, routed | 0 ps | +29.2 ps, +3.2 ps | slice-third-route |
-| Slice port registers about the mean clock arrival | 47.15 ps | -28.0 to +44.7 ps | slice-third-route |
-| Slice slew, clock-pin slew | Liberty limits; 60 ps at TT | 22 pins over 0.32 ns (worst 0.567 ns); 68.2 ps on 3 pins | slice-third-route |
-| SLVT share of cells | at most 28% | 3.9% (slice, routed) | slice-third-route |
-| Slice utilization, routed | 53% | 52.2% | slice-third-route |
-| Static IR drop, slice | 1.0% | 1.11% VDD, 3.42% VSS (trial without the macro halo and with M5 straps every 3.6 um: 0.69% and 0.64%, but setup -34.9 ps and hold -22.2 ps, not committed) | slice-third-route; slice-fourth-route |
-| Slice DRC and LVS | clean | clean | slice-third-route |
+| Slice setup at SS, routed (sign-off) | 0 ps | -6.9 ps on 5 fill inputs (slice-third-route: +7.8 ps) | slice-sixth-route |
+| Slice hold at SS and FF, routed (sign-off) | 0 ps | -17.2 ps, -35.1 ps on 5 endpoints (slice-third-route: +29.2 ps, +3.2 ps) | slice-sixth-route |
+| Slice port registers about the mean clock arrival | 47.15 ps | up to 47.58 ps at SS (1 of 741 over; slice-third-route: 44.7 ps) | slice-sixth-route |
+| Slice slew, clock-pin slew | Liberty limits; 60 ps at TT | 0 pins over 0.32 ns (worst 0.318 ns); 24.4 ps at most (slice-third-route: 22 pins, 0.567 ns; 68.2 ps on 3 pins) | slice-sixth-route |
+| SLVT share of cells | at most 28% | 3.9% (slice, routed) | slice-sixth-route |
+| Slice utilization, routed | 53% | 52.7% | slice-sixth-route |
+| Static IR drop, slice | 1.0% | 0.663% VDD, 0.628% VSS with no macro halo and M5 straps every 3.6 um (slice-third-route: 1.11% and 3.42%) | slice-sixth-route |
+| Slice DRC and LVS | clean | clean | slice-sixth-route |
 | Top setup at SS, routed (sign-off, func mode) | 0 ps | -60.6 ps on 7 of 13,757 endpoints (TNS -207.5 ps), scan inputs behind a hold buffer; top-route-4: -832.8 ps | top-route-8, sign-off timing group |
 | Top hold at SS, TT and FF, routed (sign-off) | 0 ps | -53.1, -37.0, -28.9 ps on 15 crossings from `clk` to `axi_clk`; top-route-4: -95.6 ps at FF | top-route-8, sign-off timing group |
 | Top port registers about the mean clock arrival | 47.15 ps | up to 84.7 ps at SS (24 of 1,100 over), 59.4 ps at TT, 47.9 ps at FF (sign-off clocks) | top-route-8 |
@@ -108,7 +114,7 @@ The sign-off command judges each level. The project's own scripts, run by
 | `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-8): setup and hold at SS, hold at FF, revision B fill budget and DR-12 skew at SS; see the table above |
 | `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0, top 2,955 of 48,320 before its detailed route |
 | `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass; top not judged until routed (before its detailed route: 909 of 11,984 figures over 0.5 ps, none once revision A loses the same nets' wires) |
-| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | fail on the slice's IR share (1.11% / 3.42%, slice-third-route) and the VSS total (5.16%); the top's share passes (1.40% / 1.74%), and utilization, channels, pin sides and Vt mix pass (top-route-8) |
+| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | with the slice of slice-third-route, which the top of top-route-8 holds: fail on the slice's IR share (1.11% / 3.42%) and the VSS total (5.16%), while the top's share (1.40% / 1.74%), utilization, channels, pin sides and Vt mix pass; on slice-sixth-route the slice's items pass (0.663% / 0.628%), not yet run with a top built on it |
 
 Each has a `-fails` target that feeds it a spoiled input and passes only
 when the check fails on it; all six were seen to fail so.
@@ -166,7 +172,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make slice-place`, `make slice-detail-place` | slice through global / detailed placement |
-| `make slice-cts`, `make slice-route`, `make slice-final`, `make slice-views` | slice clock tree, routing, GDS and hand-off views |
+| `make slice-cts`, `make slice-route`, `make slice-final`, `make slice-views` | slice clock tree, routing (with the repair stage on the detailed routes, `flow/ksd_slice/eco.tcl`), GDS and hand-off views; the stages run on 8 threads (`SLICE_THREADS`), pinned to the cores `SLICE_CPUS` when it is set |
 | `make slice-signoff` | the whole sign-off run of the slice |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing (with the timing ECO stage when `TOP_ECO=1`), GDS and hand-off views, against the slice's views (the slice flow runs first); the stages run on 4 threads (`TOP_THREADS`, cores `TOP_CPUS`), routing on 12 (`TOP_ROUTE_THREADS`, `TOP_ROUTE_CPUS`); `TOP_SLICE_PLAN=1` takes the planned slice abstract instead |
 | `make signoff` | both levels to their views and revision B's slice, the sign-off command on each (revision B's top is not routed yet), and the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_TOP_JOBS` and `SIGNOFF_SLICE_JOBS` set the cores (7 and 3); the top's run needs about 15 GB and 2.2 hours on 10 cores |
