@@ -179,6 +179,14 @@ Not checked on this run
 
 - DRC, power and the sign-off's own ir check, crossings, grid, macros,
   placement, gatesim and levels (the whole run).
-- The repair on the detailed routes (``TOP_ECO=1``), which should add the
-  hold buffers of the crossings and mend the scan input stages.
+- The repair on the detailed routes (``TOP_ECO=1``) to its end. A trial of
+  the stage on this run's routed database (``build/ksd_top_r8eco``, 8
+  threads) repaired to +14.6 ps setup and +18.0 ps hold at SS and +0.3 ps
+  hold at FF on the extracted routes, with 51 repeaters, 29 resized cells,
+  17 tie cells and 897 hold buffers: its hold margin took 883 endpoints,
+  not only the 15 that miss. That is 994 new or changed cells and 1,921
+  nets to route again. The detailed router then passed 29 GB while it
+  prepared its guides, beside a CI run, and the kernel stopped it, so the
+  stage's convergence on a clean route is still not shown. A smaller hold
+  margin in the stage would change far fewer nets.
 - Revision B's top ECO, which so far ran only on ``top-route-4``.
