@@ -55,7 +55,7 @@ is an ECO in `eco/` on copies of the routed databases, with its own
 constraints and sign-off configurations (`signoff/ksd_slice_revb.toml`,
 `signoff/ksd_top_revb.toml`). The slice needs no cell change, and its
 revision B database is revision A's under the revision B constraints
-(`runs/revb_slice.rst`). The top's ECO was run on the earlier top of run
+(`runs/revb_slice.rst`, on `slice-third-route`; not yet run on the sixth route). The top's ECO was run on the earlier top of run
 `top-route-4`, up to its global routes only: the pins moved and 2,955
 instances changed, but the 4,174 changed nets were not routed
 (`runs/revb_top.rst`); it has not yet been run on `top-route-8`. The
