@@ -189,4 +189,16 @@ Not checked on this run
   prepared its guides, beside a CI run, and the kernel stopped it, so the
   stage's convergence on a clean route is still not shown. A smaller hold
   margin in the stage would change far fewer nets.
+- A second trial with a hold margin of 2 ps (a scratch copy of
+  ``eco.tcl``, not committed) changed 217 cells (120 hold buffers) and 391
+  nets, and read +14.6 ps setup and +3.1 ps hold at SS and +0.3 ps hold at
+  FF before routing. Its detailed route still reworked the whole die:
+  1,544,968 markers at the end of pass 0, connectivity errors ("pin not
+  visited") on nets at slice pins that the ECO had not touched, such as
+  ``fill_data[210]`` and ``gen_slice[0].slice_release``, and then a crash.
+  The stage's incremental global route runs with the slices as BLOCK
+  masters, and writes guides for every net, so the unchanged nets' wires
+  on M7 over the slices fall outside their new guides. The stage needs
+  the route stage's guides for the nets it leaves alone (or the guide
+  session's slice copies), which is its next change.
 - Revision B's top ECO, which so far ran only on ``top-route-4``.
