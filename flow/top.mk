@@ -38,8 +38,8 @@ TOP_KEY_4_place = $(TOP_SHARED) flow/ksd_top/place.tcl flow/ksd_top/scan_stitch.
 TOP_SLICE_CORNER_LIBS = $(if $(TOP_SLICE_PLAN),,$(TOP_SLICE_VIEWS)/ksd_slice_FF.lib $(TOP_SLICE_VIEWS)/ksd_slice_TT.lib)
 TOP_BACK_END = $(TOP_SLICE_CORNER_LIBS) flow/ksd_top/flow_constraints.tcl constraints/ksd_top.sdc
 TOP_KEY_5_cts = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/cts.tcl flow/ksd_top/clock_leaves.tcl $(TOP_SLICE_VIEWS)/ksd_slice_clock.txt $(TOP_BUILD)/4_place.key
-TOP_KEY_6_2_route_detail = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/route.tcl flow/common/detail_route.tcl $(TOP_BUILD)/5_cts.key
-TOP_KEY_6_route = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/eco.tcl flow/ksd_top/clock_leaves.tcl flow/common/detail_route.tcl $(TOP_BUILD)/6_2_route_detail.key
+TOP_KEY_6_2_route_detail = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/route.tcl flow/ksd_top/routing_copies.tcl flow/common/detail_route.tcl $(TOP_BUILD)/5_cts.key
+TOP_KEY_6_route = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/eco.tcl flow/ksd_top/clock_leaves.tcl flow/ksd_top/routing_copies.tcl flow/common/detail_route.tcl $(TOP_BUILD)/6_2_route_detail.key
 TOP_KEY_6_final = $(TOP_SHARED) $(TOP_BACK_END) flow/common/final.tcl $(TOP_BUILD)/6_route.key
 TOP_KEY_views = $(TOP_SHARED) $(TOP_BACK_END) flow/common/views.tcl flow/common/abstract.tcl $(TOP_BUILD)/6_final.key
 
@@ -96,14 +96,15 @@ $(TOP_BUILD)/6_2_route_detail.odb: $(TOP_BUILD)/6_2_route_detail.key | $(TOP_BUI
 			|| { tail -n 20 $(TOP_BUILD)/6_route_$$step.log; exit 1; }; \
 	done
 
-# Timing ECO on the detailed routes (eco.tcl), with the router's work on the changed nets. It runs only
-# with TOP_ECO=1: in its trial the detailed router did not converge on the changed nets (1,062,882
-# markers at 70% of its first pass, runs/top_eco.rst). Without it the routed database is the detailed
-# route's. The setting is part of the stage's key.
+# Timing ECO on the detailed routes (eco.tcl) in three sessions: repair, guides for the changed nets,
+# and the detailed router on them. It runs only with TOP_ECO=1 (the setting is part of the stage's
+# key); without it the routed database is the detailed route's.
 TOP_ECO ?=
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.key | $(TOP_BUILD)/6_2_route_detail.odb
-	$(if $(TOP_ECO),$(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/6_route_eco.log flow/ksd_top/eco.tcl > /dev/null \
-		|| { tail -n 20 $(TOP_BUILD)/6_route_eco.log; exit 1; },cp $(TOP_BUILD)/6_2_route_detail.odb $@)
+	$(if $(TOP_ECO),for step in repair guides detail; do \
+		KSD_ECO_STEP=$$step $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/6_route_eco_$$step.log flow/ksd_top/eco.tcl > /dev/null \
+			|| { tail -n 20 $(TOP_BUILD)/6_route_eco_$$step.log; exit 1; }; \
+	done,cp $(TOP_BUILD)/6_2_route_detail.odb $@)
 
 # Final database, DEF, netlist and SPEF, then the GDS: the top's DEF merged with the cells' GDS and
 # the slice's own GDS, which holds the macros as empty cells

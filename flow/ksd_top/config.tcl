@@ -146,6 +146,8 @@ set clock_gate_max_sinks 128
 # Repair margins in ps, and in percent for slew and capacitance
 set setup_margin 15
 set hold_margin 15
+# The timing ECO on the detailed routes repairs hold to a smaller margin (eco.tcl)
+set eco_hold_margin 5
 set slew_margin 20
 # Repeaters on every net longer than this, in um: a driver sized for the estimated route cannot make
 # up for the router's detours on a longer one (run top-route-4: three BUFx3 on 58 to 84 fF along slice

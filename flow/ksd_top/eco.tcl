@@ -1,12 +1,85 @@
-# Timing ECO on the routed top: 6_2_route_detail.odb -> 6_route.odb.
+# Timing ECO on the routed top: 6_2_route_detail.odb -> 6_route.odb, in three sessions (KSD_ECO_STEP).
 # The route stage repairs on FastRoute's routes, but the detailed router takes some nets far longer ways
 # (in run top-route-4, three BUFx3 on 58 to 84 fF between slice 7's fill stages, 330 to 450 ps of slew).
-# This stage times the detailed routes as extracted and repairs on them: the clock leaves whose sinks
-# lie far from their buffer, one tie cell for each load, slew and capacitance, setup, then hold. Cells
-# that were there stay in place; only new and resized cells are legalized, and only the nets whose
-# pins changed lose their wires and are routed again.
+# The repair step times the detailed routes as extracted and repairs on them: the clock leaves whose
+# sinks lie far from their buffer, one tie cell for each load, slew and capacitance, setup, then hold.
+# Cells that were there stay in place; only new and resized cells are legalized, and only the nets whose
+# pins changed lose their wires. The guides step routes the changed nets globally with the slices'
+# routing copies, as the route stage does, and keeps the route stage's guides for every other net: a
+# global route with the slices as BLOCK masters gave every net new guides, the unchanged nets' wires
+# over the slices fell outside them, and the detailed router reworked the whole die (1,544,968 markers
+# after its first pass in the trial on run top-route-8). The detail step routes the changed nets.
 set corners {SS FF}
 source $::env(KSD_FLOW)/common/setup.tcl
+set step $::env(KSD_ECO_STEP)
+set changed_list $::build_dir/eco_changed_nets.txt
+
+if {$step eq "guides"} {
+    source $::env(KSD_FLOW)/ksd_top/routing_copies.tcl
+    read_db [stage_db 6_3_eco_repair]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+    use_routing_copies
+    global_route -allow_congestion -verbose -critical_nets_percentage 0 \
+        -congestion_report_file [report_file congestion_eco.rpt]
+    write_guides $::build_dir/eco_global.guide
+
+    # Guides of each net, from a file that write_guides wrote: the net's name, then its boxes in brackets
+    proc read_guide_file {file} {
+        set stream [open $file]
+        set guides {}
+        set net {}
+        set lines {}
+        foreach line [split [read $stream] \n] {
+            if {$net eq {}} {
+                if {[string trim $line] ne {}} { set net [string trim $line] }
+            } elseif {$line eq ")"} {
+                dict set guides $net [join [concat $lines [list $line]] \n]
+                set net {}
+                set lines {}
+            } else {
+                lappend lines $line
+            }
+        }
+        close $stream
+        if {$net ne {}} { stop "$file ends inside the guides of $net" }
+        return $guides
+    }
+    set routed [read_guide_file $::build_dir/route.guide]
+    set fresh [read_guide_file $::build_dir/eco_global.guide]
+    set stream [open $changed_list]
+    set changed {}
+    foreach name [split [string trim [read $stream]] \n] { dict set changed $name 1 }
+    close $stream
+    set kept 0
+    set stream [open $::build_dir/eco.guide w]
+    dict for {net boxes} $fresh {
+        if {![dict exists $changed $net] && [dict exists $routed $net]} {
+            set boxes [dict get $routed $net]
+            incr kept
+        }
+        puts $stream $net
+        puts $stream $boxes
+    }
+    close $stream
+    puts "ECO guides: [dict size $fresh] nets, $kept from the route stage, [expr {[dict size $fresh] - $kept}] new"
+    exit
+}
+
+if {$step eq "detail"} {
+    read_db [stage_db 6_3_eco_repair]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach net [[ord::get_db_block] getNets] { $net clearGuides }
+    read_guides $::build_dir/eco.guide
+    set detail_route_passes 9
+    set detail_route_output 6_route
+    source $::env(KSD_FLOW)/common/detail_route.tcl
+    exit
+}
+
+# Repair step. The hold margin is smaller than the route stage's: with that stage's 15 ps, the ECO on
+# run top-route-8 added 897 hold buffers, with 2 ps 217 changed cells in all.
+set hold_margin $eco_hold_margin
 read_db [stage_db 6_2_route_detail]
 set ::clock_tree_built 1
 read_constraints $sdc_file
@@ -89,7 +162,7 @@ foreach inst [$block getInsts] {
         dict set changed_insts $name 1
     }
 }
-set rerouted 0
+set rerouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
@@ -103,15 +176,14 @@ foreach net [$block getNets] {
         }
     }
     if {$changed} {
-        incr rerouted
+        lappend rerouted $name
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
 }
-puts "ECO: [dict size $changed_insts] new or changed cells, $rerouted nets to route again"
+puts "ECO: [dict size $changed_insts] new or changed cells, [llength $rerouted] nets to route again"
+set stream [open $changed_list w]
+puts $stream [join $rerouted \n]
+close $stream
 global_route -end_incremental -allow_congestion
 report_corners "ECO, changed nets on global routes"
-
-# The router works on the changed nets and on the markers that the route stage left
-set detail_route_passes 9
-set detail_route_output 6_route
-source $::env(KSD_FLOW)/common/detail_route.tcl
+write_db [stage_db 6_3_eco_repair]
