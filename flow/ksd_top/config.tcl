@@ -148,6 +148,11 @@ set setup_margin 15
 set hold_margin 15
 # The timing ECO on the detailed routes repairs hold to a smaller margin (eco.tcl)
 set eco_hold_margin 5
+# Clock pins over this slew at SS get a leaf buffer in the ECO (sign-off: 60 ps at TT), and port
+# registers whose clock comes more than the target before the port registers' mean one stage later
+# (sign-off: 47.15 ps either way)
+set eco_clock_pin_slew 70
+set eco_port_skew_target 30
 set slew_margin 20
 # Repeaters on every net longer than this, in um: a driver sized for the estimated route cannot make
 # up for the router's detours on a longer one (run top-route-4: three BUFx3 on 58 to 84 fF along slice

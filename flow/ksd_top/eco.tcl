@@ -8,7 +8,10 @@
 # routing copies, as the route stage does, and keeps the route stage's guides for every other net: a
 # global route with the slices as BLOCK masters gave every net new guides, the unchanged nets' wires
 # over the slices fell outside them, and the detailed router reworked the whole die (1,544,968 markers
-# after its first pass in the trial on run top-route-8). The detail step routes the changed nets.
+# after its first pass in the trial on run top-route-8). The detail step then routes every net again on
+# these guides: the router does not take up the kept wires of the top (with the route stage's guides it
+# found 2,338 nets broken at the slice pins, and crashed, in the third trial on run top-route-8), and
+# the unchanged nets' guides bring back routes close to those that the repair timed.
 set corners {SS FF}
 source $::env(KSD_FLOW)/common/setup.tcl
 set step $::env(KSD_ECO_STEP)
@@ -69,9 +72,12 @@ if {$step eq "guides"} {
 if {$step eq "detail"} {
     read_db [stage_db 6_3_eco_repair]
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    foreach net [[ord::get_db_block] getNets] { $net clearGuides }
+    foreach net [[ord::get_db_block] getNets] {
+        $net clearGuides
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
     read_guides $::build_dir/eco.guide
-    set detail_route_passes 9
+    set detail_route_passes 19
     set detail_route_output 6_route
     source $::env(KSD_FLOW)/common/detail_route.tcl
     exit
@@ -90,7 +96,11 @@ set_dont_use $dont_use
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set block [ord::get_db_block]
 
-# Parasitics of the detailed routes
+# Parasitics of the detailed routes. The tech LEF gives the cuts no resistance, so they get the
+# platform's values (its setRC.tcl), as in sign-off's extraction.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::build_dir/6_2_route_detail.spef
@@ -123,6 +133,8 @@ global_route -start_incremental
 # Clock leaves far from their buffer get a buffer of their own (clock_leaves.tcl)
 source $::env(KSD_FLOW)/ksd_top/clock_leaves.tcl
 puts "clock leaf buffers: [buffer_far_clock_leaves eco_clkbuf]"
+puts "clock buffers for slow clock pins: [buffer_slow_clock_pins eco_clkslew $eco_clock_pin_slew]"
+puts "clock buffers for early port registers: [delay_early_port_registers eco_clkport $eco_port_skew_target 6]"
 
 # One tie cell for each load: synthesis shares one tie cell among loads across the die
 repair_tie_fanout -separation 1 [join [list [lindex $tie_low 0] [lindex $tie_low 1]] /]
@@ -131,6 +143,9 @@ repair_tie_fanout -separation 1 [join [list [lindex $tie_high 0] [lindex $tie_hi
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $repeater_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# A second pass takes what the first leaves: on run top-route-8 the first stopped with a slice's
+# credit input 25 ps short at FF, which the second repaired with two buffers.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $dont_use
 report_corners "ECO, repaired"
