@@ -144,10 +144,29 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_lengt
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-# A second pass takes what the first leaves: on run top-route-8 the first stopped with a slice's
-# credit input 25 ps short at FF, which the second repaired with two buffers.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $dont_use
+
+# Endpoints that repair_timing leaves short of hold get the smallest delay cell in front of them, while
+# their setup slack allows: on run top-route-8 it left a slice's credit input 17 ps short at FF, a
+# second pass of it added nothing, and an HB4xp67 there took its setup slack at SS from 112 to -20.5 ps.
+set hold_pads 0
+for {set round 0} {$round < 3} {incr round} {
+    # Names and slacks first: an inserted cell invalidates the paths that the timer returned
+    set short [lmap path [find_timing_paths -path_delay min -corner FF -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        list [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }]
+    if {![llength $short]} break
+    foreach entry $short {
+        lassign $entry name slack
+        set pin [get_pins $name]
+        if {[get_property $pin slack_max] < 50} continue
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        incr hold_pads
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold_$hold_pads
+        puts [format "hold pad eco_hold_%d before %s (%.1f ps at FF)" $hold_pads $name $slack]
+    }
+}
 report_corners "ECO, repaired"
 report_checks -path_delay max -group_path_count 10 -format end -corner SS > [report_file eco_setup_ends.txt]
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 > [report_file eco_setup_path.txt]
