@@ -1,7 +1,7 @@
 # Revision B of ksd_top on a copy of the routed revision A database, up to the global routes of the
-# changed nets: 0_start.odb -> 6_1_eco.odb (eco/detail_route.tcl then routes them). The fill pins move
-# toward the corner, the fill inputs and digit outputs get the revision B budgets, and data cells are
-# added, resized or moved to meet them.
+# changed nets: 0_start.odb -> 6_1_eco.odb (the guide and detail steps of flow/ksd_top/eco.tcl then route
+# the top). The fill pins move toward the corner, the fill inputs and digit outputs get the revision B
+# budgets, and data cells are added, resized or moved to meet them.
 set corners {SS FF}
 source $::env(KSD_FLOW)/common/setup.tcl
 source eco/changes.tcl

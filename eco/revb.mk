@@ -82,11 +82,18 @@ $(REVB_TOP_BUILD)/6_1_eco.odb: $(REVB_TOP_FROM)/6_final.gds $(REVB_SLICE_VIEWS)/
 	cp $(REVB_TOP_FROM)/1_synth.v $(@D)/1_synth.v
 	$(call revb_run,TOP,6_1_eco,,eco/ksd_top_revb.tcl)
 
-# The router's passes are bounded at the top (eco/detail_route.tcl)
-REVB_TOP_ROUTE_PASSES ?= 9
+# The changed nets get guides from the slices' routing copies, the others keep revision A's, and the
+# whole top is routed again on them, as in revision A's ECO stage (flow/ksd_top/eco.tcl): the router
+# does not take up the top's kept wires. It runs on the top's routing threads.
+REVB_TOP_GUIDES = KSD_ECO_DB=$(REVB_TOP_BUILD)/6_1_eco.odb KSD_ECO_NETS=$(REVB_TOP_BUILD)/reports/eco_rerouted_nets.txt \
+	KSD_ECO_GUIDES=$(REVB_TOP_FROM)/6_route.guide
 revb-top: $(REVB_TOP_BUILD)/6_route.odb
-$(REVB_TOP_BUILD)/6_route.odb: $(REVB_TOP_BUILD)/6_1_eco.odb eco/detail_route.tcl
-	$(call revb_run,TOP,6_route_eco,KSD_ROUTE_PASSES=$(REVB_TOP_ROUTE_PASSES),eco/detail_route.tcl)
+$(REVB_TOP_BUILD)/6_route.odb: $(REVB_TOP_BUILD)/6_1_eco.odb flow/ksd_top/eco.tcl flow/ksd_top/routing_copies.tcl
+	for step in guides detail; do \
+		$(REVB_TOP_ENV) KSD_THREADS=$(TOP_ROUTE_THREADS) KSD_ECO_STEP=$$step $(REVB_TOP_GUIDES) taskset -c $(TOP_ROUTE_CPUS) \
+			openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit -log $(REVB_TOP_BUILD)/6_route_$$step.log \
+			flow/ksd_top/eco.tcl > /dev/null || { tail -n 20 $(REVB_TOP_BUILD)/6_route_$$step.log; exit 1; }; \
+	done
 
 REVB_TOP_LEFS = $(filter-out $(abspath $(TOP_SLICE_LEF)),$(TOP_LEFS)) $(abspath $(REVB_SLICE_VIEWS)/ksd_slice.lef)
 revb-top-final: $(REVB_TOP_BUILD)/6_final.gds

@@ -15,11 +15,19 @@
 set corners {SS FF}
 source $::env(KSD_FLOW)/common/setup.tcl
 set step $::env(KSD_ECO_STEP)
-set changed_list $::build_dir/eco_changed_nets.txt
+
+# The guide and detail steps serve revision B's ECO too, which names its own database, net list and
+# the guides of its start
+proc eco_input {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set changed_db [eco_input KSD_ECO_DB [stage_db 6_3_eco_repair]]
+set changed_list [eco_input KSD_ECO_NETS $::build_dir/eco_changed_nets.txt]
+set kept_guides [eco_input KSD_ECO_GUIDES $::build_dir/route.guide]
 
 if {$step eq "guides"} {
     source $::env(KSD_FLOW)/ksd_top/routing_copies.tcl
-    read_db [stage_db 6_3_eco_repair]
+    read_db $changed_db
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $routing_adjustment
     use_routing_copies
@@ -48,7 +56,7 @@ if {$step eq "guides"} {
         if {$net ne {}} { stop "$file ends inside the guides of $net" }
         return $guides
     }
-    set routed [read_guide_file $::build_dir/route.guide]
+    set routed [read_guide_file $kept_guides]
     set fresh [read_guide_file $::build_dir/eco_global.guide]
     set stream [open $changed_list]
     set changed {}
@@ -70,7 +78,7 @@ if {$step eq "guides"} {
 }
 
 if {$step eq "detail"} {
-    read_db [stage_db 6_3_eco_repair]
+    read_db $changed_db
     set_routing_layers -signal $signal_layers -clock $clock_layers
     foreach net [[ord::get_db_block] getNets] {
         $net clearGuides
@@ -80,6 +88,7 @@ if {$step eq "detail"} {
     set detail_route_passes 19
     set detail_route_output 6_route
     source $::env(KSD_FLOW)/common/detail_route.tcl
+    file copy -force $::build_dir/eco.guide $::build_dir/6_route.guide
     exit
 }
 
