@@ -97,8 +97,6 @@ if {$step eq "detail"} {
 set hold_margin $eco_hold_margin
 read_db [stage_db 6_2_route_detail]
 set ::clock_tree_built 1
-read_constraints $sdc_file
-relax_scan_enable
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
@@ -116,6 +114,11 @@ write_spef $::build_dir/6_2_route_detail.spef
 foreach corner $corners {
     read_spef -corner $corner $::build_dir/6_2_route_detail.spef
 }
+
+# Constraints after the parasitics, as sign-off reads them: the port budgets count from the register
+# nearest the mean clock arrival, which the SDC picks when it is read
+read_constraints $sdc_file
+relax_scan_enable
 report_corners "detailed route, extracted"
 report_check_types -max_slew -max_capacitance -violators -corner SS > [report_file eco_before_slew.txt]
 report_check_types -min_pulse_width -violators -corner SS > [report_file eco_before_pulse.txt]
