@@ -97,9 +97,10 @@ $(REVB_TOP_BUILD)/6_route.odb: $(REVB_TOP_BUILD)/6_1_eco.odb flow/ksd_top/eco.tc
 
 REVB_TOP_LEFS = $(filter-out $(abspath $(TOP_SLICE_LEF)),$(TOP_LEFS)) $(abspath $(REVB_SLICE_VIEWS)/ksd_slice.lef)
 revb-top-final: $(REVB_TOP_BUILD)/6_final.gds
-$(REVB_TOP_BUILD)/6_final.gds: $(REVB_TOP_BUILD)/6_route.odb flow/common/final.tcl
+$(REVB_TOP_BUILD)/6_final.gds: $(REVB_TOP_BUILD)/6_route.odb flow/common/final.tcl flow/common/macro_pins_gds.py
 	$(call revb_run,TOP,6_final,,flow/common/final.tcl)
-	$(call revb_gds,$(REVB_TOP_BUILD),ksd_top,$(REVB_TOP_LEFS),$(SLICE_GDS) $(REVB_SLICE_VIEWS)/ksd_slice.gds)
+	$(call macro_pins_gds,$(REVB_TOP_BUILD)/macro_pins.gds)
+	$(call revb_gds,$(REVB_TOP_BUILD),ksd_top,$(REVB_TOP_LEFS),$(SLICE_GDS) $(REVB_SLICE_VIEWS)/ksd_slice.gds $(REVB_TOP_BUILD)/macro_pins.gds)
 
 REVB_TOP_VIEWS = $(REVB_TOP_BUILD)/views
 revb-top-views: $(REVB_TOP_VIEWS)/ksd_top.lef

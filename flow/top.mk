@@ -40,7 +40,7 @@ TOP_BACK_END = $(TOP_SLICE_CORNER_LIBS) flow/ksd_top/flow_constraints.tcl constr
 TOP_KEY_5_cts = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/cts.tcl flow/ksd_top/clock_leaves.tcl $(TOP_SLICE_VIEWS)/ksd_slice_clock.txt $(TOP_BUILD)/4_place.key
 TOP_KEY_6_2_route_detail = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/route.tcl flow/ksd_top/routing_copies.tcl flow/common/detail_route.tcl $(TOP_BUILD)/5_cts.key
 TOP_KEY_6_route = $(TOP_SHARED) $(TOP_BACK_END) flow/ksd_top/eco.tcl flow/ksd_top/clock_leaves.tcl flow/ksd_top/routing_copies.tcl flow/common/detail_route.tcl $(TOP_BUILD)/6_2_route_detail.key
-TOP_KEY_6_final = $(TOP_SHARED) $(TOP_BACK_END) flow/common/final.tcl $(TOP_BUILD)/6_route.key
+TOP_KEY_6_final = $(TOP_SHARED) $(TOP_BACK_END) flow/common/final.tcl flow/common/macro_pins_gds.py $(TOP_BUILD)/6_route.key
 TOP_KEY_views = $(TOP_SHARED) $(TOP_BACK_END) flow/common/views.tcl flow/common/abstract.tcl $(TOP_BUILD)/6_final.key
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-views top-ir top-bumps top-check top-check-fails top-early top-image top-force top-slice-model top-timing
@@ -107,11 +107,16 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.key | $(TOP_BUILD)/6_2_route_deta
 			|| { tail -n 20 $(TOP_BUILD)/6_route_eco_$$step.log; exit 1; }; \
 	done,cp $(TOP_BUILD)/6_2_route_detail.odb $@ && cp $(TOP_BUILD)/route.guide $(TOP_BUILD)/6_route.guide)
 
-# Final database, DEF, netlist and SPEF, then the GDS: the top's DEF merged with the cells' GDS and
-# the slice's own GDS, which holds the macros as empty cells
-TOP_GDS = $(SLICE_GDS) $(TOP_SLICE_VIEWS)/ksd_slice.gds
+# Final database, DEF, netlist and SPEF, then the GDS: the top's DEF merged with the cells' GDS, the
+# slice's own GDS, which holds the memory macros as empty cells, and the macros' pin shapes from their
+# LEF, on which the slice's wires and vias land (the slice's own DRC draws them too)
+TOP_MACRO_PINS = $(TOP_BUILD)/macro_pins.gds
+macro_pins_gds = klayout -zz -r flow/common/macro_pins_gds.py -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	-rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeregfile_64x64.lef)" -rd out_file=$(1) > /dev/null
+TOP_GDS = $(SLICE_GDS) $(TOP_SLICE_VIEWS)/ksd_slice.gds $(TOP_MACRO_PINS)
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.key | $(TOP_BUILD)/6_route.odb
 	$(call top_run,6_final,flow/common/final.tcl)
+	$(call macro_pins_gds,$(TOP_MACRO_PINS))
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		--output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ksd_top -rd in_def=$(TOP_BUILD)/6_final.def \
