@@ -120,6 +120,17 @@ foreach corner $corners {
 read_constraints $sdc_file
 relax_scan_enable
 report_corners "detailed route, extracted"
+
+# The nets from the input ports to their port buffers are left alone. The repairs time the nets that
+# they make without wires (an estimate from placement stops them with EST-0104 beside the SPEF), and on
+# run top-eco-8 the hold repair put HB4xp67 cells between fill inputs and port buffers that stand up to
+# 134 um from their pins: 276 ps and 0.41 ns of slew at SS on the 67 um that one of them drove.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+    lappend port_nets [get_nets [[$bterm getNet] getName]]
+}
+set_dont_touch $port_nets
 report_check_types -max_slew -max_capacitance -violators -corner SS > [report_file eco_before_slew.txt]
 report_check_types -min_pulse_width -violators -corner SS > [report_file eco_before_pulse.txt]
 
@@ -179,6 +190,7 @@ for {set round 0} {$round < 3} {incr round} {
         puts [format "hold pad eco_hold_%d before %s (%.1f ps at FF)" $hold_pads $name $slack]
     }
 }
+unset_dont_touch $port_nets
 report_corners "ECO, repaired"
 report_checks -path_delay max -group_path_count 10 -format end -corner SS > [report_file eco_setup_ends.txt]
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 > [report_file eco_setup_path.txt]
