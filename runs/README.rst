@@ -262,6 +262,15 @@ without macros, in um2.
      - 0
      - 0 after pass 3
      - -
+   * - top-eco-8 (ECO stage on top-route-8: repair on the extracted routes, every net routed again on the kept guides; ``runs/top_eco_8.rst``)
+     - 99064c1
+     - routed, GDS; sign-off without DRC (routing, LVS, equiv, rtl, port skew pass; slack, clock-pin slew, electrical open)
+     - -16.9 (extracted), +15.4 (repaired, new nets without wires), -101.8 (routed, sign-off)
+     - -518.1 (routed, sign-off)
+     - pass (SS), -1.9 (FF)
+     - 0
+     - 0 after pass 3
+     - -
 
    * - revb-slice-1 to 3 (revision B slice with its slew repair, ``REVB_SLICE_REPAIR=1``)
      - 6a639c8 to 6439c0e

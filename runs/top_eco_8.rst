@@ -1,0 +1,157 @@
+Timing ECO on the eighth route
+==============================
+
+Run ``top-eco-8``: the ECO stage (``flow/ksd_top/eco.tcl``, commits
+a28d545 to 99064c1) on the clean detailed route of ``top-route-8``, in
+``build/ksd_top_r8eco``, with the slice views of ``slice-third-route``.
+Ten threads on cores 0 to 9.
+
+Why the detailed router reworked the die
+----------------------------------------
+
+The stage's first form repaired on the extracted routes, removed the
+wires of the changed nets and let FastRoute's incremental mode route
+them. In a fresh session that mode routes every net first, with the
+slices as BLOCK masters, so every net got new guides. The kept wires over
+the slices then lay outside their guides, and the detailed router's
+first pass ended at 1,544,968 markers before it crashed (second trial,
+``runs/top_route_8.rst``).
+
+Two changes were tried in turn:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Guides and wires
+     - Result
+   * - Route stage's guides for the unchanged nets, their wires kept;
+       the 560 changed nets routed by FastRoute with the slices' routing
+       copies
+     - the router found 2,338 nets broken before its first pass
+       (``pin not visited`` at the slice pins, ``checkConnectivity
+       break``) and stopped with a segmentation fault after 40 minutes
+   * - Same guides, every wire removed and the whole top routed again
+     - 8,360 / 890 / 424 / 0 markers in four passes, 79.5 minutes, peak
+       23.7 GB
+
+The router does not take up the top's kept wires, so the stage now
+routes the whole top again. The unchanged nets keep the route stage's
+guides, which brings their routes back close to those that the repair
+timed. Note that ``extract_parasitics`` also rewrites the wires of the
+database that it reads and drops the router's patches, so the repaired
+database is only used with its wires removed.
+
+Repair on the extracted routes
+------------------------------
+
+The extraction now gives the cuts the platform's resistances, as
+sign-off's does (the tech LEF gives them none). Three additions came
+from sign-off's report on ``top-route-8``:
+
+- Clock pins over 70 ps of slew at SS get a leaf buffer: 6 groups, up to
+  155.5 ps at SS before (``clknet_2_1_0_clkfeed_65_clock``, slice 4's
+  control registers, 152.3 ps at TT in sign-off).
+- Port registers whose clock comes more than 30 ps before the port
+  registers' mean get a clock buffer, in rounds: 1,196 port registers,
+  the earliest at 618.1 ps against a mean of 718.6 ps at SS. Each buffer
+  added about 17 ps, so six rounds took 36 buffers and the earliest to
+  690.5 ps (mean 720.2 ps).
+- Endpoints that the hold repair leaves short get the smallest delay cell
+  while their setup slack allows. The resizer left a slice's credit input
+  (``gen_slice[3].u_slice/credit_n``) 16.9 ps short at FF and a second
+  pass of it added nothing; two HB1xp67 closed it. An HB4xp67 there had
+  taken its setup slack at SS from 112 to -20.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's timing
+     - SS setup
+     - SS hold
+     - FF hold
+   * - Detailed route of ``top-route-8``, extracted
+     - -16.9 ps
+     - -53.1 ps
+     - -34.0 ps
+   * - Repaired, changed nets on global routes
+     - +15.4 ps
+     - +7.3 ps
+     - +5.0 ps
+
+The stage changed 205 cells (64 hold buffers, 2 delay cells, 42 clock
+buffers, 17 tie cells, 51 slew buffers, 29 resized) and listed 348 nets.
+Its guide session kept the route stage's guides for 37,449 nets and
+routed the 348 without overflow.
+
+The repair session read the SDC before the parasitics, so the port
+budgets counted from another reference register than sign-off's (fixed
+after this run, commit c431a9b).
+
+Routed result and sign-off
+--------------------------
+
+Final stage and GDS as in ``make top-final``, the GDS with the memory
+macros' pin shapes (commit 4874a9d). Sign-off ran in two parts on
+``build/ksd_top_r8e`` (the top's synthesis netlist of ``top-route-8``
+and this run's final database and GDS), without DRC, ir and the
+simulation checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - ``top-route-8``
+     - ``top-eco-8``
+   * - Setup at SS (func)
+     - -60.6 ps, 7 endpoints
+     - -101.8 ps, 8 endpoints (TNS -518.1 ps)
+   * - Hold at SS / TT / FF
+     - -53.1 / -37.0 / -28.9 ps, 15 endpoints
+     - pass / pass / -1.9 ps, 1 endpoint
+   * - Clock-pin slew at TT
+     - 152.3 ps, 18 pins
+     - 72.7 ps, 11 pins
+   * - Port registers from the mean arrival
+     - 84.7 ps, 24 of 1,100
+     - pass at SS, TT and FF
+   * - Signal slew at SS
+     - 11 pins, 0.394 ns
+     - 6 pins, 0.414 ns
+   * - routing, lvs, equiv, rtl, structure, size, lock, sdc, constrained,
+       exceptions, corners, parasitics
+     - pass
+     - pass
+
+``make check-flat`` on the same netlists agrees: func setup -101.8 ps at
+SS, hold -1.9 ps at FF, shift passes at SS; the slices' registers are
+35.7 ps from the top's port registers at SS (limit 30 ps; top-route-8
+37.0 ps), and the slowest clock pin reads 76.8 ps at SS (155.5 ps).
+
+Every setup miss is a fill input, and every slew miss is on the same
+paths. The hold repair had put an HB4xp67 between each of these ports and
+its port buffer, which stands up to 134 um from its pin. The resizer
+timed the new nets without wires, and once routed the buffer drove the
+wire::
+
+    fill_data[15] (in)                  17.4 fF             1.129 ns
+    hold34513/Y (HB4xp67)  0.411 ns slew  276 ps            1.405 ns
+    input100/Y (BUFx2)                   117 ps             1.522 ns
+    hold34514/Y (HB4xp67)                 97 ps             1.619 ns
+    slack -101.8 ps
+
+The nets from the input ports to their port buffers are now left alone
+during the repairs (commit 97232d1). On the detailed route of
+``top-route-8`` the repair session then adds 44 hold buffers, none on a
+port net, and changes 182 cells (repair session only; the stage was not
+routed again in this session). With the SDC read after the parasitics,
+the flow's extracted figures for ``top-route-8`` now match sign-off's:
+setup -59.3 ps and hold -53.1 ps at SS, hold -28.9 ps at FF (sign-off
+-60.6, -53.1, -28.9 ps).
+
+Not done: the stage with this change through its detailed route and
+sign-off; DRC, ir, power and the simulation checks on this run. Other new
+nets in the repair are timed without wires too (some new HB4xp67 drive
+about 50 um), and an estimate from placement beside the SPEF stops the
+resizer with EST-0104, so routed timing can still differ from what the
+repair reports. The clock pins at 72.7 ps at TT were not traced.

@@ -10,7 +10,7 @@ at 1.06 GHz in an L-shaped outline around the array.
 
 ![Routed ksd_slice, run slice-sixth-route](runs/ksd_slice_route.png)
 
-![Routed ksd_top, run top-route-8](runs/ksd_top_route.png)
+![Routed ksd_top, run top-route-8 (before its ECO)](runs/ksd_top_route.png)
 
 **Status: not signed off.** Both levels are routed to GDS with their
 hand-off views. The slice is run `slice-sixth-route` (commit 5fc5eb2,
@@ -20,21 +20,29 @@ routes every net again. Its whole sign-off run is SIGNOFF OPEN on two
 checks: setup -6.9 ps on 5 fill inputs, hold -35.1 ps at FF on 5
 endpoints, and one port register 0.4 ps over its clock-arrival limit; IR,
 slew and clock-pin slew, open on the earlier `slice-third-route`, pass.
-The top is run `top-route-8` (commit 3232fb3, `runs/top_route_8.rst`),
-the first top whose detailed route is clean: 0 router markers after four
-passes in 78 minutes, and sign-off's routing and LVS checks pass on it.
-Its sign-off was run in parts, without DRC: lock, size, structure,
-equivalence, RTL, routing and LVS pass; slack, clocks and electrical are
-open (setup -60.6 ps at SS on two scan inputs behind a hold buffer, hold
--53.1 ps on 15 crossings from `clk` to `axi_clk`, 18 clock pins over 60 ps
-of slew, 24 port registers over 47.15 ps from the mean clock arrival, 11
-signal pins over 0.32 ns of slew). Every miss stands in `signoff/pending`.
-The top's IR share reads 1.40% VDD and 1.74% VSS on this routed top,
+The top is run `top-eco-8` (commit 99064c1, `runs/top_eco_8.rst`): the
+timing ECO stage on the clean detailed route of `top-route-8` (commit
+3232fb3, `runs/top_route_8.rst`). The stage repairs on the extracted
+routes and then routes the whole top again on the route stage's guides,
+with new guides only for the 348 changed nets; its detailed route
+converged to 0 markers in four passes (80 minutes, 23.7 GB). Sign-off was
+run in parts, without DRC: lock, size, structure, equivalence, RTL,
+routing, LVS and the port registers' clock arrival pass; hold at SS and
+TT passes, and at FF one endpoint misses by 1.9 ps (15 crossings from
+`clk` to `axi_clk` missed by up to 53.1 ps before). Setup is open at
+-101.8 ps on 8 fill inputs, where the ECO's hold repair put a hold buffer
+before each port buffer and timed it without its wire; the stage now
+leaves those nets alone, which is not yet routed. Clock-pin slew is 72.7
+ps at TT on 11 pins (152.3 ps on 18 before) and signal slew is over on 6
+pins of the same fill inputs. Every miss stands in `signoff/pending`. The
+flow's extracted timing now matches sign-off's within 1.3 ps, since it
+reads the SDC after the parasitics and gives the cuts their resistance.
+The top's IR share reads 1.40% VDD and 1.74% VSS on `top-route-8`,
 within its 2.0%. The scan shift and four-state reset simulations pass on
-the routed netlists of both levels. Note that the top of `top-route-8`
-was built on, and holds, the slice of `slice-third-route`; `make` at this
-commit builds the top again on the slice of the sixth route, and that top
-has not been built yet.
+the routed netlists of both levels (`top-route-8`). Note that the top of
+these runs was built on, and holds, the slice of `slice-third-route`;
+`make` at this commit builds the top again on the slice that it builds,
+and that top has not been built yet.
 
 Two changes made this top. The RTL change of commit 67d5b09 lets the fill
 distributor's strip stage load in every cycle: the clock gates that it
@@ -47,8 +55,6 @@ each slice is a CORE copy with its pins just outside its edges, so that
 the global router uses M7 over the slices and still reaches each slice pin
 from outside: the overflow fell from 12,021 to 0, and the markers after
 the detailed router's first pass from 57,964 to 8,509 (`runs/top_route_7.rst`).
-The top's repair on the detailed routes (the ECO stage) is not yet shown
-to converge, so its last hold and setup misses are not yet fixed.
 
 Revision B (moved fill pins, fill inputs at 50% and digit outputs at 55%)
 is an ECO in `eco/` on copies of the routed databases, with its own
@@ -84,19 +90,19 @@ estimates.
 | Slice utilization, routed | 53% | 52.7% | slice-sixth-route |
 | Static IR drop, slice | 1.0% | 0.663% VDD, 0.628% VSS with no macro halo and M5 straps every 3.6 um (slice-third-route: 1.11% and 3.42%) | slice-sixth-route |
 | Slice DRC and LVS | clean | clean | slice-sixth-route |
-| Top setup at SS, routed (sign-off, func mode) | 0 ps | -60.6 ps on 7 of 13,757 endpoints (TNS -207.5 ps), scan inputs behind a hold buffer; top-route-4: -832.8 ps | top-route-8, sign-off timing group |
-| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | -53.1, -37.0, -28.9 ps on 15 crossings from `clk` to `axi_clk`; top-route-4: -95.6 ps at FF | top-route-8, sign-off timing group |
-| Top port registers about the mean clock arrival | 47.15 ps | up to 84.7 ps at SS (24 of 1,100 over), 59.4 ps at TT, 47.9 ps at FF (sign-off clocks) | top-route-8 |
-| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | -60.6 ps, +138.0 ps; hold -53.1 ps, -28.9 ps; shift hold the same | top-route-8, `make check-flat` |
-| Revision B budgets in flat timing at SS (fill 50%, digits 55%) | 0 ps | fill inputs -68.3 ps, digit outputs +42.3 ps | top-route-8, `make check-flat` |
-| Slices' registers against the top's port registers (DR-12) | 30 ps | -37.0 ps (SS), -5.0 ps (FF) | top-route-8, `make check-flat` |
+| Top setup at SS, routed (sign-off, func mode) | 0 ps | -101.8 ps on 8 of 13,757 endpoints (TNS -518.1 ps), fill inputs behind hold buffers that the ECO put before their port buffers; top-route-8 before the ECO: -60.6 ps | top-eco-8, sign-off timing group |
+| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | pass, pass, -1.9 ps on one endpoint; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps on 15 crossings from `clk` to `axi_clk` | top-eco-8, sign-off timing group |
+| Top port registers about the mean clock arrival | 47.15 ps | pass at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-eco-8, sign-off clocks |
+| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | -101.8 ps, +138.0 ps; hold +0.3 ps, -1.9 ps; shift passes at SS | top-eco-8, `make check-flat` |
+| Revision B budgets in flat timing at SS (fill 50%, digits 55%) | 0 ps | fill inputs -196.1 ps (the same fill inputs), digit outputs +42.9 ps; top-route-8: -68.3 ps and +42.3 ps | top-eco-8, `make check-flat` |
+| Slices' registers against the top's port registers (DR-12) | 30 ps | -35.7 ps (SS), -4.1 ps (FF) | top-eco-8, `make check-flat` |
 | Channels between slices | at most 12 um | 11.6 um widest | top-route-8, `make check-physical` |
 | SLVT share, whole block (8 slices and the top) | at most 28% | 3.34% of 214,587 cells | top-route-8, `make check-physical` |
-| Top clock-pin slew | 60 ps at TT | 152.3 ps at TT on 18 of 5,984 pins, slice 4's control registers worst (top-route-4: 554.4 ps on 107 pins) | top-route-8, sign-off clocks |
-| Top slew | 0.32 ns | 11 pins over at SS, worst 0.394 ns (top-route-4: 654 pins, 1.803 ns on a tie net that spanned the die) | top-route-8, sign-off electrical |
+| Top clock-pin slew | 60 ps at TT | 72.7 ps at TT on 11 of 5,984 pins (top-route-8: 152.3 ps on 18 pins; top-route-4: 554.4 ps on 107) | top-eco-8, sign-off clocks |
+| Top slew | 0.32 ns | 6 pins over at SS, worst 0.414 ns, on the same fill-input paths (top-route-8: 11 pins, 0.394 ns; top-route-4: 654 pins, 1.803 ns) | top-eco-8, sign-off electrical |
 | Static IR drop, top, each slice's 136.8 mW spread over its supply vias (`make check-top-ir`) | 2.0% | 1.396% VDD, 1.742% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%) | top-route-8, `make check-physical` |
-| Top routing | no violations | 0 router markers after pass 3; sign-off routing passes (919,820 um of wire, 0 opens, 0 shorts) | top-route-8, sign-off routing |
-| Top DRC, LVS | clean | LVS passes; DRC not run on this top (top-route-4: M4.W.3 29,139 inside the slices, 160 at edge pins) | top-route-8, sign-off lvs; top-route-4 |
+| Top routing | no violations | 0 router markers after pass 3 of the ECO's route; sign-off routing passes | top-eco-8, sign-off routing |
+| Top DRC, LVS | clean | LVS passes; DRC not run on this top (top-route-4: M4.W.3 29,139, which are M4 via pads of the slice's grid, and 160 at edge pins) | top-eco-8, sign-off lvs; top-route-4 |
 | Revision B, changed instances | at most 10% of each database | slice 0 of 26,739; top 2,955 of 48,320 (6.12%), before its detailed route | revb-slice-5, revb-top-7, `make check-revb-changes` |
 | Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ; top, before its detailed route: 909 of 11,984 over 0.5 ps, up to 3.4 ps earlier, and 0 differ once revision A loses the wires of the same 4,174 nets (not judged until routed) | revb-slice-5, revb-top-7, `make check-revb-latency` |
 | Revision B, top at its moved fill pins and digit outputs (global routes, estimates) | 0 ps at 50% and 55% | fill -106.6 ps, digits -14.5 ps at SS | revb-top-7 |
@@ -111,7 +117,7 @@ The sign-off command judges each level. The project's own scripts, run by
 |---|---|---|
 | `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists: slice chains of 802 to 804 flops; at the top, slice chains of 804 to 806 and the top's own of 804 to 1,479 (top-route-8) |
 | `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (top-route-8); failed on the placed top before the AXI response bits gained a reset |
-| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-8): setup and hold at SS, hold at FF, revision B fill budget and DR-12 skew at SS; see the table above |
+| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-eco-8): setup at SS, hold at FF, revision B fill budget and DR-12 skew at SS; see the table above |
 | `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0, top 2,955 of 48,320 before its detailed route |
 | `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass; top not judged until routed (before its detailed route: 909 of 11,984 figures over 0.5 ps, none once revision A loses the same nets' wires) |
 | `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | with the slice of slice-third-route, which the top of top-route-8 holds: fail on the slice's IR share (1.11% / 3.42%) and the VSS total (5.16%), while the top's share (1.40% / 1.74%), utilization, channels, pin sides and Vt mix pass; on slice-sixth-route the slice's items pass (0.663% / 0.628%), not yet run with a top built on it |
@@ -174,7 +180,7 @@ Other targets:
 | `make slice-place`, `make slice-detail-place` | slice through global / detailed placement |
 | `make slice-cts`, `make slice-route`, `make slice-final`, `make slice-views` | slice clock tree, routing (with the repair stage on the detailed routes, `flow/ksd_slice/eco.tcl`), GDS and hand-off views; the stages run on 8 threads (`SLICE_THREADS`), pinned to the cores `SLICE_CPUS` when it is set |
 | `make slice-signoff` | the whole sign-off run of the slice |
-| `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing (with the timing ECO stage when `TOP_ECO=1`), GDS and hand-off views, against the slice's views (the slice flow runs first); the stages run on 4 threads (`TOP_THREADS`, cores `TOP_CPUS`), routing on 12 (`TOP_ROUTE_THREADS`, `TOP_ROUTE_CPUS`); `TOP_SLICE_PLAN=1` takes the planned slice abstract instead |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing (with the timing ECO stage, which `TOP_ECO=` leaves out), GDS and hand-off views, against the slice's views (the slice flow runs first); the stages run on 4 threads (`TOP_THREADS`, cores `TOP_CPUS`), routing on 12 (`TOP_ROUTE_THREADS`, `TOP_ROUTE_CPUS`); `TOP_SLICE_PLAN=1` takes the planned slice abstract instead |
 | `make signoff` | both levels to their views and revision B's slice, the sign-off command on each (revision B's top is not routed yet), and the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_TOP_JOBS` and `SIGNOFF_SLICE_JOBS` set the cores (7 and 3); the top's run needs about 15 GB and 2.2 hours on 10 cores |
 | `make check-scan`, `make check-reset`, `make check-flat`, `make check-physical` | the own checks, each with a `-fails` twin that feeds it a spoiled input; `make check-top-ir` is the top's IR run that `check-physical` reads |
 | `make revb-slice-views`, `make revb-top-global`, `make revb-top-views` | revision B: the ECO (`eco/`) on a copy of each level's routed revision A database, in `build/ksd_slice_revb` and `build/ksd_top_revb`, then the final stage, GDS and views as for revision A; `revb-top-global` stops at the top's global routes |
