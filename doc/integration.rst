@@ -374,7 +374,9 @@ and extracted block (both netlists, every slice's SPEF, ``make
 check-flat``). Revision B has no detailed route yet, so its figures, and
 revision A's on the same footing, come from the top's global routes with the
 slices by their Liberty. They are estimates, and the two kinds of figure are
-not to be compared with each other.
+not to be compared with each other. On run top-eco-8 the fill inputs lost
+about 128 ps to hold buffers that the timing ECO put before their port
+buffers; the ECO now leaves those nets alone, which has not yet been routed.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +403,34 @@ not to be compared with each other.
      - +342.8 ps
      - +201.4 ps
      - top-route-4
+   * - Revision A, routed, flat
+     - SS
+     - +26.0 ps
+     - -68.3 ps
+     - +183.8 ps
+     - +42.3 ps
+     - top-route-8
+   * - Revision A, routed, flat
+     - FF
+     - +260.6 ps
+     - +166.3 ps
+     - +323.8 ps
+     - +182.3 ps
+     - top-route-8
+   * - Revision A, routed, flat
+     - SS
+     - -101.8 ps
+     - -196.1 ps
+     - +184.4 ps
+     - +42.9 ps
+     - top-eco-8
+   * - Revision A, routed, flat
+     - FF
+     - +215.7 ps
+     - +121.4 ps
+     - +322.5 ps
+     - +181.0 ps
+     - top-eco-8
    * - Revision A, global routes
      - SS
      - -4.5 ps
