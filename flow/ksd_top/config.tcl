@@ -150,8 +150,9 @@ set hold_margin 15
 set eco_hold_margin 5
 # Clock pins over this slew at SS get a leaf buffer in the ECO (sign-off: 60 ps at TT), and port
 # registers whose clock comes more than the target before the port registers' mean one stage later
-# (sign-off: 47.15 ps either way)
-set eco_clock_pin_slew 70
+# (sign-off: 47.15 ps either way). With 70 ps, 11 pins that read under it before the ECO came out at
+# up to 72.7 ps at TT once the ECO had hung its buffers on their leaves and routed them again.
+set eco_clock_pin_slew 50
 set eco_port_skew_target 30
 set slew_margin 20
 # Repeaters on every net longer than this, in um: a driver sized for the estimated route cannot make
