@@ -12,8 +12,8 @@ at 1.06 GHz in an L-shaped outline around the array.
 
 ![Routed ksd_top, run top-route-8 (before its ECO)](runs/ksd_top_route.png)
 
-**Status: not signed off.** Both levels are routed to GDS with their
-hand-off views. The slice is run `slice-sixth-route` (commit 5fc5eb2,
+**Status: not signed off.** Both levels are routed to GDS, and hand-off
+views were built for `slice-sixth-route` and `top-route-8`. The slice is run `slice-sixth-route` (commit 5fc5eb2,
 `runs/slice_fifth_route.rst`): its power grid has no macro halo and M5
 straps every 3.6 um, and a repair stage on the extracted detailed routes
 routes every net again. Its whole sign-off run is SIGNOFF OPEN on two
@@ -64,7 +64,9 @@ revision B database is revision A's under the revision B constraints
 (`runs/revb_slice.rst`, on `slice-third-route`; not yet run on the sixth route). The top's ECO was run on the earlier top of run
 `top-route-4`, up to its global routes only: the pins moved and 2,955
 instances changed, but the 4,174 changed nets were not routed
-(`runs/revb_top.rst`); it has not yet been run on `top-route-8`. The
+(`runs/revb_top.rst`). Its route now takes the scheme of revision A's ECO
+stage (new guides for the changed nets, revision A's for the rest, the
+whole top routed again; commit 25c114e), which has not yet been run. The
 integration notes (`doc/integration.rst`, Revision B) give the pin map,
 the counts and the margins. The figures below come from the runs named in
 each row.
