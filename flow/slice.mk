@@ -22,7 +22,7 @@ SLICE_KEY_4_1_global_place = $(SLICE_SHARED) flow/common/global_place.tcl flow/c
 SLICE_KEY_4_place = $(SLICE_SHARED) flow/common/place.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/4_1_global_place.key
 SLICE_KEY_5_cts = $(SLICE_SHARED) flow/common/cts.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/4_place.key
 SLICE_KEY_6_route_detail = $(SLICE_SHARED) flow/common/route.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/5_cts.key
-SLICE_KEY_6_route = $(SLICE_SHARED) flow/ksd_slice/eco.tcl flow/common/detail_route.tcl constraints/ksd_slice.sdc \
+SLICE_KEY_6_route = $(SLICE_SHARED) flow/ksd_slice/eco.tcl flow/ksd_slice/held_nets.py constraints/ksd_slice.sdc \
 	$(SLICE_BUILD)/6_route_detail.key
 SLICE_KEY_6_final = $(SLICE_SHARED) flow/common/final.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/6_route.key
 SLICE_KEY_views = $(SLICE_SHARED) flow/common/views.tcl flow/common/abstract.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/6_final.key
@@ -78,9 +78,12 @@ $(SLICE_BUILD)/6_route_detail.odb: $(SLICE_BUILD)/6_route_detail.key | $(SLICE_B
 	$(call slice_run,6_route_detail,flow/common/route.tcl)
 	mv $(SLICE_BUILD)/6_route.odb $@
 
-# Repair on the extracted detailed routes, then every net routed again (eco.tcl)
+# Repair on the extracted detailed routes (eco.tcl) in four sessions: extraction, repair, the detailed
+# route of the changed nets, and fill
 $(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/6_route.key | $(SLICE_BUILD)/6_route_detail.odb
-	$(call slice_run,6_route,flow/ksd_slice/eco.tcl)
+	for step in extract repair reroute fill; do \
+		KSD_ECO_STEP=$$step $(call slice_run,6_route_$$step,flow/ksd_slice/eco.tcl); \
+	done
 
 # Final database, DEF, netlist and SPEF, then the GDS: the DEF merged with the cells' GDS by
 # KLayout as the platform does. The macros have no GDS and stay empty cells. The technology

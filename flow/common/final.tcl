@@ -3,8 +3,6 @@ set corners {SS FF}
 source $::env(KSD_FLOW)/common/setup.tcl
 read_db [stage_db 6_route]
 set ::clock_tree_built 1
-read_constraints $sdc_file
-relax_scan_enable
 set block [ord::get_db_block]
 
 # Database and DEF first: extraction drops the router's patches
@@ -20,6 +18,11 @@ write_spef $::build_dir/6_final.spef
 foreach corner $corners {
     read_spef -corner $corner $::build_dir/6_final.spef
 }
+
+# Constraints after the parasitics, as sign-off reads them: the port budgets count from the register
+# nearest the mean clock arrival, which the SDC picks when it is read
+read_constraints $sdc_file
+relax_scan_enable
 
 set summary [report_file final_summary.txt]
 set stream [open $summary w]

@@ -1,33 +1,107 @@
-# Repair on the detailed routes: 6_route_detail.odb -> 6_route.odb
+# Repair on the detailed routes: 6_route_detail.odb -> 6_route.odb, in four sessions (KSD_ECO_STEP).
 # The route stage repairs on the global routes, and some nets come out far longer once routed (a
-# crossbar select over the banks, the scan_en branch to the fill input registers). This stage times
-# the extracted routes and repairs on them: clock pins whose slew is high, slew and capacitance, setup,
-# then hold. Only new and resized cells move. Every net, clock nets too, is then routed again from new
-# global routes, because the detailed router took up the kept wires of a routed database over the whole
-# die (428,153 markers in its first pass in run slice-fourth-route) and did not converge.
-set corners {SS FF}
+# crossbar select over the banks, clock leaves whose sinks sit in another bank channel). The repair
+# step times the extracted routes at every sign-off corner and repairs on them: clock pins whose slew
+# is high, slew and capacitance, setup, then hold. Cells that were there stay in place, only new and
+# resized cells are legalized, and only the nets whose pins changed lose their wires. The reroute step
+# routes those nets with every other net held as a special net (held_nets.py), and the fill step
+# merges them back and fills the rows.
+#
+# Extraction runs in a session of its own, which writes only the SPEF: extract_parasitics rewrites
+# every wire of the database and drops the router's patches (38,771 patch rectangles in the DEF of this
+# route, 1,281 after), so a database written after it sent the detailed router over the whole die
+# (428,153 markers in its first pass in run slice-fourth-route). With the wires intact, the router
+# still routed every net that it was given: its first pass took 12 minutes and 11.6 GB, as in a whole
+# route. Held nets whose wires pass close to a new cell are released: with all of them held, the
+# router stopped improving at 43 markers (29 of them M2 end-of-line keep-outs).
+set step $::env(KSD_ECO_STEP)
+set corners {}
+if {$step eq "repair"} { set corners {SS TT FF} }
 source $::env(KSD_FLOW)/common/setup.tcl
+set changed_list $::build_dir/eco_changed_nets.txt
+
+if {$step eq "extract"} {
+    read_db [stage_db 6_route_detail]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::build_dir/6_route_detail.spef
+    exit
+}
+
+if {$step eq "reroute"} {
+    read_def $::build_dir/6_route_held.def
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+    pin_access
+    global_route -allow_congestion -congestion_iterations 100 -congestion_report_file [report_file congestion_eco.rpt]
+    set drc_report [report_file route_drc.rpt]
+    detailed_route -output_drc $drc_report -output_maze $::build_dir/maze.log -verbose 1
+    set markers 0
+    if {[file exists $drc_report]} {
+        set stream [open $drc_report]
+        foreach line [split [read $stream] \n] {
+            if {[string match "violation type:*" [string trim $line]]} { incr markers }
+        }
+        close $stream
+    }
+    puts "Router DRC markers: $markers"
+    write_def $::build_dir/6_route_changed.def
+    exit
+}
+
+# The routed nets join the held ones in the repaired database's DEF, which becomes the stage's database
+if {$step eq "fill"} {
+    exec python3 $::env(KSD_FLOW)/ksd_slice/held_nets.py merge $::build_dir/6_route_eco.def \
+        $::build_dir/6_route_changed.def $::build_dir/eco_route_nets.txt $::build_dir/6_route_merged.def
+    read_def $::build_dir/6_route_merged.def
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    filler_placement $fill_cells
+    check_placement
+    check_supply_pins
+    write_db [stage_db 6_route]
+    exit
+}
+
+# Repair step
 read_db [stage_db 6_route_detail]
 set ::clock_tree_built 1
-read_constraints $sdc_file
-relax_scan_enable
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set block [ord::get_db_block]
 
-# Parasitics of the detailed routes
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::build_dir/6_route_detail.spef
+# Parasitics of the detailed routes, then the constraints. The port budgets count from the register
+# nearest the mean clock arrival, which the SDC picks when it is read: read before the parasitics, it
+# picked one 7 ps late at SS on this route, and the final report of run slice-sixth-route one 76 ps
+# late, so the flow's fill inputs read -59.7 ps where sign-off read -6.9 ps.
 foreach corner $corners {
     read_spef -corner $corner $::build_dir/6_route_detail.spef
+}
+read_constraints $sdc_file
+relax_scan_enable
+lassign [::clock_arrival::measure clk] name arrivals means
+foreach {key pin} [array get ::clock_arrival::chosen] {
+    set reference [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    foreach corner $corners {
+        puts [format "port budgets count from %s: %+.1f ps from the mean at %s" [lindex [split $key ,] 1] \
+            [sta::time_sta_ui [expr {[dict get $reference clk $corner] - [dict get $means $corner]}]] $corner]
+    }
 }
 report_corners "detailed route, extracted"
 report_check_types -max_slew -max_capacitance -violators -corner SS > [report_file eco_before_slew.txt]
 
-# Each cell's master and place before the edits
+# Each net's pins, and each cell's master and place, before the edits
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+set before_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before_nets [$net getName] [net_pins $net]
+}
 set before_insts {}
 foreach inst [$block getInsts] {
     dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -35,31 +109,24 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-# Clock pins over clock_pin_slew at SS, or more than clock_leaf_reach from their driver, grouped within
-# clock_group_span of the group's first pin, get a leaf buffer of their own at the group's centre.
-# Sign-off holds clock pins to 60 ps at TT, and we build for it at SS. The tree builder could not place
-# some leaf buffers over the banks and legalized them beside the bank row, so that in run
-# slice-third-route three crossbar registers sat 54 um from theirs. The reach counts too because every
-# net is routed again below: in run slice-fifth-route three registers 51 to 54 um from their leaf passed
-# on the first routes and read 87 ps at TT on the second.
+# Clock pins over clock_pin_slew at SS, grouped within clock_group_span of the group's first pin, get a
+# leaf buffer of their own at the group's centre. Sign-off holds clock pins to 60 ps at TT, and we build
+# for it at SS. The tree builder could not place some leaf buffers over the banks and legalized them
+# beside the bank row, up to 54 um from their sinks. Only slow pins get one: the buffer delays its
+# sinks, and in run slice-sixth-route a buffer given to a port register for its distance alone put it
+# 0.4 ps over the port skew limit.
 set clock_pin_slew 50.0
-set clock_leaf_reach 25.0
 set clock_group_span 20.0
 set leaf_buffers 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
     set slow {}
-    set dx ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found dx dy }
-    }
     foreach iterm [$net getITerms] {
         if {![$iterm isClocked] || [$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
         set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set slew [get_property $pin slew_max_rise]
         lassign [$iterm getAvgXY] found x y
-        set far [expr {$dx ne "" && (abs($x - $dx) + abs($y - $dy)) / 1000.0 > $clock_leaf_reach}]
-        if {$slew > $clock_pin_slew || $far} {
+        if {$slew > $clock_pin_slew} {
             lappend slow [list $iterm $x $y $slew]
         }
     }
@@ -98,12 +165,18 @@ foreach net [$block getNets] {
 }
 puts "clock leaf buffers: $leaf_buffers"
 
+# Margins for what the extracted routes do not show: the new nets, which are timed without wires until
+# they are routed, and the 4 to 6 ps by which flat timing at the top reads hold inside a slice worse.
+set eco_setup_margin 10
+set eco_hold_margin 10
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $dont_use
 report_corners "repaired on the detailed routes"
+report_checks -path_delay max -group_path_count 20 -format end -corner SS > [report_file eco_setup_ends.txt]
+report_checks -path_delay min -group_path_count 20 -format end -corner FF > [report_file eco_hold_ends.txt]
 
 # Legalize the new and resized cells around the others, held in place
 set held {}
@@ -120,49 +193,48 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Every wire removed, the nets routed afresh
-set changed_insts 0
+# Nets whose pins changed, or whose cells changed or moved, are routed again
+set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_insts $name]
         || [dict get $before_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        incr changed_insts
+        dict set changed_insts $name 1
     }
 }
-set rerouted 0
+set rerouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+    set name [$net getName]
+    set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed} {
+        lappend rerouted $name
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
 }
-puts "ECO: $changed_insts new or changed cells, $rerouted nets lose their wires"
+puts "ECO: [dict size $changed_insts] new or changed cells, [llength $rerouted] nets to route again"
+set stream [open $changed_list w]
+puts $stream [join $rerouted \n]
+close $stream
+check_supply_pins
+write_db [stage_db 6_route_eco]
 
-pin_access
-global_route -congestion_iterations 100 -congestion_report_file [report_file congestion_eco.rpt] -verbose
-estimate_parasitics -global_routing
-report_corners "repaired, global routes"
-
-# The new global routes take other paths than the old ones for some nets (run slice-fifth-route read
-# -882 ps at SS on crossbar selects routed from them unrepaired), so they are repaired as in the route stage
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file [report_file congestion_eco_design.rpt]
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $dont_use
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file [report_file congestion_eco_timing.rpt]
-check_placement -verbose
-
-estimate_parasitics -global_routing
-report_corners "repaired again, global routes"
-
-set detail_route_output 6_route
-source $::env(KSD_FLOW)/common/detail_route.tcl
+# Every other routed net is held as a special net, so that the detailed router routes only the changed
+# ones and those near the new and changed cells
+set stream [open $::build_dir/eco_changed_cells.txt w]
+foreach name [dict keys $changed_insts] {
+    set box [[$block findInst $name] getBBox]
+    puts $stream "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $stream
+write_def $::build_dir/6_route_eco.def
+puts [exec python3 $::env(KSD_FLOW)/ksd_slice/held_nets.py hold $::build_dir/6_route_eco.def $changed_list \
+    $::build_dir/eco_changed_cells.txt $::build_dir/6_route_held.def $::build_dir/eco_route_nets.txt]
