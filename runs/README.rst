@@ -137,6 +137,16 @@ without macros, in um2.
      - 0
      - 3,293
 
+   * - slice-seventh-route (repair stage as an ECO: held nets, SDC after the parasitics)
+     - 807168f
+     - repairs at SS, TT and FF; detailed route of the 1,230 changed and released nets at 19 markers after pass 11
+     - +17.2 (repaired, extracted routes, new nets unrouted)
+     - 0
+     - +10.1 (FF)
+     - -
+     - 19 after pass 11
+     - -
+
    * - top-route-1
      - 960969c
      - clock trees; routing stopped in pin access
@@ -389,6 +399,10 @@ Records
 * ``slice_fifth_route.rst``: the repair stage with every net routed again
   (runs slice-fifth-route and slice-sixth-route) and the clock-leaf trial at
   the clock tree.
+* ``slice_seventh_route.rst``: the repair stage as an ECO, why it had
+  rerouted every net (extraction drops the router's patches, and the router
+  routes every net that it is given), held nets, and the port budgets'
+  reference register in the flow.
 * ``slice_second_route.rst``: the slice with one modulus register per lane;
   its whole sign-off run passes 23 checks and fails slack, electrical, clocks
   and ir, which stand in ``signoff/pending``. Its figures are recorded in
