@@ -22,7 +22,7 @@ SLICE_KEY_4_1_global_place = $(SLICE_SHARED) flow/common/global_place.tcl flow/c
 SLICE_KEY_4_place = $(SLICE_SHARED) flow/common/place.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/4_1_global_place.key
 SLICE_KEY_5_cts = $(SLICE_SHARED) flow/common/cts.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/4_place.key
 SLICE_KEY_6_route_detail = $(SLICE_SHARED) flow/common/route.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/5_cts.key
-SLICE_KEY_6_route = $(SLICE_SHARED) flow/ksd_slice/eco.tcl flow/ksd_slice/held_nets.py constraints/ksd_slice.sdc \
+SLICE_KEY_6_route = $(SLICE_SHARED) flow/ksd_slice/eco.tcl flow/common/detail_route.tcl constraints/ksd_slice.sdc \
 	$(SLICE_BUILD)/6_route_detail.key
 SLICE_KEY_6_final = $(SLICE_SHARED) flow/common/final.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/6_route.key
 SLICE_KEY_views = $(SLICE_SHARED) flow/common/views.tcl flow/common/abstract.tcl constraints/ksd_slice.sdc $(SLICE_BUILD)/6_final.key
@@ -78,10 +78,10 @@ $(SLICE_BUILD)/6_route_detail.odb: $(SLICE_BUILD)/6_route_detail.key | $(SLICE_B
 	$(call slice_run,6_route_detail,flow/common/route.tcl)
 	mv $(SLICE_BUILD)/6_route.odb $@
 
-# Repair on the extracted detailed routes (eco.tcl) in four sessions: extraction, repair, the detailed
-# route of the changed nets, and fill
+# Repair on the extracted detailed routes (eco.tcl) in four sessions: extraction, repair, the guides
+# of the changed nets, and the detailed route of the whole slice
 $(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/6_route.key | $(SLICE_BUILD)/6_route_detail.odb
-	for step in extract repair reroute fill; do \
+	for step in extract repair guides detail; do \
 		KSD_ECO_STEP=$$step $(call slice_run,6_route_$$step,flow/ksd_slice/eco.tcl); \
 	done
 

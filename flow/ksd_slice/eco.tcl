@@ -2,18 +2,17 @@
 # The route stage repairs on the global routes, and some nets come out far longer once routed (a
 # crossbar select over the banks, clock leaves whose sinks sit in another bank channel). The repair
 # step times the extracted routes at every sign-off corner and repairs on them: clock pins whose slew
-# is high, slew and capacitance, setup, then hold. Cells that were there stay in place, only new and
-# resized cells are legalized, and only the nets whose pins changed lose their wires. The reroute step
-# routes those nets with every other net held as a special net (held_nets.py), and the fill step
-# merges them back and fills the rows.
+# is high, slew and capacitance, setup, then hold. Cells that were there stay in place and only new
+# and resized cells are legalized. The guides step routes the changed nets globally and keeps the
+# route stage's guides for every other net, and the detail step routes the whole slice again on them,
+# so the unchanged nets come back close to the routes that the repair timed.
 #
 # Extraction runs in a session of its own, which writes only the SPEF: extract_parasitics rewrites
 # every wire of the database and drops the router's patches (38,771 patch rectangles in the DEF of this
-# route, 1,281 after), so a database written after it sent the detailed router over the whole die
-# (428,153 markers in its first pass in run slice-fourth-route). With the wires intact, the router
-# still routed every net that it was given: its first pass took 12 minutes and 11.6 GB, as in a whole
-# route. Held nets whose wires pass close to a new cell are released: with all of them held, the
-# router stopped improving at 43 markers (29 of them M2 end-of-line keep-outs).
+# route, 1,281 after). The detailed router does not take up kept wires cheaply: with them in place it
+# still routed every net that it was given (12 minutes and 11.6 GB for the first pass with 227 nets),
+# and with the unchanged nets held as special nets it stalled at 17 markers (run slice-seventh-route).
+# New global routes for every net converge, but their routes differ from those that the repair timed.
 set step $::env(KSD_ECO_STEP)
 set corners {}
 if {$step eq "repair"} { set corners {SS TT FF} }
@@ -28,38 +27,67 @@ if {$step eq "extract"} {
     exit
 }
 
-if {$step eq "reroute"} {
-    read_def $::build_dir/6_route_held.def
+if {$step eq "guides"} {
+    read_db [stage_db 6_route_eco]
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-    pin_access
     global_route -allow_congestion -congestion_iterations 100 -congestion_report_file [report_file congestion_eco.rpt]
-    set drc_report [report_file route_drc.rpt]
-    detailed_route -output_drc $drc_report -output_maze $::build_dir/maze.log -verbose 1
-    set markers 0
-    if {[file exists $drc_report]} {
-        set stream [open $drc_report]
+    write_guides $::build_dir/eco_global.guide
+
+    # Guides of each net, from a file that write_guides wrote: the net's name, then its boxes in brackets
+    proc read_guide_file {file} {
+        set stream [open $file]
+        set guides {}
+        set net {}
+        set lines {}
         foreach line [split [read $stream] \n] {
-            if {[string match "violation type:*" [string trim $line]]} { incr markers }
+            if {$net eq {}} {
+                if {[string trim $line] ne {}} { set net [string trim $line] }
+            } elseif {$line eq ")"} {
+                dict set guides $net [join [concat $lines [list $line]] \n]
+                set net {}
+                set lines {}
+            } else {
+                lappend lines $line
+            }
         }
         close $stream
+        if {$net ne {}} { stop "$file ends inside the guides of $net" }
+        return $guides
     }
-    puts "Router DRC markers: $markers"
-    write_def $::build_dir/6_route_changed.def
+    set routed [read_guide_file $::build_dir/route.guide]
+    set fresh [read_guide_file $::build_dir/eco_global.guide]
+    set stream [open $changed_list]
+    set changed {}
+    foreach name [split [string trim [read $stream]] \n] { dict set changed $name 1 }
+    close $stream
+    set kept 0
+    set stream [open $::build_dir/eco.guide w]
+    dict for {net boxes} $fresh {
+        if {![dict exists $changed $net] && [dict exists $routed $net]} {
+            set boxes [dict get $routed $net]
+            incr kept
+        }
+        puts $stream $net
+        puts $stream $boxes
+    }
+    close $stream
+    puts "ECO guides: [dict size $fresh] nets, $kept from the route stage, [expr {[dict size $fresh] - $kept}] new"
     exit
 }
 
-# The routed nets join the held ones in the repaired database's DEF, which becomes the stage's database
-if {$step eq "fill"} {
-    exec python3 $::env(KSD_FLOW)/ksd_slice/held_nets.py merge $::build_dir/6_route_eco.def \
-        $::build_dir/6_route_changed.def $::build_dir/eco_route_nets.txt $::build_dir/6_route_merged.def
-    read_def $::build_dir/6_route_merged.def
-    add_global_connection -net VDD -pin_pattern {^VDD$} -power
-    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-    filler_placement $fill_cells
-    check_placement
-    check_supply_pins
-    write_db [stage_db 6_route]
+# Every signal wire goes and the whole slice is routed again on the merged guides
+if {$step eq "detail"} {
+    read_db [stage_db 6_route_eco]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach net [[ord::get_db_block] getNets] {
+        $net clearGuides
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    read_guides $::build_dir/eco.guide
+    set detail_route_passes 19
+    set detail_route_output 6_route
+    source $::env(KSD_FLOW)/common/detail_route.tcl
     exit
 }
 
@@ -193,7 +221,7 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Nets whose pins changed, or whose cells changed or moved, are routed again
+# Nets whose pins changed, or whose cells changed or moved, get new guides
 set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -215,10 +243,7 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$changed} {
-        lappend rerouted $name
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
+    if {$changed} { lappend rerouted $name }
 }
 puts "ECO: [dict size $changed_insts] new or changed cells, [llength $rerouted] nets to route again"
 set stream [open $changed_list w]
@@ -226,15 +251,3 @@ puts $stream [join $rerouted \n]
 close $stream
 check_supply_pins
 write_db [stage_db 6_route_eco]
-
-# Every other routed net is held as a special net, so that the detailed router routes only the changed
-# ones and those near the new and changed cells
-set stream [open $::build_dir/eco_changed_cells.txt w]
-foreach name [dict keys $changed_insts] {
-    set box [[$block findInst $name] getBBox]
-    puts $stream "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
-close $stream
-write_def $::build_dir/6_route_eco.def
-puts [exec python3 $::env(KSD_FLOW)/ksd_slice/held_nets.py hold $::build_dir/6_route_eco.def $changed_list \
-    $::build_dir/eco_changed_cells.txt $::build_dir/6_route_held.def $::build_dir/eco_route_nets.txt]
