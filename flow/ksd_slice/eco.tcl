@@ -27,8 +27,11 @@ if {$step eq "extract"} {
     exit
 }
 
+# The database holds the guides of its detailed route, which the route stage's route.guide need not
+# match: in this build folder it came from another route, and 13,153 of 23,704 nets had the same guides
 if {$step eq "guides"} {
     read_db [stage_db 6_route_eco]
+    write_guides $::build_dir/eco_routed.guide
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $routing_adjustment
     global_route -allow_congestion -congestion_iterations 100 -congestion_report_file [report_file congestion_eco.rpt]
@@ -55,7 +58,7 @@ if {$step eq "guides"} {
         if {$net ne {}} { stop "$file ends inside the guides of $net" }
         return $guides
     }
-    set routed [read_guide_file $::build_dir/route.guide]
+    set routed [read_guide_file $::build_dir/eco_routed.guide]
     set fresh [read_guide_file $::build_dir/eco_global.guide]
     set stream [open $changed_list]
     set changed {}
@@ -72,7 +75,7 @@ if {$step eq "guides"} {
         puts $stream $boxes
     }
     close $stream
-    puts "ECO guides: [dict size $fresh] nets, $kept from the route stage, [expr {[dict size $fresh] - $kept}] new"
+    puts "ECO guides: [dict size $fresh] nets, $kept from the detailed route, [expr {[dict size $fresh] - $kept}] new"
     exit
 }
 
