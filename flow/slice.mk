@@ -82,7 +82,7 @@ $(SLICE_BUILD)/6_route_detail.odb: $(SLICE_BUILD)/6_route_detail.key | $(SLICE_B
 # of the changed nets, and the detailed route of the whole slice
 $(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/6_route.key | $(SLICE_BUILD)/6_route_detail.odb
 	for step in extract repair guides detail; do \
-		KSD_ECO_STEP=$$step $(call slice_run,6_route_$$step,flow/ksd_slice/eco.tcl); \
+		KSD_ECO_STEP=$$step $(call slice_run,6_route_eco_$$step,flow/ksd_slice/eco.tcl); \
 	done
 
 # Final database, DEF, netlist and SPEF, then the GDS: the DEF merged with the cells' GDS by
