@@ -147,6 +147,16 @@ without macros, in um2.
      - 19 after pass 11
      - -
 
+   * - slice-eighth-route (repair stage as an ECO: whole slice routed again on kept guides)
+     - a3e8d48
+     - routed, GDS, views; whole sign-off FAIL (24 pass; electrical, stale clocks row, record; slack open)
+     - +13.0
+     - 0
+     - -27.7 (FF)
+     - 0
+     - 0
+     - 3,235
+
    * - top-route-1
      - 960969c
      - clock trees; routing stopped in pin access
@@ -401,8 +411,10 @@ Records
   the clock tree.
 * ``slice_seventh_route.rst``: the repair stage as an ECO, why it had
   rerouted every net (extraction drops the router's patches, and the router
-  routes every net that it is given), held nets, and the port budgets'
-  reference register in the flow.
+  routes every net that it is given), held nets, the port budgets'
+  reference register in the flow, and the eighth route, which routes the
+  whole slice again on the detailed route's guides (runs slice-seventh-route
+  and slice-eighth-route).
 * ``slice_second_route.rst``: the slice with one modulus register per lane;
   its whole sign-off run passes 23 checks and fails slack, electrical, clocks
   and ir, which stand in ``signoff/pending``. Its figures are recorded in

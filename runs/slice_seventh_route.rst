@@ -1,5 +1,5 @@
-Slice seventh route: the repair stage as an ECO
-===============================================
+Slice seventh and eighth routes: the repair stage as an ECO
+===========================================================
 
 Run ``slice-seventh-route`` keeps the netlist, placement, clock tree and
 first detailed route of ``slice-sixth-route`` (its databases up to
@@ -127,6 +127,138 @@ removes most but not all of that. The router's first pass still visits
 every region of the die, whose fixed shapes it loads each time, so pass 0
 and pass 1 take about 5 to 7 minutes each even for a few hundred nets.
 
+Eighth route: the whole slice on kept guides
+--------------------------------------------
+
+Run ``slice-eighth-route`` (commits e3f9a2e and a3e8d48) takes the held
+nets out again and routes the whole slice as the top's ECO does. The guides
+step reads the repaired database, writes the guides that it still holds
+from the route stage's detailed route, and routes it globally. The changed
+nets take the new guides and every other net keeps its old ones. The detail
+step removes every signal wire and routes the slice again on these guides,
+so an unchanged net is routed inside the same boxes as before and comes
+back close to the route that the repair timed. The repairs are the same
+as in the seventh route, and the guides went to 23,781 nets from the
+detailed route and 227 new ones.
+
+Note that the route stage's ``route.guide`` in this build folder is not the
+guides of ``6_route_detail.odb``: it came from another route, names 13 nets
+that the database lacks (``clknet_reach_*``), lacks 206 that it holds, and
+gives only 13,153 of 23,704 common nets the same boxes. A first start on it
+was stopped in pass 0, and the guides step now writes the database's own.
+
+``make slice-route`` took 57.5 minutes (extraction 20 s, repair 1.5
+minutes, guides 14 s, detailed route and fill 55 minutes). The router
+converged in five passes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 10383.   (pass 0, 13 min 46 s)
+   [INFO DRT-0199]   Number of violations = 1930.    (pass 1, 19 min 1 s)
+   [INFO DRT-0199]   Number of violations = 1501.    (pass 2, 11 min 46 s)
+   [INFO DRT-0199]   Number of violations = 102.     (pass 3, 6 min 59 s)
+   [INFO DRT-0199]   Number of violations = 1.       (pass 4, 1 min 21 s)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 04:06:12, elapsed time = 00:53:00, memory = 10926.08 (MB), peak = 12732.88 (MB)
+   Router DRC markers: 0
+
+The process peaked at 13,038,464 kB resident (12.4 GiB), within a few
+hundred MB of the 13 GB that this run was given. The wire length is
+279,644 um. The flow's final report (``6_final``, SDC read after the
+parasitics) reads:
+
+.. code-block:: text
+
+   routed at SS: WNS 13.0 ps, TNS 0.0 ps, hold WNS -5.6 ps, hold TNS -5.6 ps
+   routed at FF: WNS 113.2 ps, TNS 0.0 ps, hold WNS -27.7 ps, hold TNS -52.3 ps
+   clock at SS: mean insertion 272.7 ps, registers 239.9 to 328.7 ps, 735 port registers -25.1 to 43.5 ps about the mean
+
+Setup holds within 4.2 ps of what the repair read (+17.2 ps at SS), and
+the port registers stay within the 47.15 ps skew limit. Hold does not.
+Both misses at FF are the scan inputs that the seventh route's record
+names, ``u_crossbar.residue[150]`` (-27.7 ps) and ``residue[79]`` (-24.7
+ps), fed straight from ``residue[132]`` and ``residue[134]``. Their
+capture clock now comes through the new leaf buffer ``eco_clkbuf_5`` and
+arrives at 230.7 ps at FF against 153.8 ps for the launch. The repair
+timed that buffer's new net without wires and read +10.1 ps, so the 10 ps
+margin does not cover the routed leaf. The next round should time the new
+clock leaves with estimated wires before the hold repair, or give those
+pins a hold buffer on the routed database.
+
+``make slice-views`` (final database, GDS and views) took 2.9 minutes, and
+``taskset -c 10-14 make slice-signoff`` (``signoff run
+signoff/ksd_slice.toml -j 8``, output in ``build/signoff/ksd_slice``) took
+20 minutes:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 17 pins over; worst u_crossbar.residue[27]$_DFFE_PP_/D 0.9059 ns (at most 0.32),
+              u_crossbar.residue[373]$_DFFE_PP_/D 0.4143 ns (at most 0.32)
+   OPEN  slack        30 of 36 items passed
+         fail hold/func/FF: -0.027657 ns (at least 0), u_crossbar.residue[132]$_DFFE_PP_/QN
+              to u_crossbar.residue[150]$_DFFE_PP_/SI; 2 of 7674 endpoints miss
+   FAIL  clocks       10 of 11 items passed
+         fail pending/port_skew/*/SS/clk: nothing fails under the pending row ksd_slice:clocks:port_skew/*/SS/clk: remove the row
+   PASS  ir           drop/VDD: 0.68614 % (at most 1); drop/VSS: 0.64257 % (at most 1)
+   FAIL  record       fail setup_slack_ns: 0.013019, recorded as -0.006935 (within 0.0189)
+   SIGNOFF FAIL ksd_slice (not signed off): 24 passed; failed: clocks, electrical, record; open: slack;
+           not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup passes at every corner, and so do the port skew (43.5 ps at SS
+against 47.15 ps) and the clock-pin slew (39.4 ps at TT against 60 ps), so
+their pending rows are gone. Routing, DRC, LVS, placement, grid, gatesim
+and mutants pass. The clocks check failed only on its stale pending row,
+and record only on the setup figure, which moved from the sixth route's.
+
+With the pending rows brought up to date (electrical and hold listed,
+the port skew row removed), ``signoff run signoff/ksd_slice.toml --only
+slack,electrical,clocks --record -j 5 --out build/signoff/ksd_slice_record``
+gave ``SIGNOFF PARTIAL``: clocks pass, slack and electrical are open, and
+the record check wrote the new setup and hold slack to ``runs/signoff.csv``.
+A whole run with these rows would therefore end OPEN, but none was made.
+
+Electrical is new against the sixth route. Its 17 pins at SS are the
+crossbar inputs ``residue[27]`` and ``residue[373]``, the scan enables of
+``fill_data_q[17]`` to ``[31]`` and two wire buffers. All of them already
+missed on the route stage's detailed route (``eco_before_slew.txt``:
+0.906 ns at ``residue[27]``, scan enables up to 0.523 ns). The ECO's
+``repair_design`` found 62 slew violations there and buffered 56 nets, but
+left these, and on ``u_crossbar.select[5]`` it reported
+``makeBufferedNet failed``. The sixth route, which repaired on new global
+routes, had none over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth route
+     - Eighth route
+   * - Setup WNS at SS (sign-off)
+     - -6.9 ps (5 endpoints)
+     - +13.0 ps
+   * - Hold WNS, SS / TT / FF (sign-off)
+     - -17.2 / -27.0 / -35.1 ps
+     - -5.6 / -18.3 / -27.7 ps
+   * - Pins over the 0.32 ns slew limit, SS
+     - 0 (worst 0.318 ns)
+     - 17 (worst 0.906 ns)
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 24.4 ps
+     - 39.4 ps
+   * - Port registers after the mean clock, SS (limit 47.15 ps)
+     - 47.6 ps (1 of 741)
+     - 43.5 ps
+   * - IR drop, VDD / VSS
+     - 0.66 / 0.63%
+     - 0.69 / 0.64%
+   * - Cell area, wire length
+     - 3,293 um2, -
+     - 3,235 um2, 279,644 um
+   * - Router markers, DRC, LVS
+     - 0, clean, clean
+     - 0, clean, clean
+
 Not checked
 -----------
 
@@ -139,3 +271,15 @@ when it ends. Two ways on are open: release the held nets that the
 remaining markers name and route again, or give the router fewer regions
 to visit. The repair of this record needs only the 5 leaf buffers, 45 slew
 buffers, 6 resized cells and 47 hold buffers listed above.
+
+For the eighth route, we judged how close the unchanged nets came back to
+their old routes only by the timing above, not net by net. The route
+stage's log ``6_route_detail.log`` in the build folder was overwritten by
+the detail step's log of the same name (the ECO's logs are now named
+``6_route_eco_*.log``), so the route stage's wire length is not quoted.
+The sign-off ran with its eight jobs on five cores, and no check timed
+out. The scan shift and reset simulations, the physical check and the top
+with this slice were not run. The hold misses and the slew pins above are
+not fixed. The hold repair needs the new clock leaves timed with wires,
+and why ``repair_design`` left the slew pins on the extracted routes was
+not found.
