@@ -78,9 +78,12 @@ $(SLICE_BUILD)/6_route_detail.odb: $(SLICE_BUILD)/6_route_detail.key | $(SLICE_B
 	$(call slice_run,6_route_detail,flow/common/route.tcl)
 	mv $(SLICE_BUILD)/6_route.odb $@
 
-# Repair on the extracted detailed routes, then every net routed again (eco.tcl)
+# Repair on the extracted detailed routes (eco.tcl) in four sessions: extraction, repair, the guides
+# of the changed nets, and the detailed route of the whole slice
 $(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/6_route.key | $(SLICE_BUILD)/6_route_detail.odb
-	$(call slice_run,6_route,flow/ksd_slice/eco.tcl)
+	for step in extract repair guides detail; do \
+		KSD_ECO_STEP=$$step $(call slice_run,6_route_eco_$$step,flow/ksd_slice/eco.tcl); \
+	done
 
 # Final database, DEF, netlist and SPEF, then the GDS: the DEF merged with the cells' GDS by
 # KLayout as the platform does. The macros have no GDS and stay empty cells. The technology

@@ -1,33 +1,138 @@
-# Repair on the detailed routes: 6_route_detail.odb -> 6_route.odb
+# Repair on the detailed routes: 6_route_detail.odb -> 6_route.odb, in four sessions (KSD_ECO_STEP).
 # The route stage repairs on the global routes, and some nets come out far longer once routed (a
-# crossbar select over the banks, the scan_en branch to the fill input registers). This stage times
-# the extracted routes and repairs on them: clock pins whose slew is high, slew and capacitance, setup,
-# then hold. Only new and resized cells move. Every net, clock nets too, is then routed again from new
-# global routes, because the detailed router took up the kept wires of a routed database over the whole
-# die (428,153 markers in its first pass in run slice-fourth-route) and did not converge.
-set corners {SS FF}
+# crossbar select over the banks, clock leaves whose sinks sit in another bank channel). The repair
+# step times the extracted routes at every sign-off corner and repairs on them: clock pins whose slew
+# is high, slew and capacitance, setup, then hold. Cells that were there stay in place and only new
+# and resized cells are legalized. The guides step routes the changed nets globally and keeps the
+# route stage's guides for every other net, and the detail step routes the whole slice again on them,
+# so the unchanged nets come back close to the routes that the repair timed.
+#
+# Extraction runs in a session of its own, which writes only the SPEF: extract_parasitics rewrites
+# every wire of the database and drops the router's patches (38,771 patch rectangles in the DEF of this
+# route, 1,281 after). The detailed router does not take up kept wires cheaply: with them in place it
+# still routed every net that it was given (12 minutes and 11.6 GB for the first pass with 227 nets),
+# and with the unchanged nets held as special nets it stalled at 17 markers (run slice-seventh-route).
+# New global routes for every net converge, but their routes differ from those that the repair timed.
+set step $::env(KSD_ECO_STEP)
+set corners {}
+if {$step eq "repair"} { set corners {SS TT FF} }
 source $::env(KSD_FLOW)/common/setup.tcl
+set changed_list $::build_dir/eco_changed_nets.txt
+
+if {$step eq "extract"} {
+    read_db [stage_db 6_route_detail]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::build_dir/6_route_detail.spef
+    exit
+}
+
+# The database holds the guides of its detailed route, which the route stage's route.guide need not
+# match: in this build folder it came from another route, and 13,153 of 23,704 nets had the same guides
+if {$step eq "guides"} {
+    read_db [stage_db 6_route_eco]
+    write_guides $::build_dir/eco_routed.guide
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+    global_route -allow_congestion -congestion_iterations 100 -congestion_report_file [report_file congestion_eco.rpt]
+    write_guides $::build_dir/eco_global.guide
+
+    # Guides of each net, from a file that write_guides wrote: the net's name, then its boxes in brackets
+    proc read_guide_file {file} {
+        set stream [open $file]
+        set guides {}
+        set net {}
+        set lines {}
+        foreach line [split [read $stream] \n] {
+            if {$net eq {}} {
+                if {[string trim $line] ne {}} { set net [string trim $line] }
+            } elseif {$line eq ")"} {
+                dict set guides $net [join [concat $lines [list $line]] \n]
+                set net {}
+                set lines {}
+            } else {
+                lappend lines $line
+            }
+        }
+        close $stream
+        if {$net ne {}} { stop "$file ends inside the guides of $net" }
+        return $guides
+    }
+    set routed [read_guide_file $::build_dir/eco_routed.guide]
+    set fresh [read_guide_file $::build_dir/eco_global.guide]
+    set stream [open $changed_list]
+    set changed {}
+    foreach name [split [string trim [read $stream]] \n] { dict set changed $name 1 }
+    close $stream
+    set kept 0
+    set stream [open $::build_dir/eco.guide w]
+    dict for {net boxes} $fresh {
+        if {![dict exists $changed $net] && [dict exists $routed $net]} {
+            set boxes [dict get $routed $net]
+            incr kept
+        }
+        puts $stream $net
+        puts $stream $boxes
+    }
+    close $stream
+    puts "ECO guides: [dict size $fresh] nets, $kept from the detailed route, [expr {[dict size $fresh] - $kept}] new"
+    exit
+}
+
+# Every signal wire goes and the whole slice is routed again on the merged guides
+if {$step eq "detail"} {
+    read_db [stage_db 6_route_eco]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach net [[ord::get_db_block] getNets] {
+        $net clearGuides
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    read_guides $::build_dir/eco.guide
+    set detail_route_passes 19
+    set detail_route_output 6_route
+    source $::env(KSD_FLOW)/common/detail_route.tcl
+    exit
+}
+
+# Repair step
 read_db [stage_db 6_route_detail]
 set ::clock_tree_built 1
-read_constraints $sdc_file
-relax_scan_enable
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set block [ord::get_db_block]
 
-# Parasitics of the detailed routes
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::build_dir/6_route_detail.spef
+# Parasitics of the detailed routes, then the constraints. The port budgets count from the register
+# nearest the mean clock arrival, which the SDC picks when it is read: read before the parasitics, it
+# picked one 7 ps late at SS on this route, and the final report of run slice-sixth-route one 76 ps
+# late, so the flow's fill inputs read -59.7 ps where sign-off read -6.9 ps.
 foreach corner $corners {
     read_spef -corner $corner $::build_dir/6_route_detail.spef
+}
+read_constraints $sdc_file
+relax_scan_enable
+lassign [::clock_arrival::measure clk] name arrivals means
+foreach {key pin} [array get ::clock_arrival::chosen] {
+    set reference [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    foreach corner $corners {
+        puts [format "port budgets count from %s: %+.1f ps from the mean at %s" [lindex [split $key ,] 1] \
+            [sta::time_sta_ui [expr {[dict get $reference clk $corner] - [dict get $means $corner]}]] $corner]
+    }
 }
 report_corners "detailed route, extracted"
 report_check_types -max_slew -max_capacitance -violators -corner SS > [report_file eco_before_slew.txt]
 
-# Each cell's master and place before the edits
+# Each net's pins, and each cell's master and place, before the edits
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+set before_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before_nets [$net getName] [net_pins $net]
+}
 set before_insts {}
 foreach inst [$block getInsts] {
     dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -35,31 +140,24 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-# Clock pins over clock_pin_slew at SS, or more than clock_leaf_reach from their driver, grouped within
-# clock_group_span of the group's first pin, get a leaf buffer of their own at the group's centre.
-# Sign-off holds clock pins to 60 ps at TT, and we build for it at SS. The tree builder could not place
-# some leaf buffers over the banks and legalized them beside the bank row, so that in run
-# slice-third-route three crossbar registers sat 54 um from theirs. The reach counts too because every
-# net is routed again below: in run slice-fifth-route three registers 51 to 54 um from their leaf passed
-# on the first routes and read 87 ps at TT on the second.
+# Clock pins over clock_pin_slew at SS, grouped within clock_group_span of the group's first pin, get a
+# leaf buffer of their own at the group's centre. Sign-off holds clock pins to 60 ps at TT, and we build
+# for it at SS. The tree builder could not place some leaf buffers over the banks and legalized them
+# beside the bank row, up to 54 um from their sinks. Only slow pins get one: the buffer delays its
+# sinks, and in run slice-sixth-route a buffer given to a port register for its distance alone put it
+# 0.4 ps over the port skew limit.
 set clock_pin_slew 50.0
-set clock_leaf_reach 25.0
 set clock_group_span 20.0
 set leaf_buffers 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
     set slow {}
-    set dx ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found dx dy }
-    }
     foreach iterm [$net getITerms] {
         if {![$iterm isClocked] || [$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
         set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set slew [get_property $pin slew_max_rise]
         lassign [$iterm getAvgXY] found x y
-        set far [expr {$dx ne "" && (abs($x - $dx) + abs($y - $dy)) / 1000.0 > $clock_leaf_reach}]
-        if {$slew > $clock_pin_slew || $far} {
+        if {$slew > $clock_pin_slew} {
             lappend slow [list $iterm $x $y $slew]
         }
     }
@@ -98,12 +196,18 @@ foreach net [$block getNets] {
 }
 puts "clock leaf buffers: $leaf_buffers"
 
+# Margins for what the extracted routes do not show: the new nets, which are timed without wires until
+# they are routed, and the 4 to 6 ps by which flat timing at the top reads hold inside a slice worse.
+set eco_setup_margin 10
+set eco_hold_margin 10
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $dont_use
 report_corners "repaired on the detailed routes"
+report_checks -path_delay max -group_path_count 20 -format end -corner SS > [report_file eco_setup_ends.txt]
+report_checks -path_delay min -group_path_count 20 -format end -corner FF > [report_file eco_hold_ends.txt]
 
 # Legalize the new and resized cells around the others, held in place
 set held {}
@@ -120,49 +224,33 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Every wire removed, the nets routed afresh
-set changed_insts 0
+# Nets whose pins changed, or whose cells changed or moved, get new guides
+set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_insts $name]
         || [dict get $before_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        incr changed_insts
+        dict set changed_insts $name 1
     }
 }
-set rerouted 0
+set rerouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+    set name [$net getName]
+    set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+                set changed 1
+                break
+            }
+        }
     }
+    if {$changed} { lappend rerouted $name }
 }
-puts "ECO: $changed_insts new or changed cells, $rerouted nets lose their wires"
-
-pin_access
-global_route -congestion_iterations 100 -congestion_report_file [report_file congestion_eco.rpt] -verbose
-estimate_parasitics -global_routing
-report_corners "repaired, global routes"
-
-# The new global routes take other paths than the old ones for some nets (run slice-fifth-route read
-# -882 ps at SS on crossbar selects routed from them unrepaired), so they are repaired as in the route stage
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file [report_file congestion_eco_design.rpt]
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $dont_use
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file [report_file congestion_eco_timing.rpt]
-check_placement -verbose
-
-estimate_parasitics -global_routing
-report_corners "repaired again, global routes"
-
-set detail_route_output 6_route
-source $::env(KSD_FLOW)/common/detail_route.tcl
+puts "ECO: [dict size $changed_insts] new or changed cells, [llength $rerouted] nets to route again"
+set stream [open $changed_list w]
+puts $stream [join $rerouted \n]
+close $stream
+check_supply_pins
+write_db [stage_db 6_route_eco]
