@@ -291,6 +291,15 @@ without macros, in um2.
      - 0
      - 0 after pass 3
      - -
+   * - top-eco-8b (the same with the port nets left alone and the SDC after the parasitics; ``runs/top_eco_8.rst``)
+     - 97232d1
+     - routed, GDS; not signed off (flow's final report only)
+     - +12.1 (routed, flow's final report)
+     - 0.0 (routed, flow's final report)
+     - +1.1 (SS), -2.4 (FF)
+     - 0
+     - 0 after pass 6
+     - -
 
    * - revb-slice-1 to 3 (revision B slice with its slew repair, ``REVB_SLICE_REPAIR=1``)
      - 6a639c8 to 6439c0e

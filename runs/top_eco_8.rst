@@ -155,3 +155,40 @@ nets in the repair are timed without wires too (some new HB4xp67 drive
 about 50 um), and an estimate from placement beside the SPEF stops the
 resizer with EST-0104, so routed timing can still differ from what the
 repair reports. The clock pins at 72.7 ps at TT were not traced.
+
+Second run: port nets left alone
+--------------------------------
+
+Run ``top-eco-8b``: the stage of commit 97232d1 (port nets left alone,
+the SDC after the parasitics, 70 ps clock-pin threshold) on the same
+detailed route of ``top-route-8``, in ``build/ksd_top_r8e3``. The repair
+session added 44 hold buffers, none on a port net, and one delay cell
+before ``gen_slice[3].u_slice/credit_n``; 182 cells changed and 310 nets
+got new guides (37,464 kept). The detailed router took 65 minutes to 0
+markers (8,469 / 986 / 438 / 4 / 1 / 1 / 0; peak 23.6 GB).
+
+The flow's final report, which matched sign-off within 1.3 ps on
+``top-route-8`` once it read the SDC after the parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's final report
+     - SS setup
+     - SS hold
+     - FF hold
+   * - ``top-eco-8``
+     - -66.5 ps
+     - -27.5 ps
+     - -9.7 ps
+   * - ``top-eco-8b``
+     - +12.1 ps
+     - +1.1 ps
+     - -2.4 ps (TNS -3.5 ps)
+
+Port registers lie -42.5 to +34.2 ps about the mean at SS. Sign-off, the
+flat check and the pictures were not run on ``top-eco-8b`` in this
+session: the disk filled during its final stage (the stage was run again)
+and the session's time ran out. The ``top-eco-8`` row of the final report
+was read with the SDC before the parasitics, so it is not comparable to
+sign-off's.
