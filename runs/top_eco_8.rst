@@ -187,8 +187,8 @@ The flow's final report, which matched sign-off within 1.3 ps on
      - -2.4 ps (TNS -3.5 ps)
 
 Port registers lie -42.5 to +34.2 ps about the mean at SS. Sign-off, the
-flat check and the pictures were not run on ``top-eco-8b`` in this
-session: the disk filled during its final stage (the stage was run again)
-and the session's time ran out. The ``top-eco-8`` row of the final report
+flat check and the pictures have not yet been run on ``top-eco-8b``: the
+disk filled during its final stage, which was run again, and no time was
+left. The ``top-eco-8`` row of the final report
 was read with the SDC before the parasitics, so it is not comparable to
 sign-off's.

@@ -43,8 +43,8 @@ TT passes, and at FF one endpoint misses by 1.9 ps (15 crossings from
 before each port buffer and timed it without its wire; the stage now
 leaves those nets alone: routed so in run `top-eco-8b`, the flow's final
 report (which matched sign-off within 1.3 ps on `top-route-8`) reads +12.1
-ps setup and +1.1 ps hold at SS and -2.4 ps hold at FF, but sign-off was
-not run on it in this session. Clock-pin slew on `top-eco-8` is 72.7
+ps setup and +1.1 ps hold at SS and -2.4 ps hold at FF, but sign-off has
+not yet been run on it. Clock-pin slew on `top-eco-8` is 72.7
 ps at TT on 11 pins (152.3 ps on 18 before) and signal slew is over on 6
 pins of the same fill inputs. Every miss stands in `signoff/pending`. The
 flow's extracted timing now matches sign-off's within 1.3 ps, since it
