@@ -143,8 +143,7 @@ wire::
 The nets from the input ports to their port buffers are now left alone
 during the repairs (commit 97232d1). On the detailed route of
 ``top-route-8`` the repair session then adds 44 hold buffers, none on a
-port net, and changes 182 cells (repair session only; the stage was not
-routed again in this session). With the SDC read after the parasitics,
+port net, and changes 182 cells; its route is run ``top-eco-8b`` below. With the SDC read after the parasitics,
 the flow's extracted figures for ``top-route-8`` now match sign-off's:
 setup -59.3 ps and hold -53.1 ps at SS, hold -28.9 ps at FF (sign-off
 -60.6, -53.1, -28.9 ps).
