@@ -148,8 +148,7 @@ the flow's extracted figures for ``top-route-8`` now match sign-off's:
 setup -59.3 ps and hold -53.1 ps at SS, hold -28.9 ps at FF (sign-off
 -60.6, -53.1, -28.9 ps).
 
-Not done: the stage with this change through its detailed route and
-sign-off; DRC, ir, power and the simulation checks on this run. Other new
+Not done: DRC, ir, power and the simulation checks on this run. Other new
 nets in the repair are timed without wires too (some new HB4xp67 drive
 about 50 um), and an estimate from placement beside the SPEF stops the
 resizer with EST-0104, so routed timing can still differ from what the
