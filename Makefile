@@ -16,6 +16,7 @@ include checks/sim.mk
 include checks/flat.mk
 include checks/physical.mk
 include checks/revb.mk
+include checks/window.mk
 
 CI_OUT = build/ci
 
