@@ -31,7 +31,7 @@ test:
 	$(MAKE) --no-print-directory -j 2 -O test-function-top test-rest
 	@echo "make test: every step passed"
 
-test-rest: test-model .WAIT test-flow .WAIT test-early .WAIT test-function-slice
+test-rest: test-model .WAIT check-window .WAIT test-flow .WAIT test-early .WAIT test-function-slice
 
 test-model:
 	python3 -m pytest -q tests
@@ -74,7 +74,7 @@ signoff-top:
 	signoff run signoff/ksd_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS)
 signoff-rest:
 	status=0; \
-	for step in check-scan check-reset signoff-slice check-flat signoff-revb-slice check-revb-changes check-revb-latency; do \
+	for step in check-window check-scan check-reset signoff-slice check-flat signoff-revb-slice check-revb-changes check-revb-latency; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
