@@ -129,6 +129,7 @@ The sign-off command judges each level. The project's own scripts, run by
 
 | Check | What it measures | Last result |
 |---|---|---|
+| `make check-window` | the testbench's eleven runs on the RTL with a monitor on the bank macros' pins: in every cycle each slice reads exactly the plan's read window and writes exactly its next fill pair, at each half's banks and addresses (the sign-off's bench may not look inside the design) | pass, 11 runs; its `-fails` twin, bank pair 3 also reading beyond the window, fails in 6 of them (commit bff3ba0) |
 | `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists: slice chains of 802 to 804 flops; at the top, slice chains of 804 to 806 and the top's own of 804 to 1,479 (top-route-8) |
 | `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (top-route-8); failed on the placed top before the AXI response bits gained a reset |
 | `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-eco-8): setup at SS, hold at FF, revision B fill budget and DR-12 skew at SS; see the table above |
@@ -137,7 +138,7 @@ The sign-off command judges each level. The project's own scripts, run by
 | `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | with the slice of slice-third-route, which the top of top-route-8 holds: fail on the slice's IR share (1.11% / 3.42%) and the VSS total (5.16%), while the top's share (1.40% / 1.74%), utilization, channels, pin sides and Vt mix pass; on slice-sixth-route the slice's items pass (0.663% / 0.628%), not yet run with a top built on it |
 
 Each has a `-fails` target that feeds it a spoiled input and passes only
-when the check fails on it; all six were seen to fail so.
+when the check fails on it; all seven were seen to fail so.
 
 The sign-off's `ir` check of the top is not used as the top's IR share: it
 hands each slice's power to one node at the slice's centre (its voltage
@@ -178,7 +179,8 @@ The test command is
     make test
 
 It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
-on the top and `--only lock,design,bench,mutants` on the slice, the slice flow through global
+on the top and `--only lock,design,bench,mutants` on the slice, the bank window check
+(`make check-window`), the slice flow through global
 placement with the floorplan and scan target check (and its failure on a
 turned bank), and `signoff run --early` on both levels (the top's on its
 synthesis against the planned slice abstract, `TOP_SLICE_PLAN=1`). The top's
@@ -196,7 +198,7 @@ Other targets:
 | `make slice-signoff` | the whole sign-off run of the slice |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing (with the timing ECO stage, which `TOP_ECO=` leaves out), GDS and hand-off views, against the slice's views (the slice flow runs first); the stages run on 4 threads (`TOP_THREADS`, cores `TOP_CPUS`), routing on 12 (`TOP_ROUTE_THREADS`, `TOP_ROUTE_CPUS`); `TOP_SLICE_PLAN=1` takes the planned slice abstract instead |
 | `make signoff` | both levels to their views and revision B's slice, the sign-off command on each (revision B's top is not routed yet), and the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_TOP_JOBS` and `SIGNOFF_SLICE_JOBS` set the cores (7 and 3); the top's run needs about 15 GB and 2.2 hours on 10 cores |
-| `make check-scan`, `make check-reset`, `make check-flat`, `make check-physical` | the own checks, each with a `-fails` twin that feeds it a spoiled input; `make check-top-ir` is the top's IR run that `check-physical` reads |
+| `make check-window`, `make check-scan`, `make check-reset`, `make check-flat`, `make check-physical` | the own checks, each with a `-fails` twin that feeds it a spoiled input; `make check-top-ir` is the top's IR run that `check-physical` reads |
 | `make revb-slice-views`, `make revb-top-global`, `make revb-top-views` | revision B: the ECO (`eco/`) on a copy of each level's routed revision A database, in `build/ksd_slice_revb` and `build/ksd_top_revb`, then the final stage, GDS and views as for revision A; `revb-top-global` stops at the top's global routes |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both revisions and levels, in `build/handoff/REVISION/LEVEL` |
 | `make check-revb-changes`, `make check-revb-latency` | revision B against revision A, each with a `-fails` twin |
