@@ -398,6 +398,16 @@ Function runs of the sign-off command:
        core. The survivors are those of `Mutants, first draw`_ and of
        slice-mutants. A second rehearsal, of e2e8356, gave the same results
        in 872 s at a load of 5 to 18 (13 on average), at most 19.0 GB.
+   * - function-bank-window
+     - bff3ba0
+     - ``ksd_top`` lock, design, bench, coverage and mutants pass on three
+       cores in 859 s of mutants (whole draw 28 of 30, control 18 of 20; 100%
+       of 391 lines, 209 of 210 branches), ``ksd_slice`` lock, design, bench
+       and mutants on two in 703 s (30 of 30, 14 of 20). The survivors are
+       those of ci-side-by-side, survivor 17 of the top's whole draw among
+       them, since the sign-off's bench does not change. ``make check-window``
+       passes its 11 runs, and ``make check-window-fails`` fails in 6 of them
+       on bank reads beyond the window, in slice 1 as in every other.
 
 Records
 -------
@@ -470,10 +480,14 @@ ports. Survivor 2 drops a term of the read channel's idle condition, but with
 ``axi_clk`` edge sees a read in flight and not done; the chained master
 found no such edge in any run. Survivor 17 adds reads of a bank pair outside
 the window that no lane takes, and a fill write to that pair still wins.
-A check of the bank enables against the window would see survivor 17, but
-the bench may not reach inside the design, and the mutant runs simulate the
+A check of the bank enables against the window sees survivor 17, but the
+bench may not reach inside the design, and the mutant runs simulate the
 design flattened into one module, so a monitor bound to the banks would find
-no instance to bind to. Survivors 90 and 106 are reads of our macro models
+no instance to bind to. That check therefore runs as an own check, ``make
+check-window``, with the monitor bound into the bench in its own build on the
+RTL, and ``make check-window-fails`` shows it failing on a copy of the RTL
+with survivor 17's change (commit bff3ba0). In the sign-off's draw survivor
+17 still stands. Survivors 90 and 106 are reads of our macro models
 with the enable low, whose data the design never takes. The sign-off command allows for such
 reads, but notes that the design is too large for it to prove them
 unused. The one uncovered branch is the model's unknown value for an entry
