@@ -1,14 +1,13 @@
-# Revision B of ksd_top on a copy of the routed revision A database, up to the global routes of the
-# changed nets: 0_start.odb -> 6_1_eco.odb (the guide and detail steps of flow/ksd_top/eco.tcl then route
-# the top). The fill pins move toward the corner, the fill inputs and digit outputs get the revision B
-# budgets, and data cells are added, resized or moved to meet them.
+# Revision B of ksd_top on a copy of the routed revision A database and its extraction, up to the
+# global routes of the changed nets: 0_start.odb and 0_start.spef -> 6_1_eco.odb (the guide and detail
+# steps of flow/ksd_top/eco.tcl then route the top). The fill pins move toward the corner, the fill
+# inputs and digit outputs get the revision B budgets, and data cells are added, resized or moved to
+# meet them.
 set corners {SS FF}
 source $::env(KSD_FLOW)/common/setup.tcl
 source eco/changes.tcl
 read_db $::build_dir/0_start.odb
 set ::clock_tree_built 1
-read_constraints $sdc_file
-relax_scan_enable
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
@@ -19,7 +18,6 @@ set dbu [$tech getDbUnitsPerMicron]
 
 set fill_inputs [get_ports {fill_valid fill_last fill_data[*]}]
 set digit_outputs [get_ports {digit_valid[*] digit_last[*] digit_count[*] digit_data[*]}]
-set period [get_property [get_clocks clk] period]
 
 # Worst setup slack at the fill inputs and digit outputs under both revisions' budgets at each corner.
 # Revision A's port delays are 10% (fill) and 15% (digits) of the period shorter, which adds exactly
@@ -47,9 +45,6 @@ proc port_endpoints {ports} {
     }
     return [lmap name [dict keys $found] {sta::find_pin $name}]
 }
-set fill_ends [port_endpoints $fill_inputs]
-puts "ECO: the fill inputs reach [llength $fill_ends] register pins"
-
 proc report_ports {tag} {
     foreach corner [sta::scenes] {
         set lines {}
@@ -68,13 +63,6 @@ proc report_ports {tag} {
         puts "$tag at $corner: [join $lines {; }]"
     }
 }
-
-# Global routes of every net, which the timing reports below read. Revision A's extracted routes are
-# timed by the flat check (checks/flat_timing), so this session leaves out the extraction and its memory.
-global_route -allow_congestion -congestion_iterations 0 -congestion_report_file [report_file eco_congestion_start.rpt]
-estimate_parasitics -global_routing
-report_corners "revision A, global routes"
-report_ports "revision A, global routes"
 
 # Registers, macros and clock cells keep their masters (see eco/ksd_slice_revb.tcl)
 set frozen {}
@@ -146,27 +134,105 @@ foreach name $fill_names {
     $bterm connect $net
 }
 
-# The moved pins' nets first, so that the repairs time their new routes. Every net gets a new global
-# route, as in the first one: the incremental global route of the pins' nets alone (-start_incremental,
-# -end_incremental) was still in FastRoute's maze routing after 25 minutes, where the whole route takes
-# well under a minute (runs/revb_top.rst).
-set released [eco_release_nets $before $moved_ports]
-global_route -allow_congestion -congestion_iterations 0 -congestion_report_file [report_file eco_congestion_pins.rpt]
-estimate_parasitics -global_routing
-report_corners "fill pins moved, global routes"
-report_ports "fill pins moved, global routes"
+# Parasitics. Every net gets an estimate from placement, and then revision A's extraction replaces it
+# on all nets but those of the moved pins. The repairs below estimate the nets that they make in the
+# same way: the SPEF alone leaves new nets without wires, an estimate made after reading it stops the
+# resizer (EST-0104), and one from global routes stops it where a route misses a slice pin
+# (RSZ-0074). Timing on global routes alone is no guide here: on the database of run top-eco-8b it
+# read hold at -148.5 ps at SS, which passes routed (run revb-top-8).
+estimate_parasitics -placement
+set moved_nets [lsort -unique [lmap name $fill_names {[[$block findBTerm $name] getNet] getName}]]
+set stream [open $::build_dir/eco_moved_nets.txt w]
+puts $stream [join $moved_nets \n]
+close $stream
+exec python3 eco/spef_drop_nets.py $::build_dir/0_start.spef $::build_dir/eco_moved_nets.txt $::build_dir/0_kept.spef
+foreach corner $corners {
+    read_spef -corner $corner $::build_dir/0_kept.spef
+}
+
+# Constraints after the parasitics, as sign-off reads them (see flow/ksd_top/eco.tcl)
+read_constraints $sdc_file
+relax_scan_enable
+set period [get_property [get_clocks clk] period]
+set fill_ends [port_endpoints $fill_inputs]
+puts "ECO: the fill inputs reach [llength $fill_ends] register pins"
+
+# Buffers that revision A strung from a fill pin toward its loads and that now lie off the way from
+# the moved pin: on run revb-top-9 fill_valid ran east from its new pin to its old port buffer and
+# three feed buffers, then back west to the sequencer, 196 um out of the way (-124.0 ps at SS). A
+# chain is followed from the port through single-load buffers, and each of its buffers that stands
+# more than revb_detour um outside the box around the pin and the chain's last loads goes.
+proc single_load_buffer {net} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} { return "" }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [dict exists $::frozen [$inst getName]]} { return "" }
+    return $inst
+}
+set detours {}
+foreach name $fill_names {
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    set chain {}
+    while {[set inst [single_load_buffer $net]] ne ""} {
+        lappend chain $inst
+        set net [[$inst findITerm Y] getNet]
+    }
+    set box [$bterm getBBox]
+    set xs [list [$box xMin] [$box xMax]]
+    set ys [list [$box yMin] [$box yMax]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set margin [expr {round($revb_detour * $dbu)}]
+    foreach inst $chain {
+        lassign [$inst getLocation] x y
+        if {$x < [tcl::mathfunc::min {*}$xs] - $margin || $x > [tcl::mathfunc::max {*}$xs] + $margin
+            || $y < [tcl::mathfunc::min {*}$ys] - $margin || $y > [tcl::mathfunc::max {*}$ys] + $margin} {
+            lappend detours [$inst getName]
+        }
+    }
+}
+puts "ECO: [llength $detours] buffers off the way from the moved pins: [join $detours { }]"
+# remove_buffers strips every buffer of the design when its list matches nothing
+if {[llength $detours]} {
+    if {[llength [get_cells $detours]] != [llength $detours]} { stop "not every buffer off the way was found" }
+    remove_buffers {*}$detours
+}
+
+# A buffer at each moved pin. read_spef removes the placement estimate of every net that it does not
+# hold, so the moved pins' nets would be timed without wires; the resizer estimates the nets that an
+# edit makes, and the buffer's net to the old loads is the one with length.
+set pin_buffers 0
+foreach name $fill_names {
+    set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction==input"]
+    } else {
+        set loads [get_ports $name]
+    }
+    insert_buffer -buffer_cell $revb_pin_buffer -load_pins $loads -location [list $x $revb_pin_buffer_depth] \
+        -buffer_name revb_pin
+    incr pin_buffers
+}
+puts "ECO: $pin_buffers buffers at the moved pins"
+report_corners "fill pins moved"
+report_ports "fill pins moved"
 report_checks -path_delay max -to $fill_ends -group_path_count 5 -endpoint_path_count 1 -corner SS \
     -fields {slew cap fanout} -digits 1 > [report_file eco_fill_paths_moved.txt]
-report_checks -path_delay min -group_path_count 10 -format end -corner SS > [report_file eco_hold_ends_moved.txt]
+report_checks -path_delay min -group_path_count 10 -format end -corner FF > [report_file eco_hold_ends_moved.txt]
 
-# Repairs on placement estimates. On the global routes of this database repair_design stops at once
-# with EST-0104 (inconsistent parasitics state).
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 # Buffer removal is left out: in run revb-top-6 it took out 1,167 of revision A's hold buffers
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $repeater_wire_length
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $dont_use
 set restored 0
 dict for {name master} $frozen {
@@ -176,6 +242,13 @@ dict for {name master} $frozen {
     incr restored
 }
 puts "ECO: $restored registers or clock cells given their masters back"
+report_corners "ECO, repaired"
+report_ports "ECO, repaired"
+report_checks -path_delay max -to $fill_ends -group_path_count 5 -endpoint_path_count 1 -corner SS \
+    -fields {slew cap fanout} -digits 1 > [report_file eco_fill_paths.txt]
+report_checks -path_delay max -to $digit_outputs -group_path_count 5 -endpoint_path_count 1 -corner SS \
+    -fields {slew cap fanout} -digits 1 > [report_file eco_digit_paths.txt]
+report_checks -path_delay min -group_path_count 10 -format end -corner FF > [report_file eco_hold_ends.txt]
 
 # Only new and resized cells are placed, and only their nets and the pins' are routed again
 eco_legalize $before
@@ -185,14 +258,4 @@ set stream [open [report_file eco_rerouted_nets.txt] w]
 puts $stream [join $released \n]
 close $stream
 puts "ECO: [llength $released] nets to route again"
-global_route -allow_congestion -congestion_iterations 0 -congestion_report_file [report_file eco_congestion.rpt]
-estimate_parasitics -global_routing
-report_corners "ECO, global routes"
-report_ports "ECO, global routes"
-report_checks -path_delay max -to $fill_ends -group_path_count 5 -endpoint_path_count 1 -corner SS \
-    -fields {slew cap fanout} -digits 1 > [report_file eco_fill_paths.txt]
-report_checks -path_delay max -to $digit_outputs -group_path_count 5 -endpoint_path_count 1 -corner SS \
-    -fields {slew cap fanout} -digits 1 > [report_file eco_digit_paths.txt]
-report_checks -path_delay min -group_path_count 10 -format end -corner FF > [report_file eco_hold_ends.txt]
-
 write_db $::build_dir/6_1_eco.odb

@@ -73,12 +73,13 @@ $(REVB_SLICE_VIEWS)/ksd_slice.lef: $(REVB_SLICE_BUILD)/6_final.gds flow/common/v
 
 # Top: the ECO through the global routes of the changed nets, on the revision B slice's views, then its
 # detailed routes in a session of their own, then the final stage of revision A's flow
-REVB_TOP_ECO = eco/ksd_top_revb.tcl eco/changes.tcl eco/ksd_top_revb_config.tcl constraints/ksd_top_revb.sdc \
+REVB_TOP_ECO = eco/ksd_top_revb.tcl eco/changes.tcl eco/spef_drop_nets.py eco/ksd_top_revb_config.tcl constraints/ksd_top_revb.sdc \
 	flow/ksd_top/flow_constraints.tcl
 revb-top-global: $(REVB_TOP_BUILD)/6_1_eco.odb
 $(REVB_TOP_BUILD)/6_1_eco.odb: $(REVB_TOP_FROM)/6_final.gds $(REVB_SLICE_VIEWS)/ksd_slice.lef $(REVB_TOP_ECO)
 	mkdir -p $(@D)
 	cp $(REVB_TOP_FROM)/6_final.odb $(@D)/0_start.odb
+	cp $(REVB_TOP_FROM)/6_final.spef $(@D)/0_start.spef
 	cp $(REVB_TOP_FROM)/1_synth.v $(@D)/1_synth.v
 	$(call revb_run,TOP,6_1_eco,,eco/ksd_top_revb.tcl)
 

@@ -111,6 +111,12 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::build_dir/6_2_route_detail.spef
+
+# Every net first gets an estimate from placement, which the extraction then replaces, so that the
+# repairs estimate the nets that they make in the same way. With the extraction alone they were timed
+# without wires; an estimate made after reading the SPEF stops the resizer (EST-0104), and one from
+# global routes stops it where a route misses a slice pin (RSZ-0074), since the slices are blocks here.
+estimate_parasitics -placement
 foreach corner $corners {
     read_spef -corner $corner $::build_dir/6_2_route_detail.spef
 }
@@ -121,16 +127,16 @@ read_constraints $sdc_file
 relax_scan_enable
 report_corners "detailed route, extracted"
 
-# The nets from the input ports to their port buffers are left alone. The repairs time the nets that
-# they make without wires (an estimate from placement stops them with EST-0104 beside the SPEF), and on
-# run top-eco-8 the hold repair put HB4xp67 cells between fill inputs and port buffers that stand up to
-# 134 um from their pins: 276 ps and 0.41 ns of slew at SS on the 67 um that one of them drove.
+# The nets from the input ports to their port buffers are left alone by the hold repair. On run
+# top-eco-8, whose repairs timed new nets without wires, it put HB4xp67 cells between fill inputs and
+# port buffers that stand up to 134 um from their pins: 276 ps and 0.41 ns of slew at SS on the 67 um
+# that one of them drove. The slew repair may still buffer them (0.39 ns at input62/A on run
+# top-eco-8b, where they were held for all repairs).
 set port_nets {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
     lappend port_nets [get_nets [[$bterm getNet] getName]]
 }
-set_dont_touch $port_nets
 report_check_types -max_slew -max_capacitance -violators -corner SS > [report_file eco_before_slew.txt]
 report_check_types -min_pulse_width -violators -corner SS > [report_file eco_before_pulse.txt]
 
@@ -166,6 +172,7 @@ repair_tie_fanout -separation 1 [join [list [lindex $tie_high 0] [lindex $tie_hi
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $repeater_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_delay_cells]
+set_dont_touch $port_nets
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $dont_use
 
