@@ -146,8 +146,9 @@ set clock_gate_max_sinks 128
 # Repair margins in ps, and in percent for slew and capacitance
 set setup_margin 15
 set hold_margin 15
-# The timing ECO on the detailed routes repairs hold to a smaller margin (eco.tcl)
-set eco_hold_margin 5
+# The timing ECO on the detailed routes repairs hold to a smaller margin (eco.tcl). With 5 ps, a fill
+# input at +5.0 ps at FF in the repair came out at -2.7 ps once routed (run top-eco-8b).
+set eco_hold_margin 10
 # Clock pins over this slew at SS get a leaf buffer in the ECO (sign-off: 60 ps at TT), and port
 # registers whose clock comes more than the target before the port registers' mean one stage later
 # (sign-off: 47.15 ps either way). With 70 ps, 11 pins that read under it before the ECO came out at
