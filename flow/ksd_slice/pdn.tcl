@@ -35,6 +35,60 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# M4 pads on the macro rails. pdngen fills each M4-M5 via to the rail's height of 0.096 um, four M4
+# widths, and the kit deck's M4.W.3 allows only odd multiples of the width. The macros have no
+# layout, so in the GDS the pads stand alone and each one breaks the rule. We rebuild every such
+# via with one row of cuts in a pad one width lower (0.072 um), which stays inside the rail.
+set block [ord::get_db_block]
+set m4_width [[[ord::get_db_tech] findLayer M4] getWidth]
+set rebuilt {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+            set via [$box getBlockVia]
+            set pad [lsearch -inline -exact -index 0 [lmap shape [$via getBoxes] {
+                list [[$shape getTechLayer] getName] [$shape getDY]
+            }] M4]
+            if {$pad eq "" || [lindex $pad 1] % (2 * $m4_width) != 0} continue
+            lappend rebuilt [list $swire $box $via [expr {[lindex $pad 1] - $m4_width}]]
+        }
+    }
+}
+foreach entry $rebuilt {
+    lassign $entry swire box via height
+    set name [$via getName]_pad$height
+    set narrow [$block findVia $name]
+    if {$narrow eq "NULL"} {
+        set narrow [odb::dbVia_create $block $name]
+        foreach shape [$via getBoxes] {
+            if {[[$shape getTechLayer] getName] eq "M4"} {
+                set middle [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            }
+        }
+        set cuts {}
+        foreach shape [$via getBoxes] {
+            set layer [$shape getTechLayer]
+            if {[$layer getName] eq "M4"} {
+                odb::dbBox_create $narrow $layer [$shape xMin] [expr {$middle - $height / 2}] [$shape xMax] [expr {$middle + $height / 2}]
+            } elseif {[$layer getType] eq "CUT"} {
+                set cut [list [$shape xMin] [$shape xMax] [$shape getDY]]
+                if {$cut in $cuts} continue
+                lappend cuts $cut
+                set half [expr {[$shape getDY] / 2}]
+                odb::dbBox_create $narrow $layer [$shape xMin] [expr {$middle - $half}] [$shape xMax] [expr {$middle + $half}]
+            } else {
+                odb::dbBox_create $narrow $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }
+        }
+    }
+    lassign [$box getViaXY] x y
+    set type [$box getWireShapeType]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $narrow $x $y $type
+}
+puts "M4 pads narrowed: [llength $rebuilt]"
+
 # Every supply pin on its net, and both nets joined from pin to rail
 check_supply_pins
 foreach net {VDD VSS} {
