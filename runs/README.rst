@@ -337,6 +337,15 @@ without macros, in um2.
      - -
      - -
      - 2,955 changed instances of 48,320
+   * - slice-m4-pads (power grid alone, with the kit's M3 to M5 rules run flat)
+     - bffffa3
+     - power grid; also slice-eighth-route's routed database with its vias rebuilt
+     - -
+     - -
+     - -
+     - -
+     - M4.W.3 0 (33,776 before)
+     - -
 
 Function runs of the sign-off command:
 
@@ -437,6 +446,9 @@ Records
   its whole sign-off run passes 23 checks and fails slack, electrical, clocks
   and ir, which stand in ``signoff/pending``. Its figures are recorded in
   ``runs/signoff.csv``.
+* ``slice_m4_pads.rst``: the M4 via pads on the macro rails, why the
+  slice's own DRC does not see them, the narrower pads and an IR estimate
+  (run slice-m4-pads).
 
 Mutants, first draw
 ^^^^^^^^^^^^^^^^^^^
