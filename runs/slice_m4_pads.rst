@@ -67,6 +67,10 @@ Results
      - M4.S.3 26, M4.S.4 22, M4.S.5 2,822, M5.S.5 312, V4.M5.AUX.2 25,658
 
 The flow's own GDS of ``slice-eighth-route`` gives 32,342 M4.W.3 markers.
+The detailed router's checker (``drt::check_drc`` on the whole die, which
+also reports markers at its tile edges) finds the same 229 markers on the
+routed database before and after the vias were rebuilt, all on signal
+nets.
 The 19 supply pin shapes per net, every strap and rail, and the via count
 (29,999 on VDD, 30,620 on VSS) of ``3_pdn.odb`` are the same as before.
 
@@ -102,5 +106,7 @@ Not run
 
 No slice has been placed, routed or signed off with the new grid, so
 routing, timing, sign-off IR, DRC and LVS of such a slice, and the top's
-DRC on it, are still to be run. The IR figures above are estimates on a
+DRC on it, are still to be run. The kit's whole deck was started flat on
+the power grid's GDS and stopped after 22 minutes in the V1 rules, so the
+layers below M3 were not compared, but the change draws nothing there. The IR figures above are estimates on a
 database whose vias were rebuilt after routing.
