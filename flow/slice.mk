@@ -41,7 +41,7 @@ slice-views: $(SLICE_BUILD)/views/ksd_slice.lef
 
 $(SLICE_BUILD)/%.key: slice-force
 	@mkdir -p $(@D)
-	@sha256sum $(SLICE_KEY_$*) > $@.new
+	@sha256sum $(SLICE_KEY_$*) | sed 's| $(SLICE_BUILD)/| |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE_BUILD)/2_floorplan.key: $(SLICE_BUILD)/1_synth.key
