@@ -184,9 +184,52 @@ The flow's final report, which matched sign-off within 1.3 ps on
      - +1.1 ps
      - -2.4 ps (TNS -3.5 ps)
 
-Port registers lie -42.5 to +34.2 ps about the mean at SS. Sign-off, the
-flat check and the pictures have not yet been run on ``top-eco-8b``: the
-disk filled during its final stage, which was run again, and no time was
-left. The ``top-eco-8`` row of the final report
-was read with the SDC before the parasitics, so it is not comparable to
-sign-off's.
+Port registers lie -42.5 to +34.2 ps about the mean at SS. The
+``top-eco-8`` row of the final report was read with the SDC before the
+parasitics, so it is not comparable to sign-off's.
+
+Sign-off of ``top-eco-8b``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off folder holds ``top-route-8``'s synthesis netlist and this
+run's final files (the ECO does not synthesize again). Two groups were run
+side by side with the slice views of ``slice-third-route``, which this top
+holds: ``--only slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics -j 6``
+(29 minutes) and ``--only lock,size,structure,equiv,rtl,lvs,routing -j 4``
+(30 minutes). DRC, IR, power and the simulation checks were not run.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst input62/A 0.3896 ns (at most 0.32)
+   OPEN  slack        34 of 36 items passed
+           fail hold/func/FF: -0.002669 ns (at least 0), fill_data[973] to
+           u_fill_distributor.ingress_data[973]$_DFF_P_/D; 2 of 13754 endpoints miss, by 0.005105 ns in all
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/TT: 72.748 ps (at most 60), u_register_file.strobe_full_q$_DFFE_PP_/CLK; 9 of 5984 pins over
+   figures: period_ns=0.943 setup_slack_ns=0.012135 hold_slack_ns=-0.002669
+
+Lock, size, structure, equivalence, RTL, LVS, routing, SDC, constrained,
+exceptions, corners and parasitics pass, and so do port-register skew and
+setup (+12.1 ps, as the flow's report). The three misses:
+
+- Hold at FF on ``fill_data[973]``: the repair left the path at +5.0 ps,
+  its margin, and the route took 7.7 ps. The ECO's hold margin is now
+  10 ps (commit 8c58fbf).
+- Slew at ``input62/A``, the port buffer of ``fill_data[125]``: its port
+  net runs long from the route stage, and this ECO held every port net
+  from every repair. It now holds them only during the hold repair
+  (commit 44e30c8), and estimates the nets that it makes from placement
+  under the SPEF (see ``runs/revb_top_9.rst``), so the hold buffers of
+  ``top-eco-8`` would now be timed with their wires.
+- Clock-pin slew: 9 pins, the same leaves as ``top-eco-8``; the threshold
+  of 50 ps (commit 977d6e4) has not yet been run.
+
+``make check-flat`` on this top (``build/checks/flat_r8e3``, cores 13 and
+14): func setup +1.5 ps at SS and +138.0 ps at FF; hold +1.1 ps at SS and
+-7.2 ps at FF at ``gen_slice[3].u_slice/credit_n_q``, the slice input
+behind the ECO's delay cell, which passes in sign-off through the slice's
+Liberty view; shift hold -6.0 ps at FF at the same
+register; DR-12 skew -35.9 ps at SS (limit 30 ps) and -4.1 ps at FF.
+Under the revision B budgets this layout reads -63.7 ps at the fill
+inputs and +43.8 ps at the digit outputs at SS.

@@ -29,27 +29,24 @@ brought up to date; the whole run was not repeated after that.
 slice of the picture above, was SIGNOFF OPEN on setup, hold and port skew
 instead.
 
-The top is run `top-eco-8` (commit 99064c1, `runs/top_eco_8.rst`): the
+The top is run `top-eco-8b` (commit 97232d1, `runs/top_eco_8.rst`): the
 timing ECO stage on the clean detailed route of `top-route-8` (commit
 3232fb3, `runs/top_route_8.rst`). The stage repairs on the extracted
 routes and then routes the whole top again on the route stage's guides,
-with new guides only for the 348 changed nets; its detailed route
-converged to 0 markers in four passes (80 minutes, 23.7 GB). Sign-off was
-run in parts, without DRC: lock, size, structure, equivalence, RTL,
-routing, LVS and the port registers' clock arrival pass; hold at SS and
-TT passes, and at FF one endpoint misses by 1.9 ps (15 crossings from
-`clk` to `axi_clk` missed by up to 53.1 ps before). Setup is open at
--101.8 ps on 8 fill inputs, where the ECO's hold repair put a hold buffer
-before each port buffer and timed it without its wire; the stage now
-leaves those nets alone: routed so in run `top-eco-8b`, the flow's final
-report (which matched sign-off within 1.3 ps on `top-route-8`) reads +12.1
-ps setup and +1.1 ps hold at SS and -2.4 ps hold at FF, but sign-off has
-not yet been run on it. Clock-pin slew on `top-eco-8` is 72.7
-ps at TT on 11 pins (152.3 ps on 18 before) and signal slew is over on 6
-pins of the same fill inputs. Every miss stands in `signoff/pending`. The
-flow's extracted timing now matches sign-off's within 1.3 ps, since it
-reads the SDC after the parasitics and gives the cuts their resistance.
-The top's IR share reads 1.40% VDD and 1.74% VSS on `top-route-8`,
+with new guides only for the changed nets; its detailed route converged
+to 0 markers in 65 minutes (23.6 GB). Sign-off was run in two groups,
+without DRC: setup passes (+12.1 ps at SS), and so do lock, size,
+structure, equivalence, RTL, routing, LVS, the port registers' clock
+arrival and hold at SS and TT. Open are hold at FF (-2.7 ps on 2 fill
+inputs, which the repair left at its 5 ps margin), slew on one fill
+input's port net (0.390 ns) and clock-pin slew (72.7 ps at TT on 9
+pins). The flat check adds -7.2 ps of hold at FF inside slice 3 and 35.9
+ps of DR-12 skew at SS. The first run, `top-eco-8`, missed setup by
+101.8 ps where its hold repair had put buffers before fill port buffers
+and timed them without wires. The ECO now times the nets that it makes
+from placement estimates under the extraction, repairs hold to 10 ps and
+buffers long port nets (commits 44e30c8 and 8c58fbf); that stage has not
+yet been run. Every miss stands in `signoff/pending`. The top's IR share reads 1.40% VDD and 1.74% VSS on `top-route-8`,
 within its 2.0%. The scan shift and four-state reset simulations pass on
 the routed netlists of both levels (`top-route-8`). Note that the top of
 these runs was built on, and holds, the slice of `slice-third-route`;
@@ -104,19 +101,19 @@ estimates.
 | Slice utilization, routed | 53% | 52.7% | slice-sixth-route |
 | Static IR drop, slice | 1.0% | 0.686% VDD, 0.643% VSS with no macro halo and M5 straps every 3.6 um (slice-third-route: 1.11% and 3.42%) | slice-eighth-route |
 | Slice DRC and LVS | clean | clean | slice-eighth-route |
-| Top setup at SS, routed (sign-off, func mode) | 0 ps | -101.8 ps on 8 of 13,757 endpoints (TNS -518.1 ps), fill inputs behind hold buffers that the ECO put before their port buffers; top-route-8 before the ECO: -60.6 ps | top-eco-8, sign-off timing group |
-| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | pass, pass, -1.9 ps on one endpoint; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps on 15 crossings from `clk` to `axi_clk` | top-eco-8, sign-off timing group |
-| Top port registers about the mean clock arrival | 47.15 ps | pass at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-eco-8, sign-off clocks |
-| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | -101.8 ps, +138.0 ps; hold +0.3 ps, -1.9 ps; shift passes at SS | top-eco-8, `make check-flat` |
-| Revision B budgets in flat timing at SS (fill 50%, digits 55%) | 0 ps | fill inputs -196.1 ps (the same fill inputs), digit outputs +42.9 ps; top-route-8: -68.3 ps and +42.3 ps | top-eco-8, `make check-flat` |
-| Slices' registers against the top's port registers (DR-12) | 30 ps | -35.7 ps (SS), -4.1 ps (FF) | top-eco-8, `make check-flat` |
+| Top setup at SS, routed (sign-off, func mode) | 0 ps | +12.1 ps (top-eco-8: -101.8 ps on 8 fill inputs behind hold buffers timed without wires; top-route-8 before the ECO: -60.6 ps) | top-eco-8b, sign-off timing group |
+| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | pass, pass, -2.7 ps on 2 fill inputs; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps on 15 crossings from `clk` to `axi_clk` | top-eco-8b, sign-off timing group |
+| Top port registers about the mean clock arrival | 47.15 ps | pass at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-eco-8b, sign-off clocks |
+| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | +1.5 ps, +138.0 ps; hold +1.1 ps, -7.2 ps (inside slice 3, at its credit input); shift hold -6.0 ps at FF | top-eco-8b, `make check-flat` |
+| Revision A's top under the revision B budgets, flat at SS (fill 50%, digits 55%) | 0 ps | fill inputs -63.7 ps, digit outputs +43.8 ps; top-eco-8: -196.1 ps and +42.9 ps | top-eco-8b, `make check-flat` |
+| Slices' registers against the top's port registers (DR-12) | 30 ps | -35.9 ps (SS), -4.1 ps (FF) | top-eco-8b, `make check-flat` |
 | Channels between slices | at most 12 um | 11.6 um widest | top-route-8, `make check-physical` |
 | SLVT share, whole block (8 slices and the top) | at most 28% | 3.34% of 214,587 cells | top-route-8, `make check-physical` |
-| Top clock-pin slew | 60 ps at TT | 72.7 ps at TT on 11 of 5,984 pins (top-route-8: 152.3 ps on 18 pins; top-route-4: 554.4 ps on 107) | top-eco-8, sign-off clocks |
-| Top slew | 0.32 ns | 6 pins over at SS, worst 0.414 ns, on the same fill-input paths (top-route-8: 11 pins, 0.394 ns; top-route-4: 654 pins, 1.803 ns) | top-eco-8, sign-off electrical |
+| Top clock-pin slew | 60 ps at TT | 72.7 ps at TT on 9 of 5,984 pins (top-route-8: 152.3 ps on 18 pins; top-route-4: 554.4 ps on 107) | top-eco-8b, sign-off clocks |
+| Top slew | 0.32 ns | 1 pin over at SS, 0.390 ns, the port net of `fill_data[125]` (top-eco-8: 6 pins, 0.414 ns; top-route-4: 654 pins, 1.803 ns) | top-eco-8b, sign-off electrical |
 | Static IR drop, top, each slice's 136.8 mW spread over its supply vias (`make check-top-ir`) | 2.0% | 1.396% VDD, 1.742% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%) | top-route-8, `make check-physical` |
-| Top routing | no violations | 0 router markers after pass 3 of the ECO's route; sign-off routing passes | top-eco-8, sign-off routing |
-| Top DRC, LVS | clean | LVS passes; DRC not run on this top (top-route-4: M4.W.3 29,139, which are M4 via pads of the slice's grid, and 160 at edge pins) | top-eco-8, sign-off lvs; top-route-4 |
+| Top routing | no violations | 0 router markers after the ECO's route; sign-off routing passes | top-eco-8b, sign-off routing |
+| Top DRC, LVS | clean | LVS passes; DRC not run on this top (top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, which the slice grid now narrows, and 160 at edge pins) | top-eco-8b, sign-off lvs; top-route-4 |
 | Revision B, changed instances | at most 10% of each database | slice 0 of 26,739; top 2,955 of 48,320 (6.12%), before its detailed route | revb-slice-5, revb-top-7, `make check-revb-changes` |
 | Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ; top, before its detailed route: 909 of 11,984 over 0.5 ps, up to 3.4 ps earlier, and 0 differ once revision A loses the wires of the same 4,174 nets (not judged until routed) | revb-slice-5, revb-top-7, `make check-revb-latency` |
 | Revision B, top at its moved fill pins and digit outputs (global routes, estimates) | 0 ps at 50% and 55% | fill -106.6 ps, digits -14.5 ps at SS | revb-top-7 |
@@ -132,7 +129,7 @@ The sign-off command judges each level. The project's own scripts, run by
 | `make check-window` | the testbench's eleven runs on the RTL with a monitor on the bank macros' pins: in every cycle each slice reads exactly the plan's read window and writes exactly its next fill pair, at each half's banks and addresses (the sign-off's bench may not look inside the design) | pass, 11 runs; its `-fails` twin, bank pair 3 also reading beyond the window, fails in 6 of them (commit bff3ba0) |
 | `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists: slice chains of 802 to 804 flops; at the top, slice chains of 804 to 806 and the top's own of 804 to 1,479 (top-route-8) |
 | `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (top-route-8); failed on the placed top before the AXI response bits gained a reset |
-| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-eco-8): setup at SS, hold at FF, revision B fill budget and DR-12 skew at SS; see the table above |
+| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-eco-8b): hold at FF in func and shift, revision B fill budget and DR-12 skew at SS; see the table above |
 | `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0, top 2,955 of 48,320 before its detailed route |
 | `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass; top not judged until routed (before its detailed route: 909 of 11,984 figures over 0.5 ps, none once revision A loses the same nets' wires) |
 | `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | with the slice of slice-third-route, which the top of top-route-8 holds: fail on the slice's IR share (1.11% / 3.42%) and the VSS total (5.16%), while the top's share (1.40% / 1.74%), utilization, channels, pin sides and Vt mix pass; on slice-sixth-route the slice's items pass (0.663% / 0.628%), not yet run with a top built on it |
