@@ -140,6 +140,30 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
+# Delay from a driver to a group of its sinks, and their slew, at each corner: {corner {min|max {ps ps}}}
+proc wire_to_pins {driver pins} {
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set start(min) [::clock_arrival::edges [lindex [$driver vertices] 0] rise min]
+    set start(max) [::clock_arrival::edges [lindex [$driver vertices] 0] rise max]
+    set wire {}
+    foreach corner $::corners {
+        set scene [list [sta::find_scene $corner]]
+        foreach side {min max} {
+            set delays {}
+            set slews {}
+            foreach pin $pins {
+                set vertex [lindex [$pin vertices] 0]
+                set arrival [dict get [::clock_arrival::edges $vertex rise $side] [list clk $corner rise]]
+                lappend delays [sta::time_sta_ui [expr {$arrival - [dict get $start($side) [list clk $corner rise]]}]]
+                lappend slews [sta::Vertex_slew_scenes_string $vertex rise $scene $side 0 4]
+            }
+            dict set wire $corner $side [list [tcl::mathfunc::$side {*}$delays] [tcl::mathfunc::$side {*}$slews]]
+        }
+    }
+    return $wire
+}
+
 # Clock pins over clock_pin_slew at SS, grouped within clock_group_span of the group's first pin, get a
 # leaf buffer of their own at the group's centre. Sign-off holds clock pins to 60 ps at TT, and we build
 # for it at SS. The tree builder could not place some leaf buffers over the banks and legalized them
@@ -183,6 +207,9 @@ foreach net [$block getNets] {
         set cx [ord::dbu_to_microns [expr {$sx / [llength $group]}]]
         set cy [ord::dbu_to_microns [expr {$sy / [llength $group]}]]
         set pins [lmap entry $group {sta::find_pin [[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]}]
+        set driver [$net getFirstOutput]
+        set driver_pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        set wire [wire_to_pins $driver_pin $pins]
         incr leaf_buffers
         insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -location [list $cx $cy] \
             -buffer_name eco_clkbuf_$leaf_buffers -net_name eco_clknet_$leaf_buffers
@@ -190,6 +217,20 @@ foreach net [$block getNets] {
         set leaf [[lindex $group 0 0] getNet]
         if {$leaf eq "NULL" || $leaf eq $net} { stop "insert_buffer did not take the sinks of [$net getName]" }
         $leaf setSigType CLOCK
+
+        # The buffer's input has no node in the extracted net, so it would be timed with neither the wire
+        # delay nor the slew that its sinks had (in run slice-eighth-route the hold repair read +10.1 ps
+        # at FF behind eco_clkbuf_5 and the routed slice -27.7 ps). The routes of the driver's net stay,
+        # so the buffer's input takes the old wire's delay and slew at the sinks.
+        set buffer [[$leaf getFirstOutput] getInst]
+        set input [sta::find_pin [$buffer getName]/A]
+        foreach corner $corners {
+            foreach side {min max} {
+                lassign [dict get $wire $corner $side] delay slew
+                set_assigned_delay -net -scene $corner -$side -from $driver_pin -to $input $delay
+                set_assigned_transition -scene $corner -$side $slew $input
+            }
+        }
         puts [format "clock leaf %s: %d pins up to %.1f ps get eco_clkbuf_%d at (%.1f, %.1f)" [$net getName] \
             [llength $group] [tcl::mathfunc::max {*}[lmap entry $group {lindex $entry 3}]] $leaf_buffers $cx $cy]
     }
@@ -208,6 +249,37 @@ set_dont_use $dont_use
 report_corners "repaired on the detailed routes"
 report_checks -path_delay max -group_path_count 20 -format end -corner SS > [report_file eco_setup_ends.txt]
 report_checks -path_delay min -group_path_count 20 -format end -corner FF > [report_file eco_hold_ends.txt]
+
+# repair_design plans its buffers on each net's Steiner tree, not on its routes, so a net that the route
+# stage's global router took far around keeps its slew: u_crossbar.lanes[0].picked[27] runs 369 um
+# between pins 48 um apart and reads 0.906 ns at its load. Nets still over repair_design's own target
+# (the standard cells' 320 ps less slew_margin) lose their wires and guides here and get a new global
+# route in the guides step. The limit is set last, because it also holds the macros' pins, which keep
+# their own.
+set slew_limit 320
+set_max_transition [expr {$slew_limit * (100 - $slew_margin) / 100.0}] [current_design]
+report_check_types -max_slew -max_capacitance -violators -no_line_splits > [report_file eco_design_slew.txt]
+set released {}
+set stream [open [report_file eco_design_slew.txt]]
+foreach line [split [read $stream] \n] {
+    if {![string match "*(VIOLATED)" $line]} continue
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$pin eq "NULL"} {
+        set net [get_nets -of_objects [get_ports [lindex $line 0]]]
+    } elseif {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        continue
+    } else {
+        set net [get_nets -of_objects $pin]
+    }
+    set net [sta::sta_to_db_net $net]
+    if {[dict exists $released [$net getName]]} continue
+    dict set released [$net getName] 1
+    $net clearGuides
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "released [$net getName] for [lindex $line 0] at [lindex $line 2] ps"
+}
+close $stream
+puts "nets released for a new global route: [dict size $released]"
 
 # Legalize the new and resized cells around the others, held in place
 set held {}
@@ -237,7 +309,8 @@ set rerouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]
+        || [dict exists $released $name]}]
     if {!$changed} {
         foreach iterm [$net getITerms] {
             if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
