@@ -254,7 +254,7 @@ report_checks -path_delay min -group_path_count 20 -format end -corner FF > [rep
 # stage's global router took far around keeps its slew: u_crossbar.lanes[0].picked[27] runs 369 um
 # between pins 48 um apart and reads 0.906 ns at its load. Nets still over repair_design's own target
 # (the standard cells' 320 ps less slew_margin) lose their wires and guides here and get a new global
-# route in the guides step. The limit is set last, because it also holds the macros' pins, which keep
+# route in the guides step, as the changed nets do. The limit is set last, because it also holds the macros' pins, which keep
 # their own.
 set slew_limit 320
 set_max_transition [expr {$slew_limit * (100 - $slew_margin) / 100.0}] [current_design]
@@ -274,8 +274,6 @@ foreach line [split [read $stream] \n] {
     set net [sta::sta_to_db_net $net]
     if {[dict exists $released [$net getName]]} continue
     dict set released [$net getName] 1
-    $net clearGuides
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     puts "released [$net getName] for [lindex $line 0] at [lindex $line 2] ps"
 }
 close $stream
@@ -296,7 +294,11 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Nets whose pins changed, or whose cells changed or moved, get new guides
+# Nets whose pins changed, or whose cells changed or moved, get new guides. global_route passes over a
+# net that still has wires and keeps its old guides, so they lose their wires and guides here (in run
+# slice-eighth-route 130 of the 227 changed nets kept their old guides, and the new wire buffer wire7111
+# read 0.343 ns at its input behind a net that still ran 180 um for 36 um). Clock nets keep theirs,
+# because the leaf buffers above are timed with the old wire.
 set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -319,7 +321,12 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$changed} { lappend rerouted $name }
+    if {!$changed} continue
+    lappend rerouted $name
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* $name] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        $net clearGuides
+    }
 }
 puts "ECO: [dict size $changed_insts] new or changed cells, [llength $rerouted] nets to route again"
 set stream [open $changed_list w]
