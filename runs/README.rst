@@ -157,6 +157,16 @@ without macros, in um2.
      - 0
      - 3,235
 
+   * - slice-ninth-route (ECO: leaf buffers timed with their driver's wire, detoured and changed nets routed afresh)
+     - 815a8ac
+     - routed, GDS, views; whole sign-off PASS (28 pass)
+     - +11.6
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 3,240
+
    * - top-route-1
      - 960969c
      - clock trees; routing stopped in pin access
@@ -433,6 +443,10 @@ Records
   reference register in the flow, and the eighth route, which routes the
   whole slice again on the detailed route's guides (runs slice-seventh-route
   and slice-eighth-route).
+* ``slice_ninth_route.rst``: the repair stage's new clock leaf buffers timed
+  with their driver's old wire, and the nets that the route stage's global
+  router took far around, which ``repair_design`` cannot see, routed afresh
+  with every changed net; hold and slew pass (run slice-ninth-route).
 * ``slice_second_route.rst``: the slice with one modulus register per lane;
   its whole sign-off run passes 23 checks and fails slack, electrical, clocks
   and ir, which stand in ``signoff/pending``. Its figures are recorded in

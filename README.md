@@ -13,21 +13,18 @@ at 1.06 GHz in an L-shaped outline around the array.
 ![Routed ksd_top, run top-route-8 (before its ECO)](runs/ksd_top_route.png)
 
 **Status: not signed off.** Both levels are routed to GDS, and hand-off
-views were built for `slice-sixth-route`, `slice-eighth-route` and
-`top-route-8`. The slice is run `slice-eighth-route` (commit 5237233,
-`runs/slice_seventh_route.rst`): its power grid has no macro halo and M5
-straps every 3.6 um, and its repair stage is an ECO on the extracted
+views were built for `slice-sixth-route`, `slice-eighth-route`,
+`slice-ninth-route` and `top-route-8`. The slice is run
+`slice-ninth-route` (commit 815a8ac, `runs/slice_ninth_route.rst`), and its
+whole sign-off run says SIGNOFF PASS. Its power grid has no macro halo and
+M5 straps every 3.6 um, and its repair stage is an ECO on the extracted
 detailed routes that routes the whole slice again on the routed
-database's guides, with new guides only for the 227 changed nets (0
-markers after five passes). Its whole sign-off run fails on hold (-27.7
-ps at FF on two crossbar scan inputs, behind a leaf buffer that the ECO
-timed without its wire) and on slew (17 pins, worst 0.906 ns, left from the
-route stage); setup, port skew, clock-pin slew, IR, DRC and LVS pass. It
-also failed on a stale pending row and the record figure, which were then
-brought up to date; the whole run was not repeated after that.
-`slice-sixth-route` (commit 5fc5eb2, `runs/slice_fifth_route.rst`), the
-slice of the picture above, was SIGNOFF OPEN on setup, hold and port skew
-instead.
+database's guides. New guides go to the 337 changed nets, among them the
+15 nets that the route stage's global router took far around and
+`repair_design` could not repair, and the new clock leaf buffers are
+timed with their driver's old wire (0 markers after six passes). The top
+is not yet built on this slice. `slice-sixth-route` (commit 5fc5eb2,
+`runs/slice_fifth_route.rst`) is the slice of the picture above.
 
 The top is run `top-eco-8` (commit 99064c1, `runs/top_eco_8.rst`): the
 timing ECO stage on the clean detailed route of `top-route-8` (commit
@@ -96,14 +93,14 @@ estimates.
 | First beat after the last fill beat | 18 cycles | 12 | bench `+test=latency` |
 | Bench runs, coverage | 90% lines and branches | 15 runs pass; 100% lines, 213 of 214 branches | function-scan-stages; whole sign-off (commit b369a80) |
 | Mutants caught (top; slice) | 26 of 30 and 14 of 20 | 28 and 18; 30 and 14 | ci-side-by-side (commit 93e305c, `make test`) |
-| Slice setup at SS, routed (sign-off) | 0 ps | +13.0 ps (slice-sixth-route: -6.9 ps on 5 fill inputs) | slice-eighth-route |
-| Slice hold at SS and FF, routed (sign-off) | 0 ps | -5.6 ps, -27.7 ps on 2 crossbar scan inputs behind the ECO's new leaf buffer (slice-sixth-route: -17.2 ps, -35.1 ps on 5 endpoints) | slice-eighth-route |
-| Slice port registers about the mean clock arrival | 47.15 ps | up to 43.5 ps at SS (slice-sixth-route: 47.58 ps, 1 of 741 over) | slice-eighth-route |
-| Slice slew, clock-pin slew | Liberty limits; 60 ps at TT | 17 pins over 0.32 ns at SS, worst 0.906 ns at a crossbar register's D, left from the route stage; 39.4 ps at most (slice-sixth-route: 0 pins over, 24.4 ps) | slice-eighth-route |
+| Slice setup at SS, routed (sign-off) | 0 ps | +11.6 ps (slice-eighth-route: +13.0 ps) | slice-ninth-route |
+| Slice hold at SS and FF, routed (sign-off) | 0 ps | +27.7 ps, +6.3 ps (slice-eighth-route: -5.6 ps, -27.7 ps on 2 crossbar scan inputs behind the ECO's new leaf buffer) | slice-ninth-route |
+| Slice port registers about the mean clock arrival | 47.15 ps | up to 42.4 ps at SS (slice-sixth-route: 47.58 ps, 1 of 741 over) | slice-ninth-route |
+| Slice slew, clock-pin slew | Liberty limits; 60 ps at TT | 0 pins over 0.32 ns, worst 0.311 ns at SS; 43.4 ps at most (slice-eighth-route: 17 pins over, worst 0.906 ns) | slice-ninth-route |
 | SLVT share of cells | at most 28% | 3.9% (slice, routed) | slice-sixth-route |
 | Slice utilization, routed | 53% | 52.7% | slice-sixth-route |
-| Static IR drop, slice | 1.0% | 0.686% VDD, 0.643% VSS with no macro halo and M5 straps every 3.6 um (slice-third-route: 1.11% and 3.42%) | slice-eighth-route |
-| Slice DRC and LVS | clean | clean | slice-eighth-route |
+| Static IR drop, slice | 1.0% | 0.686% VDD, 0.643% VSS with no macro halo and M5 straps every 3.6 um (slice-third-route: 1.11% and 3.42%) | slice-ninth-route |
+| Slice DRC and LVS | clean | clean | slice-ninth-route |
 | Top setup at SS, routed (sign-off, func mode) | 0 ps | -101.8 ps on 8 of 13,757 endpoints (TNS -518.1 ps), fill inputs behind hold buffers that the ECO put before their port buffers; top-route-8 before the ECO: -60.6 ps | top-eco-8, sign-off timing group |
 | Top hold at SS, TT and FF, routed (sign-off) | 0 ps | pass, pass, -1.9 ps on one endpoint; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps on 15 crossings from `clk` to `axi_clk` | top-eco-8, sign-off timing group |
 | Top port registers about the mean clock arrival | 47.15 ps | pass at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-eco-8, sign-off clocks |
