@@ -32,6 +32,11 @@ if {$step eq "extract"} {
 if {$step eq "guides"} {
     read_db [stage_db 6_route_eco]
     write_guides $::build_dir/eco_routed.guide
+
+    # The constraints mark the clock nets for the global router, which otherwise takes them as signal
+    # nets (GRT-0019 found 0 clock nets here) and leaves them the lower layers
+    set ::clock_tree_built 1
+    read_constraints $sdc_file
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $routing_adjustment
     global_route -allow_congestion -congestion_iterations 100 -congestion_report_file [report_file congestion_eco.rpt]

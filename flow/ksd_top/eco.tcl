@@ -28,6 +28,11 @@ set kept_guides [eco_input KSD_ECO_GUIDES $::build_dir/route.guide]
 if {$step eq "guides"} {
     source $::env(KSD_FLOW)/ksd_top/routing_copies.tcl
     read_db $changed_db
+
+    # The constraints mark the clock nets for the global router, which otherwise takes them as signal
+    # nets (GRT-0019 found 0 clock nets here on run top-eco-8b) and leaves them the lower layers
+    set ::clock_tree_built 1
+    read_constraints $sdc_file
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $routing_adjustment
     use_routing_copies
