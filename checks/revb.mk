@@ -6,6 +6,10 @@ REVB_CHECK_SLICE_B ?= $(REVB_SLICE_BUILD)/6_final.odb
 REVB_CHECK_TOP_A ?= $(TOP_BUILD)/6_final.odb
 REVB_CHECK_TOP_B ?= $(REVB_TOP_BUILD)/6_final.odb
 REVB_CHECK_SLICE_VIEWS_A ?= $(SLICE_BUILD)/views
+REVB_CHECK_TOP_DEF_A ?= $(TOP_BUILD)/6_final.def
+REVB_CHECK_TOP_DEF_B ?= $(REVB_TOP_BUILD)/6_final.def
+REVB_MOVED_PINS = fill_(valid|ready|last|data\[[0-9]+\])
+REVB_PIN_SHIFT = $(shell sed -n 's/^set fill_pin_shift //p' eco/ksd_top_revb_config.tcl)
 REVB_CHECK_LEVELS ?= slice top
 REVB_CHECK_OPENROAD = $(REVB_TASKSET) openroad -no_init -no_splash -threads $(REVB_THREADS) -exit
 # Largest latency difference taken as extraction noise (doc/integration.rst, Revision B)
@@ -35,7 +39,28 @@ revb_latency = $(revb_env_$(1)_$(2)) KSD_DB=$(3) KSD_SDC=$(revb_sdc_$(1)_$(2)) K
 	$(REVB_CHECK_OPENROAD) -log $(4).log checks/revb/latency.tcl > /dev/null \
 	|| { echo "latency: FAIL, no latency table from $(3), see $(4).log"; exit 1; }
 
-.PHONY: check-revb-changes check-revb-changes-fails check-revb-latency check-revb-latency-fails
+.PHONY: check-revb-changes check-revb-changes-fails check-revb-latency check-revb-latency-fails check-revb-pins \
+	check-revb-pins-fails
+
+# The top's pins. The sign-off's frozen pin_order puts the pins of the long arm's inner north edge
+# (y = 148.84 um, facing the array) on the bottom edge with the outer south edge's (y = 0), so in its
+# order the moved fill pins fall between the digit and credit pins above them (signoff/pending,
+# ksd_top_revb:frozen). This check stands in for it: every other pin stays, and the moved pins keep
+# their edge, layer and order.
+check-revb-pins:
+	@mkdir -p $(REVB_CHECK_BUILD)
+	python3 checks/revb/pins.py --start $(REVB_CHECK_TOP_DEF_A) --final $(REVB_CHECK_TOP_DEF_B) \
+		--moved '$(REVB_MOVED_PINS)' --shift-um $(REVB_PIN_SHIFT) --report $(REVB_CHECK_BUILD)/pins_top.txt
+
+# It must fail when two fill pins trade places
+check-revb-pins-fails:
+	@mkdir -p $(REVB_CHECK_BUILD)/fails
+	python3 checks/revb/spoil_pins.py $(REVB_CHECK_TOP_DEF_B) $(REVB_CHECK_BUILD)/fails/pins.def 'fill_data[3]' 'fill_data[7]'
+	! python3 checks/revb/pins.py --start $(REVB_CHECK_TOP_DEF_A) --final $(REVB_CHECK_BUILD)/fails/pins.def \
+		--moved '$(REVB_MOVED_PINS)' --shift-um $(REVB_PIN_SHIFT) --report $(REVB_CHECK_BUILD)/fails/pins.txt \
+		> $(REVB_CHECK_BUILD)/fails/pins.log
+	grep -q "^pins: FAIL, moved pins out of their order" $(REVB_CHECK_BUILD)/fails/pins.log
+	@echo "check-revb-pins-fails: PASS, the check failed on the spoiled pins"
 
 # Each level runs to its verdict; the target fails when any level failed
 check-revb-changes:

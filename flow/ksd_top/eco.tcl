@@ -161,8 +161,9 @@ foreach inst [$block getInsts] {
     dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# No incremental global route around the repairs: with it, the placement estimates under the SPEF
+# stopped the first inserted buffer with EST-0104. The guides step routes the changed nets.
 remove_fillers
-global_route -start_incremental
 
 # Clock leaves far from their buffer get a buffer of their own (clock_leaves.tcl)
 source $::env(KSD_FLOW)/ksd_top/clock_leaves.tcl
@@ -254,6 +255,5 @@ puts "ECO: [dict size $changed_insts] new or changed cells, [llength $rerouted] 
 set stream [open $changed_list w]
 puts $stream [join $rerouted \n]
 close $stream
-global_route -end_incremental -allow_congestion
-report_corners "ECO, changed nets on global routes"
+report_corners "ECO, legalized"
 write_db [stage_db 6_3_eco_repair]
