@@ -96,13 +96,13 @@ $(TOP_BUILD)/6_2_route_detail.odb: $(TOP_BUILD)/6_2_route_detail.key | $(TOP_BUI
 			|| { tail -n 20 $(TOP_BUILD)/6_route_$$step.log; exit 1; }; \
 	done
 
-# Timing ECO on the detailed routes (eco.tcl) in three sessions: repair, guides for the changed nets,
-# and the detailed router on them. TOP_ECO= (empty) leaves it out (the setting is part of the stage's
+# Timing ECO on the detailed routes (eco.tcl) in four sessions: clock edits, repair, guides for the
+# changed nets, and the detailed router on them. TOP_ECO= (empty) leaves it out (the setting is part of the stage's
 # key), and the routed database is then the detailed route's. 6_route.guide holds the guides of the
 # routed database, which revision B's ECO keeps for its unchanged nets.
 TOP_ECO ?= 1
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.key | $(TOP_BUILD)/6_2_route_detail.odb
-	$(if $(TOP_ECO),for step in repair guides detail; do \
+	$(if $(TOP_ECO),for step in clocks repair guides detail; do \
 		KSD_ECO_STEP=$$step $(TOP_ROUTE_OPENROAD) -log $(TOP_BUILD)/6_route_eco_$$step.log flow/ksd_top/eco.tcl > /dev/null \
 			|| { tail -n 20 $(TOP_BUILD)/6_route_eco_$$step.log; exit 1; }; \
 	done,cp $(TOP_BUILD)/6_2_route_detail.odb $@ && cp $(TOP_BUILD)/route.guide $(TOP_BUILD)/6_route.guide)

@@ -1,8 +1,9 @@
-# Timing ECO on the routed top: 6_2_route_detail.odb -> 6_route.odb, in three sessions (KSD_ECO_STEP).
+# Timing ECO on the routed top: 6_2_route_detail.odb -> 6_route.odb, in four sessions (KSD_ECO_STEP).
 # The route stage repairs on FastRoute's routes, but the detailed router takes some nets far longer ways
 # (in run top-route-4, three BUFx3 on 58 to 84 fF between slice 7's fill stages, 330 to 450 ps of slew).
-# The repair step times the detailed routes as extracted and repairs on them: the clock leaves whose
-# sinks lie far from their buffer, one tie cell for each load, slew and capacitance, setup, then hold.
+# The clock and repair steps time the detailed routes as extracted and repair on them: the clock leaves
+# whose sinks lie far from their buffer, one tie cell for each load, slew and capacitance, setup, then
+# hold.
 # Cells that were there stay in place; only new and resized cells are legalized, and only the nets whose
 # pins changed lose their wires. The guides step routes the changed nets globally with the slices'
 # routing copies, as the route stage does, and keeps the route stage's guides for every other net: a
@@ -97,10 +98,13 @@ if {$step eq "detail"} {
     exit
 }
 
-# Repair step. The hold margin is smaller than the route stage's: with that stage's 15 ps, the ECO on
-# run top-route-8 added 897 hold buffers, with 2 ps 217 changed cells in all.
+# Clock and repair steps. The clock step extracts the detailed routes and makes the clock edits in a
+# session that reads the extraction alone: in one with placement estimates under it, insert_buffer on
+# a clock net stops with EST-0104. The repair step then repairs the data paths with the estimates.
+# The hold margin is smaller than the route stage's: with that stage's 15 ps, the ECO on run
+# top-route-8 added 897 hold buffers, with 2 ps 217 changed cells in all.
 set hold_margin $eco_hold_margin
-read_db [stage_db 6_2_route_detail]
+read_db [stage_db [expr {$step eq "clocks" ? "6_2_route_detail" : "6_3_eco_clocks"}]]
 set ::clock_tree_built 1
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -110,18 +114,21 @@ set block [ord::get_db_block]
 
 # Parasitics of the detailed routes. The tech LEF gives the cuts no resistance, so they get the
 # platform's values (its setRC.tcl), as in sign-off's extraction.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+if {$step eq "clocks"} {
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::build_dir/6_2_route_detail.spef
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::build_dir/6_2_route_detail.spef
 
-# Every net first gets an estimate from placement, which the extraction then replaces, so that the
-# repairs estimate the nets that they make in the same way. With the extraction alone they were timed
-# without wires; an estimate made after reading the SPEF stops the resizer (EST-0104), and one from
-# global routes stops it where a route misses a slice pin (RSZ-0074), since the slices are blocks here.
-estimate_parasitics -placement
+# In the repair step every net first gets an estimate from placement, which the extraction then
+# replaces, so that the repairs estimate the nets that they make in the same way. With the extraction
+# alone they were timed without wires; an estimate made after reading the SPEF stops the resizer
+# (EST-0104), and one from global routes stops it where a route misses a slice pin (RSZ-0074), since
+# the slices are blocks here. The clock step's new nets get estimates too.
+if {$step eq "repair"} { estimate_parasitics -placement }
 foreach corner $corners {
     read_spef -corner $corner $::build_dir/6_2_route_detail.spef
 }
@@ -130,7 +137,64 @@ foreach corner $corners {
 # nearest the mean clock arrival, which the SDC picks when it is read
 read_constraints $sdc_file
 relax_scan_enable
-report_corners "detailed route, extracted"
+report_corners [expr {$step eq "clocks" ? "detailed route, extracted" : "clock edits, extracted and estimated"}]
+
+# Each net's pins, and each cell's master and place, before the edits of both steps
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+if {$step eq "clocks"} {
+    set before_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set before_nets [$net getName] [net_pins $net]
+    }
+    set before_insts {}
+    foreach inst [$block getInsts] {
+        dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set stream [open $::build_dir/eco_before.tcl w]
+    puts $stream [list set before_nets $before_nets]
+    puts $stream [list set before_insts $before_insts]
+    close $stream
+    report_check_types -min_pulse_width -violators -corner SS > [report_file eco_before_pulse.txt]
+    remove_fillers
+
+    # Clock leaves far from their buffer get a buffer of their own (clock_leaves.tcl). Revision B's
+    # second round (KSD_ECO_CLOCKS=0) holds the clock tree as it is.
+    if {[eco_input KSD_ECO_CLOCKS 1]} {
+        source $::env(KSD_FLOW)/ksd_top/clock_leaves.tcl
+        puts "clock leaf buffers: [buffer_far_clock_leaves eco_clkbuf]"
+        puts "clock buffers for slow clock pins: [buffer_slow_clock_pins eco_clkslew $eco_clock_pin_slew]"
+        puts "clock buffers for early port registers: [delay_early_port_registers eco_clkport $eco_port_skew_target 6]"
+    }
+
+    # One tie cell for each load: synthesis shares one tie cell among loads across the die
+    repair_tie_fanout -separation 1 [join [list [lindex $tie_low 0] [lindex $tie_low 1]] /]
+    repair_tie_fanout -separation 1 [join [list [lindex $tie_high 0] [lindex $tie_high 1]] /]
+    report_corners "ECO, clock edits"
+    write_db [stage_db 6_3_eco_clocks]
+    exit
+}
+source $::build_dir/eco_before.tcl
+
+# Revision B's second round: registers, slices, macros and clock cells keep their masters and places
+if {![eco_input KSD_ECO_CLOCKS 1]} {
+    set held_clock {}
+    foreach pin [sta::all_registers -clock_pins] {
+        lappend held_clock [$pin instance]
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend held_clock [sta::find_instance [[$iterm getInst] getName]] }
+        }
+    }
+    set_dont_touch $held_clock
+    puts "clock tree held: [llength $held_clock] cells"
+}
 
 # The nets from the input ports to their port buffers are left alone by the hold repair. On run
 # top-eco-8, whose repairs timed new nets without wires, it put HB4xp67 cells between fill inputs and
@@ -143,37 +207,6 @@ foreach bterm [$block getBTerms] {
     lappend port_nets [get_nets [[$bterm getNet] getName]]
 }
 report_check_types -max_slew -max_capacitance -violators -corner SS > [report_file eco_before_slew.txt]
-report_check_types -min_pulse_width -violators -corner SS > [report_file eco_before_pulse.txt]
-
-# Each net's pins, and each cell's master and place, before the edits
-proc net_pins {net} {
-    set pins [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-    return [lsort $pins]
-}
-set before_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set before_nets [$net getName] [net_pins $net]
-}
-set before_insts {}
-foreach inst [$block getInsts] {
-    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# No incremental global route around the repairs: with it, the placement estimates under the SPEF
-# stopped the first inserted buffer with EST-0104. The guides step routes the changed nets.
-remove_fillers
-
-# Clock leaves far from their buffer get a buffer of their own (clock_leaves.tcl)
-source $::env(KSD_FLOW)/ksd_top/clock_leaves.tcl
-puts "clock leaf buffers: [buffer_far_clock_leaves eco_clkbuf]"
-puts "clock buffers for slow clock pins: [buffer_slow_clock_pins eco_clkslew $eco_clock_pin_slew]"
-puts "clock buffers for early port registers: [delay_early_port_registers eco_clkport $eco_port_skew_target 6]"
-
-# One tie cell for each load: synthesis shares one tie cell among loads across the die
-repair_tie_fanout -separation 1 [join [list [lindex $tie_low 0] [lindex $tie_low 1]] /]
-repair_tie_fanout -separation 1 [join [list [lindex $tie_high 0] [lindex $tie_high 1]] /]
 
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $repeater_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
