@@ -60,5 +60,80 @@ reads, on the extraction and the estimates of the changed nets:
    ECO: 2014 added, 1700 resized, 344 moved, 181 removed of 46734 instances (fill aside)
    ECO: 5390 nets to route again
 
-That is 4,239 changed instances, 9.07% of the 46,734 against the limit of
-10%. The trial with no setup margin changed 3,936 (8.42%).
+The ECO's sum is 4,239 (9.07% of 46,734); counted once per instance it is
+3,895 (8.33%, see below), against the limit of 10%.
+
+Route and sign-off
+------------------
+
+The guide step kept revision A's guides for 34,217 nets and gave the
+5,390 changed nets new ones; the detailed router took 71 minutes to 0
+markers (7,529 / 1,013 / 485 / ... / 4 / 1 / 0; peak 23.7 GB). The
+final stage, GDS and views follow revision A's. Sign-off was run in two
+groups, as for ``top-eco-8b``, without DRC, IR, power and the simulation
+checks:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 110 pins over; worst hold30801/A 0.6125 ns (at most 0.32)
+   FAIL  slack        30 of 36 items passed
+           fail output_setup/func/SS: -0.082006 ns, u_sequencer.fill_ready_q$_SDFF_PN0_/QN to fill_ready
+           fail setup/func/SS: -0.18923 ns, fill_data[9] to u_fill_distributor.ingress_data[9]$_DFF_P_/D;
+                455 of 13757 endpoints miss, by 18.13 ns in all
+           fail setup/func/TT: -0.09456 ns, fill_data[571] to ...; 23 of 13757 endpoints miss
+           fail hold/func/FF: -0.011523 ns, u_fill_distributor.gen_stage[4].strip_data[87] to ...[5] SI
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/SS/clk: 0.049194 ns (at most 0.04715), ...ingress_data[649]; 68 of 1100 over
+           fail slew/func/TT: 72.752 ps (at most 60), u_register_file.strobe_full_q$_DFFE_PP_/CLK; 11 pins
+   FAIL  frozen       4 of 5 items passed
+           fail pin_order: 656 changes: credit_return[0] (was bottom edge after digit_count[0],
+                is bottom edge after fill_data[129]), ...
+
+Lock, size, structure, equivalence, RTL, LVS, SDC, constrained,
+exceptions, corners and parasitics pass.
+
+Why it misses
+-------------
+
+- **The new long nets came out slower than their estimates.** The ECO
+  timed each new net by its placement estimate. Routed, the nets from the
+  moved pins run along the south strip beside 1,027 others and take longer
+  ways: at ``fill_data[9]`` the wire buffer ``wire35948`` drives 33.4 fF in
+  159.4 ps and the next stage takes 146.4 ps, where the ECO saw the path
+  meet by 15 ps. Repairing again on the extraction is the next step:
+  ``flow/ksd_top/eco.tcl`` now takes ``KSD_ECO_CLOCKS=0``, which holds
+  every register and clock cell, for a second round on this database.
+- **The clock trunk along the south strip slowed down.** The ECO changed no
+  clock cell and released no clock net (``make check-revb-changes``), but
+  its route stage routes every net again on the kept guides, clock nets
+  too. The feeds ``clkfeed_1`` to ``clkfeed_4`` now carry 3 to 7 fF more
+  each, among the new fill nets, and the fill distributor's registers are
+  clocked up to 44.6 ps later at SS (``make check-revb-latency``: 7,409 of
+  11,984 pin and corner figures over 0.5 ps). The port skew and the hold
+  misses follow from it. The clock nets' routes must be kept in revision
+  B's route; this has not been done.
+- **pin_order.** Sign-off's frozen check puts the long arm's inner north
+  edge (y = 148.84 um, the digit and credit pins that face the array) on
+  the bottom edge together with the outer south edge (y = 0), and orders
+  them all by x. Any move of the fill pins along the south edge past the
+  digit pins above them then counts as a change of order. ``make
+  check-revb-pins`` stands in: 4,338 pins unchanged, and the 1,027 fill
+  pins on their edge and layer in their order, moved by -200.01 um on
+  average.
+
+.. list-table:: Own checks on ``revb-top-9``
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-revb-changes``
+     - pass: 3,895 of 46,734 instances (8.33%; 2,014 added, 1,700 resized,
+       344 moved, 181 removed)
+   * - ``make check-revb-pins``
+     - pass
+   * - ``make check-revb-latency``
+     - fail: up to +44.6 ps at SS, 7,409 figures over 0.5 ps
+
+The check counts each instance once: the 344 moved cells are all resized
+ones, which the ECO's own sum (4,239, 9.07%) counts twice.
