@@ -54,9 +54,8 @@ test-early: slice-place
 	signoff run signoff/ksd_top.toml --early $(TOP_PLAN_BUILD)/1_synth.v -j $(CI_JOBS) --out $(CI_OUT)/ksd_top-early
 
 # Sign-off of every level from its routed database, then the project's own checks. The top's sign-off
-# runs beside one chain of the rest: the simulations, the slice's sign-off, flat timing and revision B.
-# Revision B's top has no routed database yet (signoff/pending, revb-top-route), so its sign-off is not
-# in the chain, and the revision B checks fail on it. The physical
+# of both revisions, one after the other, runs beside one chain of the rest: the simulations, the
+# slice's sign-off, flat timing and revision B's slice and checks. The physical
 # check, with the top's IR run at the slice's power, reads the slice's sign-off, so it comes last. Two
 # lines at once keep the memory in bounds: the top's run takes 13 to 21 GB and up to 3 GB for each
 # logic proof that it runs at once, and the IR run 9.4 GB; with the IR run beside them and a CI run on
@@ -65,23 +64,29 @@ test-early: slice-place
 SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_SLICE_JOBS ?= 3
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-slice signoff-top signoff-rest signoff-revb-slice
+.PHONY: signoff-slice signoff-top signoff-tops signoff-rest signoff-revb-slice signoff-revb-top
 signoff-slice:
 	signoff run signoff/ksd_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS)
 signoff-revb-slice:
 	signoff run signoff/ksd_slice_revb.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS)
 signoff-top:
 	signoff run signoff/ksd_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS)
+signoff-revb-top:
+	signoff run signoff/ksd_top_revb.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS)
+signoff-tops:
+	status=0; \
+	for step in signoff-top signoff-revb-top; do $(MAKE) --no-print-directory $$step || status=1; done; \
+	exit $$status
 signoff-rest:
 	status=0; \
-	for step in check-window check-scan check-reset signoff-slice check-flat signoff-revb-slice check-revb-changes check-revb-latency; do \
+	for step in check-window check-scan check-reset signoff-slice check-flat signoff-revb-slice check-revb-changes check-revb-latency check-revb-pins; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
 
-signoff: slice-views top-views revb-slice-views
+signoff: slice-views top-views revb-slice-views revb-top-views
 	status=0; \
-	$(MAKE) -k -j 2 -O --no-print-directory signoff-top signoff-rest || status=1; \
+	$(MAKE) -k -j 2 -O --no-print-directory signoff-tops signoff-rest || status=1; \
 	$(MAKE) --no-print-directory check-physical || status=1; \
 	exit $$status
 

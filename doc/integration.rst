@@ -262,12 +262,17 @@ RTL or test change is needed, so ``eco/`` holds no patch.
        ``REVB_SLICE_REPAIR=1`` it also repairs slew, capacitance, setup and
        hold on data cells. By default it changes nothing.
    * - ``eco/ksd_top_revb.tcl``
-     - Moves the fill pins, repairs on placement estimates (keeping
-       revision A's buffers), legalizes the new and resized cells around the
-       others, which are locked, releases the changed nets and times the
-       result on global routes
+     - Moves the fill pins, puts a buffer at each, removes revision A's
+       buffers that now lie off the way from a moved pin, repairs on
+       revision A's extraction with placement estimates for the nets that it
+       makes, legalizes the new and resized cells around the others, which
+       are locked, and releases the changed nets
+   * - ``flow/ksd_top/eco.tcl``
+     - Revision A's ECO stage: its guide and detail steps route the top
+       again, with new guides for the released nets and revision A's for the
+       others
    * - ``eco/detail_route.tcl``
-     - Routes the nets that the ECO released, then fills the rows
+     - Routes the nets that the slice's ECO released, then fills the rows
    * - ``eco/changes.tcl``
      - Counts what an edit changed and releases the nets that it touched
    * - ``constraints/*_revb*.sdc``
@@ -300,18 +305,19 @@ revision B database with revision A's instance by instance, fill cells aside.
      - 0
      - 0 (0%), run revb-slice-5
    * - ``ksd_top``
-     - 48,320
-     - 1,587
-     - 1,368
-     - 158
-     - 0
-     - 2,955 (6.12%), run revb-top-7, before its detailed route
+     - 46,734
+     - 2,014
+     - 1,700
+     - 344
+     - 181
+     - 3,895 (8.33%), run revb-top-9, routed (the moved cells are all
+       resized ones)
 
 The slice needs no cell change: revision A meets the revision B budgets
 (setup +7.8 ps at SS, hold +3.2 ps at FF), so its revision B database is
-revision A's under the revision B constraints. At the top the 4,174 nets of
-the moved pins and of the changed cells must be routed again, which has not
-been done (run record *Revision B of the top, to its global routes*).
+revision A's under the revision B constraints. The top of run revb-top-9
+was routed on top-eco-8b (run record *Revision B of the top on
+top-eco-8b*); its 5,390 released nets got new guides.
 
 Checks of revision B
 ~~~~~~~~~~~~~~~~~~~~
@@ -358,25 +364,30 @@ effect can be:
        largest 3.4 ps at SS
    * - The same, with the wires of the same nets taken out of revision A too
      - 0 of 11,984 figures differ
+   * - Top, revision B routed (run revb-top-9), against revision A
+       (top-eco-8b)
+     - 7,409 of 11,984 figures over 0.5 ps, up to 44.6 ps later at SS at the
+       fill distributor's registers
 
-So the top's tree is revision A's, and what moves its latency is only the
-coupling to data wires beside the clock wires: taking out the wires of the
-changed nets makes the clocks up to 3.4 ps earlier. The detailed route puts
-new wires there, so the top's check is judged on its routed database, which
-does not exist yet.
+So the top's tree cells are revision A's, but its wires are not: the route
+of revb-top-9 routes every net again on the kept guides, clock nets too,
+and the clock feeds along the south strip came out 3 to 7 fF heavier among
+the new fill nets. Revision B's route must keep the clock nets' wires,
+which has not yet been done, so the check fails (``signoff/pending``,
+revb-latency).
 
 Margins at the tightened ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Worst setup slack at the fill inputs and at the digit outputs, under each
-revision's budgets. Revision A's figures come from flat timing of the routed
+revision's budgets. The routed figures come from flat timing of the routed
 and extracted block (both netlists, every slice's SPEF, ``make
-check-flat``). Revision B has no detailed route yet, so its figures, and
-revision A's on the same footing, come from the top's global routes with the
-slices by their Liberty. They are estimates, and the two kinds of figure are
-not to be compared with each other. On run top-eco-8 the fill inputs lost
-about 128 ps to hold buffers that the timing ECO put before their port
-buffers; the ECO now leaves those nets alone, which has not yet been routed.
+check-flat``), each database timed under both budgets. Earlier revision B
+figures come from the top's global routes with the slices by their
+Liberty; they are estimates and are not to be compared with the routed
+ones. On run top-eco-8 the fill inputs lost about 128 ps to hold buffers
+that the timing ECO put before their port buffers; top-eco-8b leaves those
+nets alone.
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +442,34 @@ buffers; the ECO now leaves those nets alone, which has not yet been routed.
      - +322.5 ps
      - +181.0 ps
      - top-eco-8
+   * - Revision A, routed, flat
+     - SS
+     - +30.6 ps
+     - -63.7 ps
+     - +185.2 ps
+     - +43.8 ps
+     - top-eco-8b
+   * - Revision A, routed, flat
+     - FF
+     - +261.7 ps
+     - +167.4 ps
+     - +324.1 ps
+     - +182.6 ps
+     - top-eco-8b
+   * - Revision B, routed, flat
+     - SS
+     - -94.9 ps
+     - -189.2 ps
+     - +175.2 ps
+     - +33.7 ps
+     - revb-top-9
+   * - Revision B, routed, flat
+     - FF
+     - +58.1 ps
+     - -36.2 ps
+     - +312.2 ps
+     - +170.7 ps
+     - revb-top-9
    * - Revision A, global routes
      - SS
      - -4.5 ps
@@ -460,13 +499,13 @@ buffers; the ECO now leaves those nets alone, which has not yet been routed.
      - +161.4 ps
      - revb-top-7
 
-Revision B does not yet meet its own budgets at SS on these estimates. The
-worst fill path runs from the moved pin over two new wire buffers and
-revision A's port and hold buffers to its ingress register, whose clock the
-global routes put 125 ps before the reference register's, and the digit
-figure moves by 62 ps between two global routes of the same nets. The next
-ECO round should therefore repair on the extracted detailed routes, and its
-result counts only once it is routed and extracted.
+Revision B does not yet meet its fill budget. Its first routed top
+(revb-top-9) misses by 189.2 ps at SS: the ECO timed the new nets from the
+moved pins by placement estimates, and routed along the crowded south strip
+they took longer ways, while revision A's clock trunk there, routed again,
+clocks the fill registers up to 44.6 ps later. A second repair round on the
+extracted routes, with the clock tree held and the clock nets' wires kept,
+is the next step.
 
 Deliverables
 ~~~~~~~~~~~~

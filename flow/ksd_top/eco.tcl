@@ -180,20 +180,22 @@ if {$step eq "clocks"} {
 }
 source $::build_dir/eco_before.tcl
 
-# Revision B's second round: registers, slices, macros and clock cells keep their masters and places
+# Revision B's second round: registers, slices, macros and clock cells keep their masters and places.
+# They are given their masters back after the repairs: held as dont_touch, their data pins stop
+# repair_design (RSZ-3006, a buffer before a held register's D).
+set clock_cells {}
 if {![eco_input KSD_ECO_CLOCKS 1]} {
-    set held_clock {}
     foreach pin [sta::all_registers -clock_pins] {
-        lappend held_clock [$pin instance]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        dict set clock_cells [$inst getName] [[$inst getMaster] getName]
     }
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { lappend held_clock [sta::find_instance [[$iterm getInst] getName]] }
+            if {[$iterm isOutputSignal]} { dict set clock_cells [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] }
         }
     }
-    set_dont_touch $held_clock
-    puts "clock tree held: [llength $held_clock] cells"
+    puts "clock tree held: [dict size $clock_cells] cells"
 }
 
 # The nets from the input ports to their port buffers are left alone by the hold repair. On run
@@ -241,6 +243,15 @@ report_corners "ECO, repaired"
 report_checks -path_delay max -group_path_count 10 -format end -corner SS > [report_file eco_setup_ends.txt]
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 > [report_file eco_setup_path.txt]
 report_checks -path_delay min -group_path_count 10 -format end -corner FF > [report_file eco_hold_ends.txt]
+
+set restored 0
+dict for {name master} $clock_cells {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] eq $master} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+}
+if {[dict size $clock_cells]} { puts "registers and clock cells given their masters back: $restored" }
 
 # Legalize the new and resized cells around the others, held in place
 set held {}

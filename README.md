@@ -70,12 +70,21 @@ is an ECO in `eco/` on copies of the routed databases, with its own
 constraints and sign-off configurations (`signoff/ksd_slice_revb.toml`,
 `signoff/ksd_top_revb.toml`). The slice needs no cell change, and its
 revision B database is revision A's under the revision B constraints
-(`runs/revb_slice.rst`, on `slice-third-route`; not yet run on the sixth route). The top's ECO was run on the earlier top of run
-`top-route-4`, up to its global routes only: the pins moved and 2,955
-instances changed, but the 4,174 changed nets were not routed
-(`runs/revb_top.rst`). Its route now takes the scheme of revision A's ECO
-stage (new guides for the changed nets, revision A's for the rest, the
-whole top routed again; commit 25c114e), which has not yet been run. The
+(`runs/revb_slice.rst`, on `slice-third-route`). The top of run
+`revb-top-9` (commit 44e30c8, `runs/revb_top_9.rst`) is the first routed
+revision B top: on `top-eco-8b`, the fill pins moved by 200 um with a buffer
+at each, 3,895 instances (8.33%) changed, and the whole top was routed
+again on revision A's guides to 0 markers. It is not signed off: the fill
+inputs miss by 189.2 ps at SS, because the ECO timed its new long nets by
+placement estimates that the routed nets beat by far, and revision A's
+clock trunk along the south strip, routed again among the new nets, clocks
+the fill registers up to 44.6 ps later. A second repair round on the
+extracted routes with the clock tree held reads +5.3 ps at SS before
+routing (630 changed cells) and has not been routed; keeping the clock
+nets' wires in revision B's route has not been done. The sign-off's frozen
+`pin_order` takes the long arm's inner north edge and its outer south edge
+as one edge, so any move of the fill pins fails it; it stands in
+`signoff/pending` as a 'tool:' row, and `make check-revb-pins` passes. The
 integration notes (`doc/integration.rst`, Revision B) give the pin map,
 the counts and the margins. The figures below come from the runs named in
 each row.
@@ -114,10 +123,10 @@ estimates.
 | Static IR drop, top, each slice's 136.8 mW spread over its supply vias (`make check-top-ir`) | 2.0% | 1.396% VDD, 1.742% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%) | top-route-8, `make check-physical` |
 | Top routing | no violations | 0 router markers after the ECO's route; sign-off routing passes | top-eco-8b, sign-off routing |
 | Top DRC, LVS | clean | LVS passes; DRC not run on this top (top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, which the slice grid now narrows, and 160 at edge pins) | top-eco-8b, sign-off lvs; top-route-4 |
-| Revision B, changed instances | at most 10% of each database | slice 0 of 26,739; top 2,955 of 48,320 (6.12%), before its detailed route | revb-slice-5, revb-top-7, `make check-revb-changes` |
-| Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ; top, before its detailed route: 909 of 11,984 over 0.5 ps, up to 3.4 ps earlier, and 0 differ once revision A loses the wires of the same 4,174 nets (not judged until routed) | revb-slice-5, revb-top-7, `make check-revb-latency` |
-| Revision B, top at its moved fill pins and digit outputs (global routes, estimates) | 0 ps at 50% and 55% | fill -106.6 ps, digits -14.5 ps at SS | revb-top-7 |
-| Revision B, every target again | sign-off at both levels | slice: SIGNOFF FAIL before its pending rows (frozen, record) were written, open on electrical, clocks and IR as revision A; top: not routed (ECO to its global routes only) | revb-slice-5, revb-top-7 |
+| Revision B, changed instances | at most 10% of each database | slice 0 of 26,739; top 3,895 of 46,734 (8.33%), routed | revb-slice-5, revb-top-9, `make check-revb-changes` |
+| Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ; top: 7,409 of 11,984 over 0.5 ps, up to +44.6 ps at SS, the clock trunk routed again among the new fill nets | revb-slice-5, revb-top-9, `make check-revb-latency` |
+| Revision B, top at its moved fill pins and digit outputs, routed, flat | 0 ps at 50% and 55% | fill -189.2 ps, digits +33.7 ps at SS; fill -36.2 ps, digits +170.7 ps at FF | revb-top-9, `make check-flat` |
+| Revision B, every target again | sign-off at both levels | slice: SIGNOFF FAIL before its pending rows were written, open on electrical, clocks and IR as revision A (slice-third-route); top, in two groups without DRC: open on slack, clocks, electrical and frozen (pin_order, a 'tool:' row); lock, size, structure, equivalence, RTL, LVS, SDC, constraints, exceptions, corners and parasitics pass | revb-slice-5, revb-top-9 |
 
 ## Own checks
 
@@ -130,12 +139,13 @@ The sign-off command judges each level. The project's own scripts, run by
 | `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists: slice chains of 802 to 804 flops; at the top, slice chains of 804 to 806 and the top's own of 804 to 1,479 (top-route-8) |
 | `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (top-route-8); failed on the placed top before the AXI response bits gained a reset |
 | `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-eco-8b): hold at FF in func and shift, revision B fill budget and DR-12 skew at SS; see the table above |
-| `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0, top 2,955 of 48,320 before its detailed route |
-| `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass; top not judged until routed (before its detailed route: 909 of 11,984 figures over 0.5 ps, none once revision A loses the same nets' wires) |
+| `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0 (revb-slice-5), top 3,895 of 46,734 (revb-top-9) |
+| `make check-revb-pins` | the top's pins in revision B's DEF against revision A's: every pin but the fill pins where it was, the fill pins on their edge and layer, in their order, moved by about the planned 200 um; it stands in for the sign-off's frozen pin_order (see below) | pass on revb-top-9: 4,338 unchanged, 1,027 moved by -200.01 um on average |
+| `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass (revb-slice-5); top fail on revb-top-9: 7,409 of 11,984 figures over 0.5 ps, up to +44.6 ps at SS (the clock trunk routed again) |
 | `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | with the slice of slice-third-route, which the top of top-route-8 holds: fail on the slice's IR share (1.11% / 3.42%) and the VSS total (5.16%), while the top's share (1.40% / 1.74%), utilization, channels, pin sides and Vt mix pass; on slice-sixth-route the slice's items pass (0.663% / 0.628%), not yet run with a top built on it |
 
 Each has a `-fails` target that feeds it a spoiled input and passes only
-when the check fails on it; all seven were seen to fail so.
+when the check fails on it; all eight were seen to fail so.
 
 The sign-off's `ir` check of the top is not used as the top's IR share: it
 hands each slice's power to one node at the slice's centre (its voltage
@@ -194,11 +204,11 @@ Other targets:
 | `make slice-cts`, `make slice-route`, `make slice-final`, `make slice-views` | slice clock tree, routing (with the repair stage on the detailed routes, `flow/ksd_slice/eco.tcl`), GDS and hand-off views; the stages run on 8 threads (`SLICE_THREADS`), pinned to the cores `SLICE_CPUS` when it is set |
 | `make slice-signoff` | the whole sign-off run of the slice |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing (with the timing ECO stage, which `TOP_ECO=` leaves out), GDS and hand-off views, against the slice's views (the slice flow runs first); the stages run on 4 threads (`TOP_THREADS`, cores `TOP_CPUS`), routing on 12 (`TOP_ROUTE_THREADS`, `TOP_ROUTE_CPUS`); `TOP_SLICE_PLAN=1` takes the planned slice abstract instead |
-| `make signoff` | both levels to their views and revision B's slice, the sign-off command on each (revision B's top is not routed yet), and the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_TOP_JOBS` and `SIGNOFF_SLICE_JOBS` set the cores (7 and 3); the top's run needs about 15 GB and 2.2 hours on 10 cores |
+| `make signoff` | both levels of both revisions to their views, the sign-off command on each, and the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_TOP_JOBS` and `SIGNOFF_SLICE_JOBS` set the cores (7 and 3); the top's run needs about 15 GB and 2.2 hours on 10 cores |
 | `make check-window`, `make check-scan`, `make check-reset`, `make check-flat`, `make check-physical` | the own checks, each with a `-fails` twin that feeds it a spoiled input; `make check-top-ir` is the top's IR run that `check-physical` reads |
-| `make revb-slice-views`, `make revb-top-global`, `make revb-top-views` | revision B: the ECO (`eco/`) on a copy of each level's routed revision A database, in `build/ksd_slice_revb` and `build/ksd_top_revb`, then the final stage, GDS and views as for revision A; `revb-top-global` stops at the top's global routes |
+| `make revb-slice-views`, `make revb-top-global`, `make revb-top-views` | revision B: the ECO (`eco/`) on a copy of each level's routed revision A database, in `build/ksd_slice_revb` and `build/ksd_top_revb`, then the final stage, GDS and views as for revision A; `revb-top-global` stops before the top's route, which uses revision A's ECO steps |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both revisions and levels, in `build/handoff/REVISION/LEVEL` |
-| `make check-revb-changes`, `make check-revb-latency` | revision B against revision A, each with a `-fails` twin |
+| `make check-revb-changes`, `make check-revb-latency`, `make check-revb-pins` | revision B against revision A, each with a `-fails` twin |
 | `make slice-check`, `make top-check` | floorplan and scan targets on the placed database |
 | `make model` | Murphi models (outside CI) |
 
