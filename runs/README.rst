@@ -167,6 +167,16 @@ without macros, in um2.
      - 0
      - 3,240
 
+   * - slice-tenth-route (the grid with narrowed M4 pads; ECO guide steps with the constraints; ``runs/slice_tenth_route.rst``)
+     - b3a23e2
+     - routed, GDS, views; whole sign-off PASS (29 pass)
+     - +16.4
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 3,228
+
    * - top-route-1
      - 960969c
      - clock trees; routing stopped in pin access
@@ -303,10 +313,10 @@ without macros, in um2.
      - -
    * - top-eco-8b (the same with the port nets left alone and the SDC after the parasitics; ``runs/top_eco_8.rst``)
      - 97232d1
-     - routed, GDS; not signed off (flow's final report only)
-     - +12.1 (routed, flow's final report)
-     - 0.0 (routed, flow's final report)
-     - +1.1 (SS), -2.4 (FF)
+     - routed, GDS; sign-off in two groups without DRC (routing, LVS, equiv, rtl, port skew, setup pass; hold at FF, clock-pin slew, 1 slew pin open)
+     - +12.1 (routed, sign-off)
+     - 0.0
+     - pass (SS), -2.7 (FF)
      - 0
      - 0 after pass 6
      - -
@@ -347,6 +357,33 @@ without macros, in um2.
      - -
      - -
      - 2,955 changed instances of 48,320
+   * - revb-top-9 (revision B top on top-eco-8b: repairs on revision A's extraction, a buffer at each moved pin, whole top routed again; ``runs/revb_top_9.rst``)
+     - 44e30c8
+     - routed, GDS, views; sign-off in two groups without DRC (slack, clocks, electrical, frozen pin_order open)
+     - +15.0 (ECO), -189.2 (routed, sign-off)
+     - -18,130 (routed, sign-off)
+     - -11.5 (FF)
+     - 0
+     - 0
+     - 3,895 changed instances of 46,734
+   * - revb-top-9b (second repair round on revb-top-9's extraction, clock tree held)
+     - 603d527
+     - repair only; not routed
+     - +5.3 (extracted and estimated)
+     - 0
+     - +5.4 (FF)
+     - -
+     - -
+     - 630 changed cells more
+   * - top-eco-8c (top ECO in four sessions, placement estimates under the extraction, on top-route-8's detailed route)
+     - a8e5f92
+     - clock edits and repair: +15.8 (SS), hold +8.8 (FF), 212 changed cells; route running at this writing
+     - +15.8 (repaired)
+     - 0
+     - +8.8 (FF, repaired)
+     - -
+     - -
+     - -
    * - slice-m4-pads (power grid alone, with the kit's M3 to M5 rules run flat)
      - bffffa3
      - power grid; also slice-eighth-route's routed database with its vias rebuilt

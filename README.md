@@ -8,26 +8,25 @@ and eight digit buffers each), and streams it to the inner-product array once
 per group of target moduli, 64 residues a cycle. The block is built for ASAP7
 at 1.06 GHz in an L-shaped outline around the array.
 
-![Routed ksd_slice, run slice-sixth-route](runs/ksd_slice_route.png)
+![Routed ksd_slice, run slice-tenth-route](runs/ksd_slice_route.png)
 
 ![Routed ksd_top, run top-route-8 (before its ECO)](runs/ksd_top_route.png)
 
-**Status: not signed off.** Both levels are routed to GDS, and hand-off
-views were built for `slice-sixth-route`, `slice-eighth-route`,
-`slice-ninth-route` and `top-route-8`. The slice is run
-`slice-ninth-route` (commit 815a8ac, `runs/slice_ninth_route.rst`), and its
-whole sign-off run says SIGNOFF PASS. Its power grid has no macro halo and
-M5 straps every 3.6 um, and its repair stage is an ECO on the extracted
-detailed routes that routes the whole slice again on the routed
-database's guides. New guides go to the 337 changed nets, among them the
-15 nets that the route stage's global router took far around and
-`repair_design` could not repair, and the new clock leaf buffers are
-timed with their driver's old wire (0 markers after six passes). The top
-is not yet built on this slice. Its grid still has the M4 via pads that
-the kit deck's M4.W.3 forbids, which the slice's own DRC does not see; the
-grid now narrows them (`runs/slice_m4_pads.rst`), and `make` at this commit
-builds the slice with it, which has not yet been run to its end. `slice-sixth-route` (commit 5fc5eb2,
-`runs/slice_fifth_route.rst`) is the slice of the picture above.
+**Status: not signed off.** The slice is signed off; the top is not.
+Both levels are routed to GDS, and hand-off views were built for
+`slice-tenth-route`, earlier slices and `top-route-8`. The slice is run
+`slice-tenth-route` (commit b3a23e2, `runs/slice_tenth_route.rst`), and its
+whole sign-off run says SIGNOFF PASS (setup +16.4 ps, hold +8.3 ps, IR
+0.67%). Its power grid has no macro halo, M5 straps every 3.6 um, and no
+bare M4 via pad of a width that the kit deck's M4.W.3 forbids
+(`runs/slice_m4_pads.rst`; the slice's own DRC drew them into the macros'
+rails and passed, the top's did not). Its repair stage is an ECO on the
+extracted detailed routes that routes the whole slice again on the routed
+database's guides, with new guides for the changed nets, among them the
+nets that the route stage's global router took far around, and with the
+new clock leaf buffers timed by their driver's old wire
+(`runs/slice_ninth_route.rst`). No top has been built on this slice yet:
+every top below holds `slice-third-route`.
 
 The top is run `top-eco-8b` (commit 97232d1, `runs/top_eco_8.rst`): the
 timing ECO stage on the clean detailed route of `top-route-8` (commit
@@ -102,14 +101,14 @@ estimates.
 | First beat after the last fill beat | 18 cycles | 12 | bench `+test=latency` |
 | Bench runs, coverage | 90% lines and branches | 15 runs pass; 100% lines, 213 of 214 branches | function-scan-stages; whole sign-off (commit b369a80) |
 | Mutants caught (top; slice) | 26 of 30 and 14 of 20 | 28 and 18; 30 and 14 | ci-side-by-side (commit 93e305c, `make test`) |
-| Slice setup at SS, routed (sign-off) | 0 ps | +11.6 ps (slice-eighth-route: +13.0 ps) | slice-ninth-route |
-| Slice hold at SS and FF, routed (sign-off) | 0 ps | +27.7 ps, +6.3 ps (slice-eighth-route: -5.6 ps, -27.7 ps on 2 crossbar scan inputs behind the ECO's new leaf buffer) | slice-ninth-route |
-| Slice port registers about the mean clock arrival | 47.15 ps | up to 42.4 ps at SS (slice-sixth-route: 47.58 ps, 1 of 741 over) | slice-ninth-route |
-| Slice slew, clock-pin slew | Liberty limits; 60 ps at TT | 0 pins over 0.32 ns, worst 0.311 ns at SS; 43.4 ps at most (slice-eighth-route: 17 pins over, worst 0.906 ns) | slice-ninth-route |
-| SLVT share of cells | at most 28% | 3.9% (slice, routed) | slice-sixth-route |
-| Slice utilization, routed | 53% | 52.7% | slice-sixth-route |
-| Static IR drop, slice | 1.0% | 0.686% VDD, 0.643% VSS with no macro halo and M5 straps every 3.6 um (slice-third-route: 1.11% and 3.42%) | slice-ninth-route |
-| Slice DRC and LVS | clean | clean | slice-ninth-route |
+| Slice setup at SS, routed (sign-off) | 0 ps | +16.4 ps (slice-ninth-route: +11.6 ps) | slice-tenth-route |
+| Slice hold at SS and FF, routed (sign-off) | 0 ps | +29.1 ps, +8.3 ps (slice-eighth-route: -5.6 ps, -27.7 ps on 2 crossbar scan inputs behind the ECO's new leaf buffer) | slice-tenth-route |
+| Slice port registers about the mean clock arrival | 47.15 ps | up to 42.5 ps at SS (slice-sixth-route: 47.58 ps, 1 of 741 over) | slice-tenth-route |
+| Slice slew, clock-pin slew | Liberty limits; 60 ps at TT | no pin over; 36.0 ps at most (slice-eighth-route: 17 pins over, worst 0.906 ns) | slice-tenth-route |
+| SLVT share of cells | at most 28% | 3.6% (slice, routed) | slice-tenth-route |
+| Slice utilization, routed | 53% | 52.3% | slice-tenth-route |
+| Static IR drop, slice | 1.0% | 0.669% on the worse rail, with no macro halo and M5 straps every 3.6 um (slice-third-route: 1.11% and 3.42%) | slice-tenth-route |
+| Slice DRC and LVS | clean | clean; the kit's M4.W.3 run flat on its GDS: 0 (slice-eighth-route: 33,776) | slice-tenth-route |
 | Top setup at SS, routed (sign-off, func mode) | 0 ps | +12.1 ps (top-eco-8: -101.8 ps on 8 fill inputs behind hold buffers timed without wires; top-route-8 before the ECO: -60.6 ps) | top-eco-8b, sign-off timing group |
 | Top hold at SS, TT and FF, routed (sign-off) | 0 ps | pass, pass, -2.7 ps on 2 fill inputs; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps on 15 crossings from `clk` to `axi_clk` | top-eco-8b, sign-off timing group |
 | Top port registers about the mean clock arrival | 47.15 ps | pass at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-eco-8b, sign-off clocks |
