@@ -91,7 +91,10 @@ checks:
                 is bottom edge after fill_data[129]), ...
 
 Lock, size, structure, equivalence, RTL, LVS, SDC, constrained,
-exceptions, corners and parasitics pass.
+exceptions, corners and parasitics pass. The routing check of the second
+group did not finish: the kernel stopped the sign-off process for lack of
+memory while other runs shared the machine, so it has no verdict (the
+router's own count is 0 markers).
 
 Why it misses
 -------------
