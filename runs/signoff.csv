@@ -6,10 +6,10 @@ ksd_slice,core_area_um2,20702.3
 ksd_slice,die_area_um2,21420
 ksd_slice,excepted_endpoints,0
 ksd_slice,exceptions,2
-ksd_slice,hold_slack_ns,0.006339
+ksd_slice,hold_slack_ns,0.008338
 ksd_slice,period_ns,0.943
 ksd_slice,power_mw,137.379
-ksd_slice,setup_slack_ns,0.011649
+ksd_slice,setup_slack_ns,0.016388
 ksd_slice,synth_cells,17080
 ksd_slice,timed_endpoints,17428
 ksd_slice,wire_length_um,281841
