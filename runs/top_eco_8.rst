@@ -233,3 +233,58 @@ Liberty view; shift hold -6.0 ps at FF at the same
 register; DR-12 skew -35.9 ps at SS (limit 30 ps) and -4.1 ps at FF.
 Under the revision B budgets this layout reads -63.7 ps at the fill
 inputs and +43.8 ps at the digit outputs at SS.
+
+Third run: the ECO in four sessions
+-----------------------------------
+
+Run ``top-eco-8c``: the stage of commit a8e5f92 on the same detailed route
+of ``top-route-8`` (``build/ksd_top_r8e4``, with slice-third-route's views,
+which this top holds). The clock session makes the clock edits on the
+extraction alone; the repair session gives every net a placement estimate
+under the extraction, so that the nets it makes are timed with wires, and
+repairs hold to 10 ps.
+
+.. code-block:: text
+
+   clock buffers for slow clock pins: 13
+   clock buffers for early port registers: 36
+   ECO, clock edits at SS: WNS -19.8 ps, TNS -19.8 ps, hold WNS -54.2 ps
+   ECO, repaired at SS: WNS 15.8 ps, TNS 0.0 ps, hold WNS 11.3 ps
+   ECO, repaired at FF: WNS 193.8 ps, TNS 0.0 ps, hold WNS 8.8 ps
+   ECO: 212 new or changed cells, 363 nets to route again
+   routed at SS: WNS 1.6 ps, TNS 0.0 ps, hold WNS -4.8 ps, hold TNS -4.8 ps
+   routed at FF: WNS 193.8 ps, TNS 0.0 ps, hold WNS -2.6 ps, hold TNS -4.5 ps
+
+The guide session kept 37,443 nets' guides and gave 363 new ones. Its
+first detailed route was stopped by the kernel for lack of memory while a
+CI rehearsal ran beside it; the second, on twelve threads, reached 0
+markers in 47 minutes (6,000 / 639 / 286 / 6 / 0; peak 24.1 GB). The
+routed hold misses are two paths that the repair left above its margin:
+``fill_data[119]`` at SS (-4.8 ps, a port net of 13.2 fF into its port
+buffer) and ``gen_slice[6].u_control.slice_credit_limit[2]`` at FF
+(-2.6 ps). Routing again moves a few paths by 10 to 15 ps against the
+repair's view, so one ECO round does not close hold to zero; a second
+round on the new extraction would touch only these paths.
+
+Sign-off of ``top-eco-8c`` in the same two groups (slice views of
+slice-third-route given with ``-D slice_views=...``, since ``build/ksd_slice``
+now holds slice-tenth-route):
+
+.. code-block:: text
+
+   PASS  electrical   (only the stale pending row failed: nothing fails under it)
+   PASS  clocks       (the same: port skew and clock-pin slew pass)
+   OPEN  slack        30 of 36 items passed
+           fail hold/func/SS: -0.004613 ns, fill_data[119] to u_fill_distributor.ingress_data[119]$_DFF_P_/D
+           fail hold/func/FF: -0.002592 ns, gen_slice[6].u_control.credit_limit_strip[2]$_DFF_P_/QN to
+                gen_slice[6].u_control.slice_credit_limit[2]$_DFF_P_/D; 2 of 13754 endpoints miss
+   figures: period_ns=0.943 setup_slack_ns=0.001582 hold_slack_ns=-0.004613
+
+Lock, size, structure, equivalence, RTL, LVS, SDC, constrained,
+exceptions, corners and parasitics pass as well. So the slew and clock-pin
+misses of ``top-eco-8b`` are gone, and what is left is hold on three
+endpoints by at most 4.6 ps. ``make check-flat`` agrees on the top's paths
+(hold -4.6 ps at SS) and adds -7.0 ps at FF inside slice 3, with DR-12 skew
+at -35.9 ps at SS as before. DRC, IR, power and the simulation checks were
+not run, and the routing check of the second group had not ended when
+this record was written.
