@@ -456,6 +456,20 @@ nets alone.
      - +324.1 ps
      - +182.6 ps
      - top-eco-8b
+   * - Revision A, routed, flat
+     - SS
+     - +31.2 ps
+     - -63.1 ps
+     - +182.7 ps
+     - +41.2 ps
+     - top-eco-8c
+   * - Revision A, routed, flat
+     - FF
+     - +261.9 ps
+     - +167.6 ps
+     - +322.2 ps
+     - +180.8 ps
+     - top-eco-8c
    * - Revision B, routed, flat
      - SS
      - -94.9 ps

@@ -28,24 +28,22 @@ new clock leaf buffers timed by their driver's old wire
 (`runs/slice_ninth_route.rst`). No top has been built on this slice yet:
 every top below holds `slice-third-route`.
 
-The top is run `top-eco-8b` (commit 97232d1, `runs/top_eco_8.rst`): the
+The top is run `top-eco-8c` (commit a8e5f92, `runs/top_eco_8.rst`): the
 timing ECO stage on the clean detailed route of `top-route-8` (commit
-3232fb3, `runs/top_route_8.rst`). The stage repairs on the extracted
-routes and then routes the whole top again on the route stage's guides,
-with new guides only for the changed nets; its detailed route converged
-to 0 markers in 65 minutes (23.6 GB). Sign-off was run in two groups,
-without DRC: setup passes (+12.1 ps at SS), and so do lock, size,
-structure, equivalence, RTL, routing, LVS, the port registers' clock
-arrival and hold at SS and TT. Open are hold at FF (-2.7 ps on 2 fill
-inputs, which the repair left at its 5 ps margin), slew on one fill
-input's port net (0.390 ns) and clock-pin slew (72.7 ps at TT on 9
-pins). The flat check adds -7.2 ps of hold at FF inside slice 3 and 35.9
-ps of DR-12 skew at SS. The first run, `top-eco-8`, missed setup by
-101.8 ps where its hold repair had put buffers before fill port buffers
-and timed them without wires. The ECO now times the nets that it makes
-from placement estimates under the extraction, repairs hold to 10 ps and
-buffers long port nets (commits 44e30c8 and 8c58fbf); that stage has not
-yet been run. Every miss stands in `signoff/pending`. The top's IR share reads 1.40% VDD and 1.74% VSS on `top-route-8`,
+3232fb3, `runs/top_route_8.rst`). The stage makes its clock edits on the
+extraction, repairs the data paths with placement estimates under the
+extraction, so that the nets it makes are timed with wires, and then
+routes the whole top again on the route stage's guides with new guides
+for the 363 changed nets (0 markers in 47 minutes, 24.1 GB). Sign-off was
+run in two groups, without DRC: setup (+1.6 ps at SS), clocks (port skew
+and clock-pin slew), slew, lock, size, structure, equivalence, RTL, LVS
+and the timing set-up checks pass. Only hold is open, on three endpoints
+by at most 4.6 ps (a fill input at SS and TT, a slice credit register at
+FF), which the route moved by 10 to 15 ps after the repair had them above
+its 10 ps margin. The flat check adds -7.0 ps of hold at FF inside slice 3
+and 35.9 ps of DR-12 skew at SS. The run before it, `top-eco-8b`, missed
+hold by 2.7 ps, clock-pin slew on 9 pins and slew on one port net. Every
+miss stands in `signoff/pending`. The top's IR share reads 1.40% VDD and 1.74% VSS on `top-route-8`,
 within its 2.0%. The scan shift and four-state reset simulations pass on
 the routed netlists of both levels (`top-route-8`). Note that the top of
 these runs was built on, and holds, the slice of `slice-third-route`;
@@ -109,19 +107,19 @@ estimates.
 | Slice utilization, routed | 53% | 52.3% | slice-tenth-route |
 | Static IR drop, slice | 1.0% | 0.669% on the worse rail, with no macro halo and M5 straps every 3.6 um (slice-third-route: 1.11% and 3.42%) | slice-tenth-route |
 | Slice DRC and LVS | clean | clean; the kit's M4.W.3 run flat on its GDS: 0 (slice-eighth-route: 33,776) | slice-tenth-route |
-| Top setup at SS, routed (sign-off, func mode) | 0 ps | +12.1 ps (top-eco-8: -101.8 ps on 8 fill inputs behind hold buffers timed without wires; top-route-8 before the ECO: -60.6 ps) | top-eco-8b, sign-off timing group |
-| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | pass, pass, -2.7 ps on 2 fill inputs; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps on 15 crossings from `clk` to `axi_clk` | top-eco-8b, sign-off timing group |
-| Top port registers about the mean clock arrival | 47.15 ps | pass at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-eco-8b, sign-off clocks |
-| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | +1.5 ps, +138.0 ps; hold +1.1 ps, -7.2 ps (inside slice 3, at its credit input); shift hold -6.0 ps at FF | top-eco-8b, `make check-flat` |
-| Revision A's top under the revision B budgets, flat at SS (fill 50%, digits 55%) | 0 ps | fill inputs -63.7 ps, digit outputs +43.8 ps; top-eco-8: -196.1 ps and +42.9 ps | top-eco-8b, `make check-flat` |
-| Slices' registers against the top's port registers (DR-12) | 30 ps | -35.9 ps (SS), -4.1 ps (FF) | top-eco-8b, `make check-flat` |
+| Top setup at SS, routed (sign-off, func mode) | 0 ps | +1.6 ps (top-eco-8b: +12.1 ps; top-eco-8: -101.8 ps on 8 fill inputs behind hold buffers timed without wires; top-route-8 before the ECO: -60.6 ps) | top-eco-8c, sign-off timing group |
+| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | -4.6 ps, -2.6 ps on one fill input, -2.6 ps on 2 endpoints (top-eco-8b: pass, pass, -2.7 ps; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps) | top-eco-8c, sign-off timing group |
+| Top port registers about the mean clock arrival | 47.15 ps | pass at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-eco-8c, sign-off clocks |
+| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | +1.6 ps, +138.0 ps; hold -4.6 ps, -7.0 ps (inside slice 3, at its credit input); shift hold -7.1 ps at FF | top-eco-8c, `make check-flat` |
+| Revision A's top under the revision B budgets, flat at SS (fill 50%, digits 55%) | 0 ps | fill inputs -63.1 ps, digit outputs +41.2 ps; top-eco-8: -196.1 ps and +42.9 ps | top-eco-8c, `make check-flat` |
+| Slices' registers against the top's port registers (DR-12) | 30 ps | -35.9 ps (SS), -4.2 ps (FF) | top-eco-8c, `make check-flat` |
 | Channels between slices | at most 12 um | 11.6 um widest | top-route-8, `make check-physical` |
 | SLVT share, whole block (8 slices and the top) | at most 28% | 3.34% of 214,587 cells | top-route-8, `make check-physical` |
-| Top clock-pin slew | 60 ps at TT | 72.7 ps at TT on 9 of 5,984 pins (top-route-8: 152.3 ps on 18 pins; top-route-4: 554.4 ps on 107) | top-eco-8b, sign-off clocks |
-| Top slew | 0.32 ns | 1 pin over at SS, 0.390 ns, the port net of `fill_data[125]` (top-eco-8: 6 pins, 0.414 ns; top-route-4: 654 pins, 1.803 ns) | top-eco-8b, sign-off electrical |
+| Top clock-pin slew | 60 ps at TT | pass (top-eco-8b: 72.7 ps on 9 of 5,984 pins; top-route-8: 152.3 ps on 18; top-route-4: 554.4 ps on 107) | top-eco-8c, sign-off clocks |
+| Top slew | 0.32 ns | pass (top-eco-8b: 1 pin, 0.390 ns; top-route-4: 654 pins, 1.803 ns) | top-eco-8c, sign-off electrical |
 | Static IR drop, top, each slice's 136.8 mW spread over its supply vias (`make check-top-ir`) | 2.0% | 1.396% VDD, 1.742% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%) | top-route-8, `make check-physical` |
-| Top routing | no violations | 0 router markers after the ECO's route; sign-off routing passes | top-eco-8b, sign-off routing |
-| Top DRC, LVS | clean | LVS passes; DRC not run on this top (top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, which the slice grid now narrows, and 160 at edge pins) | top-eco-8b, sign-off lvs; top-route-4 |
+| Top routing | no violations | 0 router markers after the ECO's route; sign-off routing passes on top-eco-8b (its run on top-eco-8c had not ended when this was written) | top-eco-8c, top-eco-8b |
+| Top DRC, LVS | clean | LVS passes; DRC not run on this top (top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, which the slice grid now narrows, and 160 at edge pins) | top-eco-8c, sign-off lvs; top-route-4 |
 | Revision B, changed instances | at most 10% of each database | slice 0 of 26,739; top 3,895 of 46,734 (8.33%), routed | revb-slice-5, revb-top-9, `make check-revb-changes` |
 | Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ; top: 7,409 of 11,984 over 0.5 ps, up to +44.6 ps at SS, the clock trunk routed again among the new fill nets | revb-slice-5, revb-top-9, `make check-revb-latency` |
 | Revision B, top at its moved fill pins and digit outputs, routed, flat | 0 ps at 50% and 55% | fill -189.2 ps, digits +33.7 ps at SS; fill -36.2 ps, digits +170.7 ps at FF | revb-top-9, `make check-flat` |
@@ -137,7 +135,7 @@ The sign-off command judges each level. The project's own scripts, run by
 | `make check-window` | the testbench's eleven runs on the RTL with a monitor on the bank macros' pins: in every cycle each slice reads exactly the plan's read window and writes exactly its next fill pair, at each half's banks and addresses (the sign-off's bench may not look inside the design) | pass, 11 runs; its `-fails` twin, bank pair 3 also reading beyond the window, fails in 6 of them (commit bff3ba0) |
 | `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists: slice chains of 802 to 804 flops; at the top, slice chains of 804 to 806 and the top's own of 804 to 1,479 (top-route-8) |
 | `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (top-route-8); failed on the placed top before the AXI response bits gained a reset |
-| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-eco-8b): hold at FF in func and shift, revision B fill budget and DR-12 skew at SS; see the table above |
+| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-eco-8c): hold at SS and FF, revision B fill budget and DR-12 skew at SS; see the table above |
 | `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0 (revb-slice-5), top 3,895 of 46,734 (revb-top-9) |
 | `make check-revb-pins` | the top's pins in revision B's DEF against revision A's: every pin but the fill pins where it was, the fill pins on their edge and layer, in their order, moved by about the planned 200 um; it stands in for the sign-off's frozen pin_order (see below) | pass on revb-top-9: 4,338 unchanged, 1,027 moved by -200.01 um on average |
 | `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass (revb-slice-5); top fail on revb-top-9: 7,409 of 11,984 figures over 0.5 ps, up to +44.6 ps at SS (the clock trunk routed again) |
