@@ -10,7 +10,7 @@ at 1.06 GHz in an L-shaped outline around the array.
 
 ![Routed ksd_slice, run slice-tenth-route](runs/ksd_slice_route.png)
 
-![Routed ksd_top, run top-eco-8c](runs/ksd_top_route.png)
+![Routed ksd_top, run top-eco-8c](runs/ksd_top_eco.png)
 
 **Status: not signed off.** The slice is signed off; the top is not.
 Both levels are routed to GDS, and hand-off views were built for
