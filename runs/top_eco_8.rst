@@ -288,3 +288,6 @@ endpoints by at most 4.6 ps. ``make check-flat`` agrees on the top's paths
 at -35.9 ps at SS as before. DRC, IR, power and the simulation checks were
 not run, and the routing check of the second group had not ended when
 this record was written.
+
+.. image:: ksd_top_eco.png
+   :alt: Routed top of run top-eco-8c, cells and slices
