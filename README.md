@@ -36,8 +36,8 @@ extraction, so that the nets it makes are timed with wires, and then
 routes the whole top again on the route stage's guides with new guides
 for the 363 changed nets (0 markers in 47 minutes, 24.1 GB). Sign-off was
 run in two groups, without DRC: setup (+1.6 ps at SS), clocks (port skew
-and clock-pin slew), slew, lock, size, structure, equivalence, RTL, LVS
-and the timing set-up checks pass. Only hold is open, on three endpoints
+and clock-pin slew), slew, lock, size, structure, equivalence, RTL, LVS,
+routing and the timing set-up checks pass. Only hold is open, on three endpoints
 by at most 4.6 ps (a fill input at SS and TT, a slice credit register at
 FF), which the route moved by 10 to 15 ps after the repair had them above
 its 10 ps margin. The flat check adds -7.0 ps of hold at FF inside slice 3
@@ -118,7 +118,7 @@ estimates.
 | Top clock-pin slew | 60 ps at TT | pass (top-eco-8b: 72.7 ps on 9 of 5,984 pins; top-route-8: 152.3 ps on 18; top-route-4: 554.4 ps on 107) | top-eco-8c, sign-off clocks |
 | Top slew | 0.32 ns | pass (top-eco-8b: 1 pin, 0.390 ns; top-route-4: 654 pins, 1.803 ns) | top-eco-8c, sign-off electrical |
 | Static IR drop, top, each slice's 136.8 mW spread over its supply vias (`make check-top-ir`) | 2.0% | 1.396% VDD, 1.742% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%) | top-route-8, `make check-physical` |
-| Top routing | no violations | 0 router markers after the ECO's route; sign-off routing passes on top-eco-8b (its run on top-eco-8c had not ended when this was written) | top-eco-8c, top-eco-8b |
+| Top routing | no violations | 0 router markers after the ECO's route; sign-off routing passes | top-eco-8c, sign-off routing |
 | Top DRC, LVS | clean | LVS passes; DRC not run on this top (top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, which the slice grid now narrows, and 160 at edge pins) | top-eco-8c, sign-off lvs; top-route-4 |
 | Revision B, changed instances | at most 10% of each database | slice 0 of 26,739; top 3,895 of 46,734 (8.33%), routed | revb-slice-5, revb-top-9, `make check-revb-changes` |
 | Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ; top: 7,409 of 11,984 over 0.5 ps, up to +44.6 ps at SS, the clock trunk routed again among the new fill nets | revb-slice-5, revb-top-9, `make check-revb-latency` |
