@@ -12,7 +12,8 @@ at 1.06 GHz in an L-shaped outline around the array.
 
 ![Routed ksd_top, run top-eco-8c](runs/ksd_top_eco.png)
 
-**Status: not signed off.** The slice is signed off; the top is not.
+**Status: not signed off.** The slice is signed off; the top is not, in
+either revision, and release 1.0 has not been named.
 Both levels are routed to GDS, and hand-off views were built for
 `slice-tenth-route`, earlier slices and `top-route-8`. The slice is run
 `slice-tenth-route` (commit b3a23e2, `runs/slice_tenth_route.rst`), and its
