@@ -29,14 +29,38 @@ revb_gds = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_
 		|| { tail -n 20 $(1)/6_final_gds.log; exit 1; }; \
 	mv $(1)/6_final_new.gds $(1)/6_final.gds
 
-.PHONY: revb-slice revb-slice-final revb-slice-views revb-top-global revb-top revb-top-final revb-top-views
+.PHONY: revb-slice revb-slice-final revb-slice-views revb-top-global revb-top-detail revb-top revb-top-final revb-top-views revb-force
+
+# Each stage runs when the hash of what it reads changes, as revision A's: its .key file holds the
+# hashes, with the build folders left out of the names, and is rewritten only when they differ. A stage
+# reads revision A through its final key, which follows the content of every stage before it.
+REVB_SHARED = eco/revb.mk flow/common/setup.tcl
+REVB_SLICE_SHARED = $(REVB_SHARED) eco/ksd_slice_revb_config.tcl flow/ksd_slice/config.tcl
+REVB_TOP_SHARED = $(REVB_SHARED) eco/ksd_top_revb_config.tcl flow/ksd_top/config.tcl flow/top.mk
 
 # Slice: the ECO, then the final stage of revision A's flow on its result
-REVB_SLICE_ECO = eco/ksd_slice_revb.tcl eco/changes.tcl eco/ksd_slice_revb_config.tcl constraints/ksd_slice_revb.sdc
+REVB_SLICE_ECO = eco/ksd_slice_revb.tcl eco/changes.tcl constraints/ksd_slice_revb.sdc
 # REVB_SLICE_REPAIR=1 lets the ECO repair the slice's data cells (eco/ksd_slice_revb.tcl)
 REVB_SLICE_REPAIR ?= 0
+REVB_SLICE_KEY_6_1_eco = $(REVB_SLICE_SHARED) $(REVB_SLICE_ECO) $(REVB_SLICE_FROM)/6_final.key
+REVB_SLICE_KEY_6_route = $(REVB_SLICE_SHARED) eco/detail_route.tcl $(REVB_SLICE_BUILD)/6_1_eco.key
+REVB_SLICE_KEY_6_final = $(REVB_SLICE_SHARED) flow/common/final.tcl $(REVB_SLICE_BUILD)/6_route.key
+REVB_SLICE_KEY_views = $(REVB_SLICE_SHARED) flow/common/views.tcl flow/common/abstract.tcl \
+	$(addprefix constraints/ksd_slice_revb,.sdc _func.sdc _shift.sdc) $(REVB_SLICE_BUILD)/6_final.key
+
+$(REVB_SLICE_BUILD)/%.key: revb-force
+	@mkdir -p $(@D)
+	@sha256sum $(REVB_SLICE_KEY_$*) | sed 's| $(REVB_SLICE_BUILD)/| |; s| $(REVB_SLICE_FROM)/| start/|' > $@.new
+	@$(if $(filter 6_1_eco,$*),echo "REVB_SLICE_REPAIR=$(REVB_SLICE_REPAIR)" >> $@.new,true)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REVB_SLICE_BUILD)/6_1_eco.key: $(REVB_SLICE_FROM)/6_final.key
+$(REVB_SLICE_BUILD)/6_route.key: $(REVB_SLICE_BUILD)/6_1_eco.key
+$(REVB_SLICE_BUILD)/6_final.key: $(REVB_SLICE_BUILD)/6_route.key
+$(REVB_SLICE_BUILD)/views.key: $(REVB_SLICE_BUILD)/6_final.key
+
 revb-slice: $(REVB_SLICE_BUILD)/6_route.odb
-$(REVB_SLICE_BUILD)/6_1_eco.odb: $(REVB_SLICE_FROM)/6_final.gds $(REVB_SLICE_ECO)
+$(REVB_SLICE_BUILD)/6_1_eco.odb: $(REVB_SLICE_BUILD)/6_1_eco.key | $(REVB_SLICE_FROM)/6_final.gds
 	mkdir -p $(@D)
 	cp $(REVB_SLICE_FROM)/6_final.odb $(@D)/0_start.odb
 	cp $(REVB_SLICE_FROM)/6_final.spef $(@D)/0_start.spef
@@ -44,21 +68,21 @@ $(REVB_SLICE_BUILD)/6_1_eco.odb: $(REVB_SLICE_FROM)/6_final.gds $(REVB_SLICE_ECO
 	$(call revb_run,SLICE,6_1_eco,KSD_ECO_REPAIR=$(REVB_SLICE_REPAIR),eco/ksd_slice_revb.tcl)
 
 # An ECO that changed no cell leaves nothing to route
-$(REVB_SLICE_BUILD)/6_route.odb: $(REVB_SLICE_BUILD)/6_1_eco.odb eco/detail_route.tcl
+$(REVB_SLICE_BUILD)/6_route.odb: $(REVB_SLICE_BUILD)/6_route.key | $(REVB_SLICE_BUILD)/6_1_eco.odb
 	if [ -s $(REVB_SLICE_BUILD)/6_1_eco_nets.txt ]; then \
 		$(call revb_run,SLICE,6_route_eco,,eco/detail_route.tcl); \
 	else \
-		cp $< $@; \
+		cp $(REVB_SLICE_BUILD)/6_1_eco.odb $@; \
 	fi
 
 revb-slice-final: $(REVB_SLICE_BUILD)/6_final.gds
-$(REVB_SLICE_BUILD)/6_final.gds: $(REVB_SLICE_BUILD)/6_route.odb flow/common/final.tcl
+$(REVB_SLICE_BUILD)/6_final.gds: $(REVB_SLICE_BUILD)/6_final.key | $(REVB_SLICE_BUILD)/6_route.odb
 	$(call revb_run,SLICE,6_final,,flow/common/final.tcl)
 	$(call revb_gds,$(REVB_SLICE_BUILD),ksd_slice,$(SLICE_LEFS),$(SLICE_GDS))
 
 REVB_SLICE_VIEWS = $(REVB_SLICE_BUILD)/views
 revb-slice-views: $(REVB_SLICE_VIEWS)/ksd_slice.lef
-$(REVB_SLICE_VIEWS)/ksd_slice.lef: $(REVB_SLICE_BUILD)/6_final.gds flow/common/views.tcl flow/common/abstract.tcl
+$(REVB_SLICE_VIEWS)/ksd_slice.lef: $(REVB_SLICE_BUILD)/views.key | $(REVB_SLICE_BUILD)/6_final.gds
 	mkdir -p $(REVB_SLICE_VIEWS)
 	sed '/set_driving_cell/d' constraints/ksd_slice_revb.sdc > $(REVB_SLICE_VIEWS)/ksd_slice_model.sdc
 	for corner in $(SLICE_CORNERS); do \
@@ -71,41 +95,70 @@ $(REVB_SLICE_VIEWS)/ksd_slice.lef: $(REVB_SLICE_BUILD)/6_final.gds flow/common/v
 	grep '^clock at' $(REVB_SLICE_BUILD)/reports/final_summary.txt > $(REVB_SLICE_VIEWS)/ksd_slice_clock.txt
 	$(call revb_run,SLICE,abstract,,flow/common/abstract.tcl)
 
-# Top: the ECO through the global routes of the changed nets, on the revision B slice's views, then its
-# detailed routes in a session of their own, then the final stage of revision A's flow
-REVB_TOP_ECO = eco/ksd_top_revb.tcl eco/changes.tcl eco/spef_drop_nets.py eco/ksd_top_revb_config.tcl constraints/ksd_top_revb.sdc \
+# Top: the ECO through the global routes of the changed nets, on the revision B slice's views, then two
+# rounds of detailed routes, as in revision A's ECO stage (flow/ksd_top/eco.tcl). The changed nets get
+# guides from the slices' routing copies, the others keep those of the routes before, and the whole top
+# is routed again on them: the router does not take up the top's kept wires. The first round routes the
+# ECO's edits, whose new long nets the ECO could time only by placement estimates (on run revb-top-9
+# the fill inputs read -189 ps at SS once routed, where the ECO saw +15 ps). The second round repairs
+# on the first round's extraction with the clock tree held (KSD_ECO_CLOCKS=0) and routes again.
+REVB_TOP_ECO = eco/ksd_top_revb.tcl eco/changes.tcl eco/spef_drop_nets.py constraints/ksd_top_revb.sdc \
 	flow/ksd_top/flow_constraints.tcl
+REVB_TOP_ROUTE = flow/ksd_top/eco.tcl flow/ksd_top/routing_copies.tcl flow/common/detail_route.tcl
+REVB_TOP_KEY_6_1_eco = $(REVB_TOP_SHARED) $(REVB_TOP_ECO) $(REVB_TOP_FROM)/6_final.key $(REVB_SLICE_BUILD)/views.key
+REVB_TOP_KEY_6_2_route_detail = $(REVB_TOP_SHARED) $(REVB_TOP_ROUTE) $(REVB_TOP_BUILD)/6_1_eco.key
+REVB_TOP_KEY_6_route = $(REVB_TOP_SHARED) $(REVB_TOP_ROUTE) flow/ksd_top/flow_constraints.tcl constraints/ksd_top_revb.sdc \
+	$(REVB_TOP_BUILD)/6_2_route_detail.key
+REVB_TOP_KEY_6_final = $(REVB_TOP_SHARED) flow/common/final.tcl flow/common/macro_pins_gds.py $(REVB_TOP_BUILD)/6_route.key
+REVB_TOP_KEY_views = $(REVB_TOP_SHARED) flow/common/views.tcl flow/common/abstract.tcl \
+	$(addprefix constraints/ksd_top_revb,.sdc _func.sdc _shift.sdc) $(REVB_TOP_BUILD)/6_final.key
+
+$(REVB_TOP_BUILD)/%.key: revb-force
+	@mkdir -p $(@D)
+	@sha256sum $(REVB_TOP_KEY_$*) | sed 's| $(REVB_TOP_BUILD)/| |; s| $(REVB_TOP_FROM)/| start/|; s| $(REVB_SLICE_BUILD)/| slice/|' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REVB_TOP_BUILD)/6_1_eco.key: $(REVB_TOP_FROM)/6_final.key $(REVB_SLICE_BUILD)/views.key
+$(REVB_TOP_BUILD)/6_2_route_detail.key: $(REVB_TOP_BUILD)/6_1_eco.key
+$(REVB_TOP_BUILD)/6_route.key: $(REVB_TOP_BUILD)/6_2_route_detail.key
+$(REVB_TOP_BUILD)/6_final.key: $(REVB_TOP_BUILD)/6_route.key
+$(REVB_TOP_BUILD)/views.key: $(REVB_TOP_BUILD)/6_final.key
+
 revb-top-global: $(REVB_TOP_BUILD)/6_1_eco.odb
-$(REVB_TOP_BUILD)/6_1_eco.odb: $(REVB_TOP_FROM)/6_final.gds $(REVB_SLICE_VIEWS)/ksd_slice.lef $(REVB_TOP_ECO)
+$(REVB_TOP_BUILD)/6_1_eco.odb: $(REVB_TOP_BUILD)/6_1_eco.key | $(REVB_TOP_FROM)/6_final.gds $(REVB_SLICE_VIEWS)/ksd_slice.lef
 	mkdir -p $(@D)
 	cp $(REVB_TOP_FROM)/6_final.odb $(@D)/0_start.odb
 	cp $(REVB_TOP_FROM)/6_final.spef $(@D)/0_start.spef
 	cp $(REVB_TOP_FROM)/1_synth.v $(@D)/1_synth.v
 	$(call revb_run,TOP,6_1_eco,,eco/ksd_top_revb.tcl)
 
-# The changed nets get guides from the slices' routing copies, the others keep revision A's, and the
-# whole top is routed again on them, as in revision A's ECO stage (flow/ksd_top/eco.tcl): the router
-# does not take up the top's kept wires. It runs on the top's routing threads.
-REVB_TOP_GUIDES = KSD_ECO_DB=$(REVB_TOP_BUILD)/6_1_eco.odb KSD_ECO_NETS=$(REVB_TOP_BUILD)/reports/eco_rerouted_nets.txt \
-	KSD_ECO_GUIDES=$(REVB_TOP_FROM)/6_route.guide
-revb-top: $(REVB_TOP_BUILD)/6_route.odb
-$(REVB_TOP_BUILD)/6_route.odb: $(REVB_TOP_BUILD)/6_1_eco.odb flow/ksd_top/eco.tcl flow/ksd_top/routing_copies.tcl
-	for step in guides detail; do \
-		$(REVB_TOP_ENV) KSD_THREADS=$(TOP_ROUTE_THREADS) KSD_ECO_STEP=$$step $(REVB_TOP_GUIDES) taskset -c $(TOP_ROUTE_CPUS) \
-			openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit -log $(REVB_TOP_BUILD)/6_route_$$step.log \
-			flow/ksd_top/eco.tcl > /dev/null || { tail -n 20 $(REVB_TOP_BUILD)/6_route_$$step.log; exit 1; }; \
+# A round of the top's ECO sessions (1: log prefix, 2: steps, 3: settings), on the top's routing threads
+revb_top_round = for step in $(2); do \
+		$(REVB_TOP_ENV) KSD_THREADS=$(TOP_ROUTE_THREADS) KSD_ECO_STEP=$$step $(3) taskset -c $(TOP_ROUTE_CPUS) \
+			openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit -log $(REVB_TOP_BUILD)/$(1)_$$step.log \
+			flow/ksd_top/eco.tcl > /dev/null || { tail -n 20 $(REVB_TOP_BUILD)/$(1)_$$step.log; exit 1; }; \
 	done
+
+revb-top-detail: $(REVB_TOP_BUILD)/6_2_route_detail.odb
+$(REVB_TOP_BUILD)/6_2_route_detail.odb: $(REVB_TOP_BUILD)/6_2_route_detail.key | $(REVB_TOP_BUILD)/6_1_eco.odb
+	$(call revb_top_round,6_2_route,guides detail,KSD_ECO_DB=$(REVB_TOP_BUILD)/6_1_eco.odb \
+		KSD_ECO_NETS=$(REVB_TOP_BUILD)/reports/eco_rerouted_nets.txt KSD_ECO_GUIDES=$(REVB_TOP_FROM)/6_route.guide \
+		KSD_ECO_OUTPUT=6_2_route_detail)
+
+revb-top: $(REVB_TOP_BUILD)/6_route.odb
+$(REVB_TOP_BUILD)/6_route.odb: $(REVB_TOP_BUILD)/6_route.key | $(REVB_TOP_BUILD)/6_2_route_detail.odb
+	$(call revb_top_round,6_route_eco,clocks repair guides detail,KSD_ECO_CLOCKS=0 KSD_ECO_GUIDES=$(REVB_TOP_BUILD)/6_2_route_detail.guide)
 
 REVB_TOP_LEFS = $(filter-out $(abspath $(TOP_SLICE_LEF)),$(TOP_LEFS)) $(abspath $(REVB_SLICE_VIEWS)/ksd_slice.lef)
 revb-top-final: $(REVB_TOP_BUILD)/6_final.gds
-$(REVB_TOP_BUILD)/6_final.gds: $(REVB_TOP_BUILD)/6_route.odb flow/common/final.tcl flow/common/macro_pins_gds.py
+$(REVB_TOP_BUILD)/6_final.gds: $(REVB_TOP_BUILD)/6_final.key | $(REVB_TOP_BUILD)/6_route.odb
 	$(call revb_run,TOP,6_final,,flow/common/final.tcl)
 	$(call macro_pins_gds,$(REVB_TOP_BUILD)/macro_pins.gds)
 	$(call revb_gds,$(REVB_TOP_BUILD),ksd_top,$(REVB_TOP_LEFS),$(SLICE_GDS) $(REVB_SLICE_VIEWS)/ksd_slice.gds $(REVB_TOP_BUILD)/macro_pins.gds)
 
 REVB_TOP_VIEWS = $(REVB_TOP_BUILD)/views
 revb-top-views: $(REVB_TOP_VIEWS)/ksd_top.lef
-$(REVB_TOP_VIEWS)/ksd_top.lef: $(REVB_TOP_BUILD)/6_final.gds flow/common/views.tcl flow/common/abstract.tcl
+$(REVB_TOP_VIEWS)/ksd_top.lef: $(REVB_TOP_BUILD)/views.key | $(REVB_TOP_BUILD)/6_final.gds
 	mkdir -p $(REVB_TOP_VIEWS)
 	sed '/set_driving_cell/d' constraints/ksd_top_revb.sdc > $(REVB_TOP_VIEWS)/ksd_top_model.sdc
 	for corner in $(SLICE_CORNERS); do \

@@ -17,8 +17,8 @@ set corners {SS FF}
 source $::env(KSD_FLOW)/common/setup.tcl
 set step $::env(KSD_ECO_STEP)
 
-# The guide and detail steps serve revision B's ECO too, which names its own database, net list and
-# the guides of its start
+# The guide and detail steps serve revision B's ECO too, which names its own database, net list, the
+# guides of its start and the routed database that its first round writes
 proc eco_input {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
@@ -92,9 +92,9 @@ if {$step eq "detail"} {
     }
     read_guides $::build_dir/eco.guide
     set detail_route_passes 19
-    set detail_route_output 6_route
+    set detail_route_output [eco_input KSD_ECO_OUTPUT 6_route]
     source $::env(KSD_FLOW)/common/detail_route.tcl
-    file copy -force $::build_dir/eco.guide $::build_dir/6_route.guide
+    file copy -force $::build_dir/eco.guide $::build_dir/$detail_route_output.guide
     exit
 }
 
