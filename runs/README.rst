@@ -339,6 +339,15 @@ without macros, in um2.
      - 0
      - 0
      - 3,191
+   * - revb-slice-6 (revision B slice on slice-tenth-route, no cell change), whole sign-off
+     - 0e7bfa0
+     - GDS, views, sign-off (26 pass; frozen stops as a 'tool:' row; the others fail only on stale pending rows)
+     - +16.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,228
    * - revb-top-6 (revision B top on top-route-4)
      - 235befd
      - fill pins moved, repairs, global routes; not detail-routed

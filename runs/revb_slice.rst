@@ -150,3 +150,25 @@ Both ``-fails`` targets fail the check on a spoiled copy of this database:
 every eighth placed instance moved by one site (2,839 of 26,739, 10.62%), and
 the busiest clock buffer (``clkbuf_0__26514__copy3_gclk``, 17 sinks) made a
 ``BUFx2`` (256 figures over 0.5 ps, the worst 68.5 ps later).
+
+On slice-tenth-route
+--------------------
+
+Run ``revb-slice-6`` repeats the revision B slice on ``slice-tenth-route``
+(commit 0e7bfa0, build ``build/ksd_slice_revb``). The ECO again changes no
+cell. The keyed stages of commit a25ef4c rebuilt it from empty keys with the
+same DEF and Liberty views at every corner. The whole sign-off run passes 26
+checks; ``frozen`` stops as before (signoff 1.6d), and ``electrical``,
+``clocks`` and ``ir`` fail only because their pending rows, written for
+``slice-third-route``, no longer match a miss. Those rows are now gone.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ksd_slice_revb (not signed off): 26 passed; failed: ir, clocks, electrical; open: frozen; not applicable: antenna, rebuilt, levels, faults
+   changes slice: PASS, 0 of 27073 instances changed (0.00%, limit 10%): 0 added, 0 resized, 0 moved, 0 removed; fill cells 300194 before, 300194 after
+   latency slice: PASS, 6460 pin and corner figures; 0 differ, largest +0.000 ps at lanes[4].u_lane.digits[36]$_DFFE_PP_/CLK (SS), 0 over 0.5 ps; 0 missing and 0 new in B
+
+Setup at SS reads +16.4 ps and hold +8.3 ps, as for revision A, since the
+slice's inputs and outputs are registered and the revision B budgets leave
+their port paths with margin. The whole run with the updated pending list has
+not been repeated; with it we expect SIGNOFF OPEN on ``frozen`` alone.
