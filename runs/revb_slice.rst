@@ -168,7 +168,6 @@ checks; ``frozen`` stops as before (signoff 1.6d), and ``electrical``,
    changes slice: PASS, 0 of 27073 instances changed (0.00%, limit 10%): 0 added, 0 resized, 0 moved, 0 removed; fill cells 300194 before, 300194 after
    latency slice: PASS, 6460 pin and corner figures; 0 differ, largest +0.000 ps at lanes[4].u_lane.digits[36]$_DFFE_PP_/CLK (SS), 0 over 0.5 ps; 0 missing and 0 new in B
 
-Setup at SS reads +16.4 ps and hold +8.3 ps, as for revision A, since the
-slice's inputs and outputs are registered and the revision B budgets leave
-their port paths with margin. The whole run with the updated pending list has
+Setup at SS reads +16.4 ps and hold +8.3 ps, the same figures as revision
+A's: the worst paths are inside the slice, not at the ports. The whole run with the updated pending list has
 not been repeated; with it we expect SIGNOFF OPEN on ``frozen`` alone.
