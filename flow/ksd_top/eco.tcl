@@ -169,6 +169,40 @@ if {$step eq "clocks"} {
         puts "clock leaf buffers: [buffer_far_clock_leaves eco_clkbuf]"
         puts "clock buffers for slow clock pins: [buffer_slow_clock_pins eco_clkslew $eco_clock_pin_slew]"
         puts "clock buffers for early port registers: [delay_early_port_registers eco_clkport $eco_port_skew_target 6]"
+
+        # The tree stage balanced the slices on placement estimates, and their routed clock came up to
+        # 111 ps before the port registers' mean at SS (top-route-9). Slices whose registers, the
+        # arrival at the slice's clock pin plus its own mean insertion delay, come more than 20 ps
+        # before that mean get a clock buffer in front of the pin, in up to 8 rounds.
+        set stream [open $slice_views/ksd_slice_clock.txt]
+        regexp {clock at SS: mean insertion ([-\d.]+) ps} [read $stream] -> slice_insertion
+        close $stream
+        set registers [port_registers {rst_n axi_rst_n scan_en test_mode}]
+        set slice_buffers 0
+        for {set round 1} {$round <= 8} {incr round} {
+            set values {}
+            foreach name $registers {
+                foreach iterm [[$block findInst $name] getITerms] {
+                    if {[$iterm isClocked] && ![$iterm isOutputSignal]} { lappend values [get_property [iterm_pin $iterm] arrival_max_rise] }
+                }
+            }
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            set early 0
+            foreach inst [$block getInsts] {
+                if {![[$inst getMaster] isBlock]} continue
+                set iterm [$inst findITerm clk]
+                set arrival [expr {[get_property [iterm_pin $iterm] arrival_max_rise] + $slice_insertion}]
+                puts [format "slices, round %d: %s at %.1f ps, %+.1f ps from the port registers" $round [$inst getName] \
+                    $arrival [expr {$arrival - $mean}]]
+                if {$arrival >= $mean - 20.0} continue
+                lassign [$iterm getAvgXY] found x y
+                incr slice_buffers
+                incr early
+                buffer_clock_pins [list [list $iterm $x $y $arrival]] eco_clkslice_$slice_buffers
+            }
+            if {!$early} break
+        }
+        puts "clock buffers for early slices: $slice_buffers"
     }
 
     # One tie cell for each load: synthesis shares one tie cell among loads across the die
