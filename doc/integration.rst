@@ -298,12 +298,12 @@ revision B database with revision A's instance by instance, fill cells aside.
      - Removed
      - Changed, against 10%
    * - ``ksd_slice``
-     - 26,739
+     - 27,073
      - 0
      - 0
      - 0
      - 0
-     - 0 (0%), run revb-slice-5
+     - 0 (0%), run revb-slice-6 (slice-tenth-route)
    * - ``ksd_top``
      - 46,734
      - 2,014
@@ -314,8 +314,8 @@ revision B database with revision A's instance by instance, fill cells aside.
        resized ones)
 
 The slice needs no cell change: revision A meets the revision B budgets
-(setup +7.8 ps at SS, hold +3.2 ps at FF), so its revision B database is
-revision A's under the revision B constraints. The top of run revb-top-9
+(setup +16.4 ps at SS, hold +8.3 ps at FF on slice-tenth-route), so its
+revision B database is revision A's under the revision B constraints. The top of run revb-top-9
 was routed on top-eco-8b (run record *Revision B of the top on
 top-eco-8b*); its 5,390 released nets got new guides.
 
@@ -356,7 +356,7 @@ effect can be:
 
    * - Comparison (``make check-revb-latency``)
      - Result
-   * - Slice, revision B (run revb-slice-5) against revision A
+   * - Slice, revision B (run revb-slice-6) against revision A
      - 0 of 6,460 pin and corner figures differ
    * - Top, revision B before its detailed route (run revb-top-7), whose
        4,174 changed nets have no wires yet, against revision A
@@ -470,6 +470,20 @@ nets alone.
      - +322.2 ps
      - +180.8 ps
      - top-eco-8c
+   * - Revision A, routed, flat
+     - SS
+     - +42.3 ps
+     - -52.0 ps
+     - +166.3 ps
+     - +24.8 ps
+     - top-route-9
+   * - Revision A, routed, flat
+     - FF
+     - +284.0 ps
+     - +189.7 ps
+     - +295.4 ps
+     - +153.9 ps
+     - top-route-9
    * - Revision B, routed, flat
      - SS
      - -94.9 ps
@@ -513,7 +527,9 @@ nets alone.
      - +161.4 ps
      - revb-top-7
 
-Revision B does not yet meet its fill budget. Its first routed top
+Revision B does not yet meet its fill budget, and it has not been run on
+top-route-9, where revision A's own top under the revision B budgets reads
+-52.0 ps at the fill inputs at SS. Its first routed top
 (revb-top-9) misses by 189.2 ps at SS: the ECO timed the new nets from the
 moved pins by placement estimates, and routed along the crowded south strip
 they took longer ways, while revision A's clock trunk there, routed again,

@@ -386,12 +386,21 @@ without macros, in um2.
      - 630 changed cells more
    * - top-eco-8c (top ECO in four sessions, placement estimates under the extraction, on top-route-8's detailed route)
      - a8e5f92
-     - clock edits and repair: +15.8 (SS), hold +8.8 (FF), 212 changed cells; route running at this writing
-     - +15.8 (repaired)
+     - routed, GDS; sign-off in two groups without DRC (setup, clocks, electrical, routing, LVS pass; hold open on 3 endpoints)
+     - +1.6 (routed, sign-off)
      - 0
-     - +8.8 (FF, repaired)
+     - -4.6 (SS), -2.6 (FF)
+     - 0
+     - 0 after pass 3
      - -
-     - -
+   * - top-route-9 (whole top flow on slice-tenth-route; ECO with clock buffers before early slices; ``runs/top_route_9.rst``)
+     - 0e7bfa0, e26e4a3
+     - routed, GDS, views; sign-off in two groups without DRC (slack, clocks, routing, LVS and the rest pass; slew on 1 pin open); a run of the drc check alone started; check-physical passes
+     - +8.3 (routed, sign-off)
+     - 0
+     - +4.3 (SS), +2.1 (FF)
+     - 0 (guides)
+     - 0 after pass 3
      - -
    * - slice-m4-pads (power grid alone, with the kit's M3 to M5 rules run flat)
      - bffffa3

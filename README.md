@@ -10,65 +10,53 @@ at 1.06 GHz in an L-shaped outline around the array.
 
 ![Routed ksd_slice, run slice-tenth-route](runs/ksd_slice_route.png)
 
-![Routed ksd_top, run top-eco-8c](runs/ksd_top_eco.png)
+![Routed ksd_top, run top-route-9](runs/ksd_top_route_9.png)
 
 **Status: not signed off.** The slice is signed off; the top is not, in
-either revision, and release 1.0 has not been named.
-Both levels are routed to GDS, and hand-off views were built for
-`slice-tenth-route`, earlier slices and `top-route-8`. The slice is run
-`slice-tenth-route` (commit b3a23e2, `runs/slice_tenth_route.rst`), and its
-whole sign-off run says SIGNOFF PASS (setup +16.4 ps, hold +8.3 ps, IR
-0.67%). Its power grid has no macro halo, M5 straps every 3.6 um, and no
-bare M4 via pad of a width that the kit deck's M4.W.3 forbids
-(`runs/slice_m4_pads.rst`; the slice's own DRC drew them into the macros'
-rails and passed, the top's did not). Its repair stage is an ECO on the
-extracted detailed routes that routes the whole slice again on the routed
-database's guides, with new guides for the changed nets, among them the
-nets that the route stage's global router took far around, and with the
-new clock leaf buffers timed by their driver's old wire
-(`runs/slice_ninth_route.rst`). No top has been built on this slice yet:
-every top below holds `slice-third-route`.
+either revision, and release 1.0 has not been named. The figures below are
+from runs at commits up to e26e4a3, each named in its row.
 
-The top is run `top-eco-8c` (commit a8e5f92, `runs/top_eco_8.rst`): the
-timing ECO stage on the clean detailed route of `top-route-8` (commit
-3232fb3, `runs/top_route_8.rst`). The stage makes its clock edits on the
-extraction, repairs the data paths with placement estimates under the
-extraction, so that the nets it makes are timed with wires, and then
-routes the whole top again on the route stage's guides with new guides
-for the 363 changed nets (0 markers in 47 minutes, 24.1 GB). Sign-off was
-run in two groups, without DRC: setup (+1.6 ps at SS), clocks (port skew
-and clock-pin slew), slew, lock, size, structure, equivalence, RTL, LVS,
-routing and the timing set-up checks pass. Only hold is open, on three endpoints
-by at most 4.6 ps (a fill input at SS and TT, a slice credit register at
-FF), which the route moved by 10 to 15 ps after the repair had them above
-its 10 ps margin. The flat check adds -7.0 ps of hold at FF inside slice 3
-and 35.9 ps of DR-12 skew at SS. The run before it, `top-eco-8b`, missed
-hold by 2.7 ps, clock-pin slew on 9 pins and slew on one port net. Every
-miss stands in `signoff/pending`. The top's IR share reads 1.40% VDD and 1.74% VSS on `top-route-8`,
-within its 2.0%. The scan shift and four-state reset simulations pass on
-the routed netlists of both levels (`top-route-8`). Note that the top of
-these runs was built on, and holds, the slice of `slice-third-route`;
-`make` at this commit builds the top again on the slice that it builds,
-and that top has not been built yet.
+The slice is run `slice-tenth-route` (commit b3a23e2,
+`runs/slice_tenth_route.rst`), and its whole sign-off run says SIGNOFF PASS
+(setup +16.4 ps, hold +8.3 ps, IR 0.67%). Its power grid has no macro
+halo, M5 straps every 3.6 um, and no bare M4 via pad of a width that the
+kit deck's M4.W.3 forbids (`runs/slice_m4_pads.rst`). Its repair stage is
+an ECO on the extracted detailed routes that routes the whole slice again
+on the routed database's guides, with new guides for the changed nets
+(`runs/slice_ninth_route.rst`).
 
-Two changes made this top. The RTL change of commit 67d5b09 lets the fill
-distributor's strip stage load in every cycle: the clock gates that it
-shared across all eight slices took their enables across the die in one
-cycle and missed setup by up to 279 ps on global routes (run
-`top-route-6`); the slice stage still takes each beat with its own valid
-flag, and the bench, coverage and mutants pass on it. The route stage
-(commits c6328d1 and 76a948d) takes its guides from a session in which
-each slice is a CORE copy with its pins just outside its edges, so that
-the global router uses M7 over the slices and still reaches each slice pin
-from outside: the overflow fell from 12,021 to 0, and the markers after
-the detailed router's first pass from 57,964 to 8,509 (`runs/top_route_7.rst`).
+The top is run `top-route-9` (`runs/top_route_9.rst`), the whole top flow
+at this revision on `slice-tenth-route`: stages up to the detailed route at
+commit 0e7bfa0, the timing ECO stage, final stage and views at commit
+e26e4a3. Its ECO makes clock edits on the extracted detailed routes,
+among them clock buffers in front of the slices whose routed clock came up
+to 111 ps before the port registers, repairs the data paths with placement
+estimates under the extraction, and routes the whole top again on the
+route stage's guides (0 markers in 51 minutes, 24.4 GB). Sign-off was run
+in two groups, without DRC: setup (+8.3 ps at SS) and hold (+2.1 ps at FF)
+pass at every corner in both modes, as do the clocks (port skew,
+clock-pin slew), lock, size, structure, equivalence, RTL, LVS, routing
+and the timing set-up checks. One pin is open, the slew of 0.360 ns at SS
+against 0.32 ns at the end of a 142 um repeater net that the ECO's route
+made slower than the repair timed it. The flat check passes DR-12 skew at
+both corners for the first time (-9.8 ps at SS, +13.0 ps at FF) and
+reads -6.8 ps of hold at FF on ten fill inputs of slice 7, which sign-off
+times through the slice's Liberty view at +3.5 ps. `make check-physical`
+passes on this pair of layouts (IR 2.07% VDD and 2.38% VSS in all). The
+top's DRC ran on no top since `top-route-4`. Every miss stands in
+`signoff/pending`. The previous top, `top-eco-8c` (commit a8e5f92,
+`runs/top_eco_8.rst`), held `slice-third-route` and missed hold by up to
+4.6 ps.
 
 Revision B (moved fill pins, fill inputs at 50% and digit outputs at 55%)
 is an ECO in `eco/` on copies of the routed databases, with its own
 constraints and sign-off configurations (`signoff/ksd_slice_revb.toml`,
 `signoff/ksd_top_revb.toml`). The slice needs no cell change, and its
-revision B database is revision A's under the revision B constraints
-(`runs/revb_slice.rst`, on `slice-third-route`). The top of run
+revision B database is revision A's under the revision B constraints: on
+`slice-tenth-route` (run `revb-slice-6`, `runs/revb_slice.rst`) every
+check of its whole sign-off run passes but the frozen check, which stops
+on a database equal to its start (a 'tool:' row in `signoff/pending`).
+Revision B has not been run on `top-route-9`. The top of run
 `revb-top-9` (commit 44e30c8, `runs/revb_top_9.rst`) is the first routed
 revision B top: on `top-eco-8b`, the fill pins moved by 200 um with a buffer
 at each, 3,895 instances (8.33%) changed, and the whole top was routed
@@ -77,9 +65,10 @@ inputs miss by 189.2 ps at SS, because the ECO timed its new long nets by
 placement estimates that the routed nets beat by far, and revision A's
 clock trunk along the south strip, routed again among the new nets, clocks
 the fill registers up to 44.6 ps later. A second repair round on the
-extracted routes with the clock tree held reads +5.3 ps at SS before
-routing (630 changed cells) and has not been routed; keeping the clock
-nets' wires in revision B's route has not been done. The sign-off's frozen
+extracted routes with the clock tree held read +5.3 ps at SS before
+routing (630 changed cells); it is now the second routing round of
+`make revb-top` (commit a25ef4c) and has not yet been run through it.
+Keeping the clock nets' wires in revision B's route has not been done. The sign-off's frozen
 `pin_order` takes the long arm's inner north edge and its outer south edge
 as one edge, so any move of the fill pins fails it; it stands in
 `signoff/pending` as a 'tool:' row, and `make check-revb-pins` passes. The
@@ -108,23 +97,23 @@ estimates.
 | Slice utilization, routed | 53% | 52.3% | slice-tenth-route |
 | Static IR drop, slice | 1.0% | 0.669% on the worse rail, with no macro halo and M5 straps every 3.6 um (slice-third-route: 1.11% and 3.42%) | slice-tenth-route |
 | Slice DRC and LVS | clean | clean; the kit's M4.W.3 run flat on its GDS: 0 (slice-eighth-route: 33,776) | slice-tenth-route |
-| Top setup at SS, routed (sign-off, func mode) | 0 ps | +1.6 ps (top-eco-8b: +12.1 ps; top-eco-8: -101.8 ps on 8 fill inputs behind hold buffers timed without wires; top-route-8 before the ECO: -60.6 ps) | top-eco-8c, sign-off timing group |
-| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | -4.6 ps, -2.6 ps on one fill input, -2.6 ps on 2 endpoints (top-eco-8b: pass, pass, -2.7 ps; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps) | top-eco-8c, sign-off timing group |
-| Top port registers about the mean clock arrival | 47.15 ps | pass at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-eco-8c, sign-off clocks |
-| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | +1.6 ps, +138.0 ps; hold -4.6 ps, -7.0 ps (inside slice 3, at its credit input); shift hold -7.1 ps at FF | top-eco-8c, `make check-flat` |
-| Revision A's top under the revision B budgets, flat at SS (fill 50%, digits 55%) | 0 ps | fill inputs -63.1 ps, digit outputs +41.2 ps; top-eco-8: -196.1 ps and +42.9 ps | top-eco-8c, `make check-flat` |
-| Slices' registers against the top's port registers (DR-12) | 30 ps | -35.9 ps (SS), -4.2 ps (FF) | top-eco-8c, `make check-flat` |
-| Channels between slices | at most 12 um | 11.6 um widest | top-route-8, `make check-physical` |
-| SLVT share, whole block (8 slices and the top) | at most 28% | 3.34% of 214,587 cells | top-route-8, `make check-physical` |
-| Top clock-pin slew | 60 ps at TT | pass (top-eco-8b: 72.7 ps on 9 of 5,984 pins; top-route-8: 152.3 ps on 18; top-route-4: 554.4 ps on 107) | top-eco-8c, sign-off clocks |
-| Top slew | 0.32 ns | pass (top-eco-8b: 1 pin, 0.390 ns; top-route-4: 654 pins, 1.803 ns) | top-eco-8c, sign-off electrical |
-| Static IR drop, top, each slice's 136.8 mW spread over its supply vias (`make check-top-ir`) | 2.0% | 1.396% VDD, 1.742% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%) | top-route-8, `make check-physical` |
-| Top routing | no violations | 0 router markers after the ECO's route; sign-off routing passes | top-eco-8c, sign-off routing |
-| Top DRC, LVS | clean | LVS passes; DRC not run on this top (top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, which the slice grid now narrows, and 160 at edge pins) | top-eco-8c, sign-off lvs; top-route-4 |
-| Revision B, changed instances | at most 10% of each database | slice 0 of 26,739; top 3,895 of 46,734 (8.33%), routed | revb-slice-5, revb-top-9, `make check-revb-changes` |
-| Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ; top: 7,409 of 11,984 over 0.5 ps, up to +44.6 ps at SS, the clock trunk routed again among the new fill nets | revb-slice-5, revb-top-9, `make check-revb-latency` |
+| Top setup at SS, routed (sign-off, func and shift) | 0 ps | +8.3 ps (top-eco-8c: +1.6 ps; top-route-8 before the ECO: -60.6 ps) | top-route-9, sign-off timing group |
+| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | +4.3 ps, +4.7 ps, +2.1 ps (top-eco-8c: -4.6, -2.6, -2.6 ps; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps) | top-route-9, sign-off timing group |
+| Top port registers about the mean clock arrival | 47.15 ps | pass at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-route-9, sign-off clocks |
+| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | +8.3 ps, +97.5 ps; hold +4.3 ps at SS, -6.8 ps at FF on 10 fill inputs of slice 7 (func and shift; top-eco-8c: -4.6 ps, -7.0 ps) | top-route-9, `make check-flat` |
+| Revision A's top under the revision B budgets, flat at SS (fill 50%, digits 55%) | 0 ps | fill inputs -52.0 ps, digit outputs +24.8 ps; top-eco-8c: -63.1 ps and +41.2 ps | top-route-9, `make check-flat` |
+| Slices' registers against the top's port registers (DR-12) | 30 ps | -9.8 ps (SS), +13.0 ps (FF); top-eco-8c: -35.9 ps, -4.2 ps | top-route-9, `make check-flat` |
+| Channels between slices | at most 12 um | 11.6 um widest | top-route-9, `make check-physical` |
+| SLVT share, whole block (8 slices and the top) | at most 28% | 3.03% of 217,246 cells | top-route-9 with slice-tenth-route, `make check-physical` |
+| Top clock-pin slew | 60 ps at TT | pass (top-eco-8b: 72.7 ps on 9 of 5,984 pins; top-route-8: 152.3 ps on 18; top-route-4: 554.4 ps on 107) | top-route-9, sign-off clocks |
+| Top slew | 0.32 ns | 1 pin over, 0.360 ns at SS, at the end of a repeater net that the ECO's route made slower (top-eco-8c: pass; top-route-4: 654 pins, 1.803 ns) | top-route-9, sign-off electrical |
+| Static IR drop, top, each slice's power (from its sign-off run) spread over its supply vias (`make check-top-ir`) | 2.0% | 1.397% VDD, 1.743% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%); with the slice's share 2.07% and 2.38% of the 3% in all | top-route-9 with slice-tenth-route, `make check-physical` |
+| Top routing | no violations | 0 router markers after the ECO's route; sign-off routing passes | top-route-9, sign-off routing |
+| Top DRC, LVS | clean | LVS passes; DRC no verdict yet (a run of the drc check alone was started on this top) (top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, which the slice grid now narrows, and 160 at edge pins) | top-route-9, sign-off lvs and drc; top-route-4 |
+| Revision B, changed instances | at most 10% of each database | slice 0 of 27,073; top 3,895 of 46,734 (8.33%), routed | revb-slice-6, revb-top-9, `make check-revb-changes` |
+| Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ (revb-slice-6); top: 7,409 of 11,984 over 0.5 ps, up to +44.6 ps at SS, the clock trunk routed again among the new fill nets | revb-slice-5, revb-top-9, `make check-revb-latency` |
 | Revision B, top at its moved fill pins and digit outputs, routed, flat | 0 ps at 50% and 55% | fill -189.2 ps, digits +33.7 ps at SS; fill -36.2 ps, digits +170.7 ps at FF | revb-top-9, `make check-flat` |
-| Revision B, every target again | sign-off at both levels | slice: SIGNOFF FAIL before its pending rows were written, open on electrical, clocks and IR as revision A (slice-third-route); top, in two groups without DRC: open on slack, clocks, electrical and frozen (pin_order, a 'tool:' row); lock, size, structure, equivalence, RTL, LVS, SDC, constraints, exceptions, corners and parasitics pass | revb-slice-5, revb-top-9 |
+| Revision B, every target again | sign-off at both levels | slice: every check passes but frozen, which stops on a database equal to its start (a 'tool:' row; the run failed on three pending rows of slice-third-route that no longer match a miss, now removed); top, in two groups without DRC: open on slack, clocks, electrical and frozen (pin_order, a 'tool:' row); lock, size, structure, equivalence, RTL, LVS, SDC, constraints, exceptions, corners and parasitics pass | revb-slice-6, revb-top-9 |
 
 ## Own checks
 
@@ -136,11 +125,11 @@ The sign-off command judges each level. The project's own scripts, run by
 | `make check-window` | the testbench's eleven runs on the RTL with a monitor on the bank macros' pins: in every cycle each slice reads exactly the plan's read window and writes exactly its next fill pair, at each half's banks and addresses (the sign-off's bench may not look inside the design) | pass, 11 runs; its `-fails` twin, bank pair 3 also reading beyond the window, fails in 6 of them (commit bff3ba0) |
 | `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists: slice chains of 802 to 804 flops; at the top, slice chains of 804 to 806 and the top's own of 804 to 1,479 (top-route-8) |
 | `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (top-route-8); failed on the placed top before the AXI response bits gained a reset |
-| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-eco-8c): hold at SS and FF, revision B fill budget and DR-12 skew at SS; see the table above |
-| `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0 (revb-slice-5), top 3,895 of 46,734 (revb-top-9) |
+| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-9): hold at FF on 10 fill inputs of slice 7 and the revision B fill budget; setup, hold at SS and DR-12 skew pass; see the table above |
+| `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0 of 27,073 (revb-slice-6), top 3,895 of 46,734 (revb-top-9) |
 | `make check-revb-pins` | the top's pins in revision B's DEF against revision A's: every pin but the fill pins where it was, the fill pins on their edge and layer, in their order, moved by about the planned 200 um; it stands in for the sign-off's frozen pin_order (see below) | pass on revb-top-9: 4,338 unchanged, 1,027 moved by -200.01 um on average |
-| `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass (revb-slice-5); top fail on revb-top-9: 7,409 of 11,984 figures over 0.5 ps, up to +44.6 ps at SS (the clock trunk routed again) |
-| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | with the slice of slice-third-route, which the top of top-route-8 holds: fail on the slice's IR share (1.11% / 3.42%) and the VSS total (5.16%), while the top's share (1.40% / 1.74%), utilization, channels, pin sides and Vt mix pass; on slice-sixth-route the slice's items pass (0.663% / 0.628%), not yet run with a top built on it |
+| `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass (revb-slice-6); top fail on revb-top-9: 7,409 of 11,984 figures over 0.5 ps, up to +44.6 ps at SS (the clock trunk routed again) |
+| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | pass, 13 items, on top-route-9 and slice-tenth-route, the first pair of layouts built together: IR 0.669% / 0.634% in the slice, 1.397% / 1.743% at the top, 2.067% / 2.377% in all |
 
 Each has a `-fails` target that feeds it a spoiled input and passes only
 when the check fails on it; all eight were seen to fail so.
