@@ -14,7 +14,9 @@ at 1.06 GHz in an L-shaped outline around the array.
 
 **Status: not signed off.** The slice is signed off; the top is not, in
 either revision, and release 1.0 has not been named. The figures below are
-from runs at commits up to e26e4a3, each named in its row.
+from runs at commits up to e26e4a3, each named in its row. Hand-off views
+(GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) were built for
+`slice-tenth-route`, `top-route-9` and the revision B slice (`revb-slice-6`).
 
 The slice is run `slice-tenth-route` (commit b3a23e2,
 `runs/slice_tenth_route.rst`), and its whole sign-off run says SIGNOFF PASS
@@ -123,8 +125,8 @@ The sign-off command judges each level. The project's own scripts, run by
 | Check | What it measures | Last result |
 |---|---|---|
 | `make check-window` | the testbench's eleven runs on the RTL with a monitor on the bank macros' pins: in every cycle each slice reads exactly the plan's read window and writes exactly its next fill pair, at each half's banks and addresses (the sign-off's bench may not look inside the design) | pass, 11 runs; its `-fails` twin, bank pair 3 also reading beyond the window, fails in 6 of them (commit bff3ba0) |
-| `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists: slice chains of 802 to 804 flops; at the top, slice chains of 804 to 806 and the top's own of 804 to 1,479 (top-route-8) |
-| `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (top-route-8); failed on the placed top before the AXI response bits gained a reset |
+| `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists of slice-tenth-route and top-route-9: slice chains of 802 to 804 flops; at the top, 36 chains of 804 to 1,479 |
+| `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (slice-tenth-route, top-route-9); failed on the placed top before the AXI response bits gained a reset |
 | `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-9): hold at FF on 10 fill inputs of slice 7 and the revision B fill budget; setup, hold at SS and DR-12 skew pass; see the table above |
 | `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0 of 27,073 (revb-slice-6), top 3,895 of 46,734 (revb-top-9) |
 | `make check-revb-pins` | the top's pins in revision B's DEF against revision A's: every pin but the fill pins where it was, the fill pins on their edge and layer, in their order, moved by about the planned 200 um; it stands in for the sign-off's frozen pin_order (see below) | pass on revb-top-9: 4,338 unchanged, 1,027 moved by -200.01 um on average |
