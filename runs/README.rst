@@ -395,7 +395,7 @@ without macros, in um2.
      - -
    * - top-route-9 (whole top flow on slice-tenth-route; ECO with clock buffers before early slices; ``runs/top_route_9.rst``)
      - 0e7bfa0, e26e4a3
-     - routed, GDS, views; sign-off in two groups without DRC (slack, clocks, routing, LVS and the rest pass; slew on 1 pin open); a run of the drc check alone started; check-physical passes
+     - routed, GDS, views; sign-off in two groups without DRC (slack, clocks, routing, LVS and the rest pass; slew on 1 pin open); a run of the drc check alone stopped after 234 of 1,379 windows; check-physical passes
      - +8.3 (routed, sign-off)
      - 0
      - +4.3 (SS), +2.1 (FF)

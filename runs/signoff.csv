@@ -34,11 +34,11 @@ ksd_top,core_area_um2,682098
 ksd_top,die_area_um2,682708
 ksd_top,excepted_endpoints,386
 ksd_top,exceptions,11
-ksd_top,hold_slack_ns,-0.095621
+ksd_top,hold_slack_ns,0.002074
 ksd_top,max_delays_ns,49.0922
 ksd_top,period_ns,0.943
 ksd_top,power_mw,1120.92
-ksd_top,setup_slack_ns,-0.832778
+ksd_top,setup_slack_ns,0.008284
 ksd_top,synth_cells,14621
 ksd_top,timed_endpoints,35973
 ksd_top,wire_length_um,1.11036e+06

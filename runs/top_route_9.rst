@@ -157,4 +157,10 @@ What is left
 - Hold at slice 7's fill inputs in the flat check needs a margin at the
   slices' inputs that covers the gap between the slice's Liberty view and
   its netlist.
-- Top DRC was not run.
+- Top DRC has no verdict. A run of the drc check alone on three cores
+  cut the GDS into 1,379 windows, judged 234 of them in about 90 minutes
+  (about 2.5 windows a minute, with 711 windows over 1 MB in all) and
+  was stopped for lack of time. The kit deck's reports of those 234
+  windows hold no M4.W.3 marker, the rule that the slices' M4 via pads
+  broke on ``top-route-4``; which of the other rule classes in them the
+  check judges was not worked out.

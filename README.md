@@ -45,7 +45,8 @@ both corners for the first time (-9.8 ps at SS, +13.0 ps at FF) and
 reads -6.8 ps of hold at FF on ten fill inputs of slice 7, which sign-off
 times through the slice's Liberty view at +3.5 ps. `make check-physical`
 passes on this pair of layouts (IR 2.07% VDD and 2.38% VSS in all). The
-top's DRC ran on no top since `top-route-4`. Every miss stands in
+top's DRC has had no verdict since `top-route-4`: on this top a run of
+the check alone was stopped after 234 of its 1,379 windows. Every miss stands in
 `signoff/pending`. The previous top, `top-eco-8c` (commit a8e5f92,
 `runs/top_eco_8.rst`), held `slice-third-route` and missed hold by up to
 4.6 ps.
@@ -111,7 +112,7 @@ estimates.
 | Top slew | 0.32 ns | 1 pin over, 0.360 ns at SS, at the end of a repeater net that the ECO's route made slower (top-eco-8c: pass; top-route-4: 654 pins, 1.803 ns) | top-route-9, sign-off electrical |
 | Static IR drop, top, each slice's power (from its sign-off run) spread over its supply vias (`make check-top-ir`) | 2.0% | 1.397% VDD, 1.743% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%); with the slice's share 2.07% and 2.38% of the 3% in all | top-route-9 with slice-tenth-route, `make check-physical` |
 | Top routing | no violations | 0 router markers after the ECO's route; sign-off routing passes | top-route-9, sign-off routing |
-| Top DRC, LVS | clean | LVS passes; DRC no verdict yet (a run of the drc check alone was started on this top) (top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, which the slice grid now narrows, and 160 at edge pins) | top-route-9, sign-off lvs and drc; top-route-4 |
+| Top DRC, LVS | clean | LVS passes; DRC no verdict: a run of the check alone was stopped after 234 of its 1,379 windows, none of them with an M4.W.3 marker (top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, which the slice grid now narrows, and 160 at edge pins) | top-route-9, sign-off lvs and drc; top-route-4 |
 | Revision B, changed instances | at most 10% of each database | slice 0 of 27,073; top 3,895 of 46,734 (8.33%), routed | revb-slice-6, revb-top-9, `make check-revb-changes` |
 | Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ (revb-slice-6); top: 7,409 of 11,984 over 0.5 ps, up to +44.6 ps at SS, the clock trunk routed again among the new fill nets | revb-slice-5, revb-top-9, `make check-revb-latency` |
 | Revision B, top at its moved fill pins and digit outputs, routed, flat | 0 ps at 50% and 55% | fill -189.2 ps, digits +33.7 ps at SS; fill -36.2 ps, digits +170.7 ps at FF | revb-top-9, `make check-flat` |
