@@ -1,4 +1,4 @@
-# Timing ECO on the routed top: 6_2_route_detail.odb -> 6_route.odb, in four sessions (KSD_ECO_STEP).
+# Timing ECO on the routed top: 6_2_route_detail.odb -> 6_route.odb, in sessions named by KSD_ECO_STEP.
 # The route stage repairs on FastRoute's routes, but the detailed router takes some nets far longer ways
 # (in run top-route-4, three BUFx3 on 58 to 84 fF between slice 7's fill stages, 330 to 450 ps of slew).
 # The clock and repair steps time the detailed routes as extracted and repair on them: the clock leaves
@@ -13,8 +13,14 @@
 # these guides: the router does not take up the kept wires of the top (with the route stage's guides it
 # found 2,338 nets broken at the slice pins, and crashed, in the third trial on run top-route-8), and
 # the unchanged nets' guides bring back routes close to those that the repair timed.
-set corners {SS FF}
-source $::env(KSD_FLOW)/common/setup.tcl
+#
+# The detail step that writes 6_route.odb ends with fix rounds on its own routes: each round extracts
+# them, repairs slew, capacitance, setup and hold on that extraction, with the clock tree held, and
+# routes only the nets whose pins changed, with every other net held as it is (hold_net_wires below).
+# The full route moves nets that the repair left alone: on run top-route-9 one repeater net came out
+# with 45% more wire capacitance and 360 ps of slew against the limit of 320, and hold moved by 10 to
+# 15 ps between the repair and the route. The fix rounds run as sessions of their own, started from
+# the detail step (KSD_ECO_FIX_ROUNDS, at most 2 that change the layout and one that reports).
 set step $::env(KSD_ECO_STEP)
 
 # The guide and detail steps serve revision B's ECO too, which names its own database, net list, the
@@ -22,9 +28,87 @@ set step $::env(KSD_ECO_STEP)
 proc eco_input {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
+
+# One step of this script in a session of its own, with the settings given as environment; its log is
+# 6_route_eco_STEP.log, and a failure stops the stage with the log's end
+proc eco_session {name step settings} {
+    set saved [array get ::env]
+    array set ::env $settings
+    set ::env(KSD_ECO_STEP) $step
+    set log $::env(KSD_BUILD)/6_route_eco_$name.log
+    set started [clock seconds]
+    set failed [catch {exec openroad -no_init -no_splash -threads $::env(KSD_THREADS) -exit -log $log \
+        $::env(KSD_FLOW)/ksd_top/eco.tcl > /dev/null 2>@1} message]
+    array unset ::env
+    array set ::env $saved
+    puts "ECO session $name ($step): [expr {[clock seconds] - $started}] s"
+    if {$failed} {
+        if {[file exists $log]} { puts [exec tail -n 20 $log] }
+        puts "ERROR: ECO session $name failed: $message"
+        exit 1
+    }
+}
+
+# A file of names, one a line
+proc read_names {file} {
+    set stream [open $file]
+    set names [split [string trim [read $stream]] \n]
+    close $stream
+    return [lsearch -all -inline -not -exact $names {}]
+}
+
+set fix_rounds [eco_input KSD_ECO_FIX_ROUNDS 2]
+if {$step eq "detail" && ![info exists ::env(KSD_ECO_OUTPUT)] && $fix_rounds > 0} {
+    set build $::env(KSD_BUILD)
+    foreach file [glob -nocomplain $build/6_4_fix_* $build/reports/6_4_fix_*] { file delete -force $file }
+    eco_session route detail {KSD_ECO_OUTPUT 6_3_eco_detail}
+    set input 6_3_eco_detail
+    for {set round 1} {$round <= $fix_rounds + 1} {incr round} {
+        set tag 6_4_fix_$round
+        set last [expr {$round > $fix_rounds}]
+        eco_session fix_${round}_extract fix_extract [list KSD_FIX_INPUT $input KSD_FIX_TAG $tag]
+        eco_session fix_${round}_repair fix_repair [list KSD_FIX_INPUT $input KSD_FIX_TAG $tag KSD_FIX_LAST $last]
+        set changed [read_names $build/${tag}_nets.txt]
+        if {![llength $changed]} {
+            puts "ECO fix round $round: nothing to repair"
+            break
+        }
+        if {$last} {
+            puts "ECO fix round $round: [llength $changed] nets would change after $fix_rounds rounds; left as they are"
+            break
+        }
+        eco_session fix_${round}_guides guides [list KSD_ECO_DB $build/${tag}_repair.odb KSD_ECO_NETS $build/${tag}_nets.txt \
+            KSD_ECO_GUIDES $build/$input.guide KSD_ECO_GUIDE_OUT $tag]
+        # Nets of the router's last markers, held or changed, are routed again on their guides, twice at most
+        set database $build/${tag}_repair.odb
+        set release {}
+        for {set attempt 0} {$attempt <= 2} {incr attempt} {
+            set settings [list KSD_FIX_DB $database KSD_FIX_NETS $build/${tag}_nets.txt KSD_FIX_TAG $tag \
+                KSD_FIX_FINAL [expr {$attempt == 2}]]
+            if {[llength $release]} { lappend settings KSD_FIX_RELEASE $build/${tag}_release.txt }
+            eco_session fix_${round}_route_$attempt fix_route $settings
+            set release [read_names $build/${tag}_markers.txt]
+            if {[file exists $build/$tag.odb]} break
+            set stream [open $build/${tag}_release.txt w]
+            puts $stream [join $release \n]
+            close $stream
+            set database $build/${tag}_unfilled.odb
+        }
+        set input $tag
+    }
+    if {[file exists $build/${input}_markers.txt] && [llength [read_names $build/${input}_markers.txt]]} { puts "ECO: router markers left in $input" }
+    file copy -force $build/$input.odb $build/6_route.odb
+    file copy -force $build/$input.guide $build/6_route.guide
+    puts "ECO: 6_route.odb from $input"
+    exit
+}
+
+set corners {SS FF}
+source $::env(KSD_FLOW)/common/setup.tcl
 set changed_db [eco_input KSD_ECO_DB [stage_db 6_3_eco_repair]]
 set changed_list [eco_input KSD_ECO_NETS $::build_dir/eco_changed_nets.txt]
 set kept_guides [eco_input KSD_ECO_GUIDES $::build_dir/route.guide]
+set guide_out $::build_dir/[eco_input KSD_ECO_GUIDE_OUT eco]
 
 if {$step eq "guides"} {
     source $::env(KSD_FLOW)/ksd_top/routing_copies.tcl
@@ -39,7 +123,7 @@ if {$step eq "guides"} {
     use_routing_copies
     global_route -allow_congestion -verbose -critical_nets_percentage 0 \
         -congestion_report_file [report_file congestion_eco.rpt]
-    write_guides $::build_dir/eco_global.guide
+    write_guides ${guide_out}_global.guide
 
     # Guides of each net, from a file that write_guides wrote: the net's name, then its boxes in brackets
     proc read_guide_file {file} {
@@ -63,13 +147,13 @@ if {$step eq "guides"} {
         return $guides
     }
     set routed [read_guide_file $kept_guides]
-    set fresh [read_guide_file $::build_dir/eco_global.guide]
+    set fresh [read_guide_file ${guide_out}_global.guide]
     set stream [open $changed_list]
     set changed {}
     foreach name [split [string trim [read $stream]] \n] { dict set changed $name 1 }
     close $stream
     set kept 0
-    set stream [open $::build_dir/eco.guide w]
+    set stream [open $guide_out.guide w]
     dict for {net boxes} $fresh {
         if {![dict exists $changed $net] && [dict exists $routed $net]} {
             set boxes [dict get $routed $net]
@@ -95,6 +179,351 @@ if {$step eq "detail"} {
     set detail_route_output [eco_input KSD_ECO_OUTPUT 6_route]
     source $::env(KSD_FLOW)/common/detail_route.tcl
     file copy -force $::build_dir/eco.guide $::build_dir/$detail_route_output.guide
+    exit
+}
+
+# Each net's pins, to find the nets that an edit changed
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+# Hold margins of the fix rounds in ps: every endpoint, and the slices' inputs on top of the clock's
+# hold uncertainty of the SDC (see fix_repair)
+set eco_fix_hold_margin 4
+set clock_hold_uncertainty 8
+set eco_slice_hold_margin 12
+
+# Fix rounds (see the head of this script). fix_extract writes the SPEF of the round's input in a
+# session that writes no database, since extraction rewrites the wires that it reads and drops the
+# router's patches.
+if {$step eq "fix_extract"} {
+    read_db $::build_dir/$::env(KSD_FIX_INPUT).odb
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::build_dir/$::env(KSD_FIX_TAG).spef
+    exit
+}
+
+# Held nets: the router reroutes every regular net that it reads, whatever its wire type or
+# dont_touch. A held net therefore leaves the router's view as a special net: its own wire is detached
+# and kept in the block unchanged, its instance pins are disconnected (with them on a special net the
+# router stopped with signal 11 in dbITerm::setAccessPoint), and the router sees a copy of its shapes as
+# special wires, fixed obstacles. restore_net_wires attaches the kept wire again, so that the net gets
+# back exactly the opcodes, points and vias that it had. The port stays on the net (a port without a
+# net stopped the router in processBTermsAboveTopLayer). Special wires carry no non-default rule, so
+# the router keeps only the default spacing from a held net.
+namespace eval hold_wires {
+    variable held {}
+}
+
+# Shapes of a routed wire as odb builds them: {segment layer x1 y1 x2 y2} or {via via x y}. A path
+# starts at its first point, and every later point, via or patch ends a shape whose id is the decoder's
+# junction id. A junction starts a branch at an earlier point; extraction writes junctions and shorts.
+proc wire_shapes {wire} {
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    set shapes {}
+    set first 1
+    set junction {}
+    set x {}
+    set y {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode == $odb::dbWireDecoder_PATH} {
+            set first 1
+        } elseif {$opcode == $odb::dbWireDecoder_JUNCTION} {
+            # A branch from an earlier point, which extraction writes again as the branch's first
+            set first 0
+            lassign [$wire getCoord [$decoder getJunctionValue]] x y
+            set junction [list $x $y]
+        } elseif {$opcode in [list $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            # A short or virtual wire joins its path to an earlier point without a shape
+            set first 1
+            set junction {}
+        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            lassign [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
+            set repeated [expr {[list $x $y] eq $junction}]
+            set junction {}
+            if {$first || $repeated} {
+                set first 0
+                continue
+            }
+            set shape [$wire getShape [$decoder getJunctionId]]
+            set box [$shape getBox]
+            lappend shapes [list segment [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set junction {}
+            lappend shapes [list via [$decoder getTechVia] $x $y]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            set junction {}
+            lappend shapes [list via [$decoder getVia] $x $y]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            # A patch: its offsets from the path's point, in the entry and its three operands
+            set index [$decoder getJunctionId]
+            lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] dx1 dy1 dx2 dy2
+            lappend shapes [list segment [$decoder getLayer] [expr {$x + $dx1}] [expr {$y + $dy1}] \
+                [expr {$x + $dx2}] [expr {$y + $dy2}]]
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    return $shapes
+}
+
+proc hold_net_wires {nets} {
+    variable ::hold_wires::held
+    if {[dict size $held]} { error "wires are held already" }
+    set shapes 0
+    set unrouted 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            incr unrouted
+            continue
+        }
+        if {[$net isSpecial] || [llength [$net getSWires]]} { error "net [$net getName] is special already" }
+        set net_shapes [wire_shapes $wire]
+        set iterms [$net getITerms]
+        $wire detach
+        foreach iterm $iterms { $iterm disconnect }
+        $net setSpecial
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape $net_shapes {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape kind via x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                lassign $shape kind layer x1 y1 x2 y2
+                odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+            }
+        }
+        $net clearGuides
+        dict set held [$net getName] [list $wire $iterms]
+        incr shapes [llength $net_shapes]
+    }
+    puts "wires held: [dict size $held] nets as special wires, $shapes shapes; $unrouted nets had no wire"
+}
+
+# The held nets lose their special wires and flag and get their own pins and wires back. A held net that
+# the router gave a wire or a pin stops the restore.
+proc restore_net_wires {} {
+    variable ::hold_wires::held
+    set block [ord::get_db_block]
+    dict for {name entry} $held {
+        lassign $entry wire iterms
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "held net $name is gone" }
+        if {[$net getWire] ne "NULL"} { error "held net $name was given a wire by the router" }
+        if {[llength [$net getITerms]]} { error "held net $name has instance pins" }
+        $net destroySWires
+        $net clearSpecial
+        foreach iterm $iterms {
+            if {[$iterm getNet] ne "NULL"} { error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] of $name is connected" }
+            $iterm connect $net
+        }
+        $wire attach $net
+    }
+    puts "wires restored: [dict size $held] nets"
+    set held {}
+}
+
+# fix_route: the round's changed nets, and the nets of an earlier attempt's markers
+# (KSD_FIX_RELEASE), routed on the round's guides with every other net held. The database is written
+# filled as TAG.odb when no marker is left or on the last attempt (KSD_FIX_FINAL), else unfilled for
+# the next attempt; TAG_markers.txt names the signal nets of the markers left.
+if {$step eq "fix_route"} {
+    set tag $::env(KSD_FIX_TAG)
+    read_db $::env(KSD_FIX_DB)
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set block [ord::get_db_block]
+    foreach net [$block getNets] { $net clearGuides }
+    set routed {}
+    set names [read_names $::env(KSD_FIX_NETS)]
+    if {[info exists ::env(KSD_FIX_RELEASE)]} { lappend names {*}[read_names $::env(KSD_FIX_RELEASE)] }
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { stop "no net $name" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        dict set routed $name 1
+    }
+    read_guides $::build_dir/$tag.guide
+    set held [lmap net [$block getNets] {
+        expr {[$net getSigType] in {POWER GROUND} || [dict exists $routed [$net getName]] ? [continue] : $net}
+    }]
+    puts "ECO fix: [dict size $routed] nets to route, [llength $held] held"
+    hold_net_wires $held
+
+    set drc_report [report_file ${tag}_drc.rpt]
+    file delete -force $drc_report
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 19
+    restore_net_wires
+    set markers 0
+    set marker_nets {}
+    if {[file exists $drc_report]} {
+        set stream [open $drc_report]
+        foreach line [split [read $stream] \n] {
+            set line [string trim $line]
+            if {[string match "violation type:*" $line]} { incr markers }
+            if {[string match "srcs:*" $line]} {
+                foreach word [lrange $line 1 end] {
+                    if {![string match net:* $word]} continue
+                    set net [$block findNet [string range $word 4 end]]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marker_nets [$net getName] 1 }
+                }
+            }
+        }
+        close $stream
+    }
+    puts "Router DRC markers: $markers, on [dict size $marker_nets] signal nets"
+    set stream [open $::build_dir/${tag}_markers.txt w]
+    puts $stream [join [dict keys $marker_nets] \n]
+    close $stream
+    if {$markers && ![dict size $marker_nets]} { puts "ECO fix: the markers name no signal net to route again" }
+    if {$markers && [dict size $marker_nets] && !$::env(KSD_FIX_FINAL)} {
+        write_db $::build_dir/${tag}_unfilled.odb
+        exit
+    }
+    filler_placement $fill_cells
+    check_placement
+    check_supply_pins
+    write_db $::build_dir/$tag.odb
+    exit
+}
+
+# fix_repair: the round's input timed on its extraction, with placement estimates under it for the
+# nets that the repairs make (as in the repair step), and repaired with the clock tree held: slew and
+# capacitance, setup below 0, hold below eco_fix_hold_margin, and hold at the slices' inputs below
+# eco_slice_hold_margin. Cells that were there stay in place; the nets whose pins changed, or whose
+# cells changed or moved, lose their wires and are named in TAG_nets.txt (empty when nothing changed).
+# The last round (KSD_FIX_LAST) reports only.
+if {$step eq "fix_repair"} {
+    set tag $::env(KSD_FIX_TAG)
+    set last $::env(KSD_FIX_LAST)
+    read_db $::build_dir/$::env(KSD_FIX_INPUT).odb
+    # Fillers go before the estimates: removed after them, they stopped the resizer (EST-0104)
+    remove_fillers
+    set ::clock_tree_built 1
+    set_wire_parasitics
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_dont_use $dont_use
+    set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner $::build_dir/$tag.spef
+    }
+    read_constraints $sdc_file
+    relax_scan_enable
+    report_corners "fix round $tag, extracted"
+    report_check_types -max_slew -max_capacitance -violators > [report_file ${tag}_slew_before.txt]
+    report_checks -path_delay min -group_path_count 20 -format end -corner FF > [report_file ${tag}_hold_before.txt]
+    report_checks -path_delay max -group_path_count 20 -format end -corner SS > [report_file ${tag}_setup_before.txt]
+
+    # The slices' timing views leave out the slices' own on-chip variation: flat timing of run
+    # top-route-9 (both netlists and extractions) read hold at slice 7's fill inputs 10.3 ps worse than
+    # the views did, which is the derate of 5% on the slice's clock latency and input path. The slices'
+    # clock pins therefore get more hold uncertainty here, for the checks at their inputs alone.
+    set slice_clock_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend slice_clock_pins [get_pins [$inst getName]/clk] }
+    }
+    set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $eco_slice_hold_margin}] $slice_clock_pins
+    report_checks -path_delay min -group_path_count 20 -format end -corner FF > [report_file ${tag}_hold_slices.txt]
+
+    set before_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set before_nets [$net getName] [net_pins $net]
+    }
+    set before_insts {}
+    foreach inst [$block getInsts] {
+        dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set stream [open $::build_dir/${tag}_nets.txt w]
+    close $stream
+    if {$last} {
+        puts "ECO fix: last round, report only"
+        exit
+    }
+
+    # Registers, slices, macros and clock cells keep their masters, as in revision B's second round
+    set clock_cells {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        dict set clock_cells [$inst getName] [[$inst getMaster] getName]
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set clock_cells [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] }
+        }
+    }
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $repeater_wire_length
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+    repair_timing -hold -hold_margin $eco_fix_hold_margin -max_buffer_percent $hold_buffer_percent
+    set_dont_use $dont_use
+    set restored 0
+    dict for {name master} $clock_cells {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getName] eq $master} continue
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr restored
+    }
+    puts "ECO fix: registers and clock cells given their masters back: $restored"
+    report_corners "fix round $tag, repaired"
+
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_insts $name]
+            && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+
+    set changed_insts {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_insts $name]
+            || [dict get $before_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            dict set changed_insts $name 1
+        }
+    }
+    set removed [lmap name [dict keys $before_insts] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+    set rerouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_insts [[$iterm getInst] getName]]} { set changed 1 }
+        }
+        if {!$changed} continue
+        if {[$net getSigType] eq "CLOCK"} { stop "the fix round changed clock net $name" }
+        lappend rerouted $name
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "ECO fix: [dict size $changed_insts] new or changed cells, [llength $removed] removed, [llength $rerouted] nets to route again"
+    report_checks -path_delay min -group_path_count 20 -format end -corner FF > [report_file ${tag}_hold_after.txt]
+    report_check_types -max_slew -max_capacitance -violators > [report_file ${tag}_slew_after.txt]
+    if {[llength $rerouted]} {
+        check_supply_pins
+        write_db $::build_dir/${tag}_repair.odb
+    }
+    set stream [open $::build_dir/${tag}_nets.txt w]
+    puts $stream [join $rerouted \n]
+    close $stream
     exit
 }
 
@@ -139,12 +568,7 @@ read_constraints $sdc_file
 relax_scan_enable
 report_corners [expr {$step eq "clocks" ? "detailed route, extracted" : "clock edits, extracted and estimated"}]
 
-# Each net's pins, and each cell's master and place, before the edits of both steps
-proc net_pins {net} {
-    set pins [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-    return [lsort $pins]
-}
+# Each cell's master and place, before the edits of both steps
 if {$step eq "clocks"} {
     set before_nets {}
     foreach net [$block getNets] {
