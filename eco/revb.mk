@@ -96,12 +96,13 @@ $(REVB_SLICE_VIEWS)/ksd_slice.lef: $(REVB_SLICE_BUILD)/views.key | $(REVB_SLICE_
 	$(call revb_run,SLICE,abstract,,flow/common/abstract.tcl)
 
 # Top: the ECO through the global routes of the changed nets, on the revision B slice's views, then two
-# rounds of detailed routes, as in revision A's ECO stage (flow/ksd_top/eco.tcl). The changed nets get
-# guides from the slices' routing copies, the others keep those of the routes before, and the whole top
-# is routed again on them: the router does not take up the top's kept wires. The first round routes the
-# ECO's edits, whose new long nets the ECO could time only by placement estimates (on run revb-top-9
-# the fill inputs read -189 ps at SS once routed, where the ECO saw +15 ps). The second round repairs
-# on the first round's extraction with the clock tree held (KSD_ECO_CLOCKS=0) and routes again.
+# routes (flow/ksd_top/eco.tcl). The first routes only the changed nets, on guides from the slices'
+# routing copies, with every other net held as it is, clock nets included, so that the clock trees keep
+# their wires (revb-top-9, which routed the whole top again, clocked the fill registers up to 44.6 ps
+# later). The ECO could time its new long nets only by placement estimates (on run revb-top-9 the fill
+# inputs read -189 ps at SS once routed, where the ECO saw +15 ps), so the second runs revision A's fix
+# rounds on the first one's routes: repair on their extraction with the clock tree held, and route the
+# changed nets alone again.
 REVB_TOP_ECO = eco/ksd_top_revb.tcl eco/changes.tcl eco/spef_drop_nets.py constraints/ksd_top_revb.sdc \
 	flow/ksd_top/flow_constraints.tcl
 REVB_TOP_ROUTE = flow/ksd_top/eco.tcl flow/ksd_top/routing_copies.tcl flow/common/detail_route.tcl
@@ -141,13 +142,13 @@ revb_top_round = for step in $(2); do \
 
 revb-top-detail: $(REVB_TOP_BUILD)/6_2_route_detail.odb
 $(REVB_TOP_BUILD)/6_2_route_detail.odb: $(REVB_TOP_BUILD)/6_2_route_detail.key | $(REVB_TOP_BUILD)/6_1_eco.odb
-	$(call revb_top_round,6_2_route,guides detail,KSD_ECO_DB=$(REVB_TOP_BUILD)/6_1_eco.odb \
+	$(call revb_top_round,6_2_route,changed,KSD_ECO_DB=$(REVB_TOP_BUILD)/6_1_eco.odb \
 		KSD_ECO_NETS=$(REVB_TOP_BUILD)/reports/eco_rerouted_nets.txt KSD_ECO_GUIDES=$(REVB_TOP_FROM)/6_route.guide \
 		KSD_ECO_OUTPUT=6_2_route_detail)
 
 revb-top: $(REVB_TOP_BUILD)/6_route.odb
 $(REVB_TOP_BUILD)/6_route.odb: $(REVB_TOP_BUILD)/6_route.key | $(REVB_TOP_BUILD)/6_2_route_detail.odb
-	$(call revb_top_round,6_route_eco,clocks repair guides detail,KSD_ECO_CLOCKS=0 KSD_ECO_GUIDES=$(REVB_TOP_BUILD)/6_2_route_detail.guide)
+	$(call revb_top_round,6_route_eco,fixes,KSD_FIX_START=6_2_route_detail)
 
 REVB_TOP_LEFS = $(filter-out $(abspath $(TOP_SLICE_LEF)),$(TOP_LEFS)) $(abspath $(REVB_SLICE_VIEWS)/ksd_slice.lef)
 revb-top-final: $(REVB_TOP_BUILD)/6_final.gds

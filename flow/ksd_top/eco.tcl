@@ -21,6 +21,8 @@
 # with 45% more wire capacitance and 360 ps of slew against the limit of 320, and hold moved by 10 to
 # 15 ps between the repair and the route. The fix rounds run as sessions of their own, started from
 # the detail step (KSD_ECO_FIX_ROUNDS, at most 2 that change the layout and one that reports).
+# Revision B's top (eco/revb.mk) routes its ECO's changed nets alone with the step changed, every other
+# net held, and then runs the fix rounds with the step fixes.
 set step $::env(KSD_ECO_STEP)
 
 # The guide and detail steps serve revision B's ECO too, which names its own database, net list, the
@@ -31,16 +33,22 @@ proc eco_input {name default} {
 
 # One step of this script in a session of its own, with the settings given as environment; its log is
 # 6_route_eco_STEP.log, and a failure stops the stage with the log's end
+# The settings are restored one by one afterwards: unsetting the whole env array unlinks it from the
+# process environment, and the next session then got the first one's step.
 proc eco_session {name step settings} {
-    set saved [array get ::env]
-    array set ::env $settings
-    set ::env(KSD_ECO_STEP) $step
+    lappend settings KSD_ECO_STEP $step
+    set saved {}
+    foreach {key value} $settings {
+        if {[info exists ::env($key)]} { dict set saved $key $::env($key) }
+        set ::env($key) $value
+    }
     set log $::env(KSD_BUILD)/6_route_eco_$name.log
     set started [clock seconds]
     set failed [catch {exec openroad -no_init -no_splash -threads $::env(KSD_THREADS) -exit -log $log \
         $::env(KSD_FLOW)/ksd_top/eco.tcl > /dev/null 2>@1} message]
-    array unset ::env
-    array set ::env $saved
+    foreach {key value} $settings {
+        if {[dict exists $saved $key]} { set ::env($key) [dict get $saved $key] } else { unset ::env($key) }
+    }
     puts "ECO session $name ($step): [expr {[clock seconds] - $started}] s"
     if {$failed} {
         if {[file exists $log]} { puts [exec tail -n 20 $log] }
@@ -57,15 +65,35 @@ proc read_names {file} {
     return [lsearch -all -inline -not -exact $names {}]
 }
 
-set fix_rounds [eco_input KSD_ECO_FIX_ROUNDS 2]
-if {$step eq "detail" && ![info exists ::env(KSD_ECO_OUTPUT)] && $fix_rounds > 0} {
+# Routes the changed nets of database db (named in the file nets) on new global routes, with every
+# other net held and keeping the guides of kept_guides, and writes TAG.odb and TAG.guide. The nets of the
+# router's last markers, held or changed, are routed again on their guides, twice at most.
+proc route_changed {label tag db nets kept_guides} {
+    set build $::env(KSD_BUILD)
+    eco_session ${label}_guides guides [list KSD_ECO_DB $db KSD_ECO_NETS $nets KSD_ECO_GUIDES $kept_guides KSD_ECO_GUIDE_OUT $tag]
+    set database $db
+    set release {}
+    for {set attempt 0} {$attempt <= 2} {incr attempt} {
+        set settings [list KSD_FIX_DB $database KSD_FIX_NETS $nets KSD_FIX_TAG $tag KSD_FIX_FINAL [expr {$attempt == 2}]]
+        if {[llength $release]} { lappend settings KSD_FIX_RELEASE $build/${tag}_release.txt }
+        eco_session ${label}_route_$attempt fix_route $settings
+        set release [read_names $build/${tag}_markers.txt]
+        if {[file exists $build/$tag.odb]} break
+        set stream [open $build/${tag}_release.txt w]
+        puts $stream [join $release \n]
+        close $stream
+        set database $build/${tag}_unfilled.odb
+    }
+    if {[llength $release]} { puts "ECO: router markers left in $tag" }
+}
+
+# Fix rounds from the routed database input (a name in the build folder); returns the last one's name
+proc fix_rounds {input rounds} {
     set build $::env(KSD_BUILD)
     foreach file [glob -nocomplain $build/6_4_fix_* $build/reports/6_4_fix_*] { file delete -force $file }
-    eco_session route detail {KSD_ECO_OUTPUT 6_3_eco_detail}
-    set input 6_3_eco_detail
-    for {set round 1} {$round <= $fix_rounds + 1} {incr round} {
+    for {set round 1} {$round <= $rounds + 1} {incr round} {
         set tag 6_4_fix_$round
-        set last [expr {$round > $fix_rounds}]
+        set last [expr {$round > $rounds}]
         eco_session fix_${round}_extract fix_extract [list KSD_FIX_INPUT $input KSD_FIX_TAG $tag]
         eco_session fix_${round}_repair fix_repair [list KSD_FIX_INPUT $input KSD_FIX_TAG $tag KSD_FIX_LAST $last]
         set changed [read_names $build/${tag}_nets.txt]
@@ -74,32 +102,40 @@ if {$step eq "detail" && ![info exists ::env(KSD_ECO_OUTPUT)] && $fix_rounds > 0
             break
         }
         if {$last} {
-            puts "ECO fix round $round: [llength $changed] nets would change after $fix_rounds rounds; left as they are"
+            puts "ECO fix round $round: [llength $changed] nets would change after $rounds rounds; left as they are"
             break
         }
-        eco_session fix_${round}_guides guides [list KSD_ECO_DB $build/${tag}_repair.odb KSD_ECO_NETS $build/${tag}_nets.txt \
-            KSD_ECO_GUIDES $build/$input.guide KSD_ECO_GUIDE_OUT $tag]
-        # Nets of the router's last markers, held or changed, are routed again on their guides, twice at most
-        set database $build/${tag}_repair.odb
-        set release {}
-        for {set attempt 0} {$attempt <= 2} {incr attempt} {
-            set settings [list KSD_FIX_DB $database KSD_FIX_NETS $build/${tag}_nets.txt KSD_FIX_TAG $tag \
-                KSD_FIX_FINAL [expr {$attempt == 2}]]
-            if {[llength $release]} { lappend settings KSD_FIX_RELEASE $build/${tag}_release.txt }
-            eco_session fix_${round}_route_$attempt fix_route $settings
-            set release [read_names $build/${tag}_markers.txt]
-            if {[file exists $build/$tag.odb]} break
-            set stream [open $build/${tag}_release.txt w]
-            puts $stream [join $release \n]
-            close $stream
-            set database $build/${tag}_unfilled.odb
-        }
+        route_changed fix_$round $tag $build/${tag}_repair.odb $build/${tag}_nets.txt $build/$input.guide
         set input $tag
     }
-    if {[file exists $build/${input}_markers.txt] && [llength [read_names $build/${input}_markers.txt]]} { puts "ECO: router markers left in $input" }
-    file copy -force $build/$input.odb $build/6_route.odb
-    file copy -force $build/$input.guide $build/6_route.guide
-    puts "ECO: 6_route.odb from $input"
+    return $input
+}
+
+# The routed database and its guides as the stage's output
+proc eco_output {input output} {
+    set build $::env(KSD_BUILD)
+    file copy -force $build/$input.odb $build/$output.odb
+    file copy -force $build/$input.guide $build/$output.guide
+    puts "ECO: $output.odb from $input"
+}
+
+# Revision A: the whole top routed again, then the fix rounds
+set fix_rounds [eco_input KSD_ECO_FIX_ROUNDS 2]
+if {$step eq "detail" && ![info exists ::env(KSD_ECO_OUTPUT)] && $fix_rounds > 0} {
+    eco_session route detail {KSD_ECO_OUTPUT 6_3_eco_detail}
+    eco_output [fix_rounds 6_3_eco_detail $fix_rounds] 6_route
+    exit
+}
+
+# Revision B: the changed nets routed alone with every other net held, clock nets included
+# (KSD_ECO_DB, KSD_ECO_NETS, KSD_ECO_GUIDES -> KSD_ECO_OUTPUT), and the fix rounds on a routed database
+# (KSD_FIX_START -> 6_route)
+if {$step eq "changed"} {
+    route_changed changed $::env(KSD_ECO_OUTPUT) $::env(KSD_ECO_DB) $::env(KSD_ECO_NETS) $::env(KSD_ECO_GUIDES)
+    exit
+}
+if {$step eq "fixes"} {
+    eco_output [fix_rounds $::env(KSD_FIX_START) $fix_rounds] 6_route
     exit
 }
 
@@ -187,6 +223,34 @@ proc net_pins {net} {
     set pins [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
     foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
     return [lsort $pins]
+}
+
+# Masters of the registers, slices, macros and clock cells, and the same masters given back after a
+# repair: held as dont_touch, their data pins stop repair_design (RSZ-3006, a buffer before a held
+# register's D). Returns the number of cells given their master back.
+proc clock_tree_masters {block} {
+    set clock_cells {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        dict set clock_cells [$inst getName] [[$inst getMaster] getName]
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set clock_cells [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] }
+        }
+    }
+    return $clock_cells
+}
+proc restore_masters {block clock_cells} {
+    set restored 0
+    dict for {name master} $clock_cells {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getName] eq $master} continue
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr restored
+    }
+    return $restored
 }
 
 # Hold margins of the fix rounds in ps: every endpoint, and the slices' inputs on top of the clock's
@@ -451,31 +515,14 @@ if {$step eq "fix_repair"} {
         exit
     }
 
-    # Registers, slices, macros and clock cells keep their masters, as in revision B's second round
-    set clock_cells {}
-    foreach pin [sta::all_registers -clock_pins] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        dict set clock_cells [$inst getName] [[$inst getMaster] getName]
-    }
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { dict set clock_cells [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] }
-        }
-    }
+    # Registers, slices, macros and clock cells keep their masters
+    set clock_cells [clock_tree_masters $block]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $repeater_wire_length
     repair_timing -setup -setup_margin 0 -repair_tns 100
     unset_dont_use [get_lib_cells $hold_delay_cells]
     repair_timing -hold -hold_margin $eco_fix_hold_margin -max_buffer_percent $hold_buffer_percent
     set_dont_use $dont_use
-    set restored 0
-    dict for {name master} $clock_cells {
-        set inst [$block findInst $name]
-        if {[[$inst getMaster] getName] eq $master} continue
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        incr restored
-    }
-    puts "ECO fix: registers and clock cells given their masters back: $restored"
+    puts "ECO fix: registers and clock cells given their masters back: [restore_masters $block $clock_cells]"
     report_corners "fix round $tag, repaired"
 
     set held {}
@@ -586,8 +633,8 @@ if {$step eq "clocks"} {
     report_check_types -min_pulse_width -violators -corner SS > [report_file eco_before_pulse.txt]
     remove_fillers
 
-    # Clock leaves far from their buffer get a buffer of their own (clock_leaves.tcl). Revision B's
-    # second round (KSD_ECO_CLOCKS=0) holds the clock tree as it is.
+    # Clock leaves far from their buffer get a buffer of their own (clock_leaves.tcl); KSD_ECO_CLOCKS=0
+    # leaves the clock edits out.
     if {[eco_input KSD_ECO_CLOCKS 1]} {
         source $::env(KSD_FLOW)/ksd_top/clock_leaves.tcl
         puts "clock leaf buffers: [buffer_far_clock_leaves eco_clkbuf]"
@@ -638,24 +685,6 @@ if {$step eq "clocks"} {
 }
 source $::build_dir/eco_before.tcl
 
-# Revision B's second round: registers, slices, macros and clock cells keep their masters and places.
-# They are given their masters back after the repairs: held as dont_touch, their data pins stop
-# repair_design (RSZ-3006, a buffer before a held register's D).
-set clock_cells {}
-if {![eco_input KSD_ECO_CLOCKS 1]} {
-    foreach pin [sta::all_registers -clock_pins] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        dict set clock_cells [$inst getName] [[$inst getMaster] getName]
-    }
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { dict set clock_cells [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] }
-        }
-    }
-    puts "clock tree held: [dict size $clock_cells] cells"
-}
-
 # The nets from the input ports to their port buffers are left alone by the hold repair. On run
 # top-eco-8, whose repairs timed new nets without wires, it put HB4xp67 cells between fill inputs and
 # port buffers that stand up to 134 um from their pins: 276 ps and 0.41 ns of slew at SS on the 67 um
@@ -702,14 +731,6 @@ report_checks -path_delay max -group_path_count 10 -format end -corner SS > [rep
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 > [report_file eco_setup_path.txt]
 report_checks -path_delay min -group_path_count 10 -format end -corner FF > [report_file eco_hold_ends.txt]
 
-set restored 0
-dict for {name master} $clock_cells {
-    set inst [$block findInst $name]
-    if {[[$inst getMaster] getName] eq $master} continue
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    incr restored
-}
-if {[dict size $clock_cells]} { puts "registers and clock cells given their masters back: $restored" }
 
 # Legalize the new and resized cells around the others, held in place
 set held {}

@@ -196,7 +196,7 @@ Other targets:
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing (with the timing ECO stage, which `TOP_ECO=` leaves out), GDS and hand-off views, against the slice's views (the slice flow runs first); the stages run on 4 threads (`TOP_THREADS`, cores `TOP_CPUS`), routing on 12 (`TOP_ROUTE_THREADS`, `TOP_ROUTE_CPUS`); `TOP_SLICE_PLAN=1` takes the planned slice abstract instead |
 | `make signoff` | both levels of both revisions to their views, the sign-off command on each, and the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_TOP_JOBS` and `SIGNOFF_SLICE_JOBS` set the cores (7 and 3); the top's run needs about 15 GB and 2.2 hours on 10 cores |
 | `make check-window`, `make check-scan`, `make check-reset`, `make check-flat`, `make check-physical` | the own checks, each with a `-fails` twin that feeds it a spoiled input; `make check-top-ir` is the top's IR run that `check-physical` reads |
-| `make revb-slice-views`, `make revb-top-global`, `make revb-top-detail`, `make revb-top-views` | revision B: the ECO (`eco/`) on a copy of each level's routed revision A database, in `build/ksd_slice_revb` and `build/ksd_top_revb`, then the final stage, GDS and views as for revision A; each stage runs when the content of what it reads changes. `revb-top-global` stops before the top's route, `revb-top-detail` after its first round of detailed routes; the second round repairs on the first round's extraction with the clock tree held, with revision A's ECO steps |
+| `make revb-slice-views`, `make revb-top-global`, `make revb-top-detail`, `make revb-top-views` | revision B: the ECO (`eco/`) on a copy of each level's routed revision A database, in `build/ksd_slice_revb` and `build/ksd_top_revb`, then the final stage, GDS and views as for revision A; each stage runs when the content of what it reads changes. `revb-top-global` stops before the top's route, `revb-top-detail` after the route of the changed nets alone, with every other net held (clock nets included); `revb-top` then runs revision A's fix rounds on it |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both revisions and levels, in `build/handoff/REVISION/LEVEL` |
 | `make check-revb-changes`, `make check-revb-latency`, `make check-revb-pins` | revision B against revision A, each with a `-fails` twin |
 | `make slice-check`, `make top-check` | floorplan and scan targets on the placed database |
