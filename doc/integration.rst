@@ -36,6 +36,17 @@ only for flat timing or for a look inside the top.
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C. Each corner is written
        in a session of its own, from an SDC without a driving cell.
+       The views carry none of the level's own on-chip variation: the SDC's
+       derate (5%, 10% on the macros) acts on the level's internal paths
+       only in flat timing. Flat timing of run top-route-9 read hold at
+       slice 7's fill inputs 10.3 ps worse at FF than the top's sign-off
+       through the slice's views, about 5% of the slice's internal clock
+       latency and input path there. The top's ECO therefore repairs hold
+       at the slices' inputs with 12 ps more than the SDC's uncertainty. A
+       chip that times the top by its views should leave the like at the
+       top's ports, about 5% of the clock insertion delay and the port path
+       inside the top (mean insertion 436 ps at FF and 688 ps at SS in that
+       flat run).
    * - Netlist
      - ``LEVEL.v``
      - With the scan flops and chains. The top's netlist instantiates
