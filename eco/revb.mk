@@ -102,7 +102,8 @@ $(REVB_SLICE_VIEWS)/ksd_slice.lef: $(REVB_SLICE_BUILD)/views.key | $(REVB_SLICE_
 # later). The ECO could time its new long nets only by placement estimates (on run revb-top-9 the fill
 # inputs read -189 ps at SS once routed, where the ECO saw +15 ps), so the second runs revision A's fix
 # rounds on the first one's routes: repair on their extraction with the clock tree held, and route the
-# changed nets alone again.
+# changed nets alone again. Neither route releases a clock net where a marker names one
+# (KSD_FIX_KEEP_CLOCKS=1).
 REVB_TOP_ECO = eco/ksd_top_revb.tcl eco/changes.tcl eco/spef_drop_nets.py constraints/ksd_top_revb.sdc \
 	flow/ksd_top/flow_constraints.tcl
 REVB_TOP_ROUTE = flow/ksd_top/eco.tcl flow/ksd_top/routing_copies.tcl flow/common/detail_route.tcl
@@ -144,11 +145,11 @@ revb-top-detail: $(REVB_TOP_BUILD)/6_2_route_detail.odb
 $(REVB_TOP_BUILD)/6_2_route_detail.odb: $(REVB_TOP_BUILD)/6_2_route_detail.key | $(REVB_TOP_BUILD)/6_1_eco.odb
 	$(call revb_top_round,6_2_route,changed,KSD_ECO_DB=$(REVB_TOP_BUILD)/6_1_eco.odb \
 		KSD_ECO_NETS=$(REVB_TOP_BUILD)/reports/eco_rerouted_nets.txt KSD_ECO_GUIDES=$(REVB_TOP_FROM)/6_route.guide \
-		KSD_ECO_OUTPUT=6_2_route_detail)
+		KSD_ECO_OUTPUT=6_2_route_detail KSD_FIX_KEEP_CLOCKS=1)
 
 revb-top: $(REVB_TOP_BUILD)/6_route.odb
 $(REVB_TOP_BUILD)/6_route.odb: $(REVB_TOP_BUILD)/6_route.key | $(REVB_TOP_BUILD)/6_2_route_detail.odb
-	$(call revb_top_round,6_route_eco,fixes,KSD_FIX_START=6_2_route_detail)
+	$(call revb_top_round,6_route_eco,fixes,KSD_FIX_START=6_2_route_detail KSD_FIX_KEEP_CLOCKS=1)
 
 REVB_TOP_LEFS = $(filter-out $(abspath $(TOP_SLICE_LEF)),$(TOP_LEFS)) $(abspath $(REVB_SLICE_VIEWS)/ksd_slice.lef)
 revb-top-final: $(REVB_TOP_BUILD)/6_final.gds

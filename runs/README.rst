@@ -402,6 +402,15 @@ without macros, in um2.
      - 0 (guides)
      - 0 after pass 3
      - -
+   * - top-route-10 (top-route-9 with the ECO's fix rounds: repair on the routed extraction, changed nets routed alone with every other net held; ``runs/top_route_10.rst``)
+     - 0e7bfa0, 002618e
+     - routed, GDS, views; sign-off in two groups without DRC: slack, clocks, electrical, LVS and the rest pass; routing fails on 3 M3 corner-spacing markers between fix-round nets and held nets; check-flat passes but for revision B's budgets
+     - +8.3 (routed, sign-off)
+     - 0
+     - +5.9 (SS), +6.7 (FF)
+     - 0 (guides)
+     - 0 (router); 3 (sign-off routing)
+     - -
    * - slice-m4-pads (power grid alone, with the kit's M3 to M5 rules run flat)
      - bffffa3
      - power grid; also slice-eighth-route's routed database with its vias rebuilt

@@ -396,6 +396,100 @@ proc restore_net_wires {} {
     set held {}
 }
 
+# Nets of each marker of a router report (its srcs line), as the database names them
+proc marker_net_names {file} {
+    set stream [open $file]
+    set markers {}
+    foreach line [split [read $stream] \n] {
+        if {![string match "srcs:*" [string trim $line]]} continue
+        lappend markers [lsort -unique [lmap {all name} [regexp -all -inline {net:(\S+)} $line] {set name}]]
+    }
+    close $stream
+    return $markers
+}
+
+# The signal nets among names; clock nets too, unless KSD_FIX_KEEP_CLOCKS=1 (revision B's frozen trees)
+proc signal_nets {names} {
+    set block [ord::get_db_block]
+    set kept [expr {[eco_input KSD_FIX_KEEP_CLOCKS 0] ? {POWER GROUND CLOCK} : {POWER GROUND}}]
+    return [lmap name $names {
+        set net [$block findNet $name]
+        expr {$net ne "NULL" && [$net getSigType] ni $kept ? $name : [continue]}
+    }]
+}
+
+# The router checks its new wires against the held ones as fixed shapes, but not every rule between
+# them: on run top-route-10 sign-off's routing check found 3 M3 corner-spacing violations, each between
+# a net of the fix round and a held net. With every net restored, the changed nets' surroundings are
+# therefore checked again (drt::check_drc, in boxes 2 um around their wires), and each marker between
+# a changed net and another net counts, with its signal nets named for the next attempt. Returns the
+# count of those markers and the nets.
+proc check_changed_nets {routed report} {
+    set block [ord::get_db_block]
+    set margin [ord::microns_to_dbu 2.0]
+    set boxes {}
+    foreach name $routed {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach shape [wire_shapes [$net getWire]] {
+            if {[lindex $shape 0] eq "via"} {
+                lappend xs [lindex $shape 2]
+                lappend ys [lindex $shape 3]
+            } else {
+                lappend xs [lindex $shape 2] [lindex $shape 4]
+                lappend ys [lindex $shape 3] [lindex $shape 5]
+            }
+        }
+        if {![llength $xs]} continue
+        lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+            [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    }
+    # Overlapping boxes are merged, so that no place is checked twice
+    set merged 1
+    while {$merged} {
+        set merged 0
+        set out {}
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            set joined 0
+            for {set i 0} {$i < [llength $out]} {incr i} {
+                lassign [lindex $out $i] a1 b1 a2 b2
+                if {$x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2} {
+                    lset out $i [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
+                    set joined 1
+                    set merged 1
+                    break
+                }
+            }
+            if {!$joined} { lappend out $box }
+        }
+        set boxes $out
+    }
+    set changed {}
+    foreach name $routed { dict set changed $name 1 }
+    set nets {}
+    set markers 0
+    set stream [open $report w]
+    foreach box $boxes {
+        set file $report.box
+        file delete -force $file
+        drt::check_drc -box $box -output_file $file
+        if {![file exists $file]} { stop "drt::check_drc wrote no report for the box $box" }
+        foreach names [marker_net_names $file] {
+            if {[llength $names] < 2 || ![llength [lmap name $names {expr {[dict exists $changed $name] ? 1 : [continue]}}]]} continue
+            incr markers
+            puts $stream "[join $names { }] in [lmap value $box {ord::dbu_to_microns $value}] um"
+            foreach name [signal_nets $names] { dict set nets $name 1 }
+        }
+    }
+    close $stream
+    file delete -force $report.box
+    puts "ECO fix: [llength $boxes] boxes around [llength $routed] routed nets checked again: $markers markers with a changed net, on [dict size $nets] signal nets"
+    return [list $markers [dict keys $nets]]
+}
+
 # fix_route: the round's changed nets, and the nets of an earlier attempt's markers
 # (KSD_FIX_RELEASE), routed on the round's guides with every other net held. The database is written
 # filled as TAG.odb when no marker is left or on the last attempt (KSD_FIX_FINAL), else unfilled for
@@ -429,21 +523,17 @@ if {$step eq "fix_route"} {
     set markers 0
     set marker_nets {}
     if {[file exists $drc_report]} {
-        set stream [open $drc_report]
-        foreach line [split [read $stream] \n] {
-            set line [string trim $line]
-            if {[string match "violation type:*" $line]} { incr markers }
-            if {[string match "srcs:*" $line]} {
-                foreach word [lrange $line 1 end] {
-                    if {![string match net:* $word]} continue
-                    set net [$block findNet [string range $word 4 end]]
-                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marker_nets [$net getName] 1 }
-                }
-            }
+        foreach names [marker_net_names $drc_report] {
+            incr markers
+            foreach name [signal_nets $names] { dict set marker_nets $name 1 }
         }
-        close $stream
     }
     puts "Router DRC markers: $markers, on [dict size $marker_nets] signal nets"
+    if {!$markers} {
+        set found [check_changed_nets [dict keys $routed] [report_file ${tag}_check.rpt]]
+        incr markers [lindex $found 0]
+        foreach name [lindex $found 1] { dict set marker_nets $name 1 }
+    }
     set stream [open $::build_dir/${tag}_markers.txt w]
     puts $stream [join [dict keys $marker_nets] \n]
     close $stream

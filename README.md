@@ -10,13 +10,13 @@ at 1.06 GHz in an L-shaped outline around the array.
 
 ![Routed ksd_slice, run slice-tenth-route](runs/ksd_slice_route.png)
 
-![Routed ksd_top, run top-route-9](runs/ksd_top_route_9.png)
+![Routed ksd_top, run top-route-10](runs/ksd_top_route_10.png)
 
 **Status: not signed off.** The slice is signed off; the top is not, in
 either revision, and release 1.0 has not been named. The figures below are
-from runs at commits up to e26e4a3, each named in its row. Hand-off views
+from runs at commits up to 002618e, each named in its row. Hand-off views
 (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) were built for
-`slice-tenth-route`, `top-route-9` and the revision B slice (`revb-slice-6`).
+`slice-tenth-route`, `top-route-10` and the revision B slice.
 
 The slice is run `slice-tenth-route` (commit b3a23e2,
 `runs/slice_tenth_route.rst`), and its whole sign-off run says SIGNOFF PASS
@@ -27,29 +27,29 @@ an ECO on the extracted detailed routes that routes the whole slice again
 on the routed database's guides, with new guides for the changed nets
 (`runs/slice_ninth_route.rst`).
 
-The top is run `top-route-9` (`runs/top_route_9.rst`), the whole top flow
-at this revision on `slice-tenth-route`: stages up to the detailed route at
-commit 0e7bfa0, the timing ECO stage, final stage and views at commit
-e26e4a3. Its ECO makes clock edits on the extracted detailed routes,
-among them clock buffers in front of the slices whose routed clock came up
-to 111 ps before the port registers, repairs the data paths with placement
-estimates under the extraction, and routes the whole top again on the
-route stage's guides (0 markers in 51 minutes, 24.4 GB). Sign-off was run
-in two groups, without DRC: setup (+8.3 ps at SS) and hold (+2.1 ps at FF)
-pass at every corner in both modes, as do the clocks (port skew,
-clock-pin slew), lock, size, structure, equivalence, RTL, LVS, routing
-and the timing set-up checks. One pin is open, the slew of 0.360 ns at SS
-against 0.32 ns at the end of a 142 um repeater net that the ECO's route
-made slower than the repair timed it. The flat check passes DR-12 skew at
-both corners for the first time (-9.8 ps at SS, +13.0 ps at FF) and
-reads -6.8 ps of hold at FF on ten fill inputs of slice 7, which sign-off
-times through the slice's Liberty view at +3.5 ps. `make check-physical`
-passes on this pair of layouts (IR 2.07% VDD and 2.38% VSS in all). The
-top's DRC has had no verdict since `top-route-4`: on this top a run of
-the check alone was stopped after 234 of its 1,379 windows. Every miss stands in
-`signoff/pending`. The previous top, `top-eco-8c` (commit a8e5f92,
-`runs/top_eco_8.rst`), held `slice-third-route` and missed hold by up to
-4.6 ps.
+The top is run `top-route-10` (`runs/top_route_10.rst`): the whole top
+flow on `slice-tenth-route`, stages up to the detailed route at commit
+0e7bfa0 (those of `top-route-9`), the timing ECO stage, final stage and
+views at commit 002618e. Its ECO makes clock edits on the extracted
+detailed routes, repairs the data paths with placement estimates under the
+extraction and routes the whole top again on the route stage's guides, as
+on `top-route-9`; then fix rounds repair on the extraction of that route
+and route only the nets they change, with every other net held exactly as
+it was (28 cells and 56 nets in one round). Sign-off, run in two groups
+without DRC: setup (+8.3 ps at SS), hold (+5.9 ps at SS, +6.7 ps at FF),
+slew (the one pin of `top-route-9` is repaired), the clocks, lock, size,
+structure, equivalence, RTL, LVS and the timing set-up checks pass.
+Routing fails on three M3 corner-spacing markers, each between a net of
+the fix round and a held net, a rule that the router does not check
+against held wires; the fix rounds now check for them after the route and
+route those nets again (commit after 002618e, shown on this run's
+database, not yet run through the stage). The flat check now passes hold
+at every corner (+3.1 ps at FF, was -6.8 ps), since the fix round repairs
+hold at the slices' inputs with 12 ps more than the slice's views give:
+the views carry none of the slice's own on-chip variation. The top's DRC
+has had no verdict since `top-route-4`. `make check-physical`, check-scan
+and check-reset last passed on `top-route-9`. Every miss stands in
+`signoff/pending`.
 
 Revision B (moved fill pins, fill inputs at 50% and digit outputs at 55%)
 is an ECO in `eco/` on copies of the routed databases, with its own
@@ -100,18 +100,18 @@ estimates.
 | Slice utilization, routed | 53% | 52.3% | slice-tenth-route |
 | Static IR drop, slice | 1.0% | 0.669% on the worse rail, with no macro halo and M5 straps every 3.6 um (slice-third-route: 1.11% and 3.42%) | slice-tenth-route |
 | Slice DRC and LVS | clean | clean; the kit's M4.W.3 run flat on its GDS: 0 (slice-eighth-route: 33,776) | slice-tenth-route |
-| Top setup at SS, routed (sign-off, func and shift) | 0 ps | +8.3 ps (top-eco-8c: +1.6 ps; top-route-8 before the ECO: -60.6 ps) | top-route-9, sign-off timing group |
-| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | +4.3 ps, +4.7 ps, +2.1 ps (top-eco-8c: -4.6, -2.6, -2.6 ps; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps) | top-route-9, sign-off timing group |
-| Top port registers about the mean clock arrival | 47.15 ps | pass at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-route-9, sign-off clocks |
-| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | +8.3 ps, +97.5 ps; hold +4.3 ps at SS, -6.8 ps at FF on 10 fill inputs of slice 7 (func and shift; top-eco-8c: -4.6 ps, -7.0 ps) | top-route-9, `make check-flat` |
-| Revision A's top under the revision B budgets, flat at SS (fill 50%, digits 55%) | 0 ps | fill inputs -52.0 ps, digit outputs +24.8 ps; top-eco-8c: -63.1 ps and +41.2 ps | top-route-9, `make check-flat` |
-| Slices' registers against the top's port registers (DR-12) | 30 ps | -9.8 ps (SS), +13.0 ps (FF); top-eco-8c: -35.9 ps, -4.2 ps | top-route-9, `make check-flat` |
+| Top setup at SS, routed (sign-off, func and shift) | 0 ps | +8.3 ps (top-route-9: +8.3 ps; top-route-8 before the ECO: -60.6 ps) | top-route-10, sign-off timing group |
+| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | +5.9 ps, +9.0 ps, +6.7 ps (top-route-9: +4.3, +4.7, +2.1 ps; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps) | top-route-10, sign-off timing group |
+| Top port registers about the mean clock arrival | 47.15 ps | 45.3 ps at most, at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-route-10, sign-off clocks |
+| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | +8.3 ps, +97.5 ps; hold +5.9 ps at SS, +3.1 ps at FF (top-route-9: -6.8 ps at FF on 10 fill inputs of slice 7, which the slice's views read 10 ps better) | top-route-10, `make check-flat` |
+| Revision A's top under the revision B budgets, flat at SS (fill 50%, digits 55%) | 0 ps | fill inputs -52.0 ps, digit outputs +24.8 ps, as on top-route-9; top-eco-8c: -63.1 ps and +41.2 ps | top-route-10, `make check-flat` |
+| Slices' registers against the top's port registers (DR-12) | 30 ps | -9.8 ps (SS), +13.0 ps (FF), as on top-route-9; top-eco-8c: -35.9 ps, -4.2 ps | top-route-10, `make check-flat` |
 | Channels between slices | at most 12 um | 11.6 um widest | top-route-9, `make check-physical` |
 | SLVT share, whole block (8 slices and the top) | at most 28% | 3.03% of 217,246 cells | top-route-9 with slice-tenth-route, `make check-physical` |
-| Top clock-pin slew | 60 ps at TT | pass (top-eco-8b: 72.7 ps on 9 of 5,984 pins; top-route-8: 152.3 ps on 18; top-route-4: 554.4 ps on 107) | top-route-9, sign-off clocks |
-| Top slew | 0.32 ns | 1 pin over, 0.360 ns at SS, at the end of a repeater net that the ECO's route made slower (top-eco-8c: pass; top-route-4: 654 pins, 1.803 ns) | top-route-9, sign-off electrical |
+| Top clock-pin slew | 60 ps at TT | 45.0 ps at most (top-eco-8b: 72.7 ps on 9 of 5,984 pins; top-route-8: 152.3 ps on 18; top-route-4: 554.4 ps on 107) | top-route-10, sign-off clocks |
+| Top slew | 0.32 ns | no pin over (top-route-9: 1 pin, 0.360 ns at SS, at the end of a repeater net that the ECO's full route made slower; top-route-4: 654 pins, 1.803 ns) | top-route-10, sign-off electrical |
 | Static IR drop, top, each slice's power (from its sign-off run) spread over its supply vias (`make check-top-ir`) | 2.0% | 1.397% VDD, 1.743% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%); with the slice's share 2.07% and 2.38% of the 3% in all | top-route-9 with slice-tenth-route, `make check-physical` |
-| Top routing | no violations | 0 router markers after the ECO's route; sign-off routing passes | top-route-9, sign-off routing |
+| Top routing | no violations | 3 M3 corner-spacing markers, each between a net of the ECO's fix round and a held net (the router's own count: 0); top-route-9: pass | top-route-10, sign-off routing |
 | Top DRC, LVS | clean | LVS passes; DRC no verdict: a run of the check alone was stopped after 234 of its 1,379 windows, none of them with an M4.W.3 marker (top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, which the slice grid now narrows, and 160 at edge pins) | top-route-9, sign-off lvs and drc; top-route-4 |
 | Revision B, changed instances | at most 10% of each database | slice 0 of 27,073; top 3,895 of 46,734 (8.33%), routed | revb-slice-6, revb-top-9, `make check-revb-changes` |
 | Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ (revb-slice-6); top: 7,409 of 11,984 over 0.5 ps, up to +44.6 ps at SS, the clock trunk routed again among the new fill nets | revb-slice-5, revb-top-9, `make check-revb-latency` |
