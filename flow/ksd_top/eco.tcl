@@ -67,14 +67,20 @@ proc read_names {file} {
 
 # Routes the changed nets of database db (named in the file nets) on new global routes, with every
 # other net held and keeping the guides of kept_guides, and writes TAG.odb and TAG.guide. The nets of the
-# router's last markers, held or changed, are routed again on their guides, twice at most.
+# last markers, held or changed, are then routed again on their guides with every other net held, twice
+# at most; each attempt checks the surroundings of every net routed so far (TAG_checked.txt).
 proc route_changed {label tag db nets kept_guides} {
     set build $::env(KSD_BUILD)
     eco_session ${label}_guides guides [list KSD_ECO_DB $db KSD_ECO_NETS $nets KSD_ECO_GUIDES $kept_guides KSD_ECO_GUIDE_OUT $tag]
     set database $db
+    set checked [read_names $nets]
     set release {}
     for {set attempt 0} {$attempt <= 2} {incr attempt} {
-        set settings [list KSD_FIX_DB $database KSD_FIX_NETS $nets KSD_FIX_TAG $tag KSD_FIX_FINAL [expr {$attempt == 2}]]
+        set stream [open $build/${tag}_checked.txt w]
+        puts $stream [join $checked \n]
+        close $stream
+        set settings [list KSD_FIX_DB $database KSD_FIX_NETS $build/${tag}_checked.txt KSD_FIX_TAG $tag \
+            KSD_FIX_FINAL [expr {$attempt == 2}]]
         if {[llength $release]} { lappend settings KSD_FIX_RELEASE $build/${tag}_release.txt }
         eco_session ${label}_route_$attempt fix_route $settings
         set release [read_names $build/${tag}_markers.txt]
@@ -82,6 +88,7 @@ proc route_changed {label tag db nets kept_guides} {
         set stream [open $build/${tag}_release.txt w]
         puts $stream [join $release \n]
         close $stream
+        set checked [lsort -unique [concat $checked $release]]
         set database $build/${tag}_unfilled.odb
     }
     if {[llength $release]} { puts "ECO: router markers left in $tag" }
@@ -490,8 +497,9 @@ proc check_changed_nets {routed report} {
     return [list $markers [dict keys $nets]]
 }
 
-# fix_route: the round's changed nets, and the nets of an earlier attempt's markers
-# (KSD_FIX_RELEASE), routed on the round's guides with every other net held. The database is written
+# fix_route: the round's changed nets (KSD_FIX_NETS, every net routed so far in the round) routed on
+# the round's guides with every other net held; a later attempt routes only the nets of the markers
+# before (KSD_FIX_RELEASE), and holds the new wires of the others with the rest. The database is written
 # filled as TAG.odb when no marker is left or on the last attempt (KSD_FIX_FINAL), else unfilled for
 # the next attempt; TAG_markers.txt names the signal nets of the markers left.
 if {$step eq "fix_route"} {
@@ -501,8 +509,12 @@ if {$step eq "fix_route"} {
     set block [ord::get_db_block]
     foreach net [$block getNets] { $net clearGuides }
     set routed {}
-    set names [read_names $::env(KSD_FIX_NETS)]
-    if {[info exists ::env(KSD_FIX_RELEASE)]} { lappend names {*}[read_names $::env(KSD_FIX_RELEASE)] }
+    set changed_nets [read_names $::env(KSD_FIX_NETS)]
+    set names $changed_nets
+    if {[info exists ::env(KSD_FIX_RELEASE)]} {
+        set names [read_names $::env(KSD_FIX_RELEASE)]
+        lappend changed_nets {*}$names
+    }
     foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL"} { stop "no net $name" }
@@ -530,7 +542,7 @@ if {$step eq "fix_route"} {
     }
     puts "Router DRC markers: $markers, on [dict size $marker_nets] signal nets"
     if {!$markers} {
-        set found [check_changed_nets [dict keys $routed] [report_file ${tag}_check.rpt]]
+        set found [check_changed_nets [lsort -unique $changed_nets] [report_file ${tag}_check.rpt]]
         incr markers [lindex $found 0]
         foreach name [lindex $found 1] { dict set marker_nets $name 1 }
     }
