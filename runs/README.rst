@@ -411,6 +411,15 @@ without macros, in um2.
      - 0 (guides)
      - 0 (router); 3 (sign-off routing)
      - -
+   * - revb-top-10 (revision B top on top-route-10, changed nets routed alone with every other net held; ``runs/revb_top_10.rst``)
+     - 7ad905a
+     - stopped in the second attempt of its first route (5 markers left after the first, 4,719 nets routed)
+     - -
+     - -
+     - -
+     - -
+     - 5 (first attempt)
+     - -
    * - slice-m4-pads (power grid alone, with the kit's M3 to M5 rules run flat)
      - bffffa3
      - power grid; also slice-eighth-route's routed database with its vias rebuilt

@@ -148,3 +148,11 @@ every other net held, gave router markers 92 / 9 / 0 and then 0 markers in
 the check (8 boxes). The stage has not been run again with it: the build's
 ECO stage is that of commit 002618e, and make at a later commit runs it
 again.
+
+Own checks
+----------
+
+``make check-scan`` (36 top chains of 804 to 1,479 flops and the slice's 4
+shifted without a mismatch) and ``make check-reset`` (control outputs known
+from cycle 6 of the reset and idle after release) pass on this run's
+netlist.

@@ -232,6 +232,74 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
+# Each cell's master, place and orientation, to find the cells that an edit changed or moved
+proc inst_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Settings of a session that repairs: the clock trees are built, wire parasitics for estimates, layers
+proc repair_settings {} {
+    set ::clock_tree_built 1
+    set_wire_parasitics
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_dont_use $::dont_use
+    set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
+}
+
+# Each net's pins and each cell's master, place and orientation, as two dicts
+proc block_state {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] [net_pins $net]
+    }
+    set insts {}
+    foreach inst [$block getInsts] { dict set insts [$inst getName] [inst_state $inst] }
+    return [list $nets $insts]
+}
+
+# The new and resized cells legalized around the others, which are held in place
+proc legalize_changed {block before_insts} {
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [inst_state $inst]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+}
+
+# Nets whose pins changed, or whose cells changed or moved, lose their wires. Returns the number of new
+# or changed cells and the nets' names; with clocks_held, a changed clock net stops the stage.
+proc release_changed_nets {block before_nets before_insts clocks_held} {
+    set changed_insts {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [inst_state $inst]} {
+            dict set changed_insts $name 1
+        }
+    }
+    set rerouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_insts [[$iterm getInst] getName]]} { set changed 1 }
+        }
+        if {!$changed} continue
+        if {$clocks_held && [$net getSigType] eq "CLOCK"} { stop "the edits changed clock net $name" }
+        lappend rerouted $name
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    return [list [dict size $changed_insts] $rerouted]
+}
+
 # Masters of the registers, slices, macros and clock cells, and the same masters given back after a
 # repair: held as dont_touch, their data pins stop repair_design (RSZ-3006, a buffer before a held
 # register's D). Returns the number of cells given their master back.
@@ -573,11 +641,7 @@ if {$step eq "fix_repair"} {
     read_db $::build_dir/$::env(KSD_FIX_INPUT).odb
     # Fillers go before the estimates: removed after them, they stopped the resizer (EST-0104)
     remove_fillers
-    set ::clock_tree_built 1
-    set_wire_parasitics
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_dont_use $dont_use
-    set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+    repair_settings
     set block [ord::get_db_block]
     estimate_parasitics -placement
     foreach corner $corners {
@@ -601,15 +665,7 @@ if {$step eq "fix_repair"} {
     set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $eco_slice_hold_margin}] $slice_clock_pins
     report_checks -path_delay min -group_path_count 20 -format end -corner FF > [report_file ${tag}_hold_slices.txt]
 
-    set before_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        dict set before_nets [$net getName] [net_pins $net]
-    }
-    set before_insts {}
-    foreach inst [$block getInsts] {
-        dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
+    lassign [block_state $block] before_nets before_insts
     set stream [open $::build_dir/${tag}_nets.txt w]
     close $stream
     if {$last} {
@@ -627,43 +683,10 @@ if {$step eq "fix_repair"} {
     puts "ECO fix: registers and clock cells given their masters back: [restore_masters $block $clock_cells]"
     report_corners "fix round $tag, repaired"
 
-    set held {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before_insts $name]
-            && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held { $inst setPlacementStatus PLACED }
-    check_placement -verbose
-
-    set changed_insts {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before_insts $name]
-            || [dict get $before_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-            dict set changed_insts $name 1
-        }
-    }
+    legalize_changed $block $before_insts
     set removed [lmap name [dict keys $before_insts] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
-    set rerouted {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set name [$net getName]
-        set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
-        foreach iterm [$net getITerms] {
-            if {[dict exists $changed_insts [[$iterm getInst] getName]]} { set changed 1 }
-        }
-        if {!$changed} continue
-        if {[$net getSigType] eq "CLOCK"} { stop "the fix round changed clock net $name" }
-        lappend rerouted $name
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "ECO fix: [dict size $changed_insts] new or changed cells, [llength $removed] removed, [llength $rerouted] nets to route again"
+    lassign [release_changed_nets $block $before_nets $before_insts 1] changed_count rerouted
+    puts "ECO fix: $changed_count new or changed cells, [llength $removed] removed, [llength $rerouted] nets to route again"
     report_checks -path_delay min -group_path_count 20 -format end -corner FF > [report_file ${tag}_hold_after.txt]
     report_check_types -max_slew -max_capacitance -violators > [report_file ${tag}_slew_after.txt]
     if {[llength $rerouted]} {
@@ -683,11 +706,7 @@ if {$step eq "fix_repair"} {
 # top-route-8 added 897 hold buffers, with 2 ps 217 changed cells in all.
 set hold_margin $eco_hold_margin
 read_db [stage_db [expr {$step eq "clocks" ? "6_2_route_detail" : "6_3_eco_clocks"}]]
-set ::clock_tree_built 1
-set_wire_parasitics
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+repair_settings
 set block [ord::get_db_block]
 
 # Parasitics of the detailed routes. The tech LEF gives the cuts no resistance, so they get the
@@ -717,17 +736,9 @@ read_constraints $sdc_file
 relax_scan_enable
 report_corners [expr {$step eq "clocks" ? "detailed route, extracted" : "clock edits, extracted and estimated"}]
 
-# Each cell's master and place, before the edits of both steps
+# Each net's pins and each cell's master and place, before the edits of both steps
 if {$step eq "clocks"} {
-    set before_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        dict set before_nets [$net getName] [net_pins $net]
-    }
-    set before_insts {}
-    foreach inst [$block getInsts] {
-        dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
+    lassign [block_state $block] before_nets before_insts
     set stream [open $::build_dir/eco_before.tcl w]
     puts $stream [list set before_nets $before_nets]
     puts $stream [list set before_insts $before_insts]
@@ -834,49 +845,11 @@ report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 > [
 report_checks -path_delay min -group_path_count 10 -format end -corner FF > [report_file eco_hold_ends.txt]
 
 
-# Legalize the new and resized cells around the others, held in place
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_insts $name]
-        && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Nets whose pins changed, or whose cells changed or moved, are routed again
-set changed_insts {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_insts $name]
-        || [dict get $before_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        dict set changed_insts $name 1
-    }
-}
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
-    if {!$changed} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
-                set changed 1
-                break
-            }
-        }
-    }
-    if {$changed} {
-        lappend rerouted $name
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-}
-puts "ECO: [dict size $changed_insts] new or changed cells, [llength $rerouted] nets to route again"
+# Legalize the new and resized cells around the others, held in place, and route again the nets whose
+# pins changed, or whose cells changed or moved
+legalize_changed $block $before_insts
+lassign [release_changed_nets $block $before_nets $before_insts 0] changed_count rerouted
+puts "ECO: $changed_count new or changed cells, [llength $rerouted] nets to route again"
 set stream [open $changed_list w]
 puts $stream [join $rerouted \n]
 close $stream

@@ -47,8 +47,8 @@ database, not yet run through the stage). The flat check now passes hold
 at every corner (+3.1 ps at FF, was -6.8 ps), since the fix round repairs
 hold at the slices' inputs with 12 ps more than the slice's views give:
 the views carry none of the slice's own on-chip variation. The top's DRC
-has had no verdict since `top-route-4`. `make check-physical`, check-scan
-and check-reset last passed on `top-route-9`. Every miss stands in
+has had no verdict since `top-route-4`. `make check-scan` and
+`make check-reset` pass on this top's netlist. Every miss stands in
 `signoff/pending`.
 
 Revision B (moved fill pins, fill inputs at 50% and digit outputs at 55%)
@@ -58,26 +58,26 @@ constraints and sign-off configurations (`signoff/ksd_slice_revb.toml`,
 revision B database is revision A's under the revision B constraints: on
 `slice-tenth-route` (run `revb-slice-6`, `runs/revb_slice.rst`) every
 check of its whole sign-off run passes but the frozen check, which stops
-on a database equal to its start (a 'tool:' row in `signoff/pending`).
-Revision B has not been run on `top-route-9`. The top of run
-`revb-top-9` (commit 44e30c8, `runs/revb_top_9.rst`) is the first routed
-revision B top: on `top-eco-8b`, the fill pins moved by 200 um with a buffer
-at each, 3,895 instances (8.33%) changed, and the whole top was routed
-again on revision A's guides to 0 markers. It is not signed off: the fill
-inputs miss by 189.2 ps at SS, because the ECO timed its new long nets by
-placement estimates that the routed nets beat by far, and revision A's
-clock trunk along the south strip, routed again among the new nets, clocks
-the fill registers up to 44.6 ps later. A second repair round on the
-extracted routes with the clock tree held read +5.3 ps at SS before
-routing (630 changed cells); it is now the second routing round of
-`make revb-top` (commit a25ef4c) and has not yet been run through it.
-Keeping the clock nets' wires in revision B's route has not been done. The sign-off's frozen
-`pin_order` takes the long arm's inner north edge and its outer south edge
-as one edge, so any move of the fill pins fails it; it stands in
-`signoff/pending` as a 'tool:' row, and `make check-revb-pins` passes. The
-integration notes (`doc/integration.rst`, Revision B) give the pin map,
-the counts and the margins. The figures below come from the runs named in
-each row.
+on a database equal to its start (a 'tool:' row in `signoff/pending`); it
+was rebuilt at commit 7ad905a with 0 of 27,073 instances changed
+(`make check-revb-changes`), and its sign-off was not run again. The
+revision B top now routes its changed nets alone with every other net
+held, clock nets included, so that the clock trees keep their wires, and
+then runs revision A's fix rounds (`eco/revb.mk`). Its first run on
+`top-route-10` (`revb-top-10`, `runs/revb_top_10.rst`: 3,855 of 46,610
+instances changed by the ECO's count, 4,719 nets routed with 34,788 held,
+5 markers left after the first attempt) was stopped in its second attempt
+to give the top's DRC the cores, so no revision B top has been routed on
+`top-route-10`. The last routed one, `revb-top-9` (commit 44e30c8,
+`runs/revb_top_9.rst`, on `top-eco-8b`), routed the whole top again and is
+not signed off: the fill inputs missed by 189.2 ps at SS and its clock
+trunk, routed again among the new fill nets, clocked the fill registers up
+to 44.6 ps later. The sign-off's frozen `pin_order` takes the long arm's
+inner north edge and its outer south edge as one edge, so any move of the
+fill pins fails it; it stands in `signoff/pending` as a 'tool:' row, and
+`make check-revb-pins` passes. The integration notes (`doc/integration.rst`,
+Revision B) give the pin map, the counts and the margins. The figures
+below come from the runs named in each row.
 
 ## Targets and results
 
@@ -126,9 +126,9 @@ The sign-off command judges each level. The project's own scripts, run by
 | Check | What it measures | Last result |
 |---|---|---|
 | `make check-window` | the testbench's eleven runs on the RTL with a monitor on the bank macros' pins: in every cycle each slice reads exactly the plan's read window and writes exactly its next fill pair, at each half's banks and addresses (the sign-off's bench may not look inside the design) | pass, 11 runs; its `-fails` twin, bank pair 3 also reading beyond the window, fails in 6 of them (commit bff3ba0) |
-| `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists of slice-tenth-route and top-route-9: slice chains of 802 to 804 flops; at the top, 36 chains of 804 to 1,479 |
-| `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (slice-tenth-route, top-route-9); failed on the placed top before the AXI response bits gained a reset |
-| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-9): hold at FF on 10 fill inputs of slice 7 and the revision B fill budget; setup, hold at SS and DR-12 skew pass; see the table above |
+| `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists of slice-tenth-route and top-route-10: slice chains of 802 to 804 flops; at the top, 36 chains of 804 to 1,479 |
+| `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (slice-tenth-route, top-route-10); failed on the placed top before the AXI response bits gained a reset |
+| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-10) on the revision B fill budget alone (revision A's top under revision B's budgets); setup, hold at SS and FF (+3.1 ps at FF, was -6.8 ps on top-route-9) and DR-12 skew pass; see the table above |
 | `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0 of 27,073 (revb-slice-6), top 3,895 of 46,734 (revb-top-9) |
 | `make check-revb-pins` | the top's pins in revision B's DEF against revision A's: every pin but the fill pins where it was, the fill pins on their edge and layer, in their order, moved by about the planned 200 um; it stands in for the sign-off's frozen pin_order (see below) | pass on revb-top-9: 4,338 unchanged, 1,027 moved by -200.01 um on average |
 | `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass (revb-slice-6); top fail on revb-top-9: 7,409 of 11,984 figures over 0.5 ps, up to +44.6 ps at SS (the clock trunk routed again) |
