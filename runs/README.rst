@@ -404,12 +404,12 @@ without macros, in um2.
      - -
    * - top-route-10 (top-route-9 with the ECO's fix rounds: repair on the routed extraction, changed nets routed alone with every other net held; ``runs/top_route_10.rst``)
      - 0e7bfa0, 002618e
-     - routed, GDS, views; sign-off in two groups without DRC: slack, clocks, electrical, LVS and the rest pass; routing fails on 3 M3 corner-spacing markers between fix-round nets and held nets; check-flat passes but for revision B's budgets
+     - routed, GDS, views; sign-off in two groups and drc alone: slack, clocks, electrical, LVS and the rest pass; routing and drc (M3.S.6) fail on the same 3 corner-spacing markers between fix-round nets and held nets; check-flat passes but for revision B's budgets; check-physical, check-scan, check-reset pass
      - +8.3 (routed, sign-off)
      - 0
      - +5.9 (SS), +6.7 (FF)
      - 0 (guides)
-     - 0 (router); 3 (sign-off routing)
+     - 0 (router); 3 (sign-off routing and drc)
      - -
    * - revb-top-10 (revision B top on top-route-10, changed nets routed alone with every other net held; ``runs/revb_top_10.rst``)
      - 7ad905a

@@ -155,4 +155,19 @@ Own checks
 ``make check-scan`` (36 top chains of 804 to 1,479 flops and the slice's 4
 shifted without a mismatch) and ``make check-reset`` (control outputs known
 from cycle 6 of the reset and idle after release) pass on this run's
-netlist.
+netlist. ``make check-physical`` passes its 13 items on this top and
+``slice-tenth-route``: the top's own IR run reads 1.397% VDD and 1.743% VSS
+(2.067% and 2.377% with the slice's share), SLVT 3.03% of 217,271 cells,
+channels 11.6 um at most.
+
+DRC
+---
+
+A run of the drc check alone (``--only drc -j 9``, 91 minutes, the first
+part beside the revision B route at low priority) judged 1,379 of the
+die's 6,893 windows. One judged rule fails, M3.S.6 (corner-to-corner
+spacing between two M3 shapes, 20 nm), with 3 markers at (54.57, 491.46),
+(126.17, 494.19) and (320.25, 20.76) um: the three corner-spacing markers
+of the routing check. No other judged rule is broken, M4.W.3 among them
+(29,139 on ``top-route-4``); 589,935 markers lie in 17 rules that stock
+blocks break too, which the check does not judge.

@@ -39,16 +39,17 @@ it was (28 cells and 56 nets in one round). Sign-off, run in two groups
 without DRC: setup (+8.3 ps at SS), hold (+5.9 ps at SS, +6.7 ps at FF),
 slew (the one pin of `top-route-9` is repaired), the clocks, lock, size,
 structure, equivalence, RTL, LVS and the timing set-up checks pass.
-Routing fails on three M3 corner-spacing markers, each between a net of
-the fix round and a held net, a rule that the router does not check
-against held wires; the fix rounds now check for them after the route and
+Routing and DRC fail on the same three M3 corner-spacing markers (rule
+M3.S.6), each between a net of the fix round and a held net, a rule that
+the router does not check against held wires; DRC finds nothing else on
+the windows it runs (no M4.W.3, for the first time since `top-route-4`); the fix rounds now check for them after the route and
 route those nets again (commit after 002618e, shown on this run's
 database, not yet run through the stage). The flat check now passes hold
 at every corner (+3.1 ps at FF, was -6.8 ps), since the fix round repairs
 hold at the slices' inputs with 12 ps more than the slice's views give:
-the views carry none of the slice's own on-chip variation. The top's DRC
-has had no verdict since `top-route-4`. `make check-scan` and
-`make check-reset` pass on this top's netlist. Every miss stands in
+the views carry none of the slice's own on-chip variation. `make check-scan`,
+`make check-reset` and `make check-physical` (IR 2.07% VDD and 2.38% VSS
+in all) pass on this top. Every miss stands in
 `signoff/pending`.
 
 Revision B (moved fill pins, fill inputs at 50% and digit outputs at 55%)
@@ -106,13 +107,13 @@ estimates.
 | Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | +8.3 ps, +97.5 ps; hold +5.9 ps at SS, +3.1 ps at FF (top-route-9: -6.8 ps at FF on 10 fill inputs of slice 7, which the slice's views read 10 ps better) | top-route-10, `make check-flat` |
 | Revision A's top under the revision B budgets, flat at SS (fill 50%, digits 55%) | 0 ps | fill inputs -52.0 ps, digit outputs +24.8 ps, as on top-route-9; top-eco-8c: -63.1 ps and +41.2 ps | top-route-10, `make check-flat` |
 | Slices' registers against the top's port registers (DR-12) | 30 ps | -9.8 ps (SS), +13.0 ps (FF), as on top-route-9; top-eco-8c: -35.9 ps, -4.2 ps | top-route-10, `make check-flat` |
-| Channels between slices | at most 12 um | 11.6 um widest | top-route-9, `make check-physical` |
-| SLVT share, whole block (8 slices and the top) | at most 28% | 3.03% of 217,246 cells | top-route-9 with slice-tenth-route, `make check-physical` |
+| Channels between slices | at most 12 um | 11.6 um widest | top-route-10, `make check-physical` |
+| SLVT share, whole block (8 slices and the top) | at most 28% | 3.03% of 217,271 cells | top-route-10 with slice-tenth-route, `make check-physical` |
 | Top clock-pin slew | 60 ps at TT | 45.0 ps at most (top-eco-8b: 72.7 ps on 9 of 5,984 pins; top-route-8: 152.3 ps on 18; top-route-4: 554.4 ps on 107) | top-route-10, sign-off clocks |
 | Top slew | 0.32 ns | no pin over (top-route-9: 1 pin, 0.360 ns at SS, at the end of a repeater net that the ECO's full route made slower; top-route-4: 654 pins, 1.803 ns) | top-route-10, sign-off electrical |
-| Static IR drop, top, each slice's power (from its sign-off run) spread over its supply vias (`make check-top-ir`) | 2.0% | 1.397% VDD, 1.743% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%); with the slice's share 2.07% and 2.38% of the 3% in all | top-route-9 with slice-tenth-route, `make check-physical` |
+| Static IR drop, top, each slice's power (from its sign-off run) spread over its supply vias (`make check-top-ir`) | 2.0% | 1.397% VDD, 1.743% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%); with the slice's share 2.07% and 2.38% of the 3% in all | top-route-10 with slice-tenth-route, `make check-physical` |
 | Top routing | no violations | 3 M3 corner-spacing markers, each between a net of the ECO's fix round and a held net (the router's own count: 0); top-route-9: pass | top-route-10, sign-off routing |
-| Top DRC, LVS | clean | LVS passes; DRC no verdict: a run of the check alone was stopped after 234 of its 1,379 windows, none of them with an M4.W.3 marker (top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, which the slice grid now narrows, and 160 at edge pins) | top-route-9, sign-off lvs and drc; top-route-4 |
+| Top DRC, LVS | clean | LVS passes; DRC: 3 markers of M3.S.6 (corner-to-corner spacing), the 3 places of the routing row, on the 1,379 of 6,893 windows that the check runs, and no other judged rule broken (top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, and 160 at edge pins) | top-route-10, sign-off lvs and drc |
 | Revision B, changed instances | at most 10% of each database | slice 0 of 27,073; top 3,895 of 46,734 (8.33%), routed | revb-slice-6, revb-top-9, `make check-revb-changes` |
 | Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ (revb-slice-6); top: 7,409 of 11,984 over 0.5 ps, up to +44.6 ps at SS, the clock trunk routed again among the new fill nets | revb-slice-5, revb-top-9, `make check-revb-latency` |
 | Revision B, top at its moved fill pins and digit outputs, routed, flat | 0 ps at 50% and 55% | fill -189.2 ps, digits +33.7 ps at SS; fill -36.2 ps, digits +170.7 ps at FF | revb-top-9, `make check-flat` |
@@ -132,7 +133,7 @@ The sign-off command judges each level. The project's own scripts, run by
 | `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0 of 27,073 (revb-slice-6), top 3,895 of 46,734 (revb-top-9) |
 | `make check-revb-pins` | the top's pins in revision B's DEF against revision A's: every pin but the fill pins where it was, the fill pins on their edge and layer, in their order, moved by about the planned 200 um; it stands in for the sign-off's frozen pin_order (see below) | pass on revb-top-9: 4,338 unchanged, 1,027 moved by -200.01 um on average |
 | `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass (revb-slice-6); top fail on revb-top-9: 7,409 of 11,984 figures over 0.5 ps, up to +44.6 ps at SS (the clock trunk routed again) |
-| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | pass, 13 items, on top-route-9 and slice-tenth-route, the first pair of layouts built together: IR 0.669% / 0.634% in the slice, 1.397% / 1.743% at the top, 2.067% / 2.377% in all |
+| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | pass, 13 items, on top-route-10 and slice-tenth-route: IR 0.669% / 0.634% in the slice, 1.397% / 1.743% at the top, 2.067% / 2.377% in all, SLVT 3.03% of 217,271 cells (as on top-route-9) |
 
 Each has a `-fails` target that feeds it a spoiled input and passes only
 when the check fails on it; all eight were seen to fail so.
