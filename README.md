@@ -14,7 +14,7 @@ at 1.06 GHz in an L-shaped outline around the array.
 
 **Status: not signed off.** The slice is signed off; the top is not, in
 either revision, and release 1.0 has not been named. The figures below are
-from runs at commits up to 002618e, each named in its row. Hand-off views
+from runs at commits up to 7ad905a, each named in its row. Hand-off views
 (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) were built for
 `slice-tenth-route`, `top-route-10` and the revision B slice.
 
@@ -36,21 +36,26 @@ extraction and routes the whole top again on the route stage's guides, as
 on `top-route-9`; then fix rounds repair on the extraction of that route
 and route only the nets they change, with every other net held exactly as
 it was (28 cells and 56 nets in one round). Sign-off, run in two groups
-without DRC: setup (+8.3 ps at SS), hold (+5.9 ps at SS, +6.7 ps at FF),
-slew (the one pin of `top-route-9` is repaired), the clocks, lock, size,
-structure, equivalence, RTL, LVS and the timing set-up checks pass.
+and a run of the drc check alone: setup (+8.3 ps at SS), hold (+5.9 ps at
+SS, +6.7 ps at FF), slew (the one pin of `top-route-9` is repaired), the
+clocks, size, structure, equivalence, RTL, LVS and the timing set-up checks
+pass (lock was N/A in those runs, from a checkout without the locked
+limits beside it; `signoff lock` from the project's checkout passes).
 Routing and DRC fail on the same three M3 corner-spacing markers (rule
 M3.S.6), each between a net of the fix round and a held net, a rule that
-the router does not check against held wires; DRC finds nothing else on
-the windows it runs (no M4.W.3, for the first time since `top-route-4`); the fix rounds now check for them after the route and
-route those nets again (commit after 002618e, shown on this run's
-database, not yet run through the stage). The flat check now passes hold
+the router does not check against held wires. DRC finds nothing else on
+the 1,379 windows it runs, M4.W.3 among them (29,139 on `top-route-4`).
+The fix rounds now check the changed nets' surroundings after the route
+and route the nets of any marker again (commits 9de636e and 13fe448):
+on a copy of this run's database the check finds the three, and routing
+their nets again leaves none; the stage has not been run again with it,
+so at HEAD make runs the ECO stage again. The flat check now passes hold
 at every corner (+3.1 ps at FF, was -6.8 ps), since the fix round repairs
 hold at the slices' inputs with 12 ps more than the slice's views give:
-the views carry none of the slice's own on-chip variation. `make check-scan`,
-`make check-reset` and `make check-physical` (IR 2.07% VDD and 2.38% VSS
-in all) pass on this top. Every miss stands in
-`signoff/pending`.
+the views carry none of the slice's own on-chip variation. The sign-off's
+IR figure of the top stays a 'tool:' row; `make check-scan`, `make
+check-reset` and `make check-physical` (IR 2.07% VDD and 2.38% VSS in all)
+pass on this top. Every miss stands in `signoff/pending`.
 
 Revision B (moved fill pins, fill inputs at 50% and digit outputs at 55%)
 is an ECO in `eco/` on copies of the routed databases, with its own
