@@ -495,6 +495,20 @@ nets alone.
      - +295.4 ps
      - +153.9 ps
      - top-route-9
+   * - Revision A, routed, flat
+     - SS
+     - +42.3 ps
+     - -52.0 ps
+     - +166.3 ps
+     - +24.8 ps
+     - top-route-10
+   * - Revision A, routed, flat
+     - FF
+     - +284.5 ps
+     - +190.2 ps
+     - +294.9 ps
+     - +153.4 ps
+     - top-route-10
    * - Revision B, routed, flat
      - SS
      - -94.9 ps
@@ -538,9 +552,11 @@ nets alone.
      - +161.4 ps
      - revb-top-7
 
-Revision B does not yet meet its fill budget, and it has not been run on
-top-route-9, where revision A's own top under the revision B budgets reads
--52.0 ps at the fill inputs at SS. Its first routed top
+Revision B does not yet meet its fill budget, and no revision B top has
+been routed on top-route-10, where revision A's own top under the revision
+B budgets reads -52.0 ps at the fill inputs at SS (its first run there,
+revb-top-10, which routes the changed nets alone with every other net and
+the clock trees held, was stopped in its first route). Its first routed top
 (revb-top-9) misses by 189.2 ps at SS: the ECO timed the new nets from the
 moved pins by placement estimates, and routed along the crowded south strip
 they took longer ways, while revision A's clock trunk there, routed again,
