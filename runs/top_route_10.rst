@@ -122,7 +122,8 @@ on 3), beside ``make check-flat`` on 2 cores.
 
 Every check of the two groups passes but routing. The electrical check
 reported only that the pending row of the slew pin no longer matched a
-miss; the row is removed. Lock was N/A in this run, which ran from a
+miss; the row is removed, and a run of the electrical check alone at
+commit 0e2ec49 passes its 13 items. Lock was N/A in this run, which ran from a
 checkout without the locked limits beside it; ``signoff lock`` from the
 project's own checkout passes. The flat check fails only on its revision B
 line (revision A's top under revision B's budgets: fill inputs -52.0 ps at

@@ -66,7 +66,8 @@ revision B database is revision A's under the revision B constraints: on
 check of its whole sign-off run passes but the frozen check, which stops
 on a database equal to its start (a 'tool:' row in `signoff/pending`); it
 was rebuilt at commit 7ad905a with 0 of 27,073 instances changed
-(`make check-revb-changes`), and its sign-off was not run again. The
+(`make check-revb-changes`), and its whole sign-off run at HEAD says
+SIGNOFF OPEN: 29 checks pass and frozen stops as before. The
 revision B top now routes its changed nets alone with every other net
 held, clock nets included, so that the clock trees keep their wires, and
 then runs revision A's fix rounds (`eco/revb.mk`). Its first run on
