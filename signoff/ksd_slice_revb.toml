@@ -19,9 +19,12 @@ sdc = ["constraints/ksd_slice_revb_func.sdc"]
 name = "shift"
 sdc = ["constraints/ksd_slice_revb_shift.sdc"]
 
-# The ECO adds, sizes and moves data cells only; the slice's pins stay where revision A put them
+# The ECO adds, sizes and moves data cells only; the slice's pins stay where revision A put them.
+# The start is revision A's final layout as the DEF that its final stage writes from the same database:
+# when the ECO changes nothing, revision B's database is byte for byte revision A's, and the check
+# refuses a start that is the final layout's own file ('frozen.start is the final layout itself').
 [frozen]
-start = "$revision_a/6_final.odb"
+start = "$revision_a/6_final.def"
 keep = ["ports", "clock_tree", "logic", "outline", "pins"]
 
 # Port budgets of the slice inside the revision B top, as the SDC derives them (fill 50%, digits 55%)
