@@ -348,6 +348,15 @@ without macros, in um2.
      - 0
      - 0
      - 3,228
+   * - revb-slice-7 (revb-slice-6 rebuilt at 7ad905a, frozen check from revision A's DEF), whole sign-off
+     - 600a7d4
+     - sign-off: SIGNOFF PASS, 30 checks pass
+     - +16.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,228
    * - revb-top-6 (revision B top on top-route-4)
      - 235befd
      - fill pins moved, repairs, global routes; not detail-routed

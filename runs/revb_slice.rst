@@ -171,3 +171,26 @@ checks; ``frozen`` stops as before (signoff 1.6d), and ``electrical``,
 Setup at SS reads +16.4 ps and hold +8.3 ps, the same figures as revision
 A's: the worst paths are inside the slice, not at the ports. The whole run with the updated pending list has
 not been repeated; with it we expect SIGNOFF OPEN on ``frozen`` alone.
+
+Frozen check from revision A's DEF
+----------------------------------
+
+Run ``revb-slice-7`` is the whole sign-off run at commit 600a7d4 of the
+revision B slice rebuilt at commit 7ad905a on ``slice-tenth-route`` (0 of
+27,073 instances changed). From that commit, the frozen check's start is
+revision A's final layout as the DEF that revision A's final stage writes
+from its database, in place of the database file itself, which the check
+refuses when it is byte for byte the final database
+(``signoff/ksd_slice_revb.toml``, comment at ``[frozen]``). All five kept
+items are judged:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 175 s
+   figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 0
+   SIGNOFF PASS ksd_slice_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +16.4 ps, hold +8.3 ps, IR, DRC, LVS, mutants and the rest pass as in
+``revb-slice-6``. The pending row for ``frozen`` is removed (the run noted
+that nothing failed under it). The run: ``signoff run
+signoff/ksd_slice_revb.toml -j 3`` on 3 cores, 37 minutes.

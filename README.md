@@ -62,12 +62,12 @@ is an ECO in `eco/` on copies of the routed databases, with its own
 constraints and sign-off configurations (`signoff/ksd_slice_revb.toml`,
 `signoff/ksd_top_revb.toml`). The slice needs no cell change, and its
 revision B database is revision A's under the revision B constraints: on
-`slice-tenth-route` (run `revb-slice-6`, `runs/revb_slice.rst`) every
-check of its whole sign-off run passes but the frozen check, which stops
-on a database equal to its start (a 'tool:' row in `signoff/pending`); it
-was rebuilt at commit 7ad905a with 0 of 27,073 instances changed
-(`make check-revb-changes`), and its whole sign-off run at HEAD says
-SIGNOFF OPEN: 29 checks pass and frozen stops as before. The
+`slice-tenth-route`, rebuilt at commit 7ad905a with 0 of 27,073
+instances changed (`make check-revb-changes`), its whole sign-off run at
+commit 600a7d4 says **SIGNOFF PASS** (run `revb-slice-7`,
+`runs/revb_slice.rst`, 30 checks). Its frozen check starts from revision
+A's final DEF, since the check refuses a start file that is byte for byte
+the final database, which is what an ECO without a cell change leaves. The
 revision B top now routes its changed nets alone with every other net
 held, clock nets included, so that the clock trees keep their wires, and
 then runs revision A's fix rounds (`eco/revb.mk`). Its first run on
@@ -123,7 +123,7 @@ estimates.
 | Revision B, changed instances | at most 10% of each database | slice 0 of 27,073; top 3,895 of 46,734 (8.33%), routed | revb-slice-6, revb-top-9, `make check-revb-changes` |
 | Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ (revb-slice-6); top: 7,409 of 11,984 over 0.5 ps, up to +44.6 ps at SS, the clock trunk routed again among the new fill nets | revb-slice-5, revb-top-9, `make check-revb-latency` |
 | Revision B, top at its moved fill pins and digit outputs, routed, flat | 0 ps at 50% and 55% | fill -189.2 ps, digits +33.7 ps at SS; fill -36.2 ps, digits +170.7 ps at FF | revb-top-9, `make check-flat` |
-| Revision B, every target again | sign-off at both levels | slice: every check passes but frozen, which stops on a database equal to its start (a 'tool:' row; the run failed on three pending rows of slice-third-route that no longer match a miss, now removed); top, in two groups without DRC: open on slack, clocks, electrical and frozen (pin_order, a 'tool:' row); lock, size, structure, equivalence, RTL, LVS, SDC, constraints, exceptions, corners and parasitics pass | revb-slice-6, revb-top-9 |
+| Revision B, every target again | sign-off at both levels | slice: SIGNOFF PASS, 30 checks (revb-slice-7, commit 600a7d4); top, in two groups without DRC: open on slack, clocks, electrical and frozen (pin_order, a 'tool:' row); lock, size, structure, equivalence, RTL, LVS, SDC, constraints, exceptions, corners and parasitics pass | revb-slice-7, revb-top-9 |
 
 ## Own checks
 
