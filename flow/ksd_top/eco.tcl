@@ -73,6 +73,8 @@ proc route_changed {label tag db nets kept_guides} {
     set build $::env(KSD_BUILD)
     eco_session ${label}_guides guides [list KSD_ECO_DB $db KSD_ECO_NETS $nets KSD_ECO_GUIDES $kept_guides KSD_ECO_GUIDE_OUT $tag]
     set database $db
+    # Databases of an earlier run under the same tag would end the attempts early
+    foreach file [list $build/$tag.odb $build/${tag}_unfilled.odb] { file delete -force $file }
     set checked [read_names $nets]
     set release {}
     for {set attempt 0} {$attempt <= 2} {incr attempt} {
@@ -83,6 +85,7 @@ proc route_changed {label tag db nets kept_guides} {
             KSD_FIX_FINAL [expr {$attempt == 2}]]
         if {[llength $release]} { lappend settings KSD_FIX_RELEASE $build/${tag}_release.txt }
         eco_session ${label}_route_$attempt fix_route $settings
+        eco_session ${label}_check_$attempt fix_check $settings
         set release [read_names $build/${tag}_markers.txt]
         if {[file exists $build/$tag.odb]} break
         set stream [open $build/${tag}_release.txt w]
@@ -495,8 +498,9 @@ proc signal_nets {names} {
 
 # The router checks its new wires against the held ones as fixed shapes, but not every rule between
 # them: on run top-route-10 sign-off's routing check found 3 M3 corner-spacing violations, each between
-# a net of the fix round and a held net. With every net restored, the changed nets' surroundings are
-# therefore checked again (drt::check_drc, in boxes 2 um around their wires), and each marker between
+# a net of the fix round and a held net. With every net restored and the database read afresh (step
+# fix_check), the changed nets' surroundings are therefore checked again (drt::check_drc, in boxes 2 um
+# around their wires), and each marker between
 # a changed net and another net counts, with its signal nets named for the next attempt. Returns the
 # count of those markers and the nets.
 proc check_changed_nets {routed report} {
@@ -568,8 +572,8 @@ proc check_changed_nets {routed report} {
 # fix_route: the round's changed nets (KSD_FIX_NETS, every net routed so far in the round) routed on
 # the round's guides with every other net held; a later attempt routes only the nets of the markers
 # before (KSD_FIX_RELEASE), and holds the new wires of the others with the rest. The database is written
-# filled as TAG.odb when no marker is left or on the last attempt (KSD_FIX_FINAL), else unfilled for
-# the next attempt; TAG_markers.txt names the signal nets of the markers left.
+# unfilled as TAG_unfilled.odb, with the router's markers: their count in TAG_router.txt and their
+# signal nets in TAG_markers.txt. The step fix_check then checks it in a session of its own.
 if {$step eq "fix_route"} {
     set tag $::env(KSD_FIX_TAG)
     read_db $::env(KSD_FIX_DB)
@@ -609,6 +613,33 @@ if {$step eq "fix_route"} {
         }
     }
     puts "Router DRC markers: $markers, on [dict size $marker_nets] signal nets"
+    set stream [open $::build_dir/${tag}_router.txt w]
+    puts $stream $markers
+    close $stream
+    set stream [open $::build_dir/${tag}_markers.txt w]
+    puts $stream [join [dict keys $marker_nets] \n]
+    close $stream
+    write_db $::build_dir/${tag}_unfilled.odb
+    exit
+}
+
+# fix_check: the attempt's database read in a fresh session, where every net is an ordinary routed net
+# again. Checked in the routing session itself, after the held wires were given back, drt::check_drc
+# found none of the 3 M3 corner-spacing markers of run top-route-11 that sign-off's DRC found there
+# (each between a net of the fix round and a held net); read afresh, the same boxes show them. With no
+# router marker left, the changed nets' surroundings are checked here (check_changed_nets above), and
+# the nets of its markers join the router's in TAG_markers.txt. The database is written filled as
+# TAG.odb when no marker is left or on the last attempt (KSD_FIX_FINAL), else the next attempt starts
+# from TAG_unfilled.odb.
+if {$step eq "fix_check"} {
+    set tag $::env(KSD_FIX_TAG)
+    read_db $::build_dir/${tag}_unfilled.odb
+    set markers [string trim [lindex [read_names $::build_dir/${tag}_router.txt] 0]]
+    if {![string is integer -strict $markers]} { stop "${tag}_router.txt holds no marker count" }
+    set marker_nets {}
+    foreach name [read_names $::build_dir/${tag}_markers.txt] { dict set marker_nets $name 1 }
+    set changed_nets [read_names $::env(KSD_FIX_NETS)]
+    if {[info exists ::env(KSD_FIX_RELEASE)]} { lappend changed_nets {*}[read_names $::env(KSD_FIX_RELEASE)] }
     if {!$markers} {
         set found [check_changed_nets [lsort -unique $changed_nets] [report_file ${tag}_check.rpt]]
         incr markers [lindex $found 0]
@@ -619,9 +650,10 @@ if {$step eq "fix_route"} {
     close $stream
     if {$markers && ![dict size $marker_nets]} { puts "ECO fix: the markers name no signal net to route again" }
     if {$markers && [dict size $marker_nets] && !$::env(KSD_FIX_FINAL)} {
-        write_db $::build_dir/${tag}_unfilled.odb
+        puts "ECO fix: $markers markers on [dict size $marker_nets] signal nets, routed again in the next attempt"
         exit
     }
+    if {$markers} { puts "ECO fix: $markers markers left after the last attempt" }
     filler_placement $fill_cells
     check_placement
     check_supply_pins
