@@ -160,13 +160,18 @@ puts "ECO: the fill inputs reach [llength $fill_ends] register pins"
 # Buffers that revision A strung from a fill pin toward its loads and that now lie off the way from
 # the moved pin: on run revb-top-9 fill_valid ran east from its new pin to its old port buffer and
 # three feed buffers, then back west to the sequencer, 196 um out of the way (-124.0 ps at SS). A
-# chain is followed from the port through single-load buffers, and each of its buffers that stands
-# more than revb_detour um outside the box around the pin and the chain's last loads goes.
+# chain is followed from the port through single-load buffers and hold cells, and each of its cells
+# that stands more than revb_detour um outside the box around the pin and the chain's last loads goes.
+# In revision A 868 of the 1,026 fill inputs drive a hold cell first, beside the old pin; taking buffers
+# alone, the chain stopped there, and on run revb-top-11 fill_data[55] ran east from its new pin at
+# x = 307 um to that cell and two buffers at 467 to 506 um, then back west to its register at 367 um
+# (-85.3 ps at SS). The hold repair below puts back the hold delay that the paths need.
 proc single_load_buffer {net} {
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {[llength $loads] != 1} { return "" }
     set inst [[lindex $loads 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]] || [dict exists $::frozen [$inst getName]]} { return "" }
+    set master [[$inst getMaster] getName]
+    if {!([string match BUF* $master] || [string match HB* $master]) || [dict exists $::frozen [$inst getName]]} { return "" }
     return $inst
 }
 set detours {}
