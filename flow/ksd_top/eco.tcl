@@ -546,18 +546,36 @@ proc check_changed_nets {routed report} {
         }
         set boxes $out
     }
+    # Large boxes are checked in tiles of at most 100 um, overlapping by 1 um: on run revb-top-12 the
+    # 4,615 changed nets merged into boxes over the whole south strip, and drt::check_drc on them grew
+    # to 33 GB before the kernel stopped it
+    set tile [ord::microns_to_dbu 100.0]
+    set overlap [ord::microns_to_dbu 1.0]
+    set tiles {}
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        for {set x $x1} {$x < $x2} {incr x $tile} {
+            for {set y $y1} {$y < $y2} {incr y $tile} {
+                lappend tiles [list [expr {max($x1, $x - $overlap)}] [expr {max($y1, $y - $overlap)}] \
+                    [expr {min($x2, $x + $tile + $overlap)}] [expr {min($y2, $y + $tile + $overlap)}]]
+            }
+        }
+    }
     set changed {}
     foreach name $routed { dict set changed $name 1 }
     set nets {}
     set markers 0
+    set seen {}
     set stream [open $report w]
-    foreach box $boxes {
+    foreach box $tiles {
         set file $report.box
         file delete -force $file
         drt::check_drc -box $box -output_file $file
         if {![file exists $file]} { stop "drt::check_drc wrote no report for the box $box" }
         foreach names [marker_net_names $file] {
             if {[llength $names] < 2 || ![llength [lmap name $names {expr {[dict exists $changed $name] ? 1 : [continue]}}]]} continue
+            if {[dict exists $seen $names]} continue
+            dict set seen $names 1
             incr markers
             puts $stream "[join $names { }] in [lmap value $box {ord::dbu_to_microns $value}] um"
             foreach name [signal_nets $names] { dict set nets $name 1 }
@@ -565,7 +583,7 @@ proc check_changed_nets {routed report} {
     }
     close $stream
     file delete -force $report.box
-    puts "ECO fix: [llength $boxes] boxes around [llength $routed] routed nets checked again: $markers markers with a changed net, on [dict size $nets] signal nets"
+    puts "ECO fix: [llength $boxes] boxes in [llength $tiles] tiles around [llength $routed] routed nets checked again: $markers markers with a changed net, on [dict size $nets] signal nets"
     return [list $markers [dict keys $nets]]
 }
 
