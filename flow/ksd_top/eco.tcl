@@ -644,9 +644,10 @@ if {$step eq "fix_route"} {
 # fix_check: the attempt's database read in a fresh session, where every net is an ordinary routed net
 # again. Checked in the routing session itself, after the held wires were given back, drt::check_drc
 # found none of the 3 M3 corner-spacing markers of run top-route-11 that sign-off's DRC found there
-# (each between a net of the fix round and a held net); read afresh, the same boxes show them. With no
-# router marker left, the changed nets' surroundings are checked here (check_changed_nets above), and
-# the nets of its markers join the router's in TAG_markers.txt. The database is written filled as
+# (each between a net of the fix round and a held net); read afresh, the same boxes show them. After
+# every attempt the changed nets' surroundings are checked here (check_changed_nets above), and the nets
+# of its markers join the router's in TAG_markers.txt: on run revb-top-12 the router's last attempt was
+# its first without a marker, and the check then found 222 more. The database is written filled as
 # TAG.odb when no marker is left or on the last attempt (KSD_FIX_FINAL), else the next attempt starts
 # from TAG_unfilled.odb.
 if {$step eq "fix_check"} {
@@ -658,11 +659,9 @@ if {$step eq "fix_check"} {
     foreach name [read_names $::build_dir/${tag}_markers.txt] { dict set marker_nets $name 1 }
     set changed_nets [read_names $::env(KSD_FIX_NETS)]
     if {[info exists ::env(KSD_FIX_RELEASE)]} { lappend changed_nets {*}[read_names $::env(KSD_FIX_RELEASE)] }
-    if {!$markers} {
-        set found [check_changed_nets [lsort -unique $changed_nets] [report_file ${tag}_check.rpt]]
-        incr markers [lindex $found 0]
-        foreach name [lindex $found 1] { dict set marker_nets $name 1 }
-    }
+    set found [check_changed_nets [lsort -unique $changed_nets] [report_file ${tag}_check.rpt]]
+    incr markers [lindex $found 0]
+    foreach name [lindex $found 1] { dict set marker_nets $name 1 }
     set stream [open $::build_dir/${tag}_markers.txt w]
     puts $stream [join [dict keys $marker_nets] \n]
     close $stream
