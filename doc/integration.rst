@@ -509,6 +509,20 @@ nets alone.
      - +294.9 ps
      - +153.4 ps
      - top-route-10
+   * - Revision A, routed, flat
+     - SS
+     - +42.3 ps
+     - -52.0 ps
+     - +166.3 ps
+     - +24.8 ps
+     - top-route-12
+   * - Revision A, routed, flat
+     - FF
+     - +284.5 ps
+     - +190.2 ps
+     - +294.9 ps
+     - +153.4 ps
+     - top-route-12
    * - Revision B, routed, flat
      - SS
      - -94.9 ps
@@ -552,17 +566,16 @@ nets alone.
      - +161.4 ps
      - revb-top-7
 
-Revision B does not yet meet its fill budget, and no revision B top has
-been routed on top-route-10, where revision A's own top under the revision
-B budgets reads -52.0 ps at the fill inputs at SS (its first run there,
-revb-top-10, which routes the changed nets alone with every other net and
-the clock trees held, was stopped in its first route). Its first routed top
-(revb-top-9) misses by 189.2 ps at SS: the ECO timed the new nets from the
-moved pins by placement estimates, and routed along the crowded south strip
-they took longer ways, while revision A's clock trunk there, routed again,
-clocks the fill registers up to 44.6 ps later. A second repair round on the
-extracted routes, with the clock tree held and the clock nets' wires kept,
-is the next step.
+Revision B does not yet meet its fill budget. Revision A's own top reads
+-52.0 ps at the fill inputs at SS under the revision B budgets (top-route-10
+and top-route-12 alike). The last routed revision B top, revb-top-11 on
+top-route-11, was timed by the sign-off command alone, not flat: -85.3 ps at
+the fill inputs at SS and -2.1 ps at TT, digits met. Its worst path still ran
+from the moved pin past its register to revision A's hold cell and buffers
+at the old pin and back, because the ECO's detour search stopped at hold
+cells; the ECO now removes those too, and revb-top-12 on top-route-12 has
+not been routed to the end. The first routed revision B top (revb-top-9)
+missed by 189.2 ps at SS.
 
 Deliverables
 ~~~~~~~~~~~~
@@ -586,5 +599,5 @@ Deliverables
      - The tables above, and the run records *Revision B of the slice* and
        *Revision B of the top, to its global routes*
 
-The revision B top has no routed database yet, so ``make handoff`` does not
-complete for it (see the sign-off list of open items).
+``make handoff`` builds the revision B top's views from its routed database,
+which is not signed off (see the sign-off list of open items).

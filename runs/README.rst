@@ -429,6 +429,33 @@ without macros, in um2.
      - -
      - 5 (first attempt)
      - -
+   * - top-route-11 (top-route-10's ECO stage, final stage and views again, with the fix rounds' check in the routing session; ``runs/top_route_12.rst``)
+     - e4220a9
+     - routed, GDS, views; sign-off timing group passes; drc alone fails on the same 3 M3.S.6 markers that the fix rounds' check, run in the routing session, did not see
+     - +8.3 (routed, sign-off)
+     - 0
+     - +5.9 (SS)
+     - 0 (guides)
+     - 0 (router and check); 3 (sign-off drc)
+     - -
+   * - top-route-12 (top-route-11's fix rounds again from its full route, the check in a session of its own; ``runs/top_route_12.rst``)
+     - 1cf1e79
+     - routed, GDS, views; sign-off in groups: every check passes but ir (a 'tool:' row), drc and routing included; check-flat fails only under revision B's budgets; check-physical, check-scan, check-reset pass
+     - +8.3 (routed, sign-off)
+     - 0
+     - +5.9 (SS), +6.7 (FF)
+     - 0 (guides)
+     - 0 (router, check, sign-off routing and drc)
+     - -
+   * - revb-top-11 (revision B top on top-route-11; ``runs/revb_top_11.rst``)
+     - e4220a9
+     - routed, GDS, views; sign-off timing group: slack, clocks and electrical open, parasitics fails on 2 nets
+     - -85.3 (routed, sign-off)
+     - -3,164
+     - +4.5
+     - -
+     - 2 after the changed nets' route (clock shorts), 0 after the fix rounds (router)
+     - -
    * - slice-m4-pads (power grid alone, with the kit's M3 to M5 rules run flat)
      - bffffa3
      - power grid; also slice-eighth-route's routed database with its vias rebuilt

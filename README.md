@@ -10,13 +10,17 @@ at 1.06 GHz in an L-shaped outline around the array.
 
 ![Routed ksd_slice, run slice-tenth-route](runs/ksd_slice_route.png)
 
-![Routed ksd_top, run top-route-10](runs/ksd_top_route_10.png)
+![Routed ksd_top, run top-route-12](runs/ksd_top_route_12.png)
 
-**Status: not signed off.** The slice is signed off; the top is not, in
-either revision, and release 1.0 has not been named. The figures below are
-from runs at commits up to 7ad905a, each named in its row. Hand-off views
-(GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) were built for
-`slice-tenth-route`, `top-route-10` and the revision B slice.
+**Status: not signed off.** The slice is signed off. The top of revision A
+passes every sign-off check but one, the `ir` check, whose 'tool:' row in
+`signoff/pending` explains why the command cannot judge this design; the
+own IR run that stands in for it passes. Revision B's slice is signed off
+and its top is not. Release 1.0 has not been named. The figures below come
+from runs at commits up to 1cf1e79, each named in its row, with the sign-off
+command of this machine (1.6d). Hand-off views (GDS, abstract, Liberty at
+SS, TT and FF, netlist, SPEF, SDC) were built for `slice-tenth-route`,
+`top-route-12` and the revision B slice.
 
 The slice is run `slice-tenth-route` (commit b3a23e2,
 `runs/slice_tenth_route.rst`), and its whole sign-off run says SIGNOFF PASS
@@ -27,35 +31,35 @@ an ECO on the extracted detailed routes that routes the whole slice again
 on the routed database's guides, with new guides for the changed nets
 (`runs/slice_ninth_route.rst`).
 
-The top is run `top-route-10` (`runs/top_route_10.rst`): the whole top
-flow on `slice-tenth-route`, stages up to the detailed route at commit
-0e7bfa0 (those of `top-route-9`), the timing ECO stage, final stage and
-views at commit 002618e. Its ECO makes clock edits on the extracted
-detailed routes, repairs the data paths with placement estimates under the
-extraction and routes the whole top again on the route stage's guides, as
-on `top-route-9`; then fix rounds repair on the extraction of that route
-and route only the nets they change, with every other net held exactly as
-it was (28 cells and 56 nets in one round). Sign-off, run in two groups
-and a run of the drc check alone: setup (+8.3 ps at SS), hold (+5.9 ps at
-SS, +6.7 ps at FF), slew (the one pin of `top-route-9` is repaired), the
-clocks, size, structure, equivalence, RTL, LVS and the timing set-up checks
-pass (lock was N/A in those runs, from a checkout without the locked
-limits beside it; `signoff lock` from the project's checkout passes).
-Routing and DRC fail on the same three M3 corner-spacing markers (rule
-M3.S.6), each between a net of the fix round and a held net, a rule that
-the router does not check against held wires. DRC finds nothing else on
-the 1,379 windows it runs, M4.W.3 among them (29,139 on `top-route-4`).
-The fix rounds now check the changed nets' surroundings after the route
-and route the nets of any marker again (commits 9de636e and 13fe448):
-on a copy of this run's database the check finds the three, and routing
-their nets again leaves none; the stage has not been run again with it,
-so at HEAD make runs the ECO stage again. The flat check now passes hold
-at every corner (+3.1 ps at FF, was -6.8 ps), since the fix round repairs
-hold at the slices' inputs with 12 ps more than the slice's views give:
-the views carry none of the slice's own on-chip variation. The sign-off's
-IR figure of the top stays a 'tool:' row; `make check-scan`, `make
-check-reset` and `make check-physical` (IR 2.07% VDD and 2.38% VSS in all)
-pass on this top. Every miss stands in `signoff/pending`.
+The top is run `top-route-12` (`runs/top_route_12.rst`): the top flow on
+`slice-tenth-route`, stages up to the detailed route at commit 0e7bfa0,
+the timing ECO stage's clock edits, repair and full route at commit
+e4220a9 (run `top-route-11`), and its fix rounds, final stage and views at
+commit 1cf1e79. The ECO repairs the data paths on the extracted detailed
+routes and routes the whole top again on the route stage's guides; fix
+rounds then repair on the extraction of that route and route only the
+nets they change, with every other net held exactly as it was. After each
+attempt a session of its own reads the database and checks the changed
+nets' surroundings with the router's rule check, because the router does
+not keep every rule towards held wires: on `top-route-10` and
+`top-route-11` three M3 corner-spacing markers stayed between new and held
+wires, and the check in the routing session itself did not see them. On
+`top-route-12` the check found the three and routing their six nets again
+left none. The command ran in groups that together cover every check it
+makes on this level (`runs/top_route_12.rst`, Sign-off): setup +8.3 ps at
+SS, hold +5.9 ps at SS and +6.7 ps at FF, the clocks, electrical and
+timing set-up checks, size, structure, equivalence, RTL, LVS, routing,
+DRC (on the 1,379 of 6,893 windows that it runs), the bench, coverage,
+mutants, gate-level simulation, placement, macros, grid, power, levels and
+goals pass; `ir` stays open on its 'tool:' row. A whole `make signoff` run
+at one commit has not been made. `make check-scan`, `make check-reset` and
+`make check-physical` (IR 2.07% VDD and 2.38% VSS in all) pass on this top,
+and `make check-flat` fails only on revision A's top under revision B's
+budgets, a listed miss. Since `top-route-12`, commits ca6f861 and f65f9a6
+changed the fix rounds' check (in tiles, and after every attempt) for
+revision B's larger changes; they have not run on revision A's top, so make
+at the current commit runs its ECO stage again. Every miss stands in
+`signoff/pending`.
 
 Revision B (moved fill pins, fill inputs at 50% and digit outputs at 55%)
 is an ECO in `eco/` on copies of the routed databases, with its own
@@ -68,23 +72,24 @@ commit 600a7d4 says **SIGNOFF PASS** (run `revb-slice-7`,
 `runs/revb_slice.rst`, 30 checks). Its frozen check starts from revision
 A's final DEF, since the check refuses a start file that is byte for byte
 the final database, which is what an ECO without a cell change leaves. The
-revision B top now routes its changed nets alone with every other net
-held, clock nets included, so that the clock trees keep their wires, and
-then runs revision A's fix rounds (`eco/revb.mk`). Its first run on
-`top-route-10` (`revb-top-10`, `runs/revb_top_10.rst`: 3,855 of 46,610
-instances changed by the ECO's count, 4,719 nets routed with 34,788 held,
-5 markers left after the first attempt) was stopped in its second attempt
-to give the top's DRC the cores, so no revision B top has been routed on
-`top-route-10`. The last routed one, `revb-top-9` (commit 44e30c8,
-`runs/revb_top_9.rst`, on `top-eco-8b`), routed the whole top again and is
-not signed off: the fill inputs missed by 189.2 ps at SS and its clock
-trunk, routed again among the new fill nets, clocked the fill registers up
-to 44.6 ps later. The sign-off's frozen `pin_order` takes the long arm's
-inner north edge and its outer south edge as one edge, so any move of the
-fill pins fails it; it stands in `signoff/pending` as a 'tool:' row, and
-`make check-revb-pins` passes. The integration notes (`doc/integration.rst`,
-Revision B) give the pin map, the counts and the margins. The figures
-below come from the runs named in each row.
+revision B top routes its changed nets alone with every other net held,
+clock nets included, so that the clock trees keep their wires, and then
+runs revision A's fix rounds (`eco/revb.mk`). Its last routed run,
+`revb-top-11` on `top-route-11` (commit e4220a9, `runs/revb_top_11.rst`,
+3,855 of 46,610 instances changed), misses setup by 85.3 ps at SS at the
+fill inputs (was 189.2 ps on `revb-top-9`), with port-register skew, slew
+on 26 pins and two nets without parasitics open as well. The cause of the
+setup miss is in its worst path: revision A's hold cell at the old pin
+was never taken out of the chain, so the path ran 200 um past its register
+and back. Commit b29186d removes such detours (422 cells, was 208) and
+`revb-top-12` on `top-route-12` runs with it and with the fix rounds' new
+check, which on its first try found 222 rule markers between the changed
+nets and held wires that the router had not seen; it has not been routed
+to the end. The sign-off's frozen `pin_order` takes the long arm's inner
+north edge and its outer south edge as one edge, so any move of the fill
+pins fails it; it stands in `signoff/pending` as a 'tool:' row, and `make
+check-revb-pins` passes. The integration notes (`doc/integration.rst`,
+Revision B) give the pin map, the counts and the margins.
 
 ## Targets and results
 
@@ -107,23 +112,23 @@ estimates.
 | Slice utilization, routed | 53% | 52.3% | slice-tenth-route |
 | Static IR drop, slice | 1.0% | 0.669% on the worse rail, with no macro halo and M5 straps every 3.6 um (slice-third-route: 1.11% and 3.42%) | slice-tenth-route |
 | Slice DRC and LVS | clean | clean; the kit's M4.W.3 run flat on its GDS: 0 (slice-eighth-route: 33,776) | slice-tenth-route |
-| Top setup at SS, routed (sign-off, func and shift) | 0 ps | +8.3 ps (top-route-9: +8.3 ps; top-route-8 before the ECO: -60.6 ps) | top-route-10, sign-off timing group |
-| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | +5.9 ps, +9.0 ps, +6.7 ps (top-route-9: +4.3, +4.7, +2.1 ps; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps) | top-route-10, sign-off timing group |
-| Top port registers about the mean clock arrival | 47.15 ps | 45.3 ps at most, at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-route-10, sign-off clocks |
-| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | +8.3 ps, +97.5 ps; hold +5.9 ps at SS, +3.1 ps at FF (top-route-9: -6.8 ps at FF on 10 fill inputs of slice 7, which the slice's views read 10 ps better) | top-route-10, `make check-flat` |
-| Revision A's top under the revision B budgets, flat at SS (fill 50%, digits 55%) | 0 ps | fill inputs -52.0 ps, digit outputs +24.8 ps, as on top-route-9; top-eco-8c: -63.1 ps and +41.2 ps | top-route-10, `make check-flat` |
-| Slices' registers against the top's port registers (DR-12) | 30 ps | -9.8 ps (SS), +13.0 ps (FF), as on top-route-9; top-eco-8c: -35.9 ps, -4.2 ps | top-route-10, `make check-flat` |
-| Channels between slices | at most 12 um | 11.6 um widest | top-route-10, `make check-physical` |
-| SLVT share, whole block (8 slices and the top) | at most 28% | 3.03% of 217,271 cells | top-route-10 with slice-tenth-route, `make check-physical` |
-| Top clock-pin slew | 60 ps at TT | 45.0 ps at most (top-eco-8b: 72.7 ps on 9 of 5,984 pins; top-route-8: 152.3 ps on 18; top-route-4: 554.4 ps on 107) | top-route-10, sign-off clocks |
-| Top slew | 0.32 ns | no pin over (top-route-9: 1 pin, 0.360 ns at SS, at the end of a repeater net that the ECO's full route made slower; top-route-4: 654 pins, 1.803 ns) | top-route-10, sign-off electrical |
-| Static IR drop, top, each slice's power (from its sign-off run) spread over its supply vias (`make check-top-ir`) | 2.0% | 1.397% VDD, 1.743% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%); with the slice's share 2.07% and 2.38% of the 3% in all | top-route-10 with slice-tenth-route, `make check-physical` |
-| Top routing | no violations | 3 M3 corner-spacing markers, each between a net of the ECO's fix round and a held net (the router's own count: 0); top-route-9: pass | top-route-10, sign-off routing |
-| Top DRC, LVS | clean | LVS passes; DRC: 3 markers of M3.S.6 (corner-to-corner spacing), the 3 places of the routing row, on the 1,379 of 6,893 windows that the check runs, and no other judged rule broken (top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, and 160 at edge pins) | top-route-10, sign-off lvs and drc |
-| Revision B, changed instances | at most 10% of each database | slice 0 of 27,073; top 3,895 of 46,734 (8.33%), routed | revb-slice-6, revb-top-9, `make check-revb-changes` |
+| Top setup at SS, routed (sign-off, func and shift) | 0 ps | +8.3 ps (top-route-10: +8.3 ps; top-route-9: +8.3 ps; top-route-8 before the ECO: -60.6 ps) | top-route-12, sign-off timing group |
+| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | +5.9 ps, +9.0 ps, +6.7 ps (top-route-10 the same; top-route-9: +4.3, +4.7, +2.1 ps; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps) | top-route-12, sign-off timing group |
+| Top port registers about the mean clock arrival | 47.15 ps | 45.3 ps at most, at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-route-12, sign-off clocks |
+| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | +8.3 ps, +97.5 ps; hold +5.9 ps at SS, +3.1 ps at FF (top-route-9: -6.8 ps at FF on 10 fill inputs of slice 7, which the slice's views read 10 ps better) | top-route-12, `make check-flat` |
+| Revision A's top under the revision B budgets, flat at SS (fill 50%, digits 55%) | 0 ps | fill inputs -52.0 ps, digit outputs +24.8 ps, as on top-route-9 and top-route-10; top-eco-8c: -63.1 ps and +41.2 ps | top-route-12, `make check-flat` |
+| Slices' registers against the top's port registers (DR-12) | 30 ps | -9.8 ps (SS), +13.0 ps (FF), as on top-route-9 and top-route-10; top-eco-8c: -35.9 ps, -4.2 ps | top-route-12, `make check-flat` |
+| Channels between slices | at most 12 um | 11.6 um widest | top-route-12, `make check-physical` |
+| SLVT share, whole block (8 slices and the top) | at most 28% | 3.03% of 217,271 cells | top-route-12 with slice-tenth-route, `make check-physical` |
+| Top clock-pin slew | 60 ps at TT | 45.0 ps at most (top-eco-8b: 72.7 ps on 9 of 5,984 pins; top-route-8: 152.3 ps on 18; top-route-4: 554.4 ps on 107) | top-route-12, sign-off clocks |
+| Top slew | 0.32 ns | no pin over (top-route-9: 1 pin, 0.360 ns at SS, at the end of a repeater net that the ECO's full route made slower; top-route-4: 654 pins, 1.803 ns) | top-route-12, sign-off electrical |
+| Static IR drop, top, each slice's power (from its sign-off run) spread over its supply vias (`make check-top-ir`) | 2.0% | 1.397% VDD, 1.743% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%); with the slice's share 2.07% and 2.38% of the 3% in all | top-route-12 with slice-tenth-route, `make check-physical` |
+| Top routing | no violations | pass (top-route-10 and top-route-11: 3 M3 corner-spacing markers, each between a net of the ECO's fix round and a held net) | top-route-12, sign-off routing |
+| Top DRC, LVS | clean | pass, on the 1,379 of 6,893 windows that the DRC check runs (top-route-10 and top-route-11: 3 markers of M3.S.6; top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, and 160 at edge pins) | top-route-12, sign-off lvs and drc |
+| Revision B, changed instances | at most 10% of each database | slice 0 of 27,073; top 3,895 of 46,734 (8.33%), routed; revb-top-11: 3,855 of 46,610 by the ECO's own count (the check was not run on it) | revb-slice-6, revb-top-9, `make check-revb-changes` |
 | Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ (revb-slice-6); top: 7,409 of 11,984 over 0.5 ps, up to +44.6 ps at SS, the clock trunk routed again among the new fill nets | revb-slice-5, revb-top-9, `make check-revb-latency` |
-| Revision B, top at its moved fill pins and digit outputs, routed, flat | 0 ps at 50% and 55% | fill -189.2 ps, digits +33.7 ps at SS; fill -36.2 ps, digits +170.7 ps at FF | revb-top-9, `make check-flat` |
-| Revision B, every target again | sign-off at both levels | slice: SIGNOFF PASS, 30 checks (revb-slice-7, commit 600a7d4); top, in two groups without DRC: open on slack, clocks, electrical and frozen (pin_order, a 'tool:' row); lock, size, structure, equivalence, RTL, LVS, SDC, constraints, exceptions, corners and parasitics pass | revb-slice-7, revb-top-9 |
+| Revision B, top at its moved fill pins and digit outputs, routed, flat | 0 ps at 50% and 55% | fill -189.2 ps, digits +33.7 ps at SS; fill -36.2 ps, digits +170.7 ps at FF; revb-top-11 (sign-off, not flat): fill -85.3 ps at SS, -2.1 ps at TT | revb-top-9, `make check-flat`; revb-top-11, sign-off slack |
+| Revision B, every target again | sign-off at both levels | slice: SIGNOFF PASS, 30 checks (revb-slice-7, commit 600a7d4); top (revb-top-11, timing group alone): open on slack, clocks and electrical, parasitics fails on 2 nets, SDC, constraints, exceptions and corners pass; on revb-top-9 frozen was open (pin_order, a 'tool:' row) and lock, size, structure, equivalence, RTL and LVS passed | revb-slice-7, revb-top-9, revb-top-11 |
 
 ## Own checks
 
@@ -133,13 +138,13 @@ The sign-off command judges each level. The project's own scripts, run by
 | Check | What it measures | Last result |
 |---|---|---|
 | `make check-window` | the testbench's eleven runs on the RTL with a monitor on the bank macros' pins: in every cycle each slice reads exactly the plan's read window and writes exactly its next fill pair, at each half's banks and addresses (the sign-off's bench may not look inside the design) | pass, 11 runs; its `-fails` twin, bank pair 3 also reading beyond the window, fails in 6 of them (commit bff3ba0) |
-| `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists of slice-tenth-route and top-route-10: slice chains of 802 to 804 flops; at the top, 36 chains of 804 to 1,479 |
-| `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (slice-tenth-route, top-route-10); failed on the placed top before the AXI response bits gained a reset |
-| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-10) on the revision B fill budget alone (revision A's top under revision B's budgets); setup, hold at SS and FF (+3.1 ps at FF, was -6.8 ps on top-route-9) and DR-12 skew pass; see the table above |
+| `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists of slice-tenth-route and top-route-12: slice chains of 802 to 804 flops; at the top, 36 chains of 804 to 1,479 |
+| `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (slice-tenth-route, top-route-12); failed on the placed top before the AXI response bits gained a reset |
+| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-12, as on top-route-10) on the revision B fill budget alone (revision A's top under revision B's budgets); setup, hold at SS and FF (+3.1 ps at FF, was -6.8 ps on top-route-9) and DR-12 skew pass; see the table above |
 | `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0 of 27,073 (revb-slice-6), top 3,895 of 46,734 (revb-top-9) |
 | `make check-revb-pins` | the top's pins in revision B's DEF against revision A's: every pin but the fill pins where it was, the fill pins on their edge and layer, in their order, moved by about the planned 200 um; it stands in for the sign-off's frozen pin_order (see below) | pass on revb-top-9: 4,338 unchanged, 1,027 moved by -200.01 um on average |
 | `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass (revb-slice-6); top fail on revb-top-9: 7,409 of 11,984 figures over 0.5 ps, up to +44.6 ps at SS (the clock trunk routed again) |
-| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | pass, 13 items, on top-route-10 and slice-tenth-route: IR 0.669% / 0.634% in the slice, 1.397% / 1.743% at the top, 2.067% / 2.377% in all, SLVT 3.03% of 217,271 cells (as on top-route-9) |
+| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | pass, 13 items, on top-route-12 and slice-tenth-route: IR 0.669% / 0.634% in the slice, 1.397% / 1.743% at the top, 2.067% / 2.377% in all, SLVT 3.03% of 217,271 cells (as on top-route-9 and top-route-10) |
 
 Each has a `-fails` target that feeds it a spoiled input and passes only
 when the check fails on it; all eight were seen to fail so.
