@@ -67,8 +67,9 @@ proc read_names {file} {
 
 # Routes the changed nets of database db (named in the file nets) on new global routes, with every
 # other net held and keeping the guides of kept_guides, and writes TAG.odb and TAG.guide. The nets of the
-# last markers, held or changed, are then routed again on their guides with every other net held, twice
-# at most; each attempt checks the surroundings of every net routed so far (TAG_checked.txt).
+# last markers, held or changed, are then routed again on their guides with every other net held, five
+# times at most; each attempt checks the surroundings of every net routed so far (TAG_checked.txt).
+# Revision B's changed nets needed more than three attempts on run revb-top-12 (markers 234, 79, 36).
 proc route_changed {label tag db nets kept_guides} {
     set build $::env(KSD_BUILD)
     eco_session ${label}_guides guides [list KSD_ECO_DB $db KSD_ECO_NETS $nets KSD_ECO_GUIDES $kept_guides KSD_ECO_GUIDE_OUT $tag]
@@ -77,12 +78,13 @@ proc route_changed {label tag db nets kept_guides} {
     foreach file [list $build/$tag.odb $build/${tag}_unfilled.odb] { file delete -force $file }
     set checked [read_names $nets]
     set release {}
-    for {set attempt 0} {$attempt <= 2} {incr attempt} {
+    set last_attempt 5
+    for {set attempt 0} {$attempt <= $last_attempt} {incr attempt} {
         set stream [open $build/${tag}_checked.txt w]
         puts $stream [join $checked \n]
         close $stream
         set settings [list KSD_FIX_DB $database KSD_FIX_NETS $build/${tag}_checked.txt KSD_FIX_TAG $tag \
-            KSD_FIX_FINAL [expr {$attempt == 2}]]
+            KSD_FIX_FINAL [expr {$attempt == $last_attempt}]]
         if {[llength $release]} { lappend settings KSD_FIX_RELEASE $build/${tag}_release.txt }
         eco_session ${label}_route_$attempt fix_route $settings
         eco_session ${label}_check_$attempt fix_check $settings
@@ -94,7 +96,7 @@ proc route_changed {label tag db nets kept_guides} {
         set checked [lsort -unique [concat $checked $release]]
         set database $build/${tag}_unfilled.odb
     }
-    if {[llength $release]} { puts "ECO: router markers left in $tag" }
+    if {[llength $release]} { puts "ECO: markers left in $tag" }
 }
 
 # Fix rounds from the routed database input (a name in the build folder); returns the last one's name
