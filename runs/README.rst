@@ -456,6 +456,15 @@ without macros, in um2.
      - -
      - 2 after the changed nets' route (clock shorts), 0 after the fix rounds (router)
      - -
+   * - revb-top-12 (revision B top on top-route-12, detours through hold cells removed, the fix rounds' check in tiles after every attempt; ``runs/revb_top_12.rst``)
+     - f65f9a6
+     - ECO, changed nets' route, fix round 1, round 2 in progress when the session ended; no final database
+     - -54.2 (round 2, extracted)
+     - -2,057
+     - -24.7 (SS), -33.4 (FF), before round 2's repair
+     - -
+     - 36 left by the changed nets' route, 25 by fix round 1 (check); not judged by sign-off
+     - -
    * - slice-m4-pads (power grid alone, with the kit's M3 to M5 rules run flat)
      - bffffa3
      - power grid; also slice-eighth-route's routed database with its vias rebuilt

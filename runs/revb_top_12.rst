@@ -1,0 +1,85 @@
+Revision B top on top-route-12
+==============================
+
+Run ``revb-top-12``: ``make revb-top-views REVB_TOP_FROM=build/ksd_top_s13``
+at commit f65f9a6 on ``top-route-12``'s routed top (kept as
+``build/ksd_top_s13``) and the revision B slice of ``revb-slice-7``, with 8
+threads on cores 6 to 13 for the routes and 3 on cores 6 to 8 for the other
+sessions. ``REVB_TOP_FROM`` names revision A's build folder directly, so that
+make takes its databases as they are: at this commit revision A's ECO stage
+has a newer key than ``top-route-12`` (see ``runs/top_route_12.rst``).
+
+The ECO
+-------
+
+With the detour search of commit b29186d, which follows revision A's hold
+cells as well as its buffers, the ECO takes out 422 cells that lie off the
+way from the moved pins (208 on ``revb-top-11``), 224 of them hold cells, and
+changes 3,958 of 46,610 instances (2,105 added, 1,177 resized, 254 moved,
+422 removed), 8.5% by its own count. On placement estimates it meets the
+fill inputs by +13.6 ps at SS and hold by +12.9 ps.
+
+The changed nets' route
+-----------------------
+
+The 4,615 changed nets were routed with 34,742 nets held. The first try
+of this run, at commit b29186d, stopped when the check after the route grew
+to 33 GB on boxes over the whole south strip; commit ca6f861 checks in
+tiles of at most 100 um and commit f65f9a6 after every attempt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets routed
+     - Router markers
+     - Markers found by the check
+   * - 0
+     - 4,615
+     - 4
+     - 230
+   * - 1
+     - 398
+     - 1
+     - 78
+   * - 2
+     - 123
+     - 0
+     - 36
+
+The count was still falling when the attempts ran out, so 36 markers between
+changed and held nets are left after this step. In one 100 um tile of the
+first attempt the check found 36 corner-spacing, 19 end-of-line keep-out,
+5 end-of-line spacing and 5 metal-spacing markers and a short, all rules
+that the router did not keep towards the held wires. Commit 9365162 allows
+five more attempts.
+
+The fix rounds
+--------------
+
+Round 1 extracted the routes at -134.1 ps setup at SS (``revb-top-11``:
+-193.1 ps), ``u_fill_distributor.ingress_data[674]`` worst, and hold
+-50.9 ps at SS and -49.3 ps at FF, the worst at FF on
+``u_fill_distributor.gen_stage[4].strip_modulus[51]``, a path inside the
+fill distributor that we have not traced.
+Its repair (216 buffers removed, 395 cells resized, 49 of them to a faster
+threshold voltage, 21 buffers and 10 hold buffers added) reached -18.4 ps
+at SS on estimates under the new nets, and its first route of the 1,051
+changed nets left 15 router markers; with the check's, 313 nets went to the
+second attempt.
+
+The later attempts of round 1 routed 313 and then 93 nets with no router
+marker, and the check found 55 and then 25 markers, so 25 are left after
+the round. Round 2 extracted the routes at -54.2 ps setup at SS (TNS
+-2.06 ns) and hold -24.7 ps at SS and -33.4 ps at FF; its repair (52 buffers
+removed, 81 cells resized, 9 buffers and 5 hold buffers added) met setup and
+hold on estimates, and its first route of the 239 changed nets left 12
+router markers and 70 in all, on 109 nets. The run was still in round 2
+when this record was written, at 19:15 on the day of the run, and it was
+stopped with the session: no final database, views or sign-off figures
+come from it.
+
+Each round still loses 35 to 115 ps between its repair and its routes, less
+than on ``revb-top-11`` (80 to 110 ps, from a worse start). The markers left
+by each step's last attempt stay in the database; the sign-off's routing
+and DRC checks would judge them.

@@ -17,7 +17,7 @@ passes every sign-off check but one, the `ir` check, whose 'tool:' row in
 `signoff/pending` explains why the command cannot judge this design; the
 own IR run that stands in for it passes. Revision B's slice is signed off
 and its top is not. Release 1.0 has not been named. The figures below come
-from runs at commits up to 1cf1e79, each named in its row, with the sign-off
+from runs at commits up to f65f9a6, each named in its row, with the sign-off
 command of this machine (1.6d). Hand-off views (GDS, abstract, Liberty at
 SS, TT and FF, netlist, SPEF, SDC) were built for `slice-tenth-route`,
 `top-route-12` and the revision B slice.
@@ -81,11 +81,14 @@ fill inputs (was 189.2 ps on `revb-top-9`), with port-register skew, slew
 on 26 pins and two nets without parasitics open as well. The cause of the
 setup miss is in its worst path: revision A's hold cell at the old pin
 was never taken out of the chain, so the path ran 200 um past its register
-and back. Commit b29186d removes such detours (422 cells, was 208) and
-`revb-top-12` on `top-route-12` runs with it and with the fix rounds' new
-check, which on its first try found 222 rule markers between the changed
-nets and held wires that the router had not seen; it has not been routed
-to the end. The sign-off's frozen `pin_order` takes the long arm's inner
+and back. Commit b29186d removes such detours (422 cells, was 208).
+`revb-top-12` on `top-route-12` (`runs/revb_top_12.rst`) ran with it and
+with the fix rounds' new check, which finds rule markers between the
+changed nets and held wires that the router does not see (230 after the
+changed nets' first route, 36 left after its third attempt). Its setup at
+SS came to -134.1 ps after the changed nets' route and -54.2 ps after the
+first fix round, and the run ended with the session in the second round,
+with no final database. The sign-off's frozen `pin_order` takes the long arm's inner
 north edge and its outer south edge as one edge, so any move of the fill
 pins fails it; it stands in `signoff/pending` as a 'tool:' row, and `make
 check-revb-pins` passes. The integration notes (`doc/integration.rst`,
