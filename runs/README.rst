@@ -458,12 +458,12 @@ without macros, in um2.
      - -
    * - revb-top-12 (revision B top on top-route-12, detours through hold cells removed, the fix rounds' check in tiles after every attempt; ``runs/revb_top_12.rst``)
      - f65f9a6
-     - ECO, changed nets' route, fix round 1, round 2 in progress when the session ended; no final database
-     - -54.2 (round 2, extracted)
-     - -2,057
-     - -24.7 (SS), -33.4 (FF), before round 2's repair
+     - routed, GDS, views; check-revb-changes (3,996 of 46,610, 8.57%) and check-revb-pins pass; sign-off started, not finished
+     - -69.7 (routed, flow's report)
+     - -1,286
+     - -4.4 (SS), -16.6 (FF)
      - -
-     - 36 left by the changed nets' route, 25 by fix round 1 (check); not judged by sign-off
+     - 36, 25 and 7 left by the changed nets' route and fix rounds 1 and 2 (check); not judged by sign-off
      - -
    * - slice-m4-pads (power grid alone, with the kit's M3 to M5 rules run flat)
      - bffffa3

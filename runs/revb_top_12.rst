@@ -74,12 +74,23 @@ the round. Round 2 extracted the routes at -54.2 ps setup at SS (TNS
 -2.06 ns) and hold -24.7 ps at SS and -33.4 ps at FF; its repair (52 buffers
 removed, 81 cells resized, 9 buffers and 5 hold buffers added) met setup and
 hold on estimates, and its first route of the 239 changed nets left 12
-router markers and 70 in all, on 109 nets. The run was still in round 2
-when this record was written, at 19:15 on the day of the run, and it was
-stopped with the session: no final database, views or sign-off figures
-come from it.
+router markers and 70 in all, on 109 nets. Its second and third attempts left 11
+and then 7 markers. Round 3 only reports: setup -69.7 ps at SS (TNS
+-1.29 ns), +112.4 ps at FF, hold -4.4 ps at SS and -16.6 ps at FF, so
+round 2's routes lost 70 ps of setup and 18 ps of hold at FF against its
+repair. The final stage, GDS and views were written (2 hours 25 minutes in
+all). ``make check-revb-changes`` passes on the result with 3,996 of 46,610
+instances changed (8.57%: 2,149 added, 1,158 resized, 311 moved, 689
+removed), and ``make check-revb-pins`` passes (4,338 pins unchanged, 1,027
+fill pins moved by -200.01 um on average, in their order). The sign-off
+command's timing and logic groups were started on it, and the clock latency
+check, but the session ended before they did, so none of their figures come
+from this run.
 
-Each round still loses 35 to 115 ps between its repair and its routes, less
-than on ``revb-top-11`` (80 to 110 ps, from a worse start). The markers left
-by each step's last attempt stay in the database; the sign-off's routing
-and DRC checks would judge them.
+Between a repair and the routes that follow it, setup at SS still falls
+by 148 ps in the changed nets' route, 36 ps in round 1 and 70 ps in round
+2. The run starts the rounds better than ``revb-top-11`` (-134.1 ps against
+-193.1 ps) and ends 17.6 ps better in the flow's own report of round 3
+(-69.7 ps against -87.3 ps). Up to 36, 25 and 7 markers left by the
+last attempts of the three routes stay in the database; the sign-off's
+routing and DRC checks would judge them.

@@ -86,9 +86,10 @@ and back. Commit b29186d removes such detours (422 cells, was 208).
 with the fix rounds' new check, which finds rule markers between the
 changed nets and held wires that the router does not see (230 after the
 changed nets' first route, 36 left after its third attempt). Its setup at
-SS came to -134.1 ps after the changed nets' route and -54.2 ps after the
-first fix round, and the run ended with the session in the second round,
-with no final database. The sign-off's frozen `pin_order` takes the long arm's inner
+SS came to -134.1 ps after the changed nets' route and -69.7 ps on its final
+routes in the flow's report (hold -16.6 ps at FF), with 3,996 of 46,610
+instances changed (8.57%, `make check-revb-changes`) and its pins as planned
+(`make check-revb-pins`); its sign-off did not finish within the session. The sign-off's frozen `pin_order` takes the long arm's inner
 north edge and its outer south edge as one edge, so any move of the fill
 pins fails it; it stands in `signoff/pending` as a 'tool:' row, and `make
 check-revb-pins` passes. The integration notes (`doc/integration.rst`,
@@ -128,7 +129,7 @@ estimates.
 | Static IR drop, top, each slice's power (from its sign-off run) spread over its supply vias (`make check-top-ir`) | 2.0% | 1.397% VDD, 1.743% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%); with the slice's share 2.07% and 2.38% of the 3% in all | top-route-12 with slice-tenth-route, `make check-physical` |
 | Top routing | no violations | pass (top-route-10 and top-route-11: 3 M3 corner-spacing markers, each between a net of the ECO's fix round and a held net) | top-route-12, sign-off routing |
 | Top DRC, LVS | clean | pass, on the 1,379 of 6,893 windows that the DRC check runs (top-route-10 and top-route-11: 3 markers of M3.S.6; top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, and 160 at edge pins) | top-route-12, sign-off lvs and drc |
-| Revision B, changed instances | at most 10% of each database | slice 0 of 27,073; top 3,895 of 46,734 (8.33%), routed; revb-top-11: 3,855 of 46,610 by the ECO's own count (the check was not run on it) | revb-slice-6, revb-top-9, `make check-revb-changes` |
+| Revision B, changed instances | at most 10% of each database | slice 0 of 27,073; top 3,996 of 46,610 (8.57%), routed (revb-top-9: 3,895 of 46,734) | revb-slice-6, revb-top-12, `make check-revb-changes` |
 | Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ (revb-slice-6); top: 7,409 of 11,984 over 0.5 ps, up to +44.6 ps at SS, the clock trunk routed again among the new fill nets | revb-slice-5, revb-top-9, `make check-revb-latency` |
 | Revision B, top at its moved fill pins and digit outputs, routed, flat | 0 ps at 50% and 55% | fill -189.2 ps, digits +33.7 ps at SS; fill -36.2 ps, digits +170.7 ps at FF; revb-top-11 (sign-off, not flat): fill -85.3 ps at SS, -2.1 ps at TT | revb-top-9, `make check-flat`; revb-top-11, sign-off slack |
 | Revision B, every target again | sign-off at both levels | slice: SIGNOFF PASS, 30 checks (revb-slice-7, commit 600a7d4); top (revb-top-11, timing group alone): open on slack, clocks and electrical, parasitics fails on 2 nets, SDC, constraints, exceptions and corners pass; on revb-top-9 frozen was open (pin_order, a 'tool:' row) and lock, size, structure, equivalence, RTL and LVS passed | revb-slice-7, revb-top-9, revb-top-11 |
@@ -144,8 +145,8 @@ The sign-off command judges each level. The project's own scripts, run by
 | `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists of slice-tenth-route and top-route-12: slice chains of 802 to 804 flops; at the top, 36 chains of 804 to 1,479 |
 | `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (slice-tenth-route, top-route-12); failed on the placed top before the AXI response bits gained a reset |
 | `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-12, as on top-route-10) on the revision B fill budget alone (revision A's top under revision B's budgets); setup, hold at SS and FF (+3.1 ps at FF, was -6.8 ps on top-route-9) and DR-12 skew pass; see the table above |
-| `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0 of 27,073 (revb-slice-6), top 3,895 of 46,734 (revb-top-9) |
-| `make check-revb-pins` | the top's pins in revision B's DEF against revision A's: every pin but the fill pins where it was, the fill pins on their edge and layer, in their order, moved by about the planned 200 um; it stands in for the sign-off's frozen pin_order (see below) | pass on revb-top-9: 4,338 unchanged, 1,027 moved by -200.01 um on average |
+| `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0 of 27,073 (revb-slice-6), top 3,996 of 46,610 (revb-top-12; revb-top-9: 3,895 of 46,734) |
+| `make check-revb-pins` | the top's pins in revision B's DEF against revision A's: every pin but the fill pins where it was, the fill pins on their edge and layer, in their order, moved by about the planned 200 um; it stands in for the sign-off's frozen pin_order (see below) | pass on revb-top-12 (as on revb-top-9): 4,338 unchanged, 1,027 moved by -200.01 um on average |
 | `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass (revb-slice-6); top fail on revb-top-9: 7,409 of 11,984 figures over 0.5 ps, up to +44.6 ps at SS (the clock trunk routed again) |
 | `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | pass, 13 items, on top-route-12 and slice-tenth-route: IR 0.669% / 0.634% in the slice, 1.397% / 1.743% at the top, 2.067% / 2.377% in all, SLVT 3.03% of 217,271 cells (as on top-route-9 and top-route-10) |
 
