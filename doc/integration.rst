@@ -573,8 +573,9 @@ top-route-11, was timed by the sign-off command alone, not flat: -85.3 ps at
 the fill inputs at SS and -2.1 ps at TT, digits met. Its worst path still ran
 from the moved pin past its register to revision A's hold cell and buffers
 at the old pin and back, because the ECO's detour search stopped at hold
-cells; the ECO now removes those too, and revb-top-12 on top-route-12 has
-not been routed to the end. The first routed revision B top (revb-top-9)
+cells; the ECO now removes those too. On revb-top-12 (top-route-12) the
+flow's own report of its final routes reads -69.7 ps at SS, and no flat
+or sign-off figure has been taken from it yet. The first routed revision B top (revb-top-9)
 missed by 189.2 ps at SS.
 
 Deliverables
