@@ -82,10 +82,15 @@ repair. The final stage, GDS and views were written (2 hours 25 minutes in
 all). ``make check-revb-changes`` passes on the result with 3,996 of 46,610
 instances changed (8.57%: 2,149 added, 1,158 resized, 311 moved, 689
 removed), and ``make check-revb-pins`` passes (4,338 pins unchanged, 1,027
-fill pins moved by -200.01 um on average, in their order). The sign-off
-command's timing and logic groups were started on it, and the clock latency
-check, but the session ended before they did, so none of their figures come
-from this run.
+fill pins moved by -200.01 um on average, in their order). ``make check-revb-latency`` fails on the top: 5,794 of 11,984 clock pin
+and corner figures differ from revision A's by more than 0.5 ps, up to
++29.5 ps at SS at ``u_fill_distributor.ingress_data[846]``, although the
+routes held every clock net's wires (the slice: 0 of 6,460). We take it to
+be the coupling of those wires to the new fill nets beside them, which we
+have not shown. The sign-off command's logic group passed lock, size,
+structure, equiv and rtl, and ``frozen`` failed only on ``pin_order`` (656
+changes), its 'tool:' row; ports, clock_tree, logic and outline pass. Its
+timing group, LVS and routing did not finish within the session.
 
 Between a repair and the routes that follow it, setup at SS still falls
 by 148 ps in the changed nets' route, 36 ps in round 1 and 70 ps in round

@@ -130,7 +130,7 @@ estimates.
 | Top routing | no violations | pass (top-route-10 and top-route-11: 3 M3 corner-spacing markers, each between a net of the ECO's fix round and a held net) | top-route-12, sign-off routing |
 | Top DRC, LVS | clean | pass, on the 1,379 of 6,893 windows that the DRC check runs (top-route-10 and top-route-11: 3 markers of M3.S.6; top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, and 160 at edge pins) | top-route-12, sign-off lvs and drc |
 | Revision B, changed instances | at most 10% of each database | slice 0 of 27,073; top 3,996 of 46,610 (8.57%), routed (revb-top-9: 3,895 of 46,734) | revb-slice-6, revb-top-12, `make check-revb-changes` |
-| Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ (revb-slice-6); top: 7,409 of 11,984 over 0.5 ps, up to +44.6 ps at SS, the clock trunk routed again among the new fill nets | revb-slice-5, revb-top-9, `make check-revb-latency` |
+| Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ (revb-slice-6); top: 5,794 of 11,984 over 0.5 ps, up to +29.5 ps at SS, with every clock net's wires held (revb-top-9, clock trunk routed again: 7,409, up to +44.6 ps) | revb-slice-5, revb-top-12, `make check-revb-latency` |
 | Revision B, top at its moved fill pins and digit outputs, routed, flat | 0 ps at 50% and 55% | fill -189.2 ps, digits +33.7 ps at SS; fill -36.2 ps, digits +170.7 ps at FF; revb-top-11 (sign-off, not flat): fill -85.3 ps at SS, -2.1 ps at TT | revb-top-9, `make check-flat`; revb-top-11, sign-off slack |
 | Revision B, every target again | sign-off at both levels | slice: SIGNOFF PASS, 30 checks (revb-slice-7, commit 600a7d4); top (revb-top-11, timing group alone): open on slack, clocks and electrical, parasitics fails on 2 nets, SDC, constraints, exceptions and corners pass; on revb-top-9 frozen was open (pin_order, a 'tool:' row) and lock, size, structure, equivalence, RTL and LVS passed | revb-slice-7, revb-top-9, revb-top-11 |
 
@@ -147,7 +147,7 @@ The sign-off command judges each level. The project's own scripts, run by
 | `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-12, as on top-route-10) on the revision B fill budget alone (revision A's top under revision B's budgets); setup, hold at SS and FF (+3.1 ps at FF, was -6.8 ps on top-route-9) and DR-12 skew pass; see the table above |
 | `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0 of 27,073 (revb-slice-6), top 3,996 of 46,610 (revb-top-12; revb-top-9: 3,895 of 46,734) |
 | `make check-revb-pins` | the top's pins in revision B's DEF against revision A's: every pin but the fill pins where it was, the fill pins on their edge and layer, in their order, moved by about the planned 200 um; it stands in for the sign-off's frozen pin_order (see below) | pass on revb-top-12 (as on revb-top-9): 4,338 unchanged, 1,027 moved by -200.01 um on average |
-| `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass (revb-slice-6); top fail on revb-top-9: 7,409 of 11,984 figures over 0.5 ps, up to +44.6 ps at SS (the clock trunk routed again) |
+| `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass (revb-slice-6); top fail on revb-top-12: 5,794 of 11,984 figures over 0.5 ps, up to +29.5 ps at SS, with the clock wires held (revb-top-9: 7,409, up to +44.6 ps, the clock trunk routed again) |
 | `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | pass, 13 items, on top-route-12 and slice-tenth-route: IR 0.669% / 0.634% in the slice, 1.397% / 1.743% at the top, 2.067% / 2.377% in all, SLVT 3.03% of 217,271 cells (as on top-route-9 and top-route-10) |
 
 Each has a `-fails` target that feeds it a spoiled input and passes only
