@@ -89,8 +89,14 @@ routes held every clock net's wires (the slice: 0 of 6,460). We take it to
 be the coupling of those wires to the new fill nets beside them, which we
 have not shown. The sign-off command's logic group passed lock, size,
 structure, equiv and rtl, and ``frozen`` failed only on ``pin_order`` (656
-changes), its 'tool:' row; ports, clock_tree, logic and outline pass. Its
-timing group, LVS and routing did not finish within the session.
+changes), its 'tool:' row; ports, clock_tree, logic and outline pass. LVS fails: 60 nets are open (for example
+``_02946_``, whose wire from ``hold32001/A`` on M1 at (370.423, 15.192) um
+does not reach ``_14180_/A``) and ``clkfeed_0_clock`` is shorted to
+``fill_data[4]``; we have not looked into them. The timing group reads setup
+-66.6 ps at SS on 61 endpoints (TNS -1.06 ns), hold -5.0, -10.9 and
+-14.9 ps at SS, TT and FF at ``fill_data[728]``, slew on 21 pins at SS, and
+the same 60 nets without full parasitics; its clock and set-up checks and
+the routing check did not finish within the session.
 
 Between a repair and the routes that follow it, setup at SS still falls
 by 148 ps in the changed nets' route, 36 ps in round 1 and 70 ps in round

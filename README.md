@@ -89,7 +89,7 @@ changed nets' first route, 36 left after its third attempt). Its setup at
 SS came to -134.1 ps after the changed nets' route and -69.7 ps on its final
 routes in the flow's report (hold -16.6 ps at FF), with 3,996 of 46,610
 instances changed (8.57%, `make check-revb-changes`) and its pins as planned
-(`make check-revb-pins`); its sign-off did not finish within the session. The sign-off's frozen `pin_order` takes the long arm's inner
+(`make check-revb-pins`); its sign-off, not finished within the session, reads setup -66.6 ps at SS and hold -14.9 ps at FF, and LVS finds 60 open nets and a short. The sign-off's frozen `pin_order` takes the long arm's inner
 north edge and its outer south edge as one edge, so any move of the fill
 pins fails it; it stands in `signoff/pending` as a 'tool:' row, and `make
 check-revb-pins` passes. The integration notes (`doc/integration.rst`,
