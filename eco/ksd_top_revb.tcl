@@ -6,6 +6,8 @@
 set corners {SS FF}
 source $::env(KSD_FLOW)/common/setup.tcl
 source eco/changes.tcl
+# The ECO stage's procedures (wire_shapes for the pins below)
+source $::env(KSD_FLOW)/ksd_top/eco.tcl
 read_db $::build_dir/0_start.odb
 set ::clock_tree_built 1
 set_wire_parasitics
@@ -102,9 +104,39 @@ foreach bterm [$block getBTerms] {
     }
 }
 set fill_names [lmap entry [lsort -integer -index 0 $fill_names] {lindex $entry 1}]
+
+# Tracks beside another net's wire on the pin layer by the edge are taken too: on run revb-top-12 the
+# pin of fill_data[4] landed on the M5 wire of the clock feed clkfeed_0_clock (x = 300.348 um), and lvs
+# found the two shorted. A pin keeps the layer's spacing from such a wire, plus the keep-out that the
+# route of the changed nets keeps beside the held clock wires (clock_keep_out_tracks).
+set depth 0.4
+set pitch [$layer getPitch]
+set reach [expr {round($depth * $dbu) + 2 * $pitch}]
+set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing] + $clock_keep_out_tracks * $pitch}]
+set moved_net_names {}
+foreach name $fill_names { dict set moved_net_names [[[$block findBTerm $name] getNet] getName] 1 }
+set blocked {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $moved_net_names [$net getName]]} continue
+    foreach shape [wire_shapes [$net getWire]] {
+        if {[lindex $shape 0] ne "segment" || [lindex $shape 1] ne $layer || [lindex $shape 3] > $reach} continue
+        lappend blocked [list [expr {[lindex $shape 2] - $clearance}] [expr {[lindex $shape 4] + $clearance}] [$net getName]]
+    }
+}
+set taken 0
+foreach track $tracks {
+    foreach interval $blocked {
+        lassign $interval low high
+        if {$track > $low && $track < $high} {
+            dict set used $track 1
+            incr taken
+            break
+        }
+    }
+}
+puts "ECO: $taken M5 tracks by the south edge taken by [llength $blocked] wires of other nets ([lsort -unique [lmap interval $blocked {lindex $interval 2}]])"
 set x [expr {$fill_pin_center + $fill_pin_shift - [llength $fill_names] * $fill_pin_pitch / 2}]
 set last -1
-set depth 0.4
 set width [expr {[$layer getWidth] / double($dbu)}]
 foreach name $fill_names {
     set target [expr {round($x * $dbu)}]

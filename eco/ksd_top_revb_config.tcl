@@ -11,3 +11,11 @@ set revb_pin_buffer_depth 2.0
 
 # A buffer of revision A's chain from a moved pin goes when it stands this far (um) off the way
 set revb_detour 20.0
+
+# Route of the changed nets (flow/ksd_top/eco.tcl): this many tracks of each clock layer are kept free
+# beside the held clock wires, so that the clock trees keep revision A's latency (clock_keep_out); the
+# global route counts every held wire as a blockage (eco_guides_hold_wires) and gives this percentage
+# of the nets, the least slack first, resistance-aware layers (eco_guides_critical_nets)
+set clock_keep_out_tracks 1
+set eco_guides_hold_wires 1
+set eco_guides_critical_nets 30

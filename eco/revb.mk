@@ -105,7 +105,7 @@ $(REVB_SLICE_VIEWS)/ksd_slice.lef: $(REVB_SLICE_BUILD)/views.key | $(REVB_SLICE_
 # changed nets alone again. Neither route releases a clock net where a marker names one
 # (KSD_FIX_KEEP_CLOCKS=1).
 REVB_TOP_ECO = eco/ksd_top_revb.tcl eco/changes.tcl eco/spef_drop_nets.py constraints/ksd_top_revb.sdc \
-	flow/ksd_top/flow_constraints.tcl
+	flow/ksd_top/flow_constraints.tcl flow/ksd_top/eco.tcl
 REVB_TOP_ROUTE = flow/ksd_top/eco.tcl flow/ksd_top/routing_copies.tcl flow/common/detail_route.tcl
 REVB_TOP_KEY_6_1_eco = $(REVB_TOP_SHARED) $(REVB_TOP_ECO) $(REVB_TOP_FROM)/6_final.key $(REVB_SLICE_BUILD)/views.key
 REVB_TOP_KEY_6_2_route_detail = $(REVB_TOP_SHARED) $(REVB_TOP_ROUTE) $(REVB_TOP_BUILD)/6_1_eco.key

@@ -23,7 +23,8 @@
 # the detail step (KSD_ECO_FIX_ROUNDS, at most 2 that change the layout and one that reports).
 # Revision B's top (eco/revb.mk) routes its ECO's changed nets alone with the step changed, every other
 # net held, and then runs the fix rounds with the step fixes.
-set step $::env(KSD_ECO_STEP)
+# Sourced without KSD_ECO_STEP, the script defines its procedures and returns (eco/ksd_top_revb.tcl)
+set step [expr {[info exists ::env(KSD_ECO_STEP)] ? $::env(KSD_ECO_STEP) : "procedures"}]
 
 # The guide and detail steps serve revision B's ECO too, which names its own database, net list, the
 # guides of its start and the routed database that its first round writes
@@ -55,302 +56,6 @@ proc eco_session {name step settings} {
         puts "ERROR: ECO session $name failed: $message"
         exit 1
     }
-}
-
-# A file of names, one a line
-proc read_names {file} {
-    set stream [open $file]
-    set names [split [string trim [read $stream]] \n]
-    close $stream
-    return [lsearch -all -inline -not -exact $names {}]
-}
-
-# Routes the changed nets of database db (named in the file nets) on new global routes, with every
-# other net held and keeping the guides of kept_guides, and writes TAG.odb and TAG.guide. The nets of the
-# last markers, held or changed, are then routed again on their guides with every other net held, five
-# times at most; each attempt checks the surroundings of every net routed so far (TAG_checked.txt).
-# Revision B's changed nets needed more than three attempts on run revb-top-12 (markers 234, 79, 36).
-proc route_changed {label tag db nets kept_guides} {
-    set build $::env(KSD_BUILD)
-    eco_session ${label}_guides guides [list KSD_ECO_DB $db KSD_ECO_NETS $nets KSD_ECO_GUIDES $kept_guides KSD_ECO_GUIDE_OUT $tag]
-    set database $db
-    # Databases of an earlier run under the same tag would end the attempts early
-    foreach file [list $build/$tag.odb $build/${tag}_unfilled.odb] { file delete -force $file }
-    set checked [read_names $nets]
-    set release {}
-    set last_attempt 5
-    for {set attempt 0} {$attempt <= $last_attempt} {incr attempt} {
-        set stream [open $build/${tag}_checked.txt w]
-        puts $stream [join $checked \n]
-        close $stream
-        set settings [list KSD_FIX_DB $database KSD_FIX_NETS $build/${tag}_checked.txt KSD_FIX_TAG $tag \
-            KSD_FIX_FINAL [expr {$attempt == $last_attempt}]]
-        if {[llength $release]} { lappend settings KSD_FIX_RELEASE $build/${tag}_release.txt }
-        eco_session ${label}_route_$attempt fix_route $settings
-        eco_session ${label}_check_$attempt fix_check $settings
-        set release [read_names $build/${tag}_markers.txt]
-        if {[file exists $build/$tag.odb]} break
-        set stream [open $build/${tag}_release.txt w]
-        puts $stream [join $release \n]
-        close $stream
-        set checked [lsort -unique [concat $checked $release]]
-        set database $build/${tag}_unfilled.odb
-    }
-    if {[llength $release]} { puts "ECO: markers left in $tag" }
-}
-
-# Fix rounds from the routed database input (a name in the build folder); returns the last one's name
-proc fix_rounds {input rounds} {
-    set build $::env(KSD_BUILD)
-    foreach file [glob -nocomplain $build/6_4_fix_* $build/reports/6_4_fix_*] { file delete -force $file }
-    for {set round 1} {$round <= $rounds + 1} {incr round} {
-        set tag 6_4_fix_$round
-        set last [expr {$round > $rounds}]
-        eco_session fix_${round}_extract fix_extract [list KSD_FIX_INPUT $input KSD_FIX_TAG $tag]
-        eco_session fix_${round}_repair fix_repair [list KSD_FIX_INPUT $input KSD_FIX_TAG $tag KSD_FIX_LAST $last]
-        set changed [read_names $build/${tag}_nets.txt]
-        if {![llength $changed]} {
-            puts "ECO fix round $round: nothing to repair"
-            break
-        }
-        if {$last} {
-            puts "ECO fix round $round: [llength $changed] nets would change after $rounds rounds; left as they are"
-            break
-        }
-        route_changed fix_$round $tag $build/${tag}_repair.odb $build/${tag}_nets.txt $build/$input.guide
-        set input $tag
-    }
-    return $input
-}
-
-# The routed database and its guides as the stage's output
-proc eco_output {input output} {
-    set build $::env(KSD_BUILD)
-    file copy -force $build/$input.odb $build/$output.odb
-    file copy -force $build/$input.guide $build/$output.guide
-    puts "ECO: $output.odb from $input"
-}
-
-# Revision A: the whole top routed again, then the fix rounds
-set fix_rounds [eco_input KSD_ECO_FIX_ROUNDS 2]
-if {$step eq "detail" && ![info exists ::env(KSD_ECO_OUTPUT)] && $fix_rounds > 0} {
-    eco_session route detail {KSD_ECO_OUTPUT 6_3_eco_detail}
-    eco_output [fix_rounds 6_3_eco_detail $fix_rounds] 6_route
-    exit
-}
-
-# Revision B: the changed nets routed alone with every other net held, clock nets included
-# (KSD_ECO_DB, KSD_ECO_NETS, KSD_ECO_GUIDES -> KSD_ECO_OUTPUT), and the fix rounds on a routed database
-# (KSD_FIX_START -> 6_route)
-if {$step eq "changed"} {
-    route_changed changed $::env(KSD_ECO_OUTPUT) $::env(KSD_ECO_DB) $::env(KSD_ECO_NETS) $::env(KSD_ECO_GUIDES)
-    exit
-}
-if {$step eq "fixes"} {
-    eco_output [fix_rounds $::env(KSD_FIX_START) $fix_rounds] 6_route
-    exit
-}
-
-set corners {SS FF}
-source $::env(KSD_FLOW)/common/setup.tcl
-set changed_db [eco_input KSD_ECO_DB [stage_db 6_3_eco_repair]]
-set changed_list [eco_input KSD_ECO_NETS $::build_dir/eco_changed_nets.txt]
-set kept_guides [eco_input KSD_ECO_GUIDES $::build_dir/route.guide]
-set guide_out $::build_dir/[eco_input KSD_ECO_GUIDE_OUT eco]
-
-if {$step eq "guides"} {
-    source $::env(KSD_FLOW)/ksd_top/routing_copies.tcl
-    read_db $changed_db
-
-    # The constraints mark the clock nets for the global router, which otherwise takes them as signal
-    # nets (GRT-0019 found 0 clock nets here on run top-eco-8b) and leaves them the lower layers
-    set ::clock_tree_built 1
-    read_constraints $sdc_file
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-    use_routing_copies
-    global_route -allow_congestion -verbose -critical_nets_percentage 0 \
-        -congestion_report_file [report_file congestion_eco.rpt]
-    write_guides ${guide_out}_global.guide
-
-    # Guides of each net, from a file that write_guides wrote: the net's name, then its boxes in brackets
-    proc read_guide_file {file} {
-        set stream [open $file]
-        set guides {}
-        set net {}
-        set lines {}
-        foreach line [split [read $stream] \n] {
-            if {$net eq {}} {
-                if {[string trim $line] ne {}} { set net [string trim $line] }
-            } elseif {$line eq ")"} {
-                dict set guides $net [join [concat $lines [list $line]] \n]
-                set net {}
-                set lines {}
-            } else {
-                lappend lines $line
-            }
-        }
-        close $stream
-        if {$net ne {}} { stop "$file ends inside the guides of $net" }
-        return $guides
-    }
-    set routed [read_guide_file $kept_guides]
-    set fresh [read_guide_file ${guide_out}_global.guide]
-    set stream [open $changed_list]
-    set changed {}
-    foreach name [split [string trim [read $stream]] \n] { dict set changed $name 1 }
-    close $stream
-    set kept 0
-    set stream [open $guide_out.guide w]
-    dict for {net boxes} $fresh {
-        if {![dict exists $changed $net] && [dict exists $routed $net]} {
-            set boxes [dict get $routed $net]
-            incr kept
-        }
-        puts $stream $net
-        puts $stream $boxes
-    }
-    close $stream
-    puts "ECO guides: [dict size $fresh] nets, $kept from the route stage, [expr {[dict size $fresh] - $kept}] new"
-    exit
-}
-
-if {$step eq "detail"} {
-    read_db $changed_db
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    foreach net [[ord::get_db_block] getNets] {
-        $net clearGuides
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    read_guides $::build_dir/eco.guide
-    set detail_route_passes 19
-    set detail_route_output [eco_input KSD_ECO_OUTPUT 6_route]
-    source $::env(KSD_FLOW)/common/detail_route.tcl
-    file copy -force $::build_dir/eco.guide $::build_dir/$detail_route_output.guide
-    exit
-}
-
-# Each net's pins, to find the nets that an edit changed
-proc net_pins {net} {
-    set pins [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-    return [lsort $pins]
-}
-
-# Each cell's master, place and orientation, to find the cells that an edit changed or moved
-proc inst_state {inst} {
-    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# Settings of a session that repairs: the clock trees are built, wire parasitics for estimates, layers
-proc repair_settings {} {
-    set ::clock_tree_built 1
-    set_wire_parasitics
-    set_routing_layers -signal $::signal_layers -clock $::clock_layers
-    set_dont_use $::dont_use
-    set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
-}
-
-# Each net's pins and each cell's master, place and orientation, as two dicts
-proc block_state {block} {
-    set nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        dict set nets [$net getName] [net_pins $net]
-    }
-    set insts {}
-    foreach inst [$block getInsts] { dict set insts [$inst getName] [inst_state $inst] }
-    return [list $nets $insts]
-}
-
-# The new and resized cells legalized around the others, which are held in place
-proc legalize_changed {block before_insts} {
-    set held {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [inst_state $inst]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held { $inst setPlacementStatus PLACED }
-    check_placement -verbose
-}
-
-# Nets whose pins changed, or whose cells changed or moved, lose their wires. Returns the number of new
-# or changed cells and the nets' names; with clocks_held, a changed clock net stops the stage.
-proc release_changed_nets {block before_nets before_insts clocks_held} {
-    set changed_insts {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [inst_state $inst]} {
-            dict set changed_insts $name 1
-        }
-    }
-    set rerouted {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set name [$net getName]
-        set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
-        foreach iterm [$net getITerms] {
-            if {[dict exists $changed_insts [[$iterm getInst] getName]]} { set changed 1 }
-        }
-        if {!$changed} continue
-        if {$clocks_held && [$net getSigType] eq "CLOCK"} { stop "the edits changed clock net $name" }
-        lappend rerouted $name
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    return [list [dict size $changed_insts] $rerouted]
-}
-
-# Masters of the registers, slices, macros and clock cells, and the same masters given back after a
-# repair: held as dont_touch, their data pins stop repair_design (RSZ-3006, a buffer before a held
-# register's D). Returns the number of cells given their master back.
-proc clock_tree_masters {block} {
-    set clock_cells {}
-    foreach pin [sta::all_registers -clock_pins] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        dict set clock_cells [$inst getName] [[$inst getMaster] getName]
-    }
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { dict set clock_cells [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] }
-        }
-    }
-    return $clock_cells
-}
-proc restore_masters {block clock_cells} {
-    set restored 0
-    dict for {name master} $clock_cells {
-        set inst [$block findInst $name]
-        if {[[$inst getMaster] getName] eq $master} continue
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        incr restored
-    }
-    return $restored
-}
-
-# Hold margins of the fix rounds in ps: every endpoint, and the slices' inputs on top of the clock's
-# hold uncertainty of the SDC (see fix_repair)
-set eco_fix_hold_margin 4
-set clock_hold_uncertainty 8
-set eco_slice_hold_margin 12
-
-# Fix rounds (see the head of this script). fix_extract writes the SPEF of the round's input in a
-# session that writes no database, since extraction rewrites the wires that it reads and drops the
-# router's patches.
-if {$step eq "fix_extract"} {
-    read_db $::build_dir/$::env(KSD_FIX_INPUT).odb
-    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $::build_dir/$::env(KSD_FIX_TAG).spef
-    exit
 }
 
 # Held nets: the router reroutes every regular net that it reads, whatever its wire type or
@@ -589,6 +294,432 @@ proc check_changed_nets {routed report} {
     return [list $markers [dict keys $nets]]
 }
 
+# Nets with two or more pins and no wire. On run revb-top-12 a later attempt of a fix round released
+# 60 nets whose wires it destroyed but for which the round's guide file held no guides; the router left
+# them without a wire, no marker named them, and sign-off's lvs found them open.
+proc unrouted_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { lappend names [$net getName] }
+    }
+    return $names
+}
+
+# Keep-out around the held clock wires, for revision B, whose clock trees must keep revision A's
+# latency (KSD_ECO_CLOCK_KEEP_OUT, in tracks). The router keeps only the default spacing from a held
+# wire, and on run revb-top-12 the new fill nets ran beside the south strip's clock feeds (245 um of
+# parallel wire within 0.2 um of clkfeed_0_clock, against 1.6 um in revision A), which made the fill
+# registers' clock up to 29.5 ps later at SS. Each held clock wire on the clock layers that is at least
+# clock_keep_out_length um long gets an obstruction on its layer, as wide as the wire and that many of
+# the layer's pitches on each side; clear_clock_keep_out takes them away before the database is written.
+set clock_keep_out_length 2.0
+namespace eval keep_out {
+    variable obstructions {}
+}
+proc clock_keep_out {nets layers tracks} {
+    variable ::keep_out::obstructions
+    if {$tracks <= 0} return
+    set block [ord::get_db_block]
+    set minimum [ord::microns_to_dbu $::clock_keep_out_length]
+    set names {}
+    foreach name $layers { dict set names $name 1 }
+    set trunks 0
+    foreach net $nets {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || ![clock_trunk $net]} continue
+        incr trunks
+        foreach shape [wire_shapes [$net getWire]] {
+            if {[lindex $shape 0] ne "segment"} continue
+            lassign $shape kind layer x1 y1 x2 y2
+            if {![dict exists $names [$layer getName]]} continue
+            set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+            if {($horizontal ? $x2 - $x1 : $y2 - $y1) < $minimum} continue
+            # A strip on each side, which the router takes as wires of the layer's least width
+            set grow [expr {$tracks * [$layer getPitch]}]
+            if {$horizontal} {
+                set boxes [list [list $x1 [expr {$y1 - $grow}] $x2 $y1] [list $x1 $y2 $x2 [expr {$y2 + $grow}]]]
+            } else {
+                set boxes [list [list [expr {$x1 - $grow}] $y1 $x1 $y2] [list $x2 $y1 [expr {$x2 + $grow}] $y2]]
+            }
+            foreach box $boxes {
+                set obstruction [odb::dbObstruction_create $block $layer {*}$box]
+                $obstruction setEffectiveWidth [$layer getWidth]
+                lappend obstructions $obstruction
+            }
+        }
+    }
+    puts "clock keep-out: [llength $obstructions] obstructions of $tracks tracks beside the wires of $trunks held clock nets"
+}
+# A clock net that drives clock cells alone (the feeds and the trees' upper levels), not registers,
+# macros or slices, whose wires run among the data cells' pins
+proc clock_trunk {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential]} { return 0 }
+    }
+    return 1
+}
+# The routing layers of a range such as M4-M7
+proc layer_names {range} {
+    lassign [split $range -] first last
+    set tech [ord::get_db_tech]
+    set low [[$tech findLayer $first] getRoutingLevel]
+    set high [[$tech findLayer $last] getRoutingLevel]
+    set names {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
+            lappend names [$layer getName]
+        }
+    }
+    return $names
+}
+proc clear_clock_keep_out {} {
+    variable ::keep_out::obstructions
+    foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+    set obstructions {}
+}
+
+# A file of names, one a line
+proc read_names {file} {
+    set stream [open $file]
+    set names [split [string trim [read $stream]] \n]
+    close $stream
+    return [lsearch -all -inline -not -exact $names {}]
+}
+
+# Routes the changed nets of database db (named in the file nets) on new global routes, with every
+# other net held and keeping the guides of kept_guides, and writes TAG.odb and TAG.guide. The nets of the
+# last markers, held or changed, are then routed again on their guides with every other net held, five
+# times at most; each attempt checks the surroundings of every net routed so far (TAG_checked.txt).
+# Revision B's changed nets needed more than three attempts on run revb-top-12 (markers 234, 79, 36).
+proc route_changed {label tag db nets kept_guides} {
+    set build $::env(KSD_BUILD)
+    eco_session ${label}_guides guides [list KSD_ECO_DB $db KSD_ECO_NETS $nets KSD_ECO_GUIDES $kept_guides KSD_ECO_GUIDE_OUT $tag]
+    set database $db
+    # Databases of an earlier run under the same tag would end the attempts early
+    foreach file [list $build/$tag.odb $build/${tag}_unfilled.odb] { file delete -force $file }
+    set checked [read_names $nets]
+    set release {}
+    set last_attempt 5
+    for {set attempt 0} {$attempt <= $last_attempt} {incr attempt} {
+        set stream [open $build/${tag}_checked.txt w]
+        puts $stream [join $checked \n]
+        close $stream
+        set settings [list KSD_FIX_DB $database KSD_FIX_NETS $build/${tag}_checked.txt KSD_FIX_TAG $tag \
+            KSD_FIX_FINAL [expr {$attempt == $last_attempt}]]
+        if {[llength $release]} { lappend settings KSD_FIX_RELEASE $build/${tag}_release.txt }
+        eco_session ${label}_route_$attempt fix_route $settings
+        eco_session ${label}_check_$attempt fix_check $settings
+        set release [read_names $build/${tag}_markers.txt]
+        if {[file exists $build/$tag.odb]} break
+        set stream [open $build/${tag}_release.txt w]
+        puts $stream [join $release \n]
+        close $stream
+        set checked [lsort -unique [concat $checked $release]]
+        set database $build/${tag}_unfilled.odb
+    }
+    if {[llength $release]} { puts "ECO: markers left in $tag" }
+}
+
+# Fix rounds from the routed database input (a name in the build folder); returns the last one's name
+proc fix_rounds {input rounds} {
+    set build $::env(KSD_BUILD)
+    foreach file [glob -nocomplain $build/6_4_fix_* $build/reports/6_4_fix_*] { file delete -force $file }
+    for {set round 1} {$round <= $rounds + 1} {incr round} {
+        set tag 6_4_fix_$round
+        set last [expr {$round > $rounds}]
+        eco_session fix_${round}_extract fix_extract [list KSD_FIX_INPUT $input KSD_FIX_TAG $tag]
+        eco_session fix_${round}_repair fix_repair [list KSD_FIX_INPUT $input KSD_FIX_TAG $tag KSD_FIX_LAST $last]
+        set changed [read_names $build/${tag}_nets.txt]
+        if {![llength $changed]} {
+            puts "ECO fix round $round: nothing to repair"
+            break
+        }
+        if {$last} {
+            puts "ECO fix round $round: [llength $changed] nets would change after $rounds rounds; left as they are"
+            break
+        }
+        route_changed fix_$round $tag $build/${tag}_repair.odb $build/${tag}_nets.txt $build/$input.guide
+        set input $tag
+    }
+    return $input
+}
+
+# The routed database and its guides as the stage's output
+proc eco_output {input output} {
+    set build $::env(KSD_BUILD)
+    file copy -force $build/$input.odb $build/$output.odb
+    file copy -force $build/$input.guide $build/$output.guide
+    puts "ECO: $output.odb from $input"
+}
+
+if {$step eq "procedures"} return
+
+# Revision A: the whole top routed again, then the fix rounds
+set fix_rounds [eco_input KSD_ECO_FIX_ROUNDS 2]
+if {$step eq "detail" && ![info exists ::env(KSD_ECO_OUTPUT)] && $fix_rounds > 0} {
+    eco_session route detail {KSD_ECO_OUTPUT 6_3_eco_detail}
+    eco_output [fix_rounds 6_3_eco_detail $fix_rounds] 6_route
+    exit
+}
+
+# Revision B: the changed nets routed alone with every other net held, clock nets included
+# (KSD_ECO_DB, KSD_ECO_NETS, KSD_ECO_GUIDES -> KSD_ECO_OUTPUT), and the fix rounds on a routed database
+# (KSD_FIX_START -> 6_route)
+if {$step eq "changed"} {
+    route_changed changed $::env(KSD_ECO_OUTPUT) $::env(KSD_ECO_DB) $::env(KSD_ECO_NETS) $::env(KSD_ECO_GUIDES)
+    exit
+}
+if {$step eq "fixes"} {
+    eco_output [fix_rounds $::env(KSD_FIX_START) $fix_rounds] 6_route
+    exit
+}
+
+set corners {SS FF}
+source $::env(KSD_FLOW)/common/setup.tcl
+set changed_db [eco_input KSD_ECO_DB [stage_db 6_3_eco_repair]]
+set changed_list [eco_input KSD_ECO_NETS $::build_dir/eco_changed_nets.txt]
+set kept_guides [eco_input KSD_ECO_GUIDES $::build_dir/route.guide]
+set guide_out $::build_dir/[eco_input KSD_ECO_GUIDE_OUT eco]
+
+if {$step eq "guides"} {
+    source $::env(KSD_FLOW)/ksd_top/routing_copies.tcl
+    read_db $changed_db
+
+    # The constraints mark the clock nets for the global router, which otherwise takes them as signal
+    # nets (GRT-0019 found 0 clock nets here on run top-eco-8b) and leaves them the lower layers
+    set ::clock_tree_built 1
+    read_constraints $sdc_file
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+    use_routing_copies
+    # Revision B (eco_guides_hold_wires): every wire segment of a routed net becomes an obstruction on
+    # its layer for this session, which writes no database, so that the global router counts the wires
+    # that the detailed route will hold. It routes only the nets without wires and counts neither their
+    # wires nor special wires of signal nets: on run revb-top-12 it saw the changed nets' demand alone
+    # (2.6% of the resources), put their guides where the held wires already were, and the detailed
+    # router then took the fill inputs round them on M2 and M3 (one net of 33.9 fF in 154 M2 pieces,
+    # 172 ps at SS).
+    if {[info exists ::eco_guides_hold_wires] && $::eco_guides_hold_wires} {
+        set block [ord::get_db_block]
+        set obstructions 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            foreach shape [wire_shapes [$net getWire]] {
+                if {[lindex $shape 0] ne "segment"} continue
+                odb::dbObstruction_create $block {*}[lrange $shape 1 end]
+                incr obstructions
+            }
+        }
+        puts "ECO guides: $obstructions wire segments of routed nets as obstructions"
+    }
+    # Revision B (eco_guides_critical_nets): that share of the nets, by slack on placement estimates, is
+    # routed with resistance-aware layer assignment. On the ECO database of run revb-top-13 the long changed
+    # nets' guides on M6 and M7 went from 15.5% and 0.0% of their length to 27.0% and 7.6%, and those on
+    # M2 and M3 from 44.3% to 34.1% (M2's resistance per um is 3.9 times M6's).
+    set critical_options {-critical_nets_percentage 0}
+    if {[info exists ::eco_guides_critical_nets] && $::eco_guides_critical_nets > 0} {
+        set_wire_parasitics
+        estimate_parasitics -placement
+        set critical_options [list -critical_nets_percentage $::eco_guides_critical_nets -resistance_aware]
+    }
+    global_route -allow_congestion -verbose {*}$critical_options \
+        -congestion_report_file [report_file congestion_eco.rpt]
+    write_guides ${guide_out}_global.guide
+
+    # Guides of each net, from a file that write_guides wrote: the net's name, then its boxes in brackets
+    proc read_guide_file {file} {
+        set stream [open $file]
+        set guides {}
+        set net {}
+        set lines {}
+        foreach line [split [read $stream] \n] {
+            if {$net eq {}} {
+                if {[string trim $line] ne {}} { set net [string trim $line] }
+            } elseif {$line eq ")"} {
+                dict set guides $net [join [concat $lines [list $line]] \n]
+                set net {}
+                set lines {}
+            } else {
+                lappend lines $line
+            }
+        }
+        close $stream
+        if {$net ne {}} { stop "$file ends inside the guides of $net" }
+        return $guides
+    }
+    set routed [read_guide_file $kept_guides]
+    set fresh [read_guide_file ${guide_out}_global.guide]
+    set stream [open $changed_list]
+    set changed {}
+    foreach name [split [string trim [read $stream]] \n] { dict set changed $name 1 }
+    close $stream
+    set kept 0
+    set stream [open $guide_out.guide w]
+    dict for {net boxes} $fresh {
+        if {![dict exists $changed $net] && [dict exists $routed $net]} {
+            set boxes [dict get $routed $net]
+            incr kept
+        }
+        puts $stream $net
+        puts $stream $boxes
+    }
+    # Every other net that is still there keeps its guides from the file, so that a later attempt can
+    # route any net again (see unrouted_nets)
+    set block [ord::get_db_block]
+    set added 0
+    dict for {net boxes} $routed {
+        if {[dict exists $fresh $net] || [dict exists $changed $net]} continue
+        if {[$block findNet $net] eq "NULL"} continue
+        puts $stream $net
+        puts $stream $boxes
+        incr added
+    }
+    close $stream
+    puts "ECO guides: [dict size $fresh] nets routed, $kept of them from the route stage, [expr {[dict size $fresh] - $kept}] new; $added more from the route stage"
+    exit
+}
+
+if {$step eq "detail"} {
+    read_db $changed_db
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach net [[ord::get_db_block] getNets] {
+        $net clearGuides
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    read_guides $::build_dir/eco.guide
+    set detail_route_passes 19
+    set detail_route_output [eco_input KSD_ECO_OUTPUT 6_route]
+    source $::env(KSD_FLOW)/common/detail_route.tcl
+    file copy -force $::build_dir/eco.guide $::build_dir/$detail_route_output.guide
+    exit
+}
+
+# Each net's pins, to find the nets that an edit changed
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+# Each cell's master, place and orientation, to find the cells that an edit changed or moved
+proc inst_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Settings of a session that repairs: the clock trees are built, wire parasitics for estimates, layers
+proc repair_settings {} {
+    set ::clock_tree_built 1
+    set_wire_parasitics
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_dont_use $::dont_use
+    set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
+}
+
+# Each net's pins and each cell's master, place and orientation, as two dicts
+proc block_state {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] [net_pins $net]
+    }
+    set insts {}
+    foreach inst [$block getInsts] { dict set insts [$inst getName] [inst_state $inst] }
+    return [list $nets $insts]
+}
+
+# The new and resized cells legalized around the others, which are held in place
+proc legalize_changed {block before_insts} {
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [inst_state $inst]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+}
+
+# Nets whose pins changed, or whose cells changed or moved, lose their wires. Returns the number of new
+# or changed cells and the nets' names; with clocks_held, a changed clock net stops the stage.
+proc release_changed_nets {block before_nets before_insts clocks_held} {
+    set changed_insts {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [inst_state $inst]} {
+            dict set changed_insts $name 1
+        }
+    }
+    set rerouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_insts [[$iterm getInst] getName]]} { set changed 1 }
+        }
+        if {!$changed} continue
+        if {$clocks_held && [$net getSigType] eq "CLOCK"} { stop "the edits changed clock net $name" }
+        lappend rerouted $name
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    return [list [dict size $changed_insts] $rerouted]
+}
+
+# Masters of the registers, slices, macros and clock cells, and the same masters given back after a
+# repair: held as dont_touch, their data pins stop repair_design (RSZ-3006, a buffer before a held
+# register's D). Returns the number of cells given their master back.
+proc clock_tree_masters {block} {
+    set clock_cells {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        dict set clock_cells [$inst getName] [[$inst getMaster] getName]
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set clock_cells [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] }
+        }
+    }
+    return $clock_cells
+}
+proc restore_masters {block clock_cells} {
+    set restored 0
+    dict for {name master} $clock_cells {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getName] eq $master} continue
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr restored
+    }
+    return $restored
+}
+
+# Hold margins of the fix rounds in ps: every endpoint, and the slices' inputs on top of the clock's
+# hold uncertainty of the SDC (see fix_repair)
+set eco_fix_hold_margin 4
+set clock_hold_uncertainty 8
+set eco_slice_hold_margin 12
+
+# Fix rounds (see the head of this script). fix_extract writes the SPEF of the round's input in a
+# session that writes no database, since extraction rewrites the wires that it reads and drops the
+# router's patches.
+if {$step eq "fix_extract"} {
+    read_db $::build_dir/$::env(KSD_FIX_INPUT).odb
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::build_dir/$::env(KSD_FIX_TAG).spef
+    exit
+}
+
 # fix_route: the round's changed nets (KSD_FIX_NETS, every net routed so far in the round) routed on
 # the round's guides with every other net held; a later attempt routes only the nets of the markers
 # before (KSD_FIX_RELEASE), and holds the new wires of the others with the rest. The database is written
@@ -614,15 +745,19 @@ if {$step eq "fix_route"} {
         dict set routed $name 1
     }
     read_guides $::build_dir/$tag.guide
+    set unguided [lmap name [dict keys $routed] {expr {[llength [[$block findNet $name] getGuides]] ? [continue] : $name}}]
+    if {[llength $unguided]} { stop "[llength $unguided] nets to route have no guides: [lrange $unguided 0 9]" }
     set held [lmap net [$block getNets] {
         expr {[$net getSigType] in {POWER GROUND} || [dict exists $routed [$net getName]] ? [continue] : $net}
     }]
     puts "ECO fix: [dict size $routed] nets to route, [llength $held] held"
+    clock_keep_out $held [layer_names $clock_layers] [expr {[info exists ::clock_keep_out_tracks] ? $::clock_keep_out_tracks : 0}]
     hold_net_wires $held
 
     set drc_report [report_file ${tag}_drc.rpt]
     file delete -force $drc_report
     detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 19
+    clear_clock_keep_out
     restore_net_wires
     set markers 0
     set marker_nets {}
@@ -661,6 +796,8 @@ if {$step eq "fix_check"} {
     foreach name [read_names $::build_dir/${tag}_markers.txt] { dict set marker_nets $name 1 }
     set changed_nets [read_names $::env(KSD_FIX_NETS)]
     if {[info exists ::env(KSD_FIX_RELEASE)]} { lappend changed_nets {*}[read_names $::env(KSD_FIX_RELEASE)] }
+    set unrouted [unrouted_nets]
+    if {[llength $unrouted]} { stop "[llength $unrouted] nets with two or more pins have no wire: [lrange $unrouted 0 9]" }
     set found [check_changed_nets [lsort -unique $changed_nets] [report_file ${tag}_check.rpt]]
     incr markers [lindex $found 0]
     foreach name [lindex $found 1] { dict set marker_nets $name 1 }
