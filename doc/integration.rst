@@ -221,9 +221,22 @@ revisions are delivered, and the chip integrator picks one.
 Pins and budgets
 ~~~~~~~~~~~~~~~~
 
-The fill pins keep their edge, layer, order and pitch, and only their span
-moves. Each pin takes the M5 track nearest its place that keeps clear of the
-grid's straps, as in revision A.
+The fill pins keep their edge, layer and order, and their mean place moves
+by 200 um. Each pin takes the M5 track nearest its place that keeps clear of
+the grid's straps, as in revision A, and of the wires of other nets by the
+edge. No pin lies over a clock wire on M4 or M6 by the edge: the clock feed
+``clkfeed_0_clock`` runs along the south edge on M4 (y = 0.348 um) from
+x = 221.2 to 300.3 um, and on run ``revb-top-13``, whose pins ran without a
+break from 226.0 to 373.8 um, the 518 pins above it and their routes
+raised its load from 7.5 to 12.6 fF and clocked the 2,897 registers behind
+it up to 12.1 ps later at SS. The pin row therefore has one gap, from
+221.0 to 300.4 um, and the row starts where the pins' mean comes to 200 um
+from revision A's (``eco/ksd_top_revb.tcl``; run ``revb-top-14`` is the
+first with it). On that run the clock was still late, on every branch now
+(up to 13.4 ps at SS on the changed nets' routes), since the clock port
+(x = 220.3 um) and the first feeds of both branches lie in the span of the
+moved pins and the new fill nets pass beside and across them; revision B's
+clock latency is not yet equal to revision A's (``runs/revb_top_14.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +247,9 @@ grid's straps, as in revision A.
      - Revision B
    * - ``fill_valid``, ``fill_ready``, ``fill_last``, ``fill_data[1023:0]``
      - South edge, M5, 0.144 um pitch, 426.1 to 573.9 um from the west end
-     - South edge, M5, 0.144 um pitch, 226.0 to 373.8 um from the west end
+     - South edge, M5, at least 0.144 um apart, 165.8 to 221.0 um and
+       300.4 to 408.5 um from the west end (run ``revb-top-14``; 226.0 to
+       373.8 um without the gap up to run ``revb-top-13``)
    * - Fill input delay (``fill_valid``, ``fill_last``, ``fill_data``)
      - 40% (377 ps)
      - 50% (472 ps)

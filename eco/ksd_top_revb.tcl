@@ -135,23 +135,94 @@ foreach track $tracks {
     }
 }
 puts "ECO: $taken M5 tracks by the south edge taken by [llength $blocked] wires of other nets ([lsort -unique [lmap interval $blocked {lindex $interval 2}]])"
-set x [expr {$fill_pin_center + $fill_pin_shift - [llength $fill_names] * $fill_pin_pitch / 2}]
-set last -1
-set width [expr {[$layer getWidth] / double($dbu)}]
-foreach name $fill_names {
-    set target [expr {round($x * $dbu)}]
-    set best ""
-    foreach track $tracks {
-        if {$track <= $last || [dict exists $used $track] || ![clear_of_straps $track]} continue
-        if {$best eq "" || abs($track - $target) < abs($best - $target)} { set best $track }
-        if {$track > $target} break
-    }
-    if {$best eq ""} { stop "no free M5 track for $name near $x um" }
-    place_pin -pin_name $name -layer $pin_layer_vertical -location [list [expr {$best / double($dbu)}] [expr {$depth / 2}]] \
-        -pin_size [list $width $depth] -placed_status
-    set last $best
-    set x [expr {$x + $fill_pin_pitch}]
+
+# Tracks over a clock wire by the edge are taken as well. On run revb-top-13 the moved pins of 518 fill
+# inputs lay over the M4 wire of the clock feed clkfeed_0_clock, which runs along the south edge
+# (y = 0.348 um) from x = 221.2 to 300.3 um; each pin and its route north crossed it, the feed's load
+# grew from 7.5 to 12.6 fF, and the 2,897 registers behind it were clocked up to 12.1 ps later at SS
+# than in revision A. A track is taken where a clock net's wire on the layer below or above the pin
+# layer crosses it within reach of the edge, with the same clearance.
+set clock_crossings {}
+set adjacent {}
+foreach level [list [expr {[$layer getRoutingLevel] - 1}] [expr {[$layer getRoutingLevel] + 1}]] {
+    lappend adjacent [$tech findRoutingLayer $level]
 }
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    foreach shape [wire_shapes [$net getWire]] {
+        lassign $shape kind shape_layer x0 y0 x1 y1
+        if {$kind ne "segment" || $shape_layer ni $adjacent || min($y0, $y1) > $reach} continue
+        lappend clock_crossings [list [expr {min($x0, $x1) - $clearance}] [expr {max($x0, $x1) + $clearance}] [$net getName]]
+    }
+}
+set crossed 0
+foreach track $tracks {
+    if {[dict exists $used $track]} continue
+    foreach interval $clock_crossings {
+        lassign $interval low high
+        if {$track > $low && $track < $high} {
+            dict set used $track 1
+            incr crossed
+            break
+        }
+    }
+}
+puts "ECO: $crossed M5 tracks by the south edge taken over [llength $clock_crossings] clock wires on the layers beside it ([lsort -unique [lmap interval $clock_crossings {lindex $interval 2}]])"
+
+# Tracks of the pins in their order from a first target x (um): each pin takes the free track nearest
+# its target at least a pitch beyond the last pin's, the targets a pitch apart
+set free_tracks {}
+foreach track $tracks {
+    if {![dict exists $used $track] && [clear_of_straps $track]} { lappend free_tracks $track }
+}
+proc fill_pin_tracks {x} {
+    set result {}
+    set count [llength $::free_tracks]
+    set next 0
+    foreach name $::fill_names {
+        set target [expr {round($x * $::dbu)}]
+        if {$next >= $count} { stop "no free M5 track for $name near $x um" }
+        set index $next
+        while {$index + 1 < $count && [lindex $::free_tracks [expr {$index + 1}]] <= $target} { incr index }
+        set best [lindex $::free_tracks $index]
+        if {$best < $target && $index + 1 < $count} {
+            set after [lindex $::free_tracks [expr {$index + 1}]]
+            if {$after - $target < $target - $best} { set best $after; incr index }
+        }
+        lappend result $best
+        set next [expr {$index + 1}]
+        set least [expr {$best + round($::fill_pin_pitch * $::dbu)}]
+        while {$next < $count && [lindex $::free_tracks $next] < $least} { incr next }
+        set x [expr {$x + $::fill_pin_pitch}]
+    }
+    return $result
+}
+proc mean_um {tracks} {
+    return [expr {[tcl::mathop::+ {*}$tracks] / double([llength $tracks]) / $::dbu}]
+}
+# The pins' mean lies fill_pin_shift from revision A's centre: where taken tracks split the row, the
+# first target moves until the mean is back on the plan (bisection to 0.001 um)
+set goal [expr {$fill_pin_center + $fill_pin_shift}]
+set low [expr {$goal - [llength $fill_names] * $fill_pin_pitch * 2}]
+set high [expr {$goal}]
+for {set round 0} {$round < 40 && $high - $low > 0.001} {incr round} {
+    set middle [expr {($low + $high) / 2}]
+    if {[mean_um [fill_pin_tracks $middle]] < $goal} { set low $middle } else { set high $middle }
+}
+set pin_tracks [fill_pin_tracks $high]
+puts [format "ECO: fill pins' first target %.3f um, mean %.3f um against %.3f um" $high [mean_um $pin_tracks] $goal]
+set width [expr {[$layer getWidth] / double($dbu)}]
+foreach name $fill_names track $pin_tracks {
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list [expr {$track / double($dbu)}] [expr {$depth / 2}]] \
+        -pin_size [list $width $depth] -placed_status
+}
+set gaps {}
+foreach a [lrange $pin_tracks 0 end-1] b [lrange $pin_tracks 1 end] {
+    if {$b - $a > 4 * round($fill_pin_pitch * $dbu)} { lappend gaps [format "%.3f to %.3f um" [expr {$a / double($dbu)}] [expr {$b / double($dbu)}]] }
+}
+puts "ECO: gaps in the fill pin row: [expr {[llength $gaps] ? [join $gaps {, }] : {none}}]"
+set spacing [tcl::mathfunc::min {*}[lmap a [lrange $pin_tracks 0 end-1] b [lrange $pin_tracks 1 end] {expr {$b - $a}}]]
+if {$spacing < round($fill_pin_pitch * $dbu)} { stop "fill pins [expr {$spacing / double($dbu)}] um apart, under the pitch" }
 set first_box [[$block findBTerm [lindex $fill_names 0]] getBBox]
 set last_box [[$block findBTerm [lindex $fill_names end]] getBBox]
 puts [format "ECO: %d fill pins on the south edge from %.3f to %.3f um" [llength $fill_names] \
