@@ -465,6 +465,33 @@ without macros, in um2.
      - -
      - 36, 25 and 7 left by the changed nets' route and fix rounds 1 and 2 (check); not judged by sign-off
      - -
+   * - release-7f4675d (revision A and the revision B slice from a clean checkout; ``runs/release_7f4675d.rst``)
+     - 7f4675d
+     - slice and top routed, GDS, views (slice byte for byte as slice-tenth-route, top with top-route-12's netlist and extraction); whole sign-off runs: ksd_slice and ksd_slice_revb SIGNOFF PASS, ksd_top SIGNOFF OPEN on ir alone (its 'tool:' row; 28 checks pass, drc on 1,379 of 6,893 windows); check-window, check-scan, check-reset pass, check-flat fails only under revision B's budgets
+     - +8.3 (top, sign-off); +16.4 (slice)
+     - 0
+     - +5.9 (top, SS); +8.3 (slice)
+     - 0 (guides)
+     - 0 (router and check)
+     - -
+   * - revb-top-13 (revision B top on top-route-12, held wires in the changed nets' global route; ``runs/revb_top_13.rst``)
+     - 7f4675d
+     - changed nets' route, fix round 1 stopped in its fourth attempt; latency script on the changed nets' route: 2,897 clock pins behind clkfeed_0_clock up to 12.1 ps late
+     - -90.6 (changed nets' route, extracted)
+     - -
+     - +0.9 (SS), +6.3 (FF)
+     - -
+     - 52 left by the changed nets' route; fix round 1: 284, 281, 290 (check)
+     - -
+   * - revb-top-14 (revision B top on top-route-12, fill pin row with a gap over the clock feed by the south edge)
+     - b105f3f
+     - changed nets' route; latency script on it: 11,778 of 11,984 figures over 0.5 ps, up to +13.4 ps at SS; fix rounds running
+     - -65.6 (changed nets' route, extracted)
+     - -
+     - -13.1 (SS), +1.6 (FF)
+     - -
+     - 15 left by the changed nets' route (check)
+     - -
    * - slice-m4-pads (power grid alone, with the kit's M3 to M5 rules run flat)
      - bffffa3
      - power grid; also slice-eighth-route's routed database with its vias rebuilt

@@ -3,8 +3,8 @@ Revision B top with a gap in the fill pin row
 
 Run ``revb-top-14``: ``make revb-top-detail REVB_TOP_FROM=build/ksd_top_s13``
 on ``top-route-12``'s routed top and the revision B slice of
-``revb-slice-7``, with 7 threads on cores 0 to 6, at commit 7f4675d with the
-ECO's new pin placement of the next commit (``eco/ksd_top_revb.tcl``). Then
+``revb-slice-7``, with 7 threads on cores 0 to 6, with the ECO's pin placement of
+commit b105f3f (``eco/ksd_top_revb.tcl``; the rest as at 7f4675d). Then
 ``make revb-top-views`` started its fix rounds; they had not ended when this
 record was written.
 

@@ -17,10 +17,26 @@ passes every sign-off check but one, the `ir` check, whose 'tool:' row in
 `signoff/pending` explains why the command cannot judge this design; the
 own IR run that stands in for it passes. Revision B's slice is signed off
 and its top is not. Release 1.0 has not been named. The figures below come
-from runs at commits up to f65f9a6, each named in its row, with the sign-off
+from runs at commits up to 7f4675d, each named in its row, with the sign-off
 command of this machine (1.6d). Hand-off views (GDS, abstract, Liberty at
 SS, TT and FF, netlist, SPEF, SDC) were built for `slice-tenth-route`,
 `top-route-12` and the revision B slice.
+
+Run `release-7f4675d` (`runs/release_7f4675d.rst`) built revision A and the
+revision B slice from a clean checkout of commit 7f4675d with an empty build
+folder: the slice came out byte for byte as `slice-tenth-route`, and the top
+with the netlist and extraction of `top-route-12`. On that build the slice's
+and the revision B slice's whole sign-off runs say SIGNOFF PASS, `make
+check-window`, `make check-scan` and `make check-reset` pass, and `make
+check-flat` fails only on revision A's top under the revision B fill budget,
+a listed miss. The top's whole sign-off run on it (`make signoff-top`, 2 h
+on 7 cores) passes 28 checks, DRC on the 1,379 of 6,893 windows that it
+runs, and leaves `ir` open on its 'tool:' row: SIGNOFF OPEN, the command's
+verdict while a pending row is open. `make check-physical`, which holds the
+own IR run that stands in for `ir`, passes its 13 items on the same
+build (IR 2.067% VDD and 2.377% VSS in all, SLVT 3.03% of 217,271 cells). The revision B top was
+not built there, so `make signoff` as a whole has not run at one commit;
+the run's `runs/signoff.csv` holds the figures of its three whole runs.
 
 The slice is run `slice-tenth-route` (commit b3a23e2,
 `runs/slice_tenth_route.rst`), and its whole sign-off run says SIGNOFF PASS
@@ -92,7 +108,24 @@ instances changed (8.57%, `make check-revb-changes`) and its pins as planned
 (`make check-revb-pins`); its sign-off, not finished within the session, reads setup -66.6 ps at SS and hold -14.9 ps at FF, and LVS finds 60 open nets and a short. The sign-off's frozen `pin_order` takes the long arm's inner
 north edge and its outer south edge as one edge, so any move of the fill
 pins fails it; it stands in `signoff/pending` as a 'tool:' row, and `make
-check-revb-pins` passes. The integration notes (`doc/integration.rst`,
+check-revb-pins` passes. Commit 7f4675d answers the causes of
+`revb-top-12`'s opens and short and keeps the global route of the changed
+nets off the held wires; its run `revb-top-13` (`runs/revb_top_13.rst`) read
+-90.6 ps at SS after the changed nets' route, where `revb-top-12` read
+-134.1 ps, but its first fix round's check found 284, 281 and 290 rule
+markers in three attempts, where the router counted at most 24, and the run
+was stopped before its final stage. On its routes the latency script found
+the 2,897 registers behind the clock feed `clkfeed_0_clock` up to 12.1 ps
+late, and every other clock pin within 0.5 ps of revision A: the feed runs
+on M4 along the south edge under 518 of the moved fill pins. The ECO now
+leaves a gap in the fill pin row over clock wires by the edge, with the
+pins' mean still 200 um from revision A's; run `revb-top-14` is the first
+with it (`runs/revb_top_14.rst`): its changed nets' route left 15 markers
+and read -65.6 ps at SS, but the clock came out later on every branch (up
+to +13.4 ps at SS), because the clock port and the first feeds of both
+branches lie in the moved pins' span and the new fill nets pass beside and
+across them on the layers that the keep-out leaves open; its fix rounds were
+still running when this was written. The integration notes (`doc/integration.rst`,
 Revision B) give the pin map, the counts and the margins.
 
 ## Targets and results
@@ -116,21 +149,21 @@ estimates.
 | Slice utilization, routed | 53% | 52.3% | slice-tenth-route |
 | Static IR drop, slice | 1.0% | 0.669% on the worse rail, with no macro halo and M5 straps every 3.6 um (slice-third-route: 1.11% and 3.42%) | slice-tenth-route |
 | Slice DRC and LVS | clean | clean; the kit's M4.W.3 run flat on its GDS: 0 (slice-eighth-route: 33,776) | slice-tenth-route |
-| Top setup at SS, routed (sign-off, func and shift) | 0 ps | +8.3 ps (top-route-10: +8.3 ps; top-route-9: +8.3 ps; top-route-8 before the ECO: -60.6 ps) | top-route-12, sign-off timing group |
-| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | +5.9 ps, +9.0 ps, +6.7 ps (top-route-10 the same; top-route-9: +4.3, +4.7, +2.1 ps; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps) | top-route-12, sign-off timing group |
-| Top port registers about the mean clock arrival | 47.15 ps | 45.3 ps at most, at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-route-12, sign-off clocks |
+| Top setup at SS, routed (sign-off, func and shift) | 0 ps | +8.3 ps (top-route-10: +8.3 ps; top-route-9: +8.3 ps; top-route-8 before the ECO: -60.6 ps) | top-route-12, sign-off timing group; the same in release-7f4675d's whole run |
+| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | +5.9 ps, +9.0 ps, +6.7 ps (top-route-10 the same; top-route-9: +4.3, +4.7, +2.1 ps; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps) | top-route-12, sign-off timing group; the same in release-7f4675d's whole run |
+| Top port registers about the mean clock arrival | 47.15 ps | 45.3 ps at most, at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-route-12, sign-off clocks; release-7f4675d's whole run passes clocks |
 | Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | +8.3 ps, +97.5 ps; hold +5.9 ps at SS, +3.1 ps at FF (top-route-9: -6.8 ps at FF on 10 fill inputs of slice 7, which the slice's views read 10 ps better) | top-route-12, `make check-flat` |
 | Revision A's top under the revision B budgets, flat at SS (fill 50%, digits 55%) | 0 ps | fill inputs -52.0 ps, digit outputs +24.8 ps, as on top-route-9 and top-route-10; top-eco-8c: -63.1 ps and +41.2 ps | top-route-12, `make check-flat` |
 | Slices' registers against the top's port registers (DR-12) | 30 ps | -9.8 ps (SS), +13.0 ps (FF), as on top-route-9 and top-route-10; top-eco-8c: -35.9 ps, -4.2 ps | top-route-12, `make check-flat` |
 | Channels between slices | at most 12 um | 11.6 um widest | top-route-12, `make check-physical` |
 | SLVT share, whole block (8 slices and the top) | at most 28% | 3.03% of 217,271 cells | top-route-12 with slice-tenth-route, `make check-physical` |
-| Top clock-pin slew | 60 ps at TT | 45.0 ps at most (top-eco-8b: 72.7 ps on 9 of 5,984 pins; top-route-8: 152.3 ps on 18; top-route-4: 554.4 ps on 107) | top-route-12, sign-off clocks |
+| Top clock-pin slew | 60 ps at TT | 45.0 ps at most (top-eco-8b: 72.7 ps on 9 of 5,984 pins; top-route-8: 152.3 ps on 18; top-route-4: 554.4 ps on 107) | top-route-12, sign-off clocks; release-7f4675d's whole run passes clocks |
 | Top slew | 0.32 ns | no pin over (top-route-9: 1 pin, 0.360 ns at SS, at the end of a repeater net that the ECO's full route made slower; top-route-4: 654 pins, 1.803 ns) | top-route-12, sign-off electrical |
 | Static IR drop, top, each slice's power (from its sign-off run) spread over its supply vias (`make check-top-ir`) | 2.0% | 1.397% VDD, 1.743% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%); with the slice's share 2.07% and 2.38% of the 3% in all | top-route-12 with slice-tenth-route, `make check-physical` |
-| Top routing | no violations | pass (top-route-10 and top-route-11: 3 M3 corner-spacing markers, each between a net of the ECO's fix round and a held net) | top-route-12, sign-off routing |
-| Top DRC, LVS | clean | pass, on the 1,379 of 6,893 windows that the DRC check runs (top-route-10 and top-route-11: 3 markers of M3.S.6; top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, and 160 at edge pins) | top-route-12, sign-off lvs and drc |
+| Top routing | no violations | pass (top-route-10 and top-route-11: 3 M3 corner-spacing markers, each between a net of the ECO's fix round and a held net) | top-route-12, sign-off routing; release-7f4675d's whole run |
+| Top DRC, LVS | clean | pass, on the 1,379 of 6,893 windows that the DRC check runs (top-route-10 and top-route-11: 3 markers of M3.S.6; top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, and 160 at edge pins) | top-route-12, sign-off lvs and drc; release-7f4675d's whole run |
 | Revision B, changed instances | at most 10% of each database | slice 0 of 27,073; top 3,996 of 46,610 (8.57%), routed (revb-top-9: 3,895 of 46,734) | revb-slice-6, revb-top-12, `make check-revb-changes` |
-| Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ (revb-slice-6); top: 5,794 of 11,984 over 0.5 ps, up to +29.5 ps at SS, with every clock net's wires held (revb-top-9, clock trunk routed again: 7,409, up to +44.6 ps) | revb-slice-5, revb-top-12, `make check-revb-latency` |
+| Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ (revb-slice-6); top: 5,794 of 11,984 over 0.5 ps, up to +29.5 ps at SS, with every clock net's wires held; revb-top-13: 5,794, up to +12.1 ps, all behind clkfeed_0_clock; revb-top-14 (gap in the pin row): 11,778, up to +13.4 ps (revb-top-9, clock trunk routed again: 7,409, up to +44.6 ps) | revb-slice-5, revb-top-12, `make check-revb-latency`; revb-top-13 and revb-top-14, its script on the changed nets' routes |
 | Revision B, top at its moved fill pins and digit outputs, routed, flat | 0 ps at 50% and 55% | fill -189.2 ps, digits +33.7 ps at SS; fill -36.2 ps, digits +170.7 ps at FF; revb-top-11 (sign-off, not flat): fill -85.3 ps at SS, -2.1 ps at TT | revb-top-9, `make check-flat`; revb-top-11, sign-off slack |
 | Revision B, every target again | sign-off at both levels | slice: SIGNOFF PASS, 30 checks (revb-slice-7, commit 600a7d4); top (revb-top-11, timing group alone): open on slack, clocks and electrical, parasitics fails on 2 nets, SDC, constraints, exceptions and corners pass; on revb-top-9 frozen was open (pin_order, a 'tool:' row) and lock, size, structure, equivalence, RTL and LVS passed | revb-slice-7, revb-top-9, revb-top-11 |
 
@@ -141,14 +174,14 @@ The sign-off command judges each level. The project's own scripts, run by
 
 | Check | What it measures | Last result |
 |---|---|---|
-| `make check-window` | the testbench's eleven runs on the RTL with a monitor on the bank macros' pins: in every cycle each slice reads exactly the plan's read window and writes exactly its next fill pair, at each half's banks and addresses (the sign-off's bench may not look inside the design) | pass, 11 runs; its `-fails` twin, bank pair 3 also reading beyond the window, fails in 6 of them (commit bff3ba0) |
-| `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists of slice-tenth-route and top-route-12: slice chains of 802 to 804 flops; at the top, 36 chains of 804 to 1,479 |
-| `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (slice-tenth-route, top-route-12); failed on the placed top before the AXI response bits gained a reset |
-| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-12, as on top-route-10) on the revision B fill budget alone (revision A's top under revision B's budgets); setup, hold at SS and FF (+3.1 ps at FF, was -6.8 ps on top-route-9) and DR-12 skew pass; see the table above |
+| `make check-window` | the testbench's eleven runs on the RTL with a monitor on the bank macros' pins: in every cycle each slice reads exactly the plan's read window and writes exactly its next fill pair, at each half's banks and addresses (the sign-off's bench may not look inside the design) | pass, 11 runs (again on release-7f4675d); its `-fails` twin, bank pair 3 also reading beyond the window, fails in 6 of them (commit bff3ba0) |
+| `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists of slice-tenth-route and top-route-12 (again on release-7f4675d): slice chains of 802 to 804 flops; at the top, 36 chains of 804 to 1,479 |
+| `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (slice-tenth-route, top-route-12; again on release-7f4675d); failed on the placed top before the AXI response bits gained a reset |
+| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-12 and release-7f4675d, as on top-route-10) on the revision B fill budget alone (revision A's top under revision B's budgets); setup, hold at SS and FF (+3.1 ps at FF, was -6.8 ps on top-route-9) and DR-12 skew pass; see the table above |
 | `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0 of 27,073 (revb-slice-6), top 3,996 of 46,610 (revb-top-12; revb-top-9: 3,895 of 46,734) |
 | `make check-revb-pins` | the top's pins in revision B's DEF against revision A's: every pin but the fill pins where it was, the fill pins on their edge and layer, in their order, moved by about the planned 200 um; it stands in for the sign-off's frozen pin_order (see below) | pass on revb-top-12 (as on revb-top-9): 4,338 unchanged, 1,027 moved by -200.01 um on average |
 | `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass (revb-slice-6); top fail on revb-top-12: 5,794 of 11,984 figures over 0.5 ps, up to +29.5 ps at SS, with the clock wires held (revb-top-9: 7,409, up to +44.6 ps, the clock trunk routed again) |
-| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | pass, 13 items, on top-route-12 and slice-tenth-route: IR 0.669% / 0.634% in the slice, 1.397% / 1.743% at the top, 2.067% / 2.377% in all, SLVT 3.03% of 217,271 cells (as on top-route-9 and top-route-10) |
+| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | pass, 13 items, on top-route-12 and slice-tenth-route (again on release-7f4675d): IR 0.669% / 0.634% in the slice, 1.397% / 1.743% at the top, 2.067% / 2.377% in all, SLVT 3.03% of 217,271 cells (as on top-route-9 and top-route-10) |
 
 Each has a `-fails` target that feeds it a spoiled input and passes only
 when the check fails on it; all eight were seen to fail so.
@@ -210,7 +243,7 @@ Other targets:
 | `make slice-cts`, `make slice-route`, `make slice-final`, `make slice-views` | slice clock tree, routing (with the repair stage on the detailed routes, `flow/ksd_slice/eco.tcl`), GDS and hand-off views; the stages run on 8 threads (`SLICE_THREADS`), pinned to the cores `SLICE_CPUS` when it is set |
 | `make slice-signoff` | the whole sign-off run of the slice |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing (with the timing ECO stage, which `TOP_ECO=` leaves out), GDS and hand-off views, against the slice's views (the slice flow runs first); the stages run on 4 threads (`TOP_THREADS`, cores `TOP_CPUS`), routing on 12 (`TOP_ROUTE_THREADS`, `TOP_ROUTE_CPUS`); `TOP_SLICE_PLAN=1` takes the planned slice abstract instead |
-| `make signoff` | both levels of both revisions to their views, the sign-off command on each, and the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_TOP_JOBS` and `SIGNOFF_SLICE_JOBS` set the cores (7 and 3); the top's run needs about 15 GB and 2.2 hours on 10 cores |
+| `make signoff` | both levels of both revisions to their views, the sign-off command on each, and the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_TOP_JOBS` and `SIGNOFF_SLICE_JOBS` set the cores (7 and 3); the top's run needs about 15 GB and took 2 hours on 7 cores (release-7f4675d) |
 | `make check-window`, `make check-scan`, `make check-reset`, `make check-flat`, `make check-physical` | the own checks, each with a `-fails` twin that feeds it a spoiled input; `make check-top-ir` is the top's IR run that `check-physical` reads |
 | `make revb-slice-views`, `make revb-top-global`, `make revb-top-detail`, `make revb-top-views` | revision B: the ECO (`eco/`) on a copy of each level's routed revision A database, in `build/ksd_slice_revb` and `build/ksd_top_revb`, then the final stage, GDS and views as for revision A; each stage runs when the content of what it reads changes. `revb-top-global` stops before the top's route, `revb-top-detail` after the route of the changed nets alone, with every other net held (clock nets included); `revb-top` then runs revision A's fix rounds on it |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both revisions and levels, in `build/handoff/REVISION/LEVEL` |
