@@ -89,3 +89,49 @@ layer; the keep-out of commit 7f4675d keeps one track free beside a trunk
 wire on its own layer only. We have not yet tried to keep the changed nets
 off the clock root's wires on the layers above and below, which is where
 this points.
+
+A count of the wires near the clock root in the DEF of this step's database
+against ``top-route-12``'s final DEF (segments of the routed paths, patches
+left out; parallel runs on the same layer within 0.2 um, about four M4
+tracks, and crossings on the layers above and below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock net
+     - Parallel within 0.2 um, A
+     - Parallel within 0.2 um, B
+     - Crossings, A
+     - Crossings, B
+   * - ``clk``
+     - 1.1 um, 7 nets
+     - 3.4 um, 23 nets
+     - 5
+     - 14
+   * - ``clkfeed_0_clock``
+     - 3.5 um, 12 nets
+     - 305.3 um, 31 nets
+     - 154
+     - 383
+   * - ``clkfeed_1_clock``
+     - 305.6 um, 67 nets
+     - 299.0 um, 76 nets
+     - 404
+     - 496
+   * - ``clkfeed_2_clock``
+     - 385.5 um, 46 nets
+     - 397.4 um, 66 nets
+     - 285
+     - 474
+   * - ``clkfeed_12_clock``
+     - 77.8 um, 3 nets
+     - 130.9 um, 184 nets
+     - 5
+     - 378
+
+The nets from the pins west of the gap run east along the edge, through
+the gap, beside and over the feed's M4 wire, two or more tracks from it,
+where the one-track keep-out does not reach. Equal latency needs the changed
+nets kept several tracks from the clock root's wires on their own layer
+and off the layers above and below them; that is the next step, not yet
+written.
