@@ -15,7 +15,9 @@ set revb_detour 20.0
 # Route of the changed nets (flow/ksd_top/eco.tcl): this many tracks of each clock layer are kept free
 # beside the held clock wires, so that the clock trees keep revision A's latency (clock_keep_out); the
 # global route counts every held wire as a blockage (eco_guides_hold_wires) and gives this percentage
-# of the nets, the least slack first, resistance-aware layers (eco_guides_critical_nets)
-set clock_keep_out_tracks 1
+# of the nets, the least slack first, resistance-aware layers (eco_guides_critical_nets). One track
+# was not enough: on run revb-top-14 the new fill nets ran beside clkfeed_0_clock for 305 um within
+# 0.2 um (four M4 tracks; revision A: 3.5 um), and the clock came out up to 13.4 ps late
+set clock_keep_out_tracks 4
 set eco_guides_hold_wires 1
 set eco_guides_critical_nets 30

@@ -90,7 +90,8 @@ wire on its own layer only. We have not yet tried to keep the changed nets
 off the clock root's wires on the layers above and below, which is where
 this points.
 
-A count of the wires near the clock root in the DEF of this step's database
+A count of the wires near the clock root (a scratch script, not in the
+repository) in the DEF of this step's database
 against ``top-route-12``'s final DEF (segments of the routed paths, patches
 left out; parallel runs on the same layer within 0.2 um, about four M4
 tracks, and crossings on the layers above and below):
