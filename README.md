@@ -17,7 +17,7 @@ passes every sign-off check but one, the `ir` check, whose 'tool:' row in
 `signoff/pending` explains why the command cannot judge this design; the
 own IR run that stands in for it passes. Revision B's slice is signed off
 and its top is not. Release 1.0 has not been named. The figures below come
-from runs at commits up to 7f4675d, each named in its row, with the sign-off
+from runs at commits up to b105f3f, each named in its row, with the sign-off
 command of this machine (1.6d). Hand-off views (GDS, abstract, Liberty at
 SS, TT and FF, netlist, SPEF, SDC) were built for `slice-tenth-route`,
 `top-route-12` and the revision B slice.
@@ -124,8 +124,11 @@ with it (`runs/revb_top_14.rst`): its changed nets' route left 15 markers
 and read -65.6 ps at SS, but the clock came out later on every branch (up
 to +13.4 ps at SS), because the clock port and the first feeds of both
 branches lie in the moved pins' span and the new fill nets pass beside and
-across them on the layers that the keep-out leaves open; its fix rounds were
-still running when this was written. The integration notes (`doc/integration.rst`,
+across them on the layers that the keep-out leaves open (305 um of new
+wire within 0.2 um of `clkfeed_0_clock`, against 3.5 um in revision A); its
+fix rounds were still running when this was written. Commit 947d457 keeps
+four tracks free beside the held clock-trunk wires instead of one; its run
+`revb-top-15` had only started. The integration notes (`doc/integration.rst`,
 Revision B) give the pin map, the counts and the margins.
 
 ## Targets and results
