@@ -492,6 +492,15 @@ without macros, in um2.
      - -
      - 15 left by the changed nets' route (check)
      - -
+   * - revb-top-15 (as revb-top-14, four keep-out tracks beside the clock trunks; ``runs/revb_top_15.rst``)
+     - 947d457
+     - first attempt of the changed nets' route; latency script on it: 11,778 of 11,984 figures over 0.5 ps, up to +12.6 ps at SS
+     - -
+     - -
+     - -
+     - -
+     - 30 (router, first attempt)
+     - -
    * - slice-m4-pads (power grid alone, with the kit's M3 to M5 rules run flat)
      - bffffa3
      - power grid; also slice-eighth-route's routed database with its vias rebuilt

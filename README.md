@@ -127,8 +127,11 @@ branches lie in the moved pins' span and the new fill nets pass beside and
 across them on the layers that the keep-out leaves open (305 um of new
 wire within 0.2 um of `clkfeed_0_clock`, against 3.5 um in revision A); its
 fix rounds were still running when this was written. Commit 947d457 keeps
-four tracks free beside the held clock-trunk wires instead of one; its run
-`revb-top-15` had only started. The integration notes (`doc/integration.rst`,
+four tracks free beside the held clock-trunk wires instead of one; on its
+run `revb-top-15` (`runs/revb_top_15.rst`) the clock was still up to
+12.6 ps late after the first attempt of the changed nets' route, because
+the new fill nets also load the west branch's feeds and the leaf nets of
+the south strip, across layers. The integration notes (`doc/integration.rst`,
 Revision B) give the pin map, the counts and the margins.
 
 ## Targets and results
