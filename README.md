@@ -17,7 +17,7 @@ passes every sign-off check but one, the `ir` check, whose 'tool:' row in
 `signoff/pending` explains why the command cannot judge this design; the
 own IR run that stands in for it passes. Revision B's slice is signed off
 and its top is not. Release 1.0 has not been named. The figures below come
-from runs at commits up to b105f3f, each named in its row, with the sign-off
+from runs at commits up to 947d457, each named in its row, with the sign-off
 command of this machine (1.6d). Hand-off views (GDS, abstract, Liberty at
 SS, TT and FF, netlist, SPEF, SDC) were built for `slice-tenth-route`,
 `top-route-12` and the revision B slice.
