@@ -335,10 +335,10 @@ fill pair always sits in the other map, and the table gives
 2 ((3 - p/2 - j) mod 4) residues for stream pointer ``p`` and fill pair ``j``,
 or 8 with no fill pair, before the cuts at the pass end and for buffer space.
 The half only selects the per-bank addresses. The
-slice's outstanding count always equals the beat in its output register, plus
-the beats that the array holds, plus a credit pulse in its input register, so
-the count never reaches zero with a credit pending while the array returns
-credit only for beats it holds.
+slice's outstanding count always equals the beats between the buffer and the
+port, plus the beats that the array holds, plus a credit pulse in its input
+register, so the count never reaches zero with a credit pending while the
+array returns credit only for beats it holds.
 
 What the writer had to decide
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -372,8 +372,10 @@ a queue of 2 instead of 4 and 2 slices instead of 8.
 which the model's free fill pattern and release-to-fill distance cover. It
 leaves out data values and digits (a modulus tag stands for ``q``), the range
 error, the two egress copies, resets and a limit of 0. The one-in-sixteen gap
-is one of its free fill patterns. It has 2 buffer entries instead of 64 and a
-credit limit of 1 or 2 instead of up to 255. The same model with 3 entries
-(1,983,292 states, 190 s) passed once and is not part of ``make model``.
+is one of its free fill patterns. It has 2 buffer entries instead of 64, one
+output register between the buffer and the port instead of the slice's two
+register stages, and a credit limit of 1 or 2 instead of up to 255. The same
+model with 3 entries (1,983,292 states, 190 s) passed once and is not part of
+``make model``.
 The delay between a ``CREDIT_LIMIT`` write response and the slice's register
 is the top's to keep (*Interface of ksd_top*, Credit).

@@ -120,8 +120,9 @@ moduli and descriptors again.
 ``axi_rst_n`` may be applied alone. A response that the block is presenting
 when it is asserted is lost, so the AXI master's port must be reset with it.
 
-``test_mode`` must be 0 in functional operation, because it bypasses the
-reset synchronizers.
+``test_mode`` must be 0 in functional operation, because it makes ``rst_n``
+bypass its synchronizer on ``clk``. The two synchronizers on ``axi_clk`` stay
+in the path in scan test too.
 
 Scan
 ----

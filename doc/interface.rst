@@ -104,7 +104,8 @@ Every port is sampled or launched on the rising edge of its clock.
    * - ``test_mode``
      - in
      - static
-     - 1 in scan test: the reset synchronizers are bypassed. 0 in functional
+     - 1 in scan test: ``rst_n`` bypasses its synchronizer on ``clk``, and
+       the two synchronizers on ``axi_clk`` stay in the path. 0 in functional
        mode.
    * - ``scan_in[35:0]``, ``scan_out[35:0]``
      - in, out
@@ -139,11 +140,18 @@ coefficient ``g = 16 floor(k/2) + 2s + (k mod 2)``.
 ``fill_ready`` is a registered output. It is high only while the tile at the
 head of the fill order has beats still to come. A tile's fill starts when its
 descriptor is at the head of the descriptor queue, no other tile is filling,
-and one of the two tile buffers is free in every slice (both are free after reset, and a buffer is
-free again once every slice has streamed its last pass). While any tile is
-streaming, ``fill_ready`` is also held low in one cycle out of every sixteen,
-so that all eight residue banks of a slice can read in that cycle. That keeps
-the stream at 48 residues a cycle or more while the next tile fills.
+and one of the two tile buffers is free in every slice (both are free after
+reset, and a buffer is free again once every slice has streamed its last
+pass). ``fill_ready`` rises at most 10 ``clk`` cycles after the last of these
+is seen at the ports: the handshake of the tile's ``DESC`` write, the previous
+tile's last fill beat, and the last beat at every slice of the tile that held
+the buffer.
+
+While a tile fills and the tile before it has not yet freed its buffer in
+every slice, ``fill_ready`` is also held low in one cycle out of every
+sixteen, at a fixed phase, so that all eight residue banks of a slice can read
+in that cycle. That keeps the stream at 48 residues a cycle or more while the
+next tile fills.
 
 ``fill_last`` must be high on the ``4 L``-th beat of a tile and low on every
 other beat. Any mismatch sets ``ERROR.FRAMING``. The beat count alone decides
@@ -166,11 +174,11 @@ pass has ``digit_last`` high. ``n`` is always even.
 
 Outside reset, ``digit_last`` and ``digit_count`` of a slice are 0 in every
 cycle in which its ``digit_valid`` is low, and its ``digit_data`` keeps the
-digits of its last beat. Before a slice's first beat after power-up its
-``digit_data`` is undefined, since the datapath registers have no reset. A slice reads ahead of its credit into an elastic
-buffer of 63 beats, so a tile whose passes fit in 63 beats of that slice is
-read out whole, and its tile buffer freed for the next fill, even while no
-credit returns.
+digits of its last beat. Before a slice's first beat after power-up or after
+``rst_n``, its ``digit_data`` is undefined, since the datapath registers have
+no reset. A slice reads ahead of its credit into an elastic buffer of 63
+beats, so a tile whose passes fit in 63 beats of that slice is read out whole,
+and its tile buffer freed for the next fill, even while no credit returns.
 
 ``digit_valid``, ``digit_last``, ``digit_count`` and the slice's bits of
 ``digit_data`` belong to that slice alone and have no ready: the array has
@@ -197,27 +205,42 @@ are ``-1, 0, 0, 0`` (``0xFFFF, 0x0000, 0x0000, 0x0000``).
 Credit
 ------
 
-Each slice counts the beats it has sent and not yet had credit back for. It
-sends a beat only while that count is below ``CREDIT_LIMIT``. Every pulse on
-``credit_return[s]`` lowers the count of slice ``s`` by one; a pulse with a
-count of zero is ignored. A beat sent and a credit returned on the same edge
-both count. A new ``CREDIT_LIMIT`` applies to every beat that a slice sends
-from the first ``clk`` edge after ``s_axi_bvalid`` rises for that write; a limit at or below the
-count stops the slice until the count falls below it. ``rst_n`` clears every
-count.
+Each slice counts a beat when it leaves the elastic buffer, two ``clk`` edges
+before the edge on which the array takes it, and counts a pulse on
+``credit_return[s]`` one edge after the edge that samples it. A beat raises
+the count by one and a pulse lowers it by one. A beat leaves only while that
+count is below ``CREDIT_LIMIT``, so the array never holds more than
+``CREDIT_LIMIT`` beats of a slice, provided it returns a credit only for a beat
+it has taken. A pulse counted at a count of zero is ignored, even on an edge
+on which a beat is counted, and otherwise a beat and a pulse counted on the
+same edge leave the count unchanged.
+
+If the array returns each credit ``R`` cycles after it takes the beat (``R`` =
+0 on the same edge), a slice sends every cycle only while ``CREDIT_LIMIT`` is
+at least ``R + 4``, and otherwise sends ``CREDIT_LIMIT`` beats in every
+``R + 4`` cycles.
+
+A new ``CREDIT_LIMIT`` applies to every beat that leaves the buffer from the
+first ``clk`` edge after ``s_axi_bvalid`` rises for that write, and before that
+edge either limit may apply. A limit at or below the count stops the slice
+until the count falls below it. ``rst_n`` clears every count.
 
 Throughput and latency
 ----------------------
 
-With credit available, no tile filling and tiles at least one line long, every
-slice sends a full beat of 8 residues every cycle, 64 residues a cycle in all.
+With ``CREDIT_LIMIT`` at least the array's credit round trip plus 4, no tile
+filling and tiles at least one line long, every slice sends a full beat of 8
+residues every cycle, 64 residues a cycle in all.
 While the next tile fills at the highest rate that ``fill_ready`` allows, a
 tile of 128 lines and at least four passes streams at 48 residues a cycle or
 more, measured over the cycles from the first to the last accepted beat of the
 next tile. Four passes are needed so that the stream outlasts the fill, which
-takes 546 cycles for 512 beats with the gap of one cycle in sixteen. With credit available and the slices idle, the first beat of a
-tile appears at every slice at most 18 cycles after its last fill beat is
-accepted.
+takes 546 cycles for 512 beats with the gap of one cycle in sixteen. Averaged
+over the cycles in which it streams while the next tile fills, a tile of 128
+lines streams at 48 residues a cycle or more, whatever its number of passes.
+
+With credit available and the slices idle, the first beat of a tile appears at
+every slice at most 18 cycles after its last fill beat is accepted.
 
 Registers
 ---------
@@ -255,8 +278,11 @@ to a read-only register gets ``OKAY`` and changes nothing.
      - ``ERROR``
      - RW1C
      - 0
-     - ``[0]`` RANGE: a residue with ``x >= q`` was streamed.
+     - ``[0]`` RANGE: a residue with ``x >= q`` has passed a lane, which can
+       be up to 63 beats before it reaches the port.
        ``[1]`` FRAMING: ``fill_last`` disagreed with a tile's length.
+       Each bit is set at most 8 ``clk`` cycles after the beat that causes it
+       (accepted, for FRAMING, and taken by the array, for RANGE).
    * - 0x00C
      - ``CREDIT_LIMIT``
      - RW
@@ -313,16 +339,18 @@ Transfers
 
 The block holds one write and one read at a time. It raises ``s_axi_awready``
 and ``s_axi_wready`` together, for one cycle, once both ``s_axi_awvalid`` and
-``s_axi_wvalid`` are high, and answers on ``s_axi_bvalid`` a few cycles later.
-``s_axi_arready`` works alike for reads. ``BVALID`` and ``RVALID`` stay high
-until taken. ``BRESP`` and ``RRESP`` read OKAY from reset until the first
-response, and ``RDATA`` is undefined until the first read returns.
+``s_axi_wvalid`` are high, and answers on ``s_axi_bvalid`` 6 ``axi_clk``
+cycles after the handshake. ``s_axi_arready`` works alike for reads, and
+``s_axi_rvalid`` rises 1 ``axi_clk`` cycle after the read handshake.
+``BVALID`` and ``RVALID`` stay high until taken. ``BRESP`` and ``RRESP`` read
+OKAY from reset until the first response, and ``RDATA`` is undefined until the
+first read returns.
 
 Same-cycle outcomes
 ^^^^^^^^^^^^^^^^^^^
 
-Where two requests meet on one register or resource in the same cycle, the
-outcome is fixed:
+Where two requests meet on one register or resource, the outcome is as
+follows:
 
 .. list-table::
    :header-rows: 1
@@ -333,6 +361,9 @@ outcome is fixed:
    * - A read and a write accepted in the same ``axi_clk`` cycle, same
        register
      - The read returns the value from before the write.
+   * - A read accepted after a write to the same register, before that
+       write's ``BVALID``
+     - Either the old or the new value.
    * - A ``DESC`` write when four are queued, in the cycle a tile's fill
        starts and frees one place
      - ``SLVERR``. The queue is judged full before the pop.
@@ -342,8 +373,10 @@ outcome is fixed:
    * - ``MOD_HI[m]`` committed in the cycle a tile with index ``m`` starts
        its fill
      - The tile takes the old value.
-   * - A beat sent and a credit returned on the same slice and edge
-     - Both count; the outstanding count is unchanged.
+   * - A beat leaving the buffer and a credit pulse counted on the same slice
+       and edge
+     - Both count and the count is unchanged, except at a count of zero,
+       where the pulse is ignored.
 
 Resets
 ------
@@ -367,11 +400,14 @@ reset's own clock, which must run throughout.
        (back to 16), ``ERROR`` and every slice's outstanding count.
        ``fill_ready`` and ``digit_valid`` fall in the cycle of assertion,
        without a clock edge. The AXI channels keep running: a response
-       already being presented stays until taken, ``AWREADY``, ``WREADY``
-       and ``ARREADY`` are low from the second ``axi_clk`` edge after
-       ``rst_n`` falls until after the block leaves reset, and a request
-       accepted or waiting in that time gets ``SLVERR`` (read data 0) and
-       changes nothing.
+       already being presented stays until taken, and ``AWREADY``,
+       ``WREADY`` and ``ARREADY`` are low from the second ``axi_clk`` edge
+       after ``rst_n`` falls until after the block leaves reset. A request
+       accepted from the first ``axi_clk`` edge after ``rst_n`` falls gets
+       ``SLVERR`` (read data 0), and one accepted earlier gets ``SLVERR`` or
+       its normal response. None changes anything that outlasts the reset.
+       A request still offered when the readies rise again is then accepted
+       and handled normally.
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles
      - Clears only the AXI channels. ``AWREADY``, ``WREADY``, ``ARREADY``,

@@ -81,7 +81,7 @@ output_pct = [0, 50]
 scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
-reason = "in scan shift test_mode bypasses both synchronizers, and the tester holds both resets steady while it shifts"
+reason = "in scan shift test_mode bypasses the core reset synchronizer, and the tester holds both resets steady while it shifts"
 
 [[crossing]]
 scheme = "reset"
