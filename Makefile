@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 export TMPDIR := /tmp
 
-.PHONY: all test test-rest test-model test-function test-function-top test-function-slice test-flow test-early signoff clean
+.PHONY: all test test-rest test-model test-function test-function-top test-function-slice test-flow test-early test-capture signoff clean
 
 all: slice-place top-place
 
@@ -17,6 +17,7 @@ include checks/flat.mk
 include checks/physical.mk
 include checks/revb.mk
 include checks/window.mk
+include checks/capture.mk
 
 CI_OUT = build/ci
 
@@ -31,7 +32,7 @@ test:
 	$(MAKE) --no-print-directory -j 2 -O test-function-top test-rest
 	@echo "make test: every step passed"
 
-test-rest: test-model .WAIT check-window .WAIT test-flow .WAIT test-early .WAIT test-function-slice
+test-rest: test-model .WAIT check-window .WAIT test-flow .WAIT test-early .WAIT test-capture .WAIT test-function-slice
 
 test-model:
 	python3 -m pytest -q tests
@@ -45,6 +46,11 @@ test-function-slice:
 	signoff run signoff/ksd_slice.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/ksd_slice-function
 
 test-flow: slice-place slice-check slice-check-fails
+
+# The reset capture check on the top's synthesis of test-early
+test-capture:
+	$(MAKE) --no-print-directory check-reset-capture check-reset-capture-fails CAPTURE_NETLISTS=$(TOP_PLAN_BUILD)/1_synth.v \
+		CAPTURE_SYNCHRONIZERS=$(TOP_PLAN_BUILD)/synchronizers.txt
 
 # The top's synthesis against the planned slice abstract, in a folder of its own
 TOP_PLAN_BUILD = $(CI_OUT)/ksd_top_plan
@@ -79,7 +85,7 @@ signoff-tops:
 	exit $$status
 signoff-rest:
 	status=0; \
-	for step in check-window check-scan check-reset signoff-slice check-flat signoff-revb-slice check-revb-changes check-revb-latency check-revb-pins; do \
+	for step in check-window check-scan check-reset check-reset-capture signoff-slice check-flat signoff-revb-slice check-revb-changes check-revb-latency check-revb-pins; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status

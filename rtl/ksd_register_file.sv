@@ -86,13 +86,17 @@ module ksd_register_file (
                             || data_q[23:16] == 8'd0 || !loaded[data_q[3:0]] || queued_count == 3'd4);
   wire high_refused = select_high && (!staged_valid || staged_index != entry || data_q[31:28] != 4'd0
                       || !new_modulus[0] || new_modulus[59:1] == 59'd0);
-  wire write_refused = !reset_n || !strobe_full_q || !write_listed || limit_refused || descriptor_refused
-                       || high_refused;
+  wire write_refused = !strobe_full_q || !write_listed || limit_refused || descriptor_refused || high_refused;
   wire write_apply = write_strobe && !write_refused;
   wire high_written = write_strobe && strobe_full_q && select_high;
 
+  // reset_n falls between clk edges, so only registers that it clears take it as data. write_apply leaves
+  // it out: the modulus table, the staged word and the queue entries keep what they load, and loaded,
+  // staged_valid and the queue count hide them after a reset.
   always_ff @(posedge clk) begin
-    if (write_strobe)
+    if (!reset_n)
+      write_error <= 1'b1;
+    else if (write_strobe)
       write_error <= write_refused;
   end
 
@@ -157,7 +161,6 @@ module ksd_register_file (
   wire [3:0] read_entry = read_address[6:3];
   wire read_listed = read_address == 12'h000 || read_address == 12'h004 || read_address == 12'h008
                      || read_address == 12'h00C || read_address == 12'h010 || read_modulus;
-  wire read_refused = !reset_n || !read_listed;
 
   // Read data; a never-loaded modulus reads as 0
   wire [59:0] read_table = loaded[read_entry] ? modulus_table[read_entry] : 60'd0;
@@ -167,34 +170,41 @@ module ksd_register_file (
 
   always_comb begin
     read_value = 32'd0;
-    if (reset_n) begin
-      case (read_address)
-        12'h000: read_value = BLOCK_ID;
-        12'h004: read_value = status_word;
-        12'h008: read_value = {30'd0, framing_flag, range_flag};
-        12'h00C: read_value = {24'd0, credit_limit_q};
-        default: begin
-          if (read_modulus && !read_address[2])
-            read_value = read_table[31:0];
-          if (read_modulus && read_address[2])
-            read_value = {4'd0, read_table[59:32]};
-        end
-      endcase
-    end
+    case (read_address)
+      12'h000: read_value = BLOCK_ID;
+      12'h004: read_value = status_word;
+      12'h008: read_value = {30'd0, framing_flag, range_flag};
+      12'h00C: read_value = {24'd0, credit_limit_q};
+      default: begin
+        if (read_modulus && !read_address[2])
+          read_value = read_table[31:0];
+        if (read_modulus && read_address[2])
+          read_value = {4'd0, read_table[59:32]};
+      end
+    endcase
   end
 
-  // Read response, one clk edge after the request rises
+  // Read response, one clk edge after the request rises. The error bit alone sees reset_n, and the data
+  // follow it, so a read that meets the reset's fall returns either the whole value or SLVERR with 0.
   wire read_start = read_request && !read_done;
+  logic [31:0] read_value_q;
 
   always_ff @(posedge clk) begin
     read_done <= read_request;
   end
 
   always_ff @(posedge clk) begin
-    if (read_start) begin
-      read_error <= read_refused;
-      read_data <= read_value;
-    end
+    if (!reset_n)
+      read_error <= 1'b1;
+    else if (read_start)
+      read_error <= !read_listed;
   end
+
+  always_ff @(posedge clk) begin
+    if (read_start)
+      read_value_q <= read_value;
+  end
+
+  assign read_data = read_error ? 32'd0 : read_value_q;
 
 endmodule
