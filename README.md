@@ -183,6 +183,7 @@ The sign-off command judges each level. The project's own scripts, run by
 | `make check-window` | the testbench's eleven runs on the RTL with a monitor on the bank macros' pins: in every cycle each slice reads exactly the plan's read window and writes exactly its next fill pair, at each half's banks and addresses (the sign-off's bench may not look inside the design) | pass, 11 runs (again on release-7f4675d); its `-fails` twin, bank pair 3 also reading beyond the window, fails in 6 of them (commit bff3ba0) |
 | `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists of slice-tenth-route and top-route-12 (again on release-7f4675d): slice chains of 802 to 804 flops; at the top, 36 chains of 804 to 1,479 |
 | `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (slice-tenth-route, top-route-12; again on release-7f4675d); failed on the placed top before the AXI response bits gained a reset |
+| `make check-reset-capture` | in the top's netlists, every register whose next state or clock-gate enable depends on `rst_n` or `axi_rst_n` (three-valued, `test_mode` and `scan_en` 0, one reset asserted at a time) must be cleared by it, since the reset falls between clock edges; the synchronizers are left out | pass on the synthesized top at commit da86b84 (89 registers cleared by `rst_n`, none loading from it otherwise); failed with 1,110 register bits on the synthesis of the RTL before it (read data and error bits, write error bit, modulus table, staged word, queue entries); `make test` runs it on the top's synthesis |
 | `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on the routed top (top-route-12 and release-7f4675d, as on top-route-10) on the revision B fill budget alone (revision A's top under revision B's budgets); setup, hold at SS and FF (+3.1 ps at FF, was -6.8 ps on top-route-9) and DR-12 skew pass; see the table above |
 | `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0 of 27,073 (revb-slice-6), top 3,996 of 46,610 (revb-top-12; revb-top-9: 3,895 of 46,734) |
 | `make check-revb-pins` | the top's pins in revision B's DEF against revision A's: every pin but the fill pins where it was, the fill pins on their edge and layer, in their order, moved by about the planned 200 um; it stands in for the sign-off's frozen pin_order (see below) | pass on revb-top-12 (as on revb-top-9): 4,338 unchanged, 1,027 moved by -200.01 um on average |
@@ -190,7 +191,7 @@ The sign-off command judges each level. The project's own scripts, run by
 | `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | pass, 13 items, on top-route-12 and slice-tenth-route (again on release-7f4675d): IR 0.669% / 0.634% in the slice, 1.397% / 1.743% at the top, 2.067% / 2.377% in all, SLVT 3.03% of 217,271 cells (as on top-route-9 and top-route-10) |
 
 Each has a `-fails` target that feeds it a spoiled input and passes only
-when the check fails on it; all eight were seen to fail so.
+when the check fails on it; all nine were seen to fail so.
 
 The sign-off's `ir` check of the top is not used as the top's IR share: it
 hands each slice's power to one node at the slice's centre (its voltage
@@ -235,7 +236,8 @@ on the top and `--only lock,design,bench,mutants` on the slice, the bank window 
 (`make check-window`), the slice flow through global
 placement with the floorplan and scan target check (and its failure on a
 turned bank), and `signoff run --early` on both levels (the top's on its
-synthesis against the planned slice abstract, `TOP_SLICE_PLAN=1`). The top's
+synthesis against the planned slice abstract, `TOP_SLICE_PLAN=1`), and the reset capture check
+(`make check-reset-capture`) with its failing twin on that synthesis. The top's
 sign-off run takes most of the time, so it runs on 7 cores (`CI_TOP_JOBS`)
 beside the other steps, which run one after another on 8 (`CI_JOBS`).
 `.ci/run` installs pytest if it is missing (pip, else the distribution's
@@ -250,7 +252,7 @@ Other targets:
 | `make slice-signoff` | the whole sign-off run of the slice |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-views` | top through placement, clock trees, routing (with the timing ECO stage, which `TOP_ECO=` leaves out), GDS and hand-off views, against the slice's views (the slice flow runs first); the stages run on 4 threads (`TOP_THREADS`, cores `TOP_CPUS`), routing on 12 (`TOP_ROUTE_THREADS`, `TOP_ROUTE_CPUS`); `TOP_SLICE_PLAN=1` takes the planned slice abstract instead |
 | `make signoff` | both levels of both revisions to their views, the sign-off command on each, and the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_TOP_JOBS` and `SIGNOFF_SLICE_JOBS` set the cores (7 and 3); the top's run needs about 15 GB and took 2 hours on 7 cores (release-7f4675d) |
-| `make check-window`, `make check-scan`, `make check-reset`, `make check-flat`, `make check-physical` | the own checks, each with a `-fails` twin that feeds it a spoiled input; `make check-top-ir` is the top's IR run that `check-physical` reads |
+| `make check-window`, `make check-scan`, `make check-reset`, `make check-reset-capture`, `make check-flat`, `make check-physical` | the own checks, each with a `-fails` twin that feeds it a spoiled input; `make check-top-ir` is the top's IR run that `check-physical` reads |
 | `make revb-slice-views`, `make revb-top-global`, `make revb-top-detail`, `make revb-top-views` | revision B: the ECO (`eco/`) on a copy of each level's routed revision A database, in `build/ksd_slice_revb` and `build/ksd_top_revb`, then the final stage, GDS and views as for revision A; each stage runs when the content of what it reads changes. `revb-top-global` stops before the top's route, `revb-top-detail` after the route of the changed nets alone, with every other net held (clock nets included); `revb-top` then runs revision A's fix rounds on it |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both revisions and levels, in `build/handoff/REVISION/LEVEL` |
 | `make check-revb-changes`, `make check-revb-latency`, `make check-revb-pins` | revision B against revision A, each with a `-fails` twin |
