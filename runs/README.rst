@@ -581,6 +581,14 @@ Function runs of the sign-off command:
        them, since the sign-off's bench does not change. ``make check-window``
        passes its 11 runs, and ``make check-window-fails`` fails in 6 of them
        on bank reads beyond the window, in slice 1 as in every other.
+   * - function-reset-capture
+     - da86b84
+     - After the register file's read and write responses took ``rst_n``
+       from their error bits: ``ksd_top`` lock, design, bench (15 runs),
+       coverage and mutants pass on 7 cores in 709 s of mutants (whole draw
+       27 of 30, control 18 of 20). Survivor 10 stands again and is now
+       equivalent (see `Mutants, first draw`_). A CI rehearsal of da86b84 on
+       a clean clone with an empty ``HOME`` passed in about 20 minutes.
 
 Records
 -------
@@ -672,3 +680,10 @@ with the enable low, whose data the design never takes. The sign-off command all
 reads, but notes that the design is too large for it to prove them
 unused. The one uncovered branch is the model's unknown value for an entry
 read in the cycle it is written, which the design never does.
+
+Since the register file's read data are zeroed from the read's error bit
+(commit da86b84), survivor 10 is equivalent to the design. It decodes
+address 0x028 as ``ERROR``, but 0x028 is not a listed address, so its read
+sets the error bit and returns 0 with ``SLVERR`` whatever the decode gives,
+and no other address changes. The address sweep that caught it before can
+no longer tell it from the design, so the whole draw catches 27 of 30.

@@ -146,7 +146,7 @@ estimates.
 | Stream throughput while the next tile fills | 48 residues/cycle | 48.03 | bench `+test=workload` (commit d9a34aa) |
 | First beat after the last fill beat | 18 cycles | 12 | bench `+test=latency` |
 | Bench runs, coverage | 90% lines and branches | 15 runs pass; 100% lines, 213 of 214 branches | function-scan-stages; whole sign-off (commit b369a80) |
-| Mutants caught (top; slice) | 26 of 30 and 14 of 20 | 28 and 18; 30 and 14 | ci-side-by-side (commit 93e305c, `make test`) |
+| Mutants caught (top; slice) | 26 of 30 and 14 of 20 | 27 and 18 (ci-side-by-side: 28 and 18; survivor 10 is equivalent since the read data follow the error bit); 30 and 14 | function-reset-capture (commit da86b84); slice ci-side-by-side (commit 93e305c, `make test`) |
 | Slice setup at SS, routed (sign-off) | 0 ps | +16.4 ps (slice-ninth-route: +11.6 ps) | slice-tenth-route |
 | Slice hold at SS and FF, routed (sign-off) | 0 ps | +29.1 ps, +8.3 ps (slice-eighth-route: -5.6 ps, -27.7 ps on 2 crossbar scan inputs behind the ECO's new leaf buffer) | slice-tenth-route |
 | Slice port registers about the mean clock arrival | 47.15 ps | up to 42.5 ps at SS (slice-sixth-route: 47.58 ps, 1 of 741 over) | slice-tenth-route |
