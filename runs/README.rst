@@ -501,6 +501,15 @@ without macros, in um2.
      - -
      - 30 (router, first attempt)
      - -
+   * - top-route-13 (the slice and the top from an empty build folder, register file with the mended reset capture; ``runs/top_route_13.rst``)
+     - da86b84
+     - slice and top routed, GDS, views (the slice with slice-tenth-route's figures); ksd_slice and ksd_slice_revb SIGNOFF PASS; check-reset-capture, check-scan, check-reset, check-window pass; check-flat fails on hold at SS and under revision B's budgets; the top's sign-off run not finished
+     - +4.0 (top, flow); +15.1 (slice, flow)
+     - 0
+     - -6.3 (top, SS, one path); +4.7 (top, FF)
+     - 0 (guides)
+     - 0 (router and check)
+     - -
    * - slice-m4-pads (power grid alone, with the kit's M3 to M5 rules run flat)
      - bffffa3
      - power grid; also slice-eighth-route's routed database with its vias rebuilt
@@ -603,6 +612,9 @@ Records
   margins; setup, hold and port skew pass, slew, clock-pin slew and IR remain.
 * ``top_first_route.rst``: the top's clock trees by region, and the first
   route, which stopped in pin access until the slices stood on the track grid.
+* ``top_route_13.rst``: the slice and the top built again after the register
+  file's reset mend, the reset capture check before and after, and the
+  routed top's hold miss.
 * ``top_route_3.rst``: the top routed with CUGR's guides after repairs on
   FastRoute's routes, to GDS and views; its timing after routing, flat
   timing, and the top's sign-off run.
