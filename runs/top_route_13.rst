@@ -120,6 +120,9 @@ to 14 when the views were written and had not finished when this was
 written; the groups that finished are listed in the README. ``make
 check-physical`` waits for it. The revision B top's ECO started on this
 top (1,952 cells added, 1,382 resized, 209 moved and 275 removed of 47,878
-instances, 7.97%, and 4,811 nets to route again) and had not finished its
-changed nets' route. Neither the hold miss nor the port register skew has
+instances, 7.97%, and 4,811 nets to route again). Its changed nets' first
+route attempt (4,811 nets, 39,960 held, 2,440 keep-out obstructions beside
+the wires of 591 held clock nets) was ended by hand after 35 minutes, to
+free the cores for a CI rehearsal, so revision B has no routed top on this
+RTL. Neither the hold miss nor the port register skew has
 had a fix.

@@ -24,7 +24,9 @@ PASS**. Revision A's top was laid out again and misses hold at SS by
 47.15 ps), and its whole sign-off run had not finished when this was
 written (lock, design, size, bench, structure, coverage, equivalence, RTL,
 gate-level simulation, crossings, mutants, grid and macros pass).
-Revision B's top has not been built on it. Release 1.0 has not been named.
+Revision B's top ECO was started on it (3,818 of 47,878 instances changed)
+and ended in its changed nets' first route, so revision B has no routed
+top at this RTL. Release 1.0 has not been named.
 
 The figures below that name `top-route-12`, `release-7f4675d` or an
 earlier top run come from the RTL before commit da86b84, with the sign-off
