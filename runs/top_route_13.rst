@@ -117,7 +117,9 @@ Not done in this run
 
 The top's whole sign-off run (``make signoff-top``) was started on cores 8
 to 14 when the views were written and had not finished when this was
-written; the groups that finished are listed in the README. ``make
+written. By then lock, design, size, bench, structure, coverage,
+equivalence, RTL, gate-level simulation, crossings, mutants, grid, macros,
+LVS and placement had passed. ``make
 check-physical`` waits for it. The revision B top's ECO started on this
 top (1,952 cells added, 1,382 resized, 209 moved and 275 removed of 47,878
 instances, 7.97%, and 4,811 nets to route again). Its changed nets' first

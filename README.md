@@ -23,7 +23,8 @@ PASS**. Revision A's top was laid out again and misses hold at SS by
 -59.3 ps about the mean clock arrival in the flow's summary (limit
 47.15 ps), and its whole sign-off run had not finished when this was
 written (lock, design, size, bench, structure, coverage, equivalence, RTL,
-gate-level simulation, crossings, mutants, grid and macros pass).
+gate-level simulation, crossings, mutants, grid, macros, LVS and placement
+pass).
 Revision B's top ECO was started on it (3,818 of 47,878 instances changed)
 and ended in its changed nets' first route, so revision B has no routed
 top at this RTL. Release 1.0 has not been named.
