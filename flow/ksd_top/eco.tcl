@@ -700,6 +700,48 @@ proc restore_masters {block clock_cells} {
     return $restored
 }
 
+# Endpoints short of hold by margin ps at any corner loaded get the smallest delay cell in front of
+# them, named after prefix, while their setup slack stays at 50 ps or more, in up to three passes;
+# returns the number of cells. An output port is reported and left as it is. Names and slacks are taken first, since an inserted cell invalidates the paths
+# that the timer returned.
+proc pad_hold_endpoints {margin prefix} {
+    set pads 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set short {}
+        foreach corner $::corners {
+            foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+                set name [get_full_name [get_property $path endpoint]]
+                set slack [get_property $path slack]
+                if {![dict exists $short $name] || $slack < [lindex [dict get $short $name] 0]} {
+                    dict set short $name [list $slack $corner]
+                }
+            }
+        }
+        if {![dict size $short]} break
+        set added 0
+        dict for {name entry} $short {
+            lassign $entry slack corner
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} {
+                puts [format "hold: port %s %.1f ps at %s, not padded" $name $slack $corner]
+                continue
+            }
+            if {[get_property $pin slack_max] < 50} {
+                puts [format "hold: %s %.1f ps at %s, not padded (setup slack %.1f ps)" $name $slack $corner [get_property $pin slack_max]]
+                continue
+            }
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            incr pads
+            incr added
+            insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${prefix}_$pads
+            puts [format "hold pad %d (%s) before %s (%.1f ps at %s)" $pads $prefix $name $slack $corner]
+        }
+        if {!$added} break
+    }
+    return $pads
+}
+
 # Hold margins of the fix rounds in ps: every endpoint, and the slices' inputs on top of the clock's
 # hold uncertainty of the SDC (see fix_repair)
 set eco_fix_hold_margin 4
@@ -863,6 +905,13 @@ if {$step eq "fix_repair"} {
 
     # Registers, slices, macros and clock cells keep their masters
     set clock_cells [clock_tree_masters $block]
+
+    # Hold first, on the extraction alone: a move that repair_timing tries and takes back leaves the
+    # nets that it touched with placement estimates. On run top-route-13 that read the path from
+    # u_register_file.address_q[3] to staged_index[0] at +7.2 ps at SS after fix round 2's hold repair,
+    # with no cell changed, where the extraction gave -6.3 ps, so the miss went through both rounds.
+    # Endpoints short of eco_fix_hold_margin at any corner get a delay cell in front of them here.
+    puts "ECO fix: hold pads on the extraction: [pad_hold_endpoints $eco_fix_hold_margin fix_hold_[lindex [split $tag _] end]]"
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $repeater_wire_length
     repair_timing -setup -setup_margin 0 -repair_tns 100
     unset_dont_use [get_lib_cells $hold_delay_cells]
@@ -1005,27 +1054,11 @@ set_dont_touch $port_nets
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $dont_use
 
-# Endpoints that repair_timing leaves short of hold get the smallest delay cell in front of them, while
-# their setup slack allows: on run top-route-8 it left a slice's credit input 17 ps short at FF, a
-# second pass of it added nothing, and an HB4xp67 there took its setup slack at SS from 112 to -20.5 ps.
-set hold_pads 0
-for {set round 0} {$round < 3} {incr round} {
-    # Names and slacks first: an inserted cell invalidates the paths that the timer returned
-    set short [lmap path [find_timing_paths -path_delay min -corner FF -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-        list [get_full_name [get_property $path endpoint]] [get_property $path slack]
-    }]
-    if {![llength $short]} break
-    foreach entry $short {
-        lassign $entry name slack
-        set pin [get_pins $name]
-        if {[get_property $pin slack_max] < 50} continue
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        incr hold_pads
-        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold_$hold_pads
-        puts [format "hold pad eco_hold_%d before %s (%.1f ps at FF)" $hold_pads $name $slack]
-    }
-}
+# Endpoints that repair_timing leaves short of hold get the smallest delay cell in front of them, at
+# every corner, while their setup slack allows: on run top-route-8 it left a slice's credit input 17 ps
+# short at FF, a second pass of it added nothing, and an HB4xp67 there took its setup slack at SS from
+# 112 to -20.5 ps.
+puts "hold pads: [pad_hold_endpoints 0 eco_hold]"
 unset_dont_touch $port_nets
 report_corners "ECO, repaired"
 report_checks -path_delay max -group_path_count 10 -format end -corner SS > [report_file eco_setup_ends.txt]
