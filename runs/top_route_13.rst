@@ -75,15 +75,17 @@ Route
 
 The routed top misses hold at SS by 6.3 ps on one path, from
 ``u_register_file.address_q[3]`` to ``u_register_file.staged_index[0]``
-(launch clock 589.7 ps, capture clock 732.1 ps). Round 2's repair had
-brought it to +4.5 ps, and round 2's route of its 16 nets took 10.8 ps
-off it again. Two fix rounds are the configured number, so the third
+(launch clock 589.7 ps, capture clock 732.1 ps). Round 2's repair read
+it at +4.5 ps, but changed no cell on it: the figure came from placement
+estimates that the resizer left on the path's nets (found in run
+``top-route-14``, ``runs/top_route_14.rst``). Two fix rounds are the configured number, so the third
 round only reports. The path's capture register sits behind a clock gate
 whose enable changed with the RTL (``write_apply`` without the reset term).
 The flow's summary also gives the port registers -59.3 to +37.4 ps about
 the mean clock arrival at SS, against the specification's 47.15 ps
 (top-route-12: 45.3 ps at most), which the sign-off's clocks check will
-judge. Neither has been looked into further.
+judge (a run of that check alone on this top passed, port skew 44.0 ps;
+see ``runs/top_route_14.rst``).
 
 Own checks on this build
 ------------------------
@@ -126,5 +128,4 @@ instances, 7.97%, and 4,811 nets to route again). Its changed nets' first
 route attempt (4,811 nets, 39,960 held, 2,440 keep-out obstructions beside
 the wires of 591 held clock nets) was ended by hand after 35 minutes, to
 free the cores for a CI rehearsal, so revision B has no routed top on this
-RTL. Neither the hold miss nor the port register skew has
-had a fix.
+RTL. The hold miss is mended in run ``top-route-14``.
