@@ -510,6 +510,15 @@ without macros, in um2.
      - 0 (guides)
      - 0 (router and check)
      - -
+   * - top-route-14 (top-route-13's build with the fix rounds' hold pads on the extraction; ``runs/top_route_14.rst``)
+     - 127dc59
+     - ECO stage, final stage and views again; check-reset-capture, check-scan, check-reset pass; check-flat fails only under revision B's budgets; check-physical passes; the top's sign-off run passes every check it finished, slack included (DRC unfinished)
+     - +3.7 (top, flow)
+     - 0
+     - +4.2 (top, SS); +4.7 (top, FF)
+     - 0 (guides)
+     - 0 (router and check)
+     - -
    * - slice-m4-pads (power grid alone, with the kit's M3 to M5 rules run flat)
      - bffffa3
      - power grid; also slice-eighth-route's routed database with its vias rebuilt
@@ -615,6 +624,8 @@ Records
 * ``top_route_13.rst``: the slice and the top built again after the register
   file's reset mend, the reset capture check before and after, and the
   routed top's hold miss.
+* ``top_route_14.rst``: why the resizer's estimates hid top-route-13's hold
+  miss, the fix rounds' hold pads on the extraction, and the top's sign-off.
 * ``top_route_3.rst``: the top routed with CUGR's guides after repairs on
   FastRoute's routes, to GDS and views; its timing after routing, flat
   timing, and the top's sign-off run.

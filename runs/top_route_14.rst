@@ -114,12 +114,50 @@ Own checks on this build
        (SS), +4.7 ps (FF); the slices' registers -9.2 ps (SS) and +10.1 ps
        (FF) from the top's port registers (limit 30 ps)
    * - ``make check-physical``
-     - waits for the top's sign-off run
+     - pass, 13 items: IR 1.397% VDD and 1.743% VSS at the top, 2.067% and
+       2.377% with the slice's share; SLVT 3.02% of 218,589 cells
 
 Sign-off
 --------
 
 The top's whole sign-off run (``make signoff-top SIGNOFF_FLAGS=--record``,
 7 jobs on cores 8 to 14) was started on this build when the views were
-written; lock, design, size, bench, structure, coverage, equivalence and
-RTL had passed when this was written.
+written. Lock, design, size, bench, structure, coverage, equivalence, RTL,
+gate-level simulation, placement, crossings, mutants, LVS, grid,
+parasitics, corners, electrical and slack pass. Slack at each mode and
+corner (func and shift alike for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, func
+     - Hold
+   * - SS
+     - +3.7 ps
+     - +4.4 ps
+   * - TT
+     - +145.4 ps
+     - +6.0 ps
+   * - FF
+     - +203.5 ps
+     - +2.9 ps
+
+Its DRC runs the 1,379 windows of the die that the check judges, one job
+each; 287 had finished after about 40 minutes, so the run would end after
+the time that this session leaves for it. The other checks that it had
+not reached (clocks, sdc, constrained, exceptions, routing, macros, power
+and ir) run beside it in a run of their own (``signoff run
+signoff/ksd_top.toml --only ...``, 8 jobs on cores 0 to 7).
+
+Revision B on this top
+----------------------
+
+``make revb-top-views`` (8 routing threads on cores 0 to 7) started on this
+top beside the sign-off run. Its ECO changed 1,947 added, 1,382 resized,
+209 moved and 268 removed of 47,928 instances (7.94%, the ECO's own
+count). Its changed nets' first route attempt held 23.5 GB after 26
+minutes, with 5 GB of the machine left while the sign-off run's DRC
+windows and timing sessions were still to come, so it was stopped by hand;
+revision B has no routed top at this RTL.
+

@@ -10,32 +10,40 @@ at 1.06 GHz in an L-shaped outline around the array.
 
 ![Routed ksd_slice, run slice-tenth-route](runs/ksd_slice_route.png)
 
-![Routed ksd_top, run top-route-13](runs/ksd_top_route_13.png)
+![Routed ksd_top, run top-route-14](runs/ksd_top_route_14.png)
 
 **Status: not signed off.** The RTL is that of commit da86b84, whose
 change to the register file (its read and write responses take `rst_n`
 from one register each) is listed in the plan, RTL freeze, and `make
-check-reset-capture` passes on it. At this RTL (run
-`top-route-13`, `runs/top_route_13.rst`, from an empty build folder) the
-slice's and the revision B slice's whole sign-off runs say **SIGNOFF
-PASS**. Revision A's top was laid out again and misses hold at SS by
-6.3 ps on one path of the register file, its port registers spread to
--59.3 ps about the mean clock arrival in the flow's summary (limit
-47.15 ps), and its whole sign-off run had not finished when this was
-written (lock, design, size, bench, structure, coverage, equivalence, RTL,
-gate-level simulation, crossings, mutants, grid, macros, LVS and placement
-pass).
-Revision B's top ECO was started on it (3,818 of 47,878 instances changed)
-and ended in its changed nets' first route, so revision B has no routed
-top at this RTL. Release 1.0 has not been named.
+check-reset-capture` passes on it. At this RTL the slice and the top were
+built from an empty build folder (run `top-route-13`,
+`runs/top_route_13.rst`), and the slice's and the revision B slice's
+whole sign-off runs say **SIGNOFF PASS**. Revision A's top is run
+`top-route-14` (`runs/top_route_14.rst`): `top-route-13`'s build with the
+top's ECO stage, final stage and views made again at commit 127dc59, whose
+fix rounds pad endpoints short of hold on the extraction itself; setup
++3.7 ps and hold +4.2 ps at SS, hold +4.7 ps at FF. Its whole sign-off run (`make signoff-top`) passes
+lock, design, size, bench, structure, coverage, equivalence, RTL,
+gate-level simulation, placement, crossings, mutants, LVS, grid,
+parasitics, corners, electrical and slack (setup +3.7 ps at SS, hold
++2.9 ps at FF at worst); its DRC windows were still running when this was
+written, and the remaining checks stand in `runs/top_route_14.rst`.
+`make check-flat` passes setup and hold in both modes and fails only on
+revision A's top under revision B's budgets (a listed miss), and `make
+check-reset-capture`, `make check-scan`, `make check-reset` and `make
+check-physical` (13 items, IR 2.067% VDD and 2.377% VSS in all) pass on it.
+Revision B's top ECO on it (3,806 of 47,928 instances changed) was stopped
+in its changed nets' first route, to keep the memory for the top's
+sign-off run, so revision B has no routed top at this RTL. Release 1.0 has
+not been named.
 
 The figures below that name `top-route-12`, `release-7f4675d` or an
 earlier top run come from the RTL before commit da86b84, with the sign-off
 command of this machine (1.6d); the RTL change touches only the register
 file, so they show what that layout achieved, not what the current commit
 builds. Hand-off views (GDS, abstract, Liberty at SS, TT and FF, netlist,
-SPEF, SDC) were built for `top-route-13` (revision A's slice and top) and
-the revision B slice.
+SPEF, SDC) were built for `top-route-14` (revision A's top), `top-route-13`
+(revision A's slice) and the revision B slice.
 
 Run `release-7f4675d` (`runs/release_7f4675d.rst`) built revision A and the
 revision B slice from a clean checkout of commit 7f4675d with an empty build
@@ -170,17 +178,17 @@ estimates.
 | Slice utilization, routed | 53% | 52.3% | slice-tenth-route |
 | Static IR drop, slice | 1.0% | 0.669% on the worse rail, with no macro halo and M5 straps every 3.6 um (slice-third-route: 1.11% and 3.42%) | slice-tenth-route |
 | Slice DRC and LVS | clean | clean; the kit's M4.W.3 run flat on its GDS: 0 (slice-eighth-route: 33,776) | slice-tenth-route |
-| Top setup at SS, routed (sign-off, func and shift) | 0 ps | top-route-13, flow and `make check-flat`: +4.0 ps. top-route-12 (RTL before da86b84): +8.3 ps (top-route-10: +8.3 ps; top-route-9: +8.3 ps; top-route-8 before the ECO: -60.6 ps) | top-route-12, sign-off timing group; the same in release-7f4675d's whole run |
-| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | top-route-13, flow and `make check-flat`: -6.3 ps at SS (one path, address_q[3] to staged_index[0]), +2.4 ps at FF. top-route-12 (RTL before da86b84): +5.9 ps, +9.0 ps, +6.7 ps (top-route-10 the same; top-route-9: +4.3, +4.7, +2.1 ps; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps) | top-route-12, sign-off timing group; the same in release-7f4675d's whole run |
-| Top port registers about the mean clock arrival | 47.15 ps | top-route-13, flow summary: -59.3 to +37.4 ps at SS, -25.4 to +44.0 ps at FF. top-route-12 (RTL before da86b84): 45.3 ps at most, at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-route-12, sign-off clocks; release-7f4675d's whole run passes clocks |
-| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | top-route-13: +4.0 ps, +97.5 ps, hold -6.3 ps at SS, +2.4 ps at FF. top-route-12 (RTL before da86b84): +8.3 ps, +97.5 ps; hold +5.9 ps at SS, +3.1 ps at FF (top-route-9: -6.8 ps at FF on 10 fill inputs of slice 7, which the slice's views read 10 ps better) | top-route-12, `make check-flat` |
-| Revision A's top under the revision B budgets, flat at SS (fill 50%, digits 55%) | 0 ps | top-route-13: fill inputs -42.8 ps, digit outputs +28.8 ps. top-route-12 (RTL before da86b84): fill inputs -52.0 ps, digit outputs +24.8 ps, as on top-route-9 and top-route-10; top-eco-8c: -63.1 ps and +41.2 ps | top-route-12, `make check-flat` |
-| Slices' registers against the top's port registers (DR-12) | 30 ps | top-route-13: -9.2 ps (SS), +10.1 ps (FF). top-route-12 (RTL before da86b84): -9.8 ps (SS), +13.0 ps (FF), as on top-route-9 and top-route-10; top-eco-8c: -35.9 ps, -4.2 ps | top-route-12, `make check-flat` |
-| Channels between slices | at most 12 um | 11.6 um widest | top-route-12, `make check-physical` |
-| SLVT share, whole block (8 slices and the top) | at most 28% | 3.03% of 217,271 cells | top-route-12 with slice-tenth-route, `make check-physical` |
+| Top setup at SS, routed (sign-off, func and shift) | 0 ps | top-route-14, sign-off: +3.7 ps; flow and `make check-flat`: +3.7 ps (top-route-13: +4.0 ps). top-route-12 (RTL before da86b84): +8.3 ps (top-route-10: +8.3 ps; top-route-9: +8.3 ps; top-route-8 before the ECO: -60.6 ps) | top-route-14, whole sign-off run; top-route-12, sign-off timing group |
+| Top hold at SS, TT and FF, routed (sign-off) | 0 ps | top-route-14, sign-off: +4.4 ps at SS, +6.0 ps at TT, +2.9 ps at FF; flow: +4.2 ps at SS, +4.7 ps at FF (top-route-13: -6.3 ps at SS on one path, address_q[3] to staged_index[0]). top-route-12 (RTL before da86b84): +5.9 ps, +9.0 ps, +6.7 ps (top-route-10 the same; top-route-9: +4.3, +4.7, +2.1 ps; top-route-8 before the ECO: -53.1, -37.0, -28.9 ps) | top-route-14, whole sign-off run; top-route-12, sign-off timing group |
+| Top port registers about the mean clock arrival | 47.15 ps | top-route-13, sign-off clocks alone: 44.0 ps. The flow's summary reads -59.3 ps at SS on three `reset_n_strip` registers that it reaches from `rst_n` through the core reset synchronizer and sign-off does not count. top-route-12 (RTL before da86b84): 45.3 ps at most, at SS, TT and FF; top-route-8: up to 84.7 ps at SS (24 of 1,100 over) | top-route-13, sign-off clocks |
+| Flat setup at SS and FF, routed (both netlists, every slice's SPEF) | 0 ps | top-route-14: +3.7 ps, +97.5 ps; hold +4.4 ps at SS, +2.2 ps at FF (top-route-13: hold -6.3 ps at SS). top-route-12 (RTL before da86b84): +8.3 ps, +97.5 ps; hold +5.9 ps at SS, +3.1 ps at FF (top-route-9: -6.8 ps at FF on 10 fill inputs of slice 7, which the slice's views read 10 ps better) | top-route-14, `make check-flat` |
+| Revision A's top under the revision B budgets, flat at SS (fill 50%, digits 55%) | 0 ps | top-route-14: fill inputs -42.8 ps, digit outputs +28.7 ps (top-route-13: -42.8 ps, +28.8 ps). top-route-12 (RTL before da86b84): fill inputs -52.0 ps, digit outputs +24.8 ps, as on top-route-9 and top-route-10; top-eco-8c: -63.1 ps and +41.2 ps | top-route-14, `make check-flat` |
+| Slices' registers against the top's port registers (DR-12) | 30 ps | top-route-14: -9.2 ps (SS), +10.1 ps (FF), as on top-route-13. top-route-12 (RTL before da86b84): -9.8 ps (SS), +13.0 ps (FF), as on top-route-9 and top-route-10; top-eco-8c: -35.9 ps, -4.2 ps | top-route-14, `make check-flat` |
+| Channels between slices | at most 12 um | 11.6 um widest | top-route-14, `make check-physical` |
+| SLVT share, whole block (8 slices and the top) | at most 28% | 3.02% of 218,589 cells (top-route-12: 3.03% of 217,271) | top-route-14 with top-route-13's slice, `make check-physical` |
 | Top clock-pin slew | 60 ps at TT | 45.0 ps at most (top-eco-8b: 72.7 ps on 9 of 5,984 pins; top-route-8: 152.3 ps on 18; top-route-4: 554.4 ps on 107) | top-route-12, sign-off clocks; release-7f4675d's whole run passes clocks |
 | Top slew | 0.32 ns | no pin over (top-route-9: 1 pin, 0.360 ns at SS, at the end of a repeater net that the ECO's full route made slower; top-route-4: 654 pins, 1.803 ns) | top-route-12, sign-off electrical |
-| Static IR drop, top, each slice's power (from its sign-off run) spread over its supply vias (`make check-top-ir`) | 2.0% | 1.397% VDD, 1.743% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%); with the slice's share 2.07% and 2.38% of the 3% in all | top-route-12 with slice-tenth-route, `make check-physical` |
+| Static IR drop, top, each slice's power (from its sign-off run) spread over its supply vias (`make check-top-ir`) | 2.0% | 1.397% VDD, 1.743% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%); with the slice's share 2.07% and 2.38% of the 3% in all | top-route-14 with top-route-13's slice (the same figures as top-route-12), `make check-physical` |
 | Top routing | no violations | pass (top-route-10 and top-route-11: 3 M3 corner-spacing markers, each between a net of the ECO's fix round and a held net) | top-route-12, sign-off routing; release-7f4675d's whole run |
 | Top DRC, LVS | clean | pass, on the 1,379 of 6,893 windows that the DRC check runs (top-route-10 and top-route-11: 3 markers of M3.S.6; top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, and 160 at edge pins) | top-route-12, sign-off lvs and drc; release-7f4675d's whole run |
 | Revision B, changed instances | at most 10% of each database | slice 0 of 27,073; top 3,996 of 46,610 (8.57%), routed (revb-top-9: 3,895 of 46,734) | revb-slice-6, revb-top-12, `make check-revb-changes` |
@@ -196,14 +204,14 @@ The sign-off command judges each level. The project's own scripts, run by
 | Check | What it measures | Last result |
 |---|---|---|
 | `make check-window` | the testbench's eleven runs on the RTL with a monitor on the bank macros' pins: in every cycle each slice reads exactly the plan's read window and writes exactly its next fill pair, at each half's banks and addresses (the sign-off's bench may not look inside the design) | pass, 11 runs (again on release-7f4675d and on the RTL of da86b84); its `-fails` twin, bank pair 3 also reading beyond the window, fails in 6 of them (commit bff3ba0) |
-| `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists of slice-tenth-route and top-route-12 (again on release-7f4675d and on top-route-13): slice chains of 802 to 804 flops; at the top, 36 chains of 804 to 1,479 |
-| `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (slice-tenth-route, top-route-12; again on release-7f4675d and on top-route-13); failed on the placed top before the AXI response bits gained a reset |
-| `make check-reset-capture` | in the top's netlists, every register whose next state or clock-gate enable depends on `rst_n` or `axi_rst_n` (three-valued, `test_mode` and `scan_en` 0, one reset asserted at a time) must be cleared by it, since the reset falls between clock edges; the synchronizers are left out | pass on the synthesized top at commit da86b84 (89 registers cleared by `rst_n`, none loading from it otherwise); failed with 1,110 register bits on the synthesis of the RTL before it (read data and error bits, write error bit, modulus table, staged word, queue entries); `make test` runs it on the top's synthesis |
-| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on top-route-13 on hold at SS (-6.3 ps, one register file path) and the revision B fill budget (-42.8 ps); fail on the routed top (top-route-12 and release-7f4675d, as on top-route-10) on the revision B fill budget alone (revision A's top under revision B's budgets); setup, hold at SS and FF (+3.1 ps at FF, was -6.8 ps on top-route-9) and DR-12 skew pass; see the table above |
+| `make check-scan` | traces all 4 slice and 36 top chains in the netlists and shifts a pattern through them in Icarus, every functional enable low | pass on the routed netlists of slice-tenth-route and top-route-12 (again on release-7f4675d, top-route-13 and top-route-14): slice chains of 802 to 804 flops; at the top, 36 chains of 804 to 1,479 |
+| `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (slice-tenth-route, top-route-12; again on release-7f4675d, top-route-13 and top-route-14); failed on the placed top before the AXI response bits gained a reset |
+| `make check-reset-capture` | in the top's netlists, every register whose next state or clock-gate enable depends on `rst_n` or `axi_rst_n` (three-valued, `test_mode` and `scan_en` 0, one reset asserted at a time) must be cleared by it, since the reset falls between clock edges; the synchronizers are left out | pass on the synthesized top at commit da86b84 and on the routed tops of top-route-13 and top-route-14 (89 registers cleared by `rst_n`, none loading from it otherwise); failed with 1,110 register bits on the synthesis of the RTL before it (read data and error bits, write error bit, modulus table, staged word, queue entries); `make test` runs it on the top's synthesis |
+| `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on top-route-14 on the revision B fill budget alone (-42.8 ps), setup and hold passing in both modes; fail on top-route-13 on hold at SS (-6.3 ps, one register file path) and that budget; fail on the routed top (top-route-12 and release-7f4675d, as on top-route-10) on the revision B fill budget alone (revision A's top under revision B's budgets); setup, hold at SS and FF (+3.1 ps at FF, was -6.8 ps on top-route-9) and DR-12 skew pass; see the table above |
 | `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0 of 27,073 (revb-slice-6), top 3,996 of 46,610 (revb-top-12; revb-top-9: 3,895 of 46,734) |
 | `make check-revb-pins` | the top's pins in revision B's DEF against revision A's: every pin but the fill pins where it was, the fill pins on their edge and layer, in their order, moved by about the planned 200 um; it stands in for the sign-off's frozen pin_order (see below) | pass on revb-top-12 (as on revb-top-9): 4,338 unchanged, 1,027 moved by -200.01 um on average |
 | `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass (revb-slice-6); top fail on revb-top-12: 5,794 of 11,984 figures over 0.5 ps, up to +29.5 ps at SS, with the clock wires held (revb-top-9: 7,409, up to +44.6 ps, the clock trunk routed again) |
-| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | pass, 13 items, on top-route-12 and slice-tenth-route (again on release-7f4675d): IR 0.669% / 0.634% in the slice, 1.397% / 1.743% at the top, 2.067% / 2.377% in all, SLVT 3.03% of 217,271 cells (as on top-route-9 and top-route-10) |
+| `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | pass, 13 items, on top-route-14 with top-route-13's slice (as on top-route-12 with slice-tenth-route, and on release-7f4675d): IR 0.669% / 0.634% in the slice, 1.397% / 1.743% at the top, 2.067% / 2.377% in all, SLVT 3.03% of 217,271 cells (as on top-route-9 and top-route-10) |
 
 Each has a `-fails` target that feeds it a spoiled input and passes only
 when the check fails on it; all nine were seen to fail so.
