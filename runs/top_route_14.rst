@@ -143,12 +143,19 @@ corner (func and shift alike for hold):
      - +203.5 ps
      - +2.9 ps
 
-Its DRC runs the 1,379 windows of the die that the check judges, one job
-each; 287 had finished after about 40 minutes, so the run would end after
-the time that this session leaves for it. The other checks that it had
-not reached (clocks, sdc, constrained, exceptions, routing, macros, power
-and ir) run beside it in a run of their own (``signoff run
-signoff/ksd_top.toml --only ...``, 8 jobs on cores 0 to 7).
+Macros, power and routing pass too. ``ir`` stays open on its 'tool:' row
+(tried again: 7.678% VDD at slice 1's centre, 8.770% VSS at slice 0's,
+each slice loaded at one node, as on ``top-route-12``); ``make
+check-physical`` stands in for it and passes. Its DRC runs the 1,379
+windows of the die that the check judges, one job each, and had run 1,234 of them by the session's end, without a verdict. The
+checks that this run had not reached by then (clocks, sdc, constrained,
+exceptions) ran in a run of their own beside it (``signoff run
+signoff/ksd_top.toml --only clocks,sdc,constrained,exceptions,routing,macros,power,ir``,
+8 jobs on cores 0 to 7), which passed clocks, exceptions, constrained,
+sdc and macros and was ended before its own routing, power and ir, which
+the whole run had already judged. The whole run had not given its verdict
+when the session ended, so the top is not yet SIGNOFF PASS or OPEN on this
+build; ``runs/signoff.csv`` is not renewed.
 
 Revision B on this top
 ----------------------
