@@ -512,7 +512,7 @@ without macros, in um2.
      - -
    * - top-route-14 (top-route-13's build with the fix rounds' hold pads on the extraction; ``runs/top_route_14.rst``)
      - 127dc59
-     - ECO stage, final stage and views again; check-reset-capture, check-scan, check-reset pass; check-flat fails only under revision B's budgets; check-physical passes; the top's sign-off run passes every check it finished, slack included (DRC unfinished)
+     - ECO stage, final stage and views again; check-reset-capture, check-scan, check-reset pass; check-flat fails only under revision B's budgets; check-physical passes; the top's whole sign-off run: SIGNOFF OPEN, 28 checks pass (DRC, LVS, slack among them), ir open on its 'tool:' row
      - +3.7 (top, flow)
      - 0
      - +4.2 (top, SS); +4.7 (top, FF)

@@ -29,16 +29,16 @@ ksd_slice_revb,timed_endpoints,17428
 ksd_slice_revb,wire_length_um,276732
 ksd_top,bench_fill_residues_per_cycle,48.03
 ksd_top,bench_stream_residues_per_cycle,64
-ksd_top,cell_area_um2,4624.43
+ksd_top,cell_area_um2,4840.4
 ksd_top,core_area_um2,682098
 ksd_top,die_area_um2,682708
-ksd_top,excepted_endpoints,386
+ksd_top,excepted_endpoints,280
 ksd_top,exceptions,11
-ksd_top,hold_slack_ns,0.005935
+ksd_top,hold_slack_ns,0.002859
 ksd_top,max_delays_ns,49.0922
 ksd_top,period_ns,0.943
-ksd_top,power_mw,1121.3
-ksd_top,setup_slack_ns,0.008284
-ksd_top,synth_cells,14591
-ksd_top,timed_endpoints,35941
-ksd_top,wire_length_um,920699
+ksd_top,power_mw,1121.78
+ksd_top,setup_slack_ns,0.003669
+ksd_top,synth_cells,14620
+ksd_top,timed_endpoints,35943
+ksd_top,wire_length_um,934750

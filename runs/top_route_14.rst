@@ -121,11 +121,15 @@ Sign-off
 --------
 
 The top's whole sign-off run (``make signoff-top SIGNOFF_FLAGS=--record``,
-7 jobs on cores 8 to 14) was started on this build when the views were
-written. Lock, design, size, bench, structure, coverage, equivalence, RTL,
-gate-level simulation, placement, crossings, mutants, LVS, grid,
-parasitics, corners, electrical and slack pass. Slack at each mode and
-corner (func and shift alike for hold):
+signoff 1.6d, 7 jobs on cores 8 to 14, 2 h 20 min, from a checkout of
+commit b235721, whose flow and constraints are those of 127dc59) says
+**SIGNOFF OPEN**: 28 checks pass, ``ir`` is open on its 'tool:' row, and
+frozen, antenna, rebuilt, faults and record have nothing to judge. Lock,
+design, size, bench, structure, coverage, equivalence, RTL, gate-level
+simulation, mutants, placement, crossings, LVS, power, parasitics,
+electrical, corners, slack, grid, clocks, exceptions, constrained, SDC,
+macros, routing, DRC, levels and goals pass. Slack at each corner (func;
+hold is the same in shift):
 
 .. list-table::
    :header-rows: 1
@@ -134,28 +138,26 @@ corner (func and shift alike for hold):
      - Setup, func
      - Hold
    * - SS
-     - +3.7 ps
-     - +4.4 ps
+     - +3.7 ps (``_18260_`` to ``u_fill_distributor.ingress_modulus[57]``)
+     - +4.4 ps (register file, ``data_q[7]`` to ``modulus_table[6][39]``)
    * - TT
      - +145.4 ps
      - +6.0 ps
    * - FF
      - +203.5 ps
-     - +2.9 ps
+     - +2.9 ps (``fill_data[43]`` to ``u_fill_distributor.ingress_data[43]``)
 
-Macros, power and routing pass too. ``ir`` stays open on its 'tool:' row
-(tried again: 7.678% VDD at slice 1's centre, 8.770% VSS at slice 0's,
-each slice loaded at one node, as on ``top-route-12``); ``make
-check-physical`` stands in for it and passes. Its DRC runs the 1,379
-windows of the die that the check judges, one job each, and had run 1,234 of them by the session's end, without a verdict. The
-checks that this run had not reached by then (clocks, sdc, constrained,
-exceptions) ran in a run of their own beside it (``signoff run
-signoff/ksd_top.toml --only clocks,sdc,constrained,exceptions,routing,macros,power,ir``,
-8 jobs on cores 0 to 7), which passed clocks, exceptions, constrained,
-sdc and macros and was ended before its own routing, power and ir, which
-the whole run had already judged. The whole run had not given its verdict
-when the session ended, so the top is not yet SIGNOFF PASS or OPEN on this
-build; ``runs/signoff.csv`` is not renewed.
+Clocks: port skew 41.3 ps at SS, 32.7 ps at TT and 44.0 ps at FF against
+47.15 ps (0 of 1,099 port registers over), clock-pin slew 45.4 ps at TT
+against 60 ps. DRC: the deck's 258 rules on the 1,379 of the die's 6,893
+windows that the check draws, 0 violations (590,307 markers in the 18
+rules that stock blocks break too, which the check does not judge), and
+the GDS holds every wire and cell of the database. ``ir`` (tried again):
+7.678% VDD at slice 1's centre, 8.770% VSS at slice 0's, each slice
+loaded at one node, as on ``top-route-12``; ``make check-physical``
+stands in for it and passes. The run wrote its figures to
+``runs/signoff.csv``. A first whole run on the same build had been ended
+by the stop of the session before, its DRC at 1,234 windows.
 
 Revision B on this top
 ----------------------

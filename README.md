@@ -22,15 +22,13 @@ whole sign-off runs say **SIGNOFF PASS**. Revision A's top is run
 `top-route-14` (`runs/top_route_14.rst`): `top-route-13`'s build with the
 top's ECO stage, final stage and views made again at commit 127dc59, whose
 fix rounds pad endpoints short of hold on the extraction itself; setup
-+3.7 ps and hold +4.2 ps at SS, hold +4.7 ps at FF. Its whole sign-off run (`make signoff-top`) passes
-lock, design, size, bench, structure, coverage, equivalence, RTL,
-gate-level simulation, placement, crossings, mutants, LVS, grid,
-parasitics, corners, electrical, slack (setup +3.7 ps at SS, hold +2.9 ps
-at FF at worst), macros, power and routing, leaves `ir` open on its
-'tool:' row, its DRC had run 1,234 of the 1,379 windows that it judges, with no verdict yet; a run of the clocks, sdc, constrained and
-exceptions checks alone on the same build passes them. The whole run had
-not given its verdict when the session ended, so this top is not yet SIGNOFF
-OPEN (the verdict while the `ir` row is open) or PASS.
++3.7 ps and hold +4.2 ps at SS, hold +4.7 ps at FF. Its whole sign-off
+run (`make signoff-top`, signoff 1.6d, from a checkout of commit b235721)
+says **SIGNOFF OPEN**: 28 checks pass, DRC, LVS, routing, clocks and
+slack among them (setup +3.7 ps at SS, hold +2.9 ps at FF at worst), and
+`ir` is open on its 'tool:' row alone (tried again: 7.678% VDD, 8.770%
+VSS at a slice's centre, each slice loaded at one node), for which `make
+check-physical` stands in; `runs/signoff.csv` holds that run's figures.
 `make check-flat` passes setup and hold in both modes and fails only on
 revision A's top under revision B's budgets (a listed miss), and `make
 check-reset-capture`, `make check-scan`, `make check-reset` and `make
@@ -194,7 +192,7 @@ estimates.
 | Top slew | 0.32 ns | no pin over on top-route-14 and top-route-12 (top-route-9: 1 pin, 0.360 ns at SS, at the end of a repeater net that the ECO's full route made slower; top-route-4: 654 pins, 1.803 ns) | top-route-14, whole sign-off run (electrical); top-route-12, sign-off electrical |
 | Static IR drop, top, each slice's power (from its sign-off run) spread over its supply vias (`make check-top-ir`) | 2.0% | 1.397% VDD, 1.743% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%); with the slice's share 2.07% and 2.38% of the 3% in all | top-route-14 with top-route-13's slice (the same figures as top-route-12), `make check-physical` |
 | Top routing | no violations | pass on top-route-14 (top-route-10 and top-route-11: 3 M3 corner-spacing markers, each between a net of the ECO's fix round and a held net) | top-route-14, whole sign-off run; top-route-12, release-7f4675d |
-| Top DRC, LVS | clean | top-route-14: LVS passes, DRC unfinished (1,234 of 1,379 windows run, no verdict); top-route-12: pass, on the 1,379 of 6,893 windows that the DRC check runs (top-route-10 and top-route-11: 3 markers of M3.S.6; top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, and 160 at edge pins) | top-route-12, sign-off lvs and drc; release-7f4675d's whole run |
+| Top DRC, LVS | clean | top-route-14: pass, DRC on the 1,379 of 6,893 windows that the check runs; top-route-12: pass, on the 1,379 of 6,893 windows that the DRC check runs (top-route-10 and top-route-11: 3 markers of M3.S.6; top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, and 160 at edge pins) | top-route-14, whole sign-off run; top-route-12, sign-off lvs and drc; release-7f4675d's whole run |
 | Revision B, changed instances | at most 10% of each database | slice 0 of 27,073; top 3,996 of 46,610 (8.57%), routed (revb-top-9: 3,895 of 46,734) | revb-slice-6, revb-top-12, `make check-revb-changes` |
 | Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ (revb-slice-6); top: 5,794 of 11,984 over 0.5 ps, up to +29.5 ps at SS, with every clock net's wires held; revb-top-13: 5,794, up to +12.1 ps, all behind clkfeed_0_clock; revb-top-14 (gap in the pin row): 11,778, up to +13.4 ps (revb-top-9, clock trunk routed again: 7,409, up to +44.6 ps) | revb-slice-5, revb-top-12, `make check-revb-latency`; revb-top-13 and revb-top-14, its script on the changed nets' routes |
 | Revision B, top at its moved fill pins and digit outputs, routed, flat | 0 ps at 50% and 55% | fill -189.2 ps, digits +33.7 ps at SS; fill -36.2 ps, digits +170.7 ps at FF; revb-top-11 (sign-off, not flat): fill -85.3 ps at SS, -2.1 ps at TT | revb-top-9, `make check-flat`; revb-top-11, sign-off slack |
