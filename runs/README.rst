@@ -519,6 +519,15 @@ without macros, in um2.
      - 0 (guides)
      - 0 (router and check)
      - -
+   * - revb-top-16 (revision B's top on top-route-14, the current RTL; ``runs/revb_top_16.rst``)
+     - 127dc59
+     - ECO and the changed nets' route (six attempts, 221 to 43 markers in the check); check-revb-changes passes (7.51%), check-revb-latency fails (+12.5 ps at SS); fix round 1 ended at the session's end
+     - -70.5 (extracted, before fix round 1)
+     - -3,158
+     - +5.7 (FF, extracted)
+     - -
+     - 43 (check, last attempt)
+     - -
    * - slice-m4-pads (power grid alone, with the kit's M3 to M5 rules run flat)
      - bffffa3
      - power grid; also slice-eighth-route's routed database with its vias rebuilt

@@ -162,11 +162,7 @@ by the stop of the session before, its DRC at 1,234 windows.
 Revision B on this top
 ----------------------
 
-``make revb-top-views`` (8 routing threads on cores 0 to 7) started on this
-top beside the sign-off run. Its ECO changed 1,947 added, 1,382 resized,
-209 moved and 268 removed of 47,928 instances (7.94%, the ECO's own
-count). Its changed nets' first route attempt held 23.5 GB after 26
-minutes, with 5 GB of the machine left while the sign-off run's DRC
-windows and timing sessions were still to come, so it was stopped by hand;
-revision B has no routed top at this RTL.
-
+Revision B's top ECO on this top is run ``revb-top-16``
+(``runs/revb_top_16.rst``): its changed nets' first route attempt, started
+beside the first sign-off run in the session before, was stopped there by
+hand at 23.5 GB; the whole route ran in the next session.

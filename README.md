@@ -33,10 +33,13 @@ check-physical` stands in; `runs/signoff.csv` holds that run's figures.
 revision A's top under revision B's budgets (a listed miss), and `make
 check-reset-capture`, `make check-scan`, `make check-reset` and `make
 check-physical` (13 items, IR 2.067% VDD and 2.377% VSS in all) pass on it.
-Revision B's top ECO on it (3,806 of 47,928 instances changed) was stopped
-in its changed nets' first route, to keep the memory for the top's
-sign-off run, so revision B has no routed top at this RTL. Release 1.0 has
-not been named.
+Revision B's top on it is run `revb-top-16` (`runs/revb_top_16.rst`):
+its ECO changed 3,597 of 47,928 instances (7.51%, `make
+check-revb-changes` passes), its changed nets' route left 43 rule markers
+after six attempts, `make check-revb-latency` fails on that route (clock
+up to +12.5 ps late at SS), and its first fix round (extracted at -70.5 ps
+at SS) was running when the session ended, so revision B has no final
+top, views or sign-off run at this RTL. Release 1.0 has not been named.
 
 The figures below that name `top-route-12`, `release-7f4675d` or an
 earlier top run come from the RTL before commit da86b84, with the sign-off
@@ -156,7 +159,9 @@ four tracks free beside the held clock-trunk wires instead of one; on its
 run `revb-top-15` (`runs/revb_top_15.rst`) the clock was still up to
 12.6 ps late after the first attempt of the changed nets' route, because
 the new fill nets also load the west branch's feeds and the leaf nets of
-the south strip, across layers. The integration notes (`doc/integration.rst`,
+the south strip, across layers. Run `revb-top-16` (`runs/revb_top_16.rst`), on
+`top-route-14` at the current RTL, read the same: up to +12.5 ps at SS
+after all six attempts of the changed nets' route, which left 43 markers. The integration notes (`doc/integration.rst`,
 Revision B) give the pin map, the counts and the margins.
 
 ## Targets and results
@@ -193,10 +198,10 @@ estimates.
 | Static IR drop, top, each slice's power (from its sign-off run) spread over its supply vias (`make check-top-ir`) | 2.0% | 1.397% VDD, 1.743% VSS, routed, with M8 and M9 at 6.4 um pitch (top-route-4, 12.8 um: 2.96% and 3.50%); with the slice's share 2.07% and 2.38% of the 3% in all | top-route-14 with top-route-13's slice (the same figures as top-route-12), `make check-physical` |
 | Top routing | no violations | pass on top-route-14 (top-route-10 and top-route-11: 3 M3 corner-spacing markers, each between a net of the ECO's fix round and a held net) | top-route-14, whole sign-off run; top-route-12, release-7f4675d |
 | Top DRC, LVS | clean | top-route-14: pass, DRC on the 1,379 of 6,893 windows that the check runs; top-route-12: pass, on the 1,379 of 6,893 windows that the DRC check runs (top-route-10 and top-route-11: 3 markers of M3.S.6; top-route-4: M4.W.3 29,139, the M4 pads of the slice grid's vias on the macros' rails, and 160 at edge pins) | top-route-14, whole sign-off run; top-route-12, sign-off lvs and drc; release-7f4675d's whole run |
-| Revision B, changed instances | at most 10% of each database | slice 0 of 27,073; top 3,996 of 46,610 (8.57%), routed (revb-top-9: 3,895 of 46,734) | revb-slice-6, revb-top-12, `make check-revb-changes` |
-| Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ (revb-slice-6); top: 5,794 of 11,984 over 0.5 ps, up to +29.5 ps at SS, with every clock net's wires held; revb-top-13: 5,794, up to +12.1 ps, all behind clkfeed_0_clock; revb-top-14 (gap in the pin row): 11,778, up to +13.4 ps (revb-top-9, clock trunk routed again: 7,409, up to +44.6 ps) | revb-slice-5, revb-top-12, `make check-revb-latency`; revb-top-13 and revb-top-14, its script on the changed nets' routes |
+| Revision B, changed instances | at most 10% of each database | slice 0 of 27,073; top 3,597 of 47,928 (7.51%) after the changed nets' route at the current RTL (revb-top-16); 3,996 of 46,610 (8.57%), routed, on revb-top-12 (revb-top-9: 3,895 of 46,734) | revb-slice-6, revb-top-16, revb-top-12, `make check-revb-changes` |
+| Revision B, clock latency against revision A | equal (0.5 ps of extraction noise) | slice: 0 of 6,460 pin and corner figures differ (revb-slice-6); top: 5,794 of 11,984 over 0.5 ps, up to +29.5 ps at SS, with every clock net's wires held; revb-top-13: 5,794, up to +12.1 ps, all behind clkfeed_0_clock; revb-top-14 (gap in the pin row): 11,778, up to +13.4 ps; revb-top-16 (current RTL, the changed nets' route after six attempts): 11,778, up to +12.5 ps (revb-top-9, clock trunk routed again: 7,409, up to +44.6 ps) | revb-slice-5, revb-top-12, revb-top-16, `make check-revb-latency`; revb-top-13 and revb-top-14, its script on the changed nets' routes |
 | Revision B, top at its moved fill pins and digit outputs, routed, flat | 0 ps at 50% and 55% | fill -189.2 ps, digits +33.7 ps at SS; fill -36.2 ps, digits +170.7 ps at FF; revb-top-11 (sign-off, not flat): fill -85.3 ps at SS, -2.1 ps at TT | revb-top-9, `make check-flat`; revb-top-11, sign-off slack |
-| Revision B, every target again | sign-off at both levels | slice: SIGNOFF PASS, 30 checks (revb-slice-7, commit 600a7d4); top (revb-top-11, timing group alone): open on slack, clocks and electrical, parasitics fails on 2 nets, SDC, constraints, exceptions and corners pass; on revb-top-9 frozen was open (pin_order, a 'tool:' row) and lock, size, structure, equivalence, RTL and LVS passed | revb-slice-7, revb-top-9, revb-top-11 |
+| Revision B, every target again | sign-off at both levels | slice: SIGNOFF PASS, 30 checks (revb-slice-7, commit 600a7d4; again at the current RTL, top-route-13); top: no sign-off run at the current RTL (revb-top-16 ended in its first fix round); at the RTL before da86b84 (revb-top-11, timing group alone): open on slack, clocks and electrical, parasitics fails on 2 nets, SDC, constraints, exceptions and corners pass; on revb-top-9 frozen was open (pin_order, a 'tool:' row) and lock, size, structure, equivalence, RTL and LVS passed | revb-slice-7, revb-top-9, revb-top-11 |
 
 ## Own checks
 
@@ -210,9 +215,9 @@ The sign-off command judges each level. The project's own scripts, run by
 | `make check-reset` | four-state simulation from all-X flops through both resets; no control output unknown or active after release | pass on the routed slice and the routed top (slice-tenth-route, top-route-12; again on release-7f4675d, top-route-13 and top-route-14); failed on the placed top before the AXI response bits gained a reset |
 | `make check-reset-capture` | in the top's netlists, every register whose next state or clock-gate enable depends on `rst_n` or `axi_rst_n` (three-valued, `test_mode` and `scan_en` 0, one reset asserted at a time) must be cleared by it, since the reset falls between clock edges; the synchronizers are left out | pass on the synthesized top at commit da86b84 and on the routed tops of top-route-13 and top-route-14 (89 registers cleared by `rst_n`, none loading from it otherwise); failed with 1,110 register bits on the synthesis of the RTL before it (read data and error bits, write error bit, modulus table, staged word, queue entries); `make test` runs it on the top's synthesis |
 | `make check-flat` | flat timing of both netlists with each slice's SPEF by path, every mode at SS and FF, revision B budgets, DR-12 skew and insertion delay | fail on top-route-14 on the revision B fill budget alone (-42.8 ps), setup and hold passing in both modes; fail on top-route-13 on hold at SS (-6.3 ps, one register file path) and that budget; fail on the routed top (top-route-12 and release-7f4675d, as on top-route-10) on the revision B fill budget alone (revision A's top under revision B's budgets); setup, hold at SS and FF (+3.1 ps at FF, was -6.8 ps on top-route-9) and DR-12 skew pass; see the table above |
-| `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0 of 27,073 (revb-slice-6), top 3,996 of 46,610 (revb-top-12; revb-top-9: 3,895 of 46,734) |
+| `make check-revb-changes` | instances that revision B added, resized, moved or removed in each database, against 10% of revision A's | pass: slice 0 of 27,073 (revb-slice-6), top 3,597 of 47,928 on revb-top-16's changed nets' route (`REVB_CHECK_TOP_B` a copy of its `6_2_route_detail.odb`), 3,996 of 46,610 on revb-top-12 (revb-top-9: 3,895 of 46,734) |
 | `make check-revb-pins` | the top's pins in revision B's DEF against revision A's: every pin but the fill pins where it was, the fill pins on their edge and layer, in their order, moved by about the planned 200 um; it stands in for the sign-off's frozen pin_order (see below) | pass on revb-top-12 (as on revb-top-9): 4,338 unchanged, 1,027 moved by -200.01 um on average |
-| `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass (revb-slice-6); top fail on revb-top-12: 5,794 of 11,984 figures over 0.5 ps, up to +29.5 ps at SS, with the clock wires held (revb-top-9: 7,409, up to +44.6 ps, the clock trunk routed again) |
+| `make check-revb-latency` | clock latency of revision B at every register, macro and slice clock pin at SS and FF against revision A's | slice pass (revb-slice-6); top fail on revb-top-16's changed nets' route: 11,778 of 11,984 figures over 0.5 ps, up to +12.5 ps at SS; fail on revb-top-12: 5,794 of 11,984 figures over 0.5 ps, up to +29.5 ps at SS, with the clock wires held (revb-top-9: 7,409, up to +44.6 ps, the clock trunk routed again) |
 | `make check-physical` | routed slice utilization, channels, pin sides, SLVT share, IR share of each level; the top's from `make check-top-ir`, which stands in for the sign-off's ir check (see below) | pass, 13 items, on top-route-14 with top-route-13's slice (as on top-route-12 with slice-tenth-route, and on release-7f4675d): IR 0.669% / 0.634% in the slice, 1.397% / 1.743% at the top, 2.067% / 2.377% in all, SLVT 3.03% of 217,271 cells (as on top-route-9 and top-route-10) |
 
 Each has a `-fails` target that feeds it a spoiled input and passes only
