@@ -521,7 +521,7 @@ without macros, in um2.
      - -
    * - revb-top-16 (revision B's top on top-route-14, the current RTL; ``runs/revb_top_16.rst``)
      - 127dc59
-     - ECO and the changed nets' route (six attempts, 221 to 43 markers in the check); check-revb-changes passes (7.51%), check-revb-latency fails (+12.5 ps at SS); fix round 1 ended at the session's end
+     - ECO and the changed nets' route (six attempts, 221 to 43 markers in the check); check-revb-changes passes (7.51%), check-revb-latency fails (+12.5 ps at SS); fix round 1's guides session stops with a segmentation fault in the timing-driven global route, twice
      - -70.5 (extracted, before fix round 1)
      - -3,158
      - +5.7 (FF, extracted)

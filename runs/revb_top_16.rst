@@ -4,7 +4,7 @@ Revision B top on top-route-14
 Run ``revb-top-16``: ``make revb-top-views REVB_CPUS=0-7 TOP_ROUTE_CPUS=0-7
 TOP_ROUTE_THREADS=8`` on ``top-route-14``'s routed top (revision A at the
 RTL of commit da86b84) and the revision B slice of ``top-route-13``, flow at
-commit 127dc59 (run from checkouts of b235721 and c95d5d1, which change
+commit 127dc59 (run from checkouts of b235721, c95d5d1 and d119515, which change
 README, runs and the pending list only). The ECO stage is the one made in
 the session before, beside the top's sign-off run; the changed nets' route
 ran this session, twice ended by the kernel for lack of memory while the
@@ -80,6 +80,17 @@ Fix round 1 extracted the changed nets' route at -70.5 ps setup at SS (TNS
 -3.16 ns) and +75.5 ps at FF, hold +8.5 ps at SS and +5.7 ps at FF; it
 padded 2 endpoints for hold, and its repair, on placement estimates for the
 nets it touched, read +0.2 ps at SS with 509 new or changed cells, 18
-removed and 1,028 nets to route again. Its route had started when the
-session was to end, and the run was ended there; revision B has no final
+removed and 1,028 nets to route again. The round's guides session then
+stopped with a segmentation fault, 49 s in, twice (the second time from
+the stage's start, with the same repair): FastRoute's timing-driven maze
+routing, which revision B's configuration asks for on 30% of the nets
+(``eco_guides_critical_nets``), asks OpenSTA for a net's slack, and
+``sta::Search::isEndpoint`` fails in ``sta::Sta::findRequired``
+(``grt::FastRouteCore::CalculatePartialSlack``, in the third extra
+iteration against overflow). The session run by hand with the same
+settings gave the same stack. The changed nets' guides session, with the
+same setting, did not stop. The cause is not found: the guides session
+makes every held net a special net and disconnects its pins before the
+global route, and the timing graph may still name them. Not tried: the
+fix rounds' guides without the timing-driven share. Revision B has no final
 stage, views or sign-off run at this RTL.

@@ -38,8 +38,9 @@ its ECO changed 3,597 of 47,928 instances (7.51%, `make
 check-revb-changes` passes), its changed nets' route left 43 rule markers
 after six attempts, `make check-revb-latency` fails on that route (clock
 up to +12.5 ps late at SS), and its first fix round (extracted at -70.5 ps
-at SS) was running when the session ended, so revision B has no final
-top, views or sign-off run at this RTL. Release 1.0 has not been named.
+at SS) stopped twice with a segmentation fault in its global route (OpenSTA's
+slack asked for by FastRoute's timing-driven routing), so revision B has no
+final top, views or sign-off run at this RTL. Release 1.0 has not been named.
 
 The figures below that name `top-route-12`, `release-7f4675d` or an
 earlier top run come from the RTL before commit da86b84, with the sign-off
