@@ -91,6 +91,10 @@ iteration against overflow). The session run by hand with the same
 settings gave the same stack. The changed nets' guides session, with the
 same setting, did not stop. The cause is not found: the guides session
 makes every held net a special net and disconnects its pins before the
-global route, and the timing graph may still name them. Not tried: the
-fix rounds' guides without the timing-driven share. Revision B has no final
-stage, views or sign-off run at this RTL.
+global route, and the timing graph may still name them. The same session
+run by hand with a scratch copy of revision B's configuration that sets
+``eco_guides_critical_nets`` to 0 ended normally: 1,028 new nets and 54 of
+the route stage's routed, 0 overflow, 25 s of global routing. Since that
+setting is in every revision B top stage's key, a run with it starts again
+from the ECO. Revision B has no final stage, views or sign-off run at this
+RTL.
